@@ -1,0 +1,136 @@
+Anhinga-SDI interface
+=====================
+
+This is what is seen at the ports and registers of ``anhinga_sdi``. Timing of
+the datapath (marker strobe latency, output framing) and the lock rules are
+given in the specification (*Anhinga-SDI specification*); the numbers needed to
+verify the ports are repeated here only where they belong to a port.
+
+Ports
+-----
+
+=======================  ===  =====  ========  ==========================================================
+Port                     Dir  Width  Clock     Function
+=======================  ===  =====  ========  ==========================================================
+``core_clk``             in   1                Core clock, 13.333 ns
+``axi_clk``              in   1                AXI clock, 26.666 ns, rising edges on every second core edge
+``core_rst_n``           in   1      async     Core domain reset, active low, at least 48 core_clk cycles
+``axi_rst_n``            in   1      async     AXI domain reset, active low, at least 4 axi_clk cycles
+``slot_metric``          in   80     core_clk  One word of 20 slots, slot ``s`` in bits ``4s+3:4s``
+``slot_valid``           in   1      core_clk  Low marks the word as an erased symbol period (taken as zeros)
+``rng_strobe``           out  1      core_clk  One-cycle pulse 7 cycles after the detection cycle of each marker hit in lock
+``rng_lock``             out  1      core_clk  High while locked (LOCKED or FLYWHEEL)
+``dec_symbol``           out  64     core_clk  Deinterleaved symbol vector, signal slot ``s`` in bits ``4s+3:4s``; zero when ``dec_valid`` is low
+``dec_valid``            out  1      core_clk  ``dec_symbol`` carries a symbol
+``dec_cw_start``         out  1      core_clk  First symbol of a codeword (only with ``dec_valid``)
+``s_axi_*``              both        axi_clk   AXI4-Lite slave, 12-bit address, 32-bit data (names in the table below)
+``irq``                  out  1      axi_clk   Interrupt, high while any enabled cause is set
+``scan_mode``            in   1      static    Test mode: reset synchronizers bypassed, SRAMs deselected
+``scan_en``              in   1      both      Scan shift enable, also the clock gates' test enable
+``scan_in``              in   8      both      Chain inputs, chains 0 to 6 on core_clk, chain 7 on axi_clk
+``scan_out``             out  8      both      Chain outputs (driven low until the chains are stitched)
+=======================  ===  =====  ========  ==========================================================
+
+AXI4-Lite signals: ``s_axi_awaddr[11:0]``, ``s_axi_awprot[2:0]``, ``s_axi_awvalid``,
+``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``,
+``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``,
+``s_axi_araddr[11:0]``, ``s_axi_arprot[2:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``, ``s_axi_rready``.
+
+Every output is driven from a flop. After both resets have been released every
+control output (``rng_*``, ``dec_valid``, ``dec_cw_start``, ``irq``, the AXI
+ready, valid and response signals, ``scan_out``) is 0 or 1, never unknown.
+
+AXI4-Lite slave
+---------------
+
+* The slave takes one write and one read at a time, independently. A write
+  address and its data can arrive in either order or together: the slave holds
+  whichever arrives first (its ready then stays low) until the other arrives.
+  ``s_axi_awready`` and ``s_axi_wready`` are high while the slave is idle and
+  not in reset. The write completes at the edge at which both are held, and
+  ``s_axi_bvalid`` rises at the next edge and stays until ``s_axi_bready``. A
+  new write is taken only after the response has been accepted.
+* ``s_axi_arready`` is high while no read is outstanding and the port is not in
+  reset. ``s_axi_rvalid`` rises one ``axi_clk`` cycle after the address is
+  accepted, and ``s_axi_rdata`` holds the register's value at that edge until
+  ``s_axi_rready``.
+* Responses are always OKAY (``2'b00``). ``awprot`` and ``arprot`` are ignored.
+  Addresses are byte addresses of 32-bit registers; bits 1:0 are ignored.
+  Unmapped addresses read as zero and ignore writes.
+* Byte strobes are honored: a field in a byte lane whose strobe is low is not
+  written. A write with every strobe low changes nothing, and a counter is
+  cleared only if some strobe is high.
+* A write is applied in the core exactly once, on the first ``core_clk`` edge
+  after the edge that completes it (13.333 ns later). A read accepted in the
+  same cycle as a write, or later, returns the value after the write. Between
+  a write and a read that are accepted together the order is therefore write
+  first.
+* No handshake completes while either domain is in reset: every ready signal is
+  low from the first ``axi_clk`` edge at which the core's reset request or the
+  AXI reset is seen until the first edge after both are released (see the
+  specification, Resets). A response owed before a core reset is still given.
+  The AXI reset returns the handshake to idle and drops any response owed.
+
+Registers
+---------
+
+Offsets are from the block's base. Reset values are those after a core reset;
+an AXI reset alone changes no register.
+
+======  ======================  ======  ===========  =================================================
+Offset  Name                    Access  Reset        Fields
+======  ======================  ======  ===========  =================================================
+0x000   ID                      RO      0x53444901   Block identifier and version
+0x004   CTRL                    RW      0x00000001   [0] ENABLE: the lock machine searches
+0x008   FRAME                   RW      0x00000800   [15:4] CODEWORD_LENGTH / 16 (bits 3:0 read 0)
+0x00C   DETECT_THRESHOLD        RW      8 x T        [8:0] score that makes a candidate
+0x010   VERIFY_THRESHOLD        RW      6 x T        [8:0] score that verifies a candidate or keeps lock
+0x014   COUNTS                  RW      0x00000302   [3:0] VERIFY_COUNT, [11:8] MISS_LIMIT
+0x020   STATUS                  RO      0            [1:0] STATE, [2] LOCKED, [12:8] LOCK_OFFSET, [18:16] CANDIDATES
+0x024   IRQ_STATUS              RW1C    0            [0] LOCK_ACQUIRED, [1] LOCK_LOST, [2] MARKER_MISSED, [3] CANDIDATE_OVERFLOW
+0x028   IRQ_ENABLE              RW      0            [3:0] one bit for each cause
+0x030   MARKER_COUNT            RO, WC  0            [31:0] markers hit in lock (strobes), wraps
+0x034   MISS_COUNT              RO, WC  0            [15:0] markers missed in lock, saturates
+0x038   LOCK_LOST_COUNT         RO, WC  0            [15:0] locks lost by misses, saturates
+0x03C   FALSE_CANDIDATE_COUNT   RO, WC  0            [15:0] candidates dropped at a failed verify, saturates
+0x040   OVERFLOW_COUNT          RO, WC  0            [15:0] detections lost to a full candidate list, saturates
+0x044   ERASURE_COUNT           RO, WC  0            [15:0] cycles with ``slot_valid`` low, saturates
+0x048   PARAMS                  RO      T            [5:0] MARKER_TAPS
+======  ======================  ======  ===========  =================================================
+
+``T`` is MARKER_TAPS. RW1C bits are cleared by writing 1. WC counters are cleared
+by any write with a strobe set. Unused bits read 0.
+
+* CTRL and FRAME: any write (even of the same value) restarts the lock machine
+  in search with an empty candidate list and drops a lock without counting it
+  as lost. A CODEWORD_LENGTH field of 0 is stored as 1 (16 symbols).
+* DETECT_THRESHOLD, VERIFY_THRESHOLD and COUNTS take effect at the next
+  decision of the lock machine. A VERIFY_COUNT or MISS_LIMIT of 0 acts as 1. A
+  candidate whose hit count already reaches a lowered VERIFY_COUNT locks at its
+  next hit, and a lock whose miss count reaches a lowered MISS_LIMIT is lost at
+  its next miss.
+* STATUS.STATE: 0 SEARCH (no candidate), 1 VERIFY (one or more candidates),
+  2 LOCKED, 3 FLYWHEEL. LOCKED equals ``rng_lock``'s state in the lock machine,
+  which the port shows one cycle later. LOCK_OFFSET is the offset of the
+  current lock (held after a loss). CANDIDATES is the number in the list.
+* IRQ_STATUS: a cause set by an event in the same core cycle as a write that
+  clears it stays set (set wins). ``irq`` is an ``axi_clk`` flop that follows
+  the OR of IRQ_STATUS and IRQ_ENABLE, so it rises within two core cycles of
+  the cause.
+* Counters: an event in the same core cycle as a clear is counted after the
+  clear (the counter reads 1). Events are counted on ``core_clk``, so events in
+  adjacent cycles and in either phase of ``axi_clk`` are all counted.
+* ERASURE_COUNT counts cycles with ``slot_valid`` low while the core is out of
+  reset, locked or not.
+
+Decoder port
+------------
+
+``dec_symbol``, ``dec_valid`` and ``dec_cw_start`` have no ready: the decoder
+buffers whole codewords. After a lock, ``dec_valid`` stays low until the first
+full codeword leaves, 3,840 payload symbols after the first payload symbol,
+and then is high for every payload symbol, low for every marker symbol period.
+``dec_cw_start`` marks the first symbol of each codeword. The exact cycle is
+given in the specification (Output framing): the symbol of visit ``v`` leaves
+12 cycles after the last slot of the payload symbol of visit ``v`` arrives.

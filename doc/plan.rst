@@ -1,0 +1,354 @@
+Anhinga-SDI specification
+=========================
+
+Anhinga-SDI finds the 32-symbol sync marker in the PPM slot stream from the
+detector front end, locks to it, aligns the slots to symbol boundaries and
+deinterleaves the payload for the SCPPM decoder. It is one flat block,
+``anhinga_sdi``, in sky130hd with the kit's 512x32 1RW+1R SRAMs. The core runs
+at 75 MHz (``core_clk``, 13.333 ns), one PPM symbol in and at most one symbol
+vector out every cycle, and never stalls. Registers are reached over AXI4-Lite
+on ``axi_clk`` (37.5 MHz), which is divided 2:1 from the source of ``core_clk``
+outside the block. The ports and registers are given in the interface
+specification (doc/interface.rst is its home in this repository, and it is
+cited below as *Interface*).
+
+Stream and frame format
+-----------------------
+
+Every ``core_clk`` cycle the front end presents one word of 20 slots on
+``slot_metric[79:0]``. Slot ``s`` of the word is ``slot_metric[4*s+3:4*s]``, a
+photon metric from 0 to 15, and slot 0 is the earliest in time. A PPM symbol
+is 20 consecutive slots: 16 signal slots (symbol slots 0 to 15) followed by 4
+guard slots (16 to 19). Symbol boundaries need not fall on word boundaries.
+
+When ``slot_valid`` is low in a cycle, the word of that cycle is an erased
+symbol period: its 20 metrics are taken as zero everywhere in the block, and
+the frame timing goes on. The block counts every cycle, valid or not, as one
+symbol period. While the core domain is in reset the input is ignored and
+zero words are shifted in.
+
+A frame on the wire is the 32 marker symbols followed by ``CODEWORD_LENGTH``
+payload symbols (a multiple of 16 from 16 to 65,520, set in the FRAME
+register), so the marker spacing is ``F = 32 + CODEWORD_LENGTH`` symbol
+periods. The transmitter inserts the marker after its interleaver.
+
+Slot offset
+~~~~~~~~~~~
+
+The slot offset ``o`` (0 to 19) of the stream is the slot of the input word in
+which symbols begin. A symbol at offset ``o`` that begins in word ``n`` takes
+slots ``o`` to 19 of word ``n`` and then slots 0 to ``o - 1`` of word ``n + 1``.
+At offset 0 a symbol is exactly one word. This is the only definition of the
+offset; the correlator, the aligner, the registers and the reference model all
+use it.
+
+For a marker whose symbol 0 begins in word ``b``, the *marker's last word*
+``t`` is the word that holds the last slot of marker symbol 31: ``t = b + 31``
+at offset 0 and ``t = b + 32`` at offsets 1 to 19. The cycle in which word
+``t`` is on ``slot_metric`` is the marker's *detection cycle*.
+
+The sync marker
+~~~~~~~~~~~~~~~
+
+Marker symbol ``k`` (0 to 31) carries its pulse in signal slot ``P[k]``::
+
+   P = 8 7 5 3 0 6 13 1 6 15 15 3 0 10 0 4 7 13 1 10 8 2 13 13 7 15 9 14 15 9 4 2
+
+The sequence was chosen by the reference model (``model/marker.py``) as the
+best of 4,000 random draws (seed 7) for low sidelobes. With the marker alone in
+an otherwise empty stream, the taps of the last ``MARKER_TAPS`` symbols
+coincide with at most 4 pulses at any slot shift other than zero, for every
+``MARKER_TAPS`` from 16 to 32, against ``MARKER_TAPS`` at zero shift.
+
+Correlator and peak select
+--------------------------
+
+``MARKER_TAPS`` (``T``, 16 to 32) is the number of marker symbols summed: the
+last ``T`` symbols, ``k = 32 - T`` to 31. For each cycle ``t`` and offset ``o``
+the score ``S(t, o)`` is the sum of the metrics at the pulse slots of a marker
+whose last word is ``t``. With ``m(w, s)`` the metric of slot ``s`` of word
+``w`` (zero for an erased word)::
+
+   S(t, 0) = sum over k of m(t - 31 + k, P[k])
+   S(t, o) = sum over k of m(t - 32 + k + c, (o + P[k]) - 20 c)     for o = 1 .. 19,
+             where c = 1 if o + P[k] >= 20, else c = 0
+
+Scores are 9 bits (at most 15 T). Note that offset 0 is taken one word earlier
+than offsets 1 to 19, so that every score is complete in the cycle in which its
+own last marker slot arrives, and the latency is the same at every offset. The
+20 scores of one cycle therefore cover marker positions one slot apart over
+20 consecutive slots (offsets 1 to 19 of a marker that began in word ``t - 32``
+and offset 0 of one that began in word ``t - 31``).
+
+Peak select gives, for each cycle, the best score ``B(t)``, the maximum of
+``S(t, o)`` over ``o``, and the best offset ``O(t)``, the lowest ``o`` that
+reaches it. It also gives the *probe score* ``S(t, q)`` at the offset ``q``
+that the lock machine names for that cycle.
+
+Lock machine
+------------
+
+The lock machine sees ``B(t)``, ``O(t)`` and the probe score for each cycle
+``t`` in order, and decides with the registers DETECT_THRESHOLD, VERIFY_THRESHOLD,
+VERIFY_COUNT and MISS_LIMIT (*Interface*, Registers). A value of 0 in
+VERIFY_COUNT or MISS_LIMIT acts as 1.
+
+Search and verify
+~~~~~~~~~~~~~~~~~
+
+Out of lock the machine keeps a list of up to four candidates. A candidate has
+an offset, a score, a due cycle (the next cycle at which its marker is
+expected), a hit count and an age.
+
+In each cycle ``t``, in this order:
+
+1. If a candidate is due at ``t``, its probe score ``S(t, offset)`` is compared
+   with VERIFY_THRESHOLD. At or above it, the hit count rises by one; if the
+   count then reaches VERIFY_COUNT the block locks at that offset with ``t`` as
+   the detection cycle, and the list is cleared. Otherwise its due cycle moves
+   on by ``F``. Below the threshold the candidate is dropped (a false candidate,
+   counted in FALSE_CANDIDATE_COUNT). At most one candidate can be due in a
+   cycle.
+2. A detection is ``B(t) >= DETECT_THRESHOLD`` in a cycle in which no candidate
+   was due. If a *young* candidate exists (hit count 0 and first detected less
+   than 32 cycles before ``t``), a detection with a higher score than its own
+   replaces its offset, score and due cycle (``t + F``), and any other detection
+   is ignored. Otherwise the detection enters the lowest free place of the
+   list with hit count 0 and due cycle ``t + F``. With the list full it is
+   lost, counted in OVERFLOW_COUNT, and raises the CANDIDATE_OVERFLOW cause.
+
+The young window stops a sidelobe one slot before the true marker, which
+completes one cycle earlier, from winning the lock against the higher peak.
+Only a surviving candidate can make lock.
+
+Lock and flywheel
+~~~~~~~~~~~~~~~~~
+
+In lock the list is not used and detections are ignored. The marker is due every
+``F`` cycles at the lock offset. At each due cycle the probe score at the lock
+offset is compared with VERIFY_THRESHOLD. A hit clears the miss count and the
+state is LOCKED. A miss raises the miss count (MISS_COUNT, MARKER_MISSED) and
+the state is FLYWHEEL, and the frame timing goes on unchanged. When the miss
+count reaches MISS_LIMIT the lock is lost (LOCK_LOST_COUNT, LOCK_LOST) and the
+machine returns to search with an empty list.
+
+The STATUS register shows SEARCH (empty list), VERIFY (one or more candidates),
+LOCKED or FLYWHEEL. A write to CTRL or FRAME restarts the machine in search with
+an empty list and drops any lock without counting it as lost. With
+CTRL.ENABLE low the machine stays in search and takes no detections.
+
+Marker strobe and its latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rng_strobe`` is high for one cycle for the marker that makes lock and for
+every hit in lock or flywheel. ``rng_lock`` rises with the strobe of the marker
+that makes lock and falls in the cycle in which the strobe of the losing
+marker would have been. Both are high in cycle ``t + 7`` for a marker whose
+detection cycle is ``t``, at every offset and for every marker. The ranging
+unit subtracts these 7 cycles from its time tags.
+
+============  ===========================================================
+Cycle         Stage
+============  ===========================================================
+t             Last marker word on ``slot_metric``
+t + 1         Word captured in window word 0
+t + 2         Segment sums: each offset's taps summed within each window quarter
+t + 3         Tree sums: the four segment sums of each offset give its score
+t + 4         Peak select, best of each group of five offsets, and the probe score
+t + 5         Peak select, best offset and score, ties to the lower offset
+t + 6         Lock machine state and candidate list
+t + 7         ``rng_strobe`` and ``rng_lock`` output flops
+============  ===========================================================
+
+Slot aligner
+------------
+
+In lock, payload symbol ``i`` of a frame whose marker has detection cycle ``t``
+ends in word ``t + 1 + i``, at every offset, for ``i`` from 0 to
+``CODEWORD_LENGTH - 1``. The aligner takes that word and the one before it as a
+40-slot pair (older word first) and takes slots ``r`` to ``r + 19`` of the pair,
+with ``r = o`` for offsets 1 to 19 and ``r = 20`` for offset 0. It drops the
+four guard slots and gives a 64-bit symbol vector in which bits
+``4*s+3:4*s`` are signal slot ``s``. Marker symbols are removed here. Out of
+lock nothing goes on to the deinterleaver.
+
+Deinterleaver
+-------------
+
+The deinterleaver advances only on payload symbols. It counts *visits* ``v``
+from 0 at the first payload symbol after the marker that made lock, and the
+count goes on across frames (flywheeled frames included) until the lock is
+lost or the machine restarts. Visit ``v`` goes to branch ``j = v mod 16``.
+Branch ``j`` delays by exactly ``(15 - j) x 16`` of its own visits, the
+transmitter's interleaver by ``j x 16``, so every symbol is delayed by 240
+visits, which is 3,840 payload symbols. The storage is 1,920 symbol vectors.
+
+Branches 0 to 14 are circular buffers of ``(15 - j) x 16 + 1`` words. At each
+visit the new vector is written at the branch's write pointer on port 0, the
+next word is read on port 1, and the pointer moves on. A read never meets a
+write at the same address. Branch 15 has no delay and goes through flops that
+match the read pipeline. The branches sit in four banks of two macros (bits
+63:32 in the upper macro, 31:0 in the lower):
+
+====  =================  =====
+Bank  Branches           Words
+====  =================  =====
+0     0, 1, 14           483
+1     2, 3, 12, 13       484
+2     4, 5, 10, 11       484
+3     6, 7, 8, 9         484
+====  =================  =====
+
+Over 16 visits the banks are used in the order 0 0 1 1 2 2 3 3 3 3 2 2 1 1 0
+(and branch 15 in flops), so at most one bank is busy in a cycle and the other
+three are deselected with their clocks gated. Read data comes after the
+falling edge, so each macro's ``dout1`` is captured at the next rising edge by
+flops beside its pins, enabled by the bank select delayed by one cycle. The
+4:1 select uses the bank select delayed by two cycles, because the last read of
+a bank's run (branches 1, 3, 5, 9, 11 and 13) is captured in a cycle in which
+another bank is selected.
+
+Output framing
+~~~~~~~~~~~~~~
+
+Let ``c`` be the cycle in which the last slot of visit ``v``'s payload symbol
+is on ``slot_metric``. In cycle ``c + 12``:
+
+* ``dec_valid`` is high if ``v >= 3840``, and ``dec_symbol`` then carries the
+  deinterleaved symbol ``v - 3840``, which is the payload symbol of visit
+  ``v - 256 x (15 - j)`` with ``j = v mod 16``;
+* ``dec_cw_start`` is high if ``v >= 3840`` and ``(v - 3840)`` is a multiple of
+  ``CODEWORD_LENGTH``.
+
+In every other cycle ``dec_valid`` and ``dec_cw_start`` are low and
+``dec_symbol`` is zero. The marker cycles of each frame are such cycles. SRAM
+contents are never reset, which is safe because no read before visit 3,840
+reaches the output.
+
+Throughput: every cycle is one symbol period accounted for, either a payload
+symbol (delivered with a delay) or a marker symbol (removed), so the block
+accounts for one symbol per cycle at 75 MHz: 1.5 Gslot/s in and 300 Mb/s of
+coded symbols out (16 slots of 4 bits per payload symbol, less the markers).
+
+Clocks, resets and modes
+------------------------
+
+=========  ===========  ==========  ==============================================
+Clock      Port         Period      Use
+=========  ===========  ==========  ==============================================
+core_clk   core_clk     13.333 ns   Datapath, SRAMs, lock machine, registers
+axi_clk    axi_clk      26.666 ns   AXI4-Lite handshake, read data, ``irq``
+=========  ===========  ==========  ==============================================
+
+The rising edges of ``axi_clk`` coincide with every second rising edge of
+``core_clk``. Every path between the two is timed, and the two trees are built
+to the same insertion delay.
+
+Register transfers between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration, status, counters and interrupt causes are ``core_clk`` flops in
+``core_regs``. ``axi_regs`` holds the AXI handshake, the held write address,
+data and strobes, a write toggle and the read data register. A write accepted
+at an ``axi_clk`` edge flips the write toggle at that edge; ``core_regs``
+compares the toggle with its own copy at each ``core_clk`` edge and applies the
+write at the first edge that sees them differ, 13.333 ns after the accepting
+edge, exactly once. A read accepted at an ``axi_clk`` edge loads the read data
+register at the next ``axi_clk`` edge from the core flops. A read accepted in
+the same cycle as a write, or later, therefore returns the value after the
+write. While either domain is in reset, the core's copy follows the toggle, so
+no write is applied from a toggle that a reset left behind.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset port, which reaches only a two-flop
+synchronizer (``reset_sync``) on its own clock. The synchronizer's output is
+the domain's *reset request*, asserted and released on the domain's clock edge.
+
+* AXI domain: the request resets the AXI handshake flops directly. An AXI
+  reset alone clears only the handshake; the configuration, counters and lock
+  are kept.
+* Core domain: the request drops the AXI ready signals at the next
+  ``axi_clk`` edge, and the core's own reset is asserted four ``core_clk``
+  cycles after the request, so that every write accepted before the ready
+  signals fell has reached ``core_regs``. The core reset returns the
+  configuration to its defaults, clears the counters and causes, and restarts
+  the lock machine, aligner and deinterleaver. It is released four cycles after
+  the request is released, and the ready signals rise again at the first
+  ``axi_clk`` edge after that. A write accepted before the request is applied
+  and then cleared by the reset, and its response is OKAY.
+* The AXI port accepts no transfer while either domain is in reset (its reset
+  request or the core reset asserted). A response owed before a core reset is
+  still given.
+
+=============  ====================  ===================================================
+Reset          Minimum low time      What it must clear
+=============  ====================  ===================================================
+core_rst_n     48 core_clk cycles    Synchronizer (2), request delay (4), the window and
+                                     detection pipeline, aligner and deinterleaver pipes
+                                     (at most 45 cycles of flops without reset, flushed
+                                     with zeros)
+axi_rst_n      4 axi_clk cycles      Synchronizer (2) and the AXI handshake
+=============  ====================  ===================================================
+
+The datapath flops (window, correlator, peak select, aligner, read capture)
+have no reset. They are flushed with zero words while the core reset is held,
+which is why the core reset has its long minimum length.
+
+Modes, scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======  ==============================================  ================================
+Mode    Clocks                                          Held by case analysis
+======  ==============================================  ================================
+func    core_clk 13.333 ns, axi_clk 26.666 ns           ``scan_mode`` = 0, ``scan_en`` = 0
+shift   both 40 ns (25 MHz)                             ``scan_mode`` = 1, ``scan_en`` = 1
+======  ==============================================  ================================
+
+Every flop except the synchronizers' first stages is a scan flop. There are
+eight chains, split by clock so that no lockup latch is needed: chains 0 to 6
+on ``core_clk`` and chain 7 on ``axi_clk``, from ``scan_in[k]`` to
+``scan_out[k]``. They are stitched by location after the first global
+placement. In scan mode each reset port bypasses its synchronizer and drives
+the domain's resets directly, so shifting through the synchronizer resets
+nothing, and the SRAMs are deselected.
+
+Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``, with
+``scan_en`` on the test enable) sit on each SRAM bank and its read capture
+(bank select), the candidate list, and the register groups that have a write
+enable. The window has no clock gate: it shifts in every cycle, because an
+erased symbol period must still move the frame timing on.
+
+Power grid
+----------
+
+The block's metal stops at met4. The grid has met1 rails and vertical met4
+straps, which are the block's supply pins for the top level's met5 grid, with
+met3 where the channels need it. The SRAMs' supply rings lie inside their
+outline on met3 and met4, walled off in the kit's abstract view by a thin
+obstruction. The macro's layout has no metal between its edge and the rings at
+the ring corners, so the flow reads a run-time copy of the abstract view that
+opens those corridors only, and met3 stubs from our met4 straps in the side
+channels reach the rings (``vssd1`` also directly on met4). DRC and LVS on the
+real layout check every join. For static IR drop each SRAM is modelled at
+4 mW, and the supplies are fed only where the top level's met5 straps cross
+ours (horizontal met5 straps every 180 um are assumed). The limit is 3% of the
+supply on each rail. This block has no lower level to share it with.
+
+Floorplan
+---------
+
+Utilization, here and in the targets, is the standard-cell area (taps, clock
+tree and repair buffers included, fill and decap excluded) over the core area
+that the macros do not cover: 42% in rev A and 48% in rev B. The sign-off
+command's own utilisation figure counts macros over the bounding box and is not
+this target. The project's script measures ours.
+
+The outline is an L whose notch at the northeast holds the ranging unit. The
+eight macros form four columns by two rows across the south arm, one bank per
+column, with the high word in the upper row, every macro mirrored about x so
+that its write port faces north and its read port south. The west arm stands
+over columns 0 and 1 and holds the logic in the order of the data flow from
+north to south. The outline's dimensions are derived in the floorplan section
+of the flow once the first netlist is placed, and are fixed at RTL freeze.
