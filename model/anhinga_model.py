@@ -1,0 +1,393 @@
+"""Bit-accurate reference model of anhinga_sdi, cycle by cycle at its ports."""
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from marker import MARKER, MARKER_LENGTH, SIGNAL_SLOTS, SLOTS
+
+STROBE_LATENCY = 7
+OUTPUT_LATENCY = 12
+YOUNG_CYCLES = 32
+CANDIDATE_PLACES = 4
+BRANCHES = 16
+BRANCH_STEP = 16
+PRIMING_VISITS = (BRANCHES - 1) * BRANCH_STEP * BRANCHES
+
+SEARCH, VERIFY, LOCKED, FLYWHEEL = 0, 1, 2, 3
+
+# Register offsets
+ID = 0x000
+CTRL = 0x004
+FRAME = 0x008
+DETECT_THRESHOLD = 0x00C
+VERIFY_THRESHOLD = 0x010
+COUNTS = 0x014
+STATUS = 0x020
+IRQ_STATUS = 0x024
+IRQ_ENABLE = 0x028
+MARKER_COUNT = 0x030
+MISS_COUNT = 0x034
+LOCK_LOST_COUNT = 0x038
+FALSE_CANDIDATE_COUNT = 0x03C
+OVERFLOW_COUNT = 0x040
+ERASURE_COUNT = 0x044
+PARAMS = 0x048
+
+ID_VALUE = 0x53444901
+COUNTERS = (MISS_COUNT, LOCK_LOST_COUNT, FALSE_CANDIDATE_COUNT,
+            OVERFLOW_COUNT, ERASURE_COUNT)
+
+# Interrupt causes
+LOCK_ACQUIRED = 1 << 0
+LOCK_LOST = 1 << 1
+MARKER_MISSED = 1 << 2
+CANDIDATE_OVERFLOW = 1 << 3
+
+
+def merge(old, data, strobes):
+    for lane in range(4):
+        if strobes >> lane & 1:
+            mask = 0xFF << (8 * lane)
+            old = (old & ~mask) | (data & mask)
+    return old
+
+
+def scores(metrics, marker_taps):
+    """S(t, o) for every cycle t and offset o, shape (cycles, 20)."""
+    cycles = metrics.shape[0]
+    lead = MARKER_LENGTH + 1
+    padded = np.zeros((cycles + lead, SLOTS), dtype=np.int32)
+    padded[lead:] = metrics
+    result = np.zeros((cycles, SLOTS), dtype=np.int32)
+
+    for k in range(MARKER_LENGTH - marker_taps, MARKER_LENGTH):
+        pulse = MARKER[k]
+
+        # Offset 0 is one word later than the others
+        start = lead - 31 + k
+        result[:, 0] += padded[start:start + cycles, pulse]
+
+        for offset in range(1, SLOTS):
+            slot = offset + pulse
+            carry = 1 if slot >= SLOTS else 0
+            start = lead - 32 + k + carry
+            result[:, offset] += padded[start:start + cycles, slot - SLOTS * carry]
+
+    return result
+
+
+def pack(slots):
+    value = 0
+    for s, metric in enumerate(slots):
+        value |= int(metric) << (4 * s)
+    return value
+
+
+@dataclass
+class Candidate:
+    offset: int
+    score: int
+    due: int
+    first: int
+    hits: int = 0
+
+
+@dataclass
+class Result:
+    rng_strobe: np.ndarray
+    rng_lock: np.ndarray
+    dec_valid: np.ndarray
+    dec_cw_start: np.ndarray
+    dec_symbol: list
+    events: list = field(default_factory=list)
+    locks: list = field(default_factory=list)
+    visits: list = field(default_factory=list)
+
+
+class Deinterleaver:
+    """Branches 0 to 14 as circular buffers, branch 15 straight through."""
+
+    def __init__(self):
+        self.buffers = [[None] * ((BRANCHES - 1 - j) * BRANCH_STEP + 1)
+                        for j in range(BRANCHES - 1)]
+        self.pointers = [0] * (BRANCHES - 1)
+        self.visit = 0
+
+    def restart(self):
+        # Memory contents are kept, as in the macros
+        self.pointers = [0] * (BRANCHES - 1)
+        self.visit = 0
+
+    def step(self, symbol):
+        branch = self.visit % BRANCHES
+        if branch == BRANCHES - 1:
+            out = symbol
+        else:
+            buffer = self.buffers[branch]
+            pointer = self.pointers[branch]
+            buffer[pointer] = symbol
+            pointer = (pointer + 1) % len(buffer)
+            out = buffer[pointer]
+            self.pointers[branch] = pointer
+        visit = self.visit
+        self.visit += 1
+        return visit, out
+
+
+class AnhingaModel:
+
+    def __init__(self, marker_taps=24, young_rule=True):
+        if not 16 <= marker_taps <= 32:
+            raise ValueError("MARKER_TAPS must be 16 to 32")
+        self.marker_taps = marker_taps
+        self.young_rule = young_rule
+        self.reset()
+
+    # Registers
+
+    def reset(self):
+        self.enable = 1
+        self.codeword_length = 0x80 * 16
+        self.detect_threshold = 8 * self.marker_taps
+        self.verify_threshold = 6 * self.marker_taps
+        self.verify_count = 2
+        self.miss_limit = 3
+        self.irq_status = 0
+        self.irq_enable = 0
+        self.marker_count = 0
+        self.lock_offset = 0
+        self.counters = dict.fromkeys(COUNTERS, 0)
+        self.deinterleaver = Deinterleaver()
+        self.restart()
+
+    def restart(self):
+        self.state = SEARCH
+        self.candidates = [None] * CANDIDATE_PLACES
+        self.lock_due = None
+        self.frame_marker = None
+        self.miss = 0
+        self.deinterleaver.restart()
+
+    @property
+    def frame_spacing(self):
+        return MARKER_LENGTH + self.codeword_length
+
+    def read(self, address):
+        address &= 0xFFC
+        if address == ID:
+            return ID_VALUE
+        if address == CTRL:
+            return self.enable
+        if address == FRAME:
+            return (self.codeword_length // 16) << 4
+        if address == DETECT_THRESHOLD:
+            return self.detect_threshold
+        if address == VERIFY_THRESHOLD:
+            return self.verify_threshold
+        if address == COUNTS:
+            return self.verify_count | self.miss_limit << 8
+        if address == STATUS:
+            locked = 1 if self.state in (LOCKED, FLYWHEEL) else 0
+            present = sum(c is not None for c in self.candidates)
+            return self.state | locked << 2 | self.lock_offset << 8 | present << 16
+        if address == IRQ_STATUS:
+            return self.irq_status
+        if address == IRQ_ENABLE:
+            return self.irq_enable
+        if address == MARKER_COUNT:
+            return self.marker_count
+        if address in self.counters:
+            return self.counters[address]
+        if address == PARAMS:
+            return self.marker_taps
+        return 0
+
+    def write(self, address, data, strobes=0xF):
+        address &= 0xFFC
+        if strobes == 0:
+            return
+
+        if address == CTRL:
+            self.enable = merge(self.enable, data, strobes) & 1
+            self.restart()
+        elif address == FRAME:
+            field = merge(self.read(FRAME), data, strobes) >> 4 & 0xFFF
+            self.codeword_length = max(field, 1) * 16
+            self.restart()
+        elif address == DETECT_THRESHOLD:
+            self.detect_threshold = merge(self.detect_threshold, data, strobes) & 0x1FF
+        elif address == VERIFY_THRESHOLD:
+            self.verify_threshold = merge(self.verify_threshold, data, strobes) & 0x1FF
+        elif address == COUNTS:
+            value = merge(self.read(COUNTS), data, strobes)
+            self.verify_count = value & 0xF
+            self.miss_limit = value >> 8 & 0xF
+        elif address == IRQ_STATUS:
+            if strobes & 1:
+                self.irq_status &= ~data & 0xF
+        elif address == IRQ_ENABLE:
+            self.irq_enable = merge(self.irq_enable, data, strobes) & 0xF
+        elif address == MARKER_COUNT:
+            self.marker_count = 0
+        elif address in self.counters:
+            self.counters[address] = 0
+
+    def count(self, address):
+        self.counters[address] = min(self.counters[address] + 1, 0xFFFF)
+
+    # Lock machine, one decision per detection cycle
+
+    def decide(self, t, best, best_offset, row):
+        """Returns (strobe, event name or None)."""
+        if self.state in (LOCKED, FLYWHEEL):
+            return self.decide_locked(t, row)
+
+        due = [c for c in self.candidates if c is not None and c.due == t]
+        assert len(due) <= 1, f"two candidates due in cycle {t}"
+
+        if due:
+            candidate = due[0]
+            place = self.candidates.index(candidate)
+            if row[candidate.offset] >= self.verify_threshold:
+                candidate.hits += 1
+                if candidate.hits >= max(self.verify_count, 1):
+                    self.lock(t, candidate.offset)
+                    return True, "lock"
+                candidate.due += self.frame_spacing
+                return False, "hit"
+            self.candidates[place] = None
+            self.count(FALSE_CANDIDATE_COUNT)
+            self.settle_state()
+            return False, "false_candidate"
+
+        if not self.enable or best < self.detect_threshold:
+            return False, None
+
+        young = [c for c in self.candidates
+                 if c is not None and c.hits == 0 and t - c.first < YOUNG_CYCLES]
+        if self.young_rule and young:
+            assert len(young) == 1
+            if best > young[0].score:
+                young[0].offset = best_offset
+                young[0].score = best
+                young[0].due = t + self.frame_spacing
+                return False, "replace"
+            return False, "ignored"
+
+        if None in self.candidates:
+            place = self.candidates.index(None)
+            self.candidates[place] = Candidate(best_offset, best, t + self.frame_spacing, t)
+            self.state = VERIFY
+            return False, "candidate"
+
+        self.count(OVERFLOW_COUNT)
+        self.irq_status |= CANDIDATE_OVERFLOW
+        return False, "overflow"
+
+    def settle_state(self):
+        present = any(c is not None for c in self.candidates)
+        self.state = VERIFY if present else SEARCH
+
+    def lock(self, t, offset):
+        self.candidates = [None] * CANDIDATE_PLACES
+        self.state = LOCKED
+        self.lock_offset = offset
+        self.lock_due = t + self.frame_spacing
+        self.frame_marker = t
+        self.miss = 0
+        self.deinterleaver.restart()
+        self.marker_count = (self.marker_count + 1) & 0xFFFFFFFF
+        self.irq_status |= LOCK_ACQUIRED
+
+    def decide_locked(self, t, row):
+        if t != self.lock_due:
+            return False, None
+
+        self.lock_due += self.frame_spacing
+        if row[self.lock_offset] >= self.verify_threshold:
+            self.miss = 0
+            self.state = LOCKED
+            self.frame_marker = t
+            self.marker_count = (self.marker_count + 1) & 0xFFFFFFFF
+            return True, "marker_hit"
+
+        self.miss += 1
+        self.count(MISS_COUNT)
+        self.irq_status |= MARKER_MISSED
+        if self.miss >= max(self.miss_limit, 1):
+            self.count(LOCK_LOST_COUNT)
+            self.irq_status |= LOCK_LOST
+            self.state = SEARCH
+            self.candidates = [None] * CANDIDATE_PLACES
+            self.lock_due = None
+            self.frame_marker = None
+            return False, "lock_lost"
+
+        self.state = FLYWHEEL
+        self.frame_marker = t
+        return False, "marker_missed"
+
+    # Aligner
+
+    def align(self, metrics, word):
+        older = metrics[word - 1] if word >= 1 else np.zeros(SLOTS, dtype=np.int32)
+        pair = np.concatenate((older, metrics[word]))
+        start = SLOTS if self.lock_offset == 0 else self.lock_offset
+        return pack(pair[start:start + SIGNAL_SLOTS])
+
+    # Whole run
+
+    def run(self, valid, metrics):
+        """valid: (cycles,) of 0/1, metrics: (cycles, 20) of 0..15."""
+        valid = np.asarray(valid, dtype=np.int32)
+        metrics = np.where(valid[:, None] != 0, np.asarray(metrics, dtype=np.int32), 0)
+        cycles = len(valid)
+
+        table = scores(metrics, self.marker_taps)
+        best = table.max(axis=1)
+        best_offset = table.argmax(axis=1)
+
+        result = Result(
+            rng_strobe=np.zeros(cycles, dtype=np.int32),
+            rng_lock=np.zeros(cycles, dtype=np.int32),
+            dec_valid=np.zeros(cycles, dtype=np.int32),
+            dec_cw_start=np.zeros(cycles, dtype=np.int32),
+            dec_symbol=[0] * cycles,
+        )
+
+        for t in range(cycles):
+            if not valid[t]:
+                self.count(ERASURE_COUNT)
+
+            strobe, event = self.decide(t, int(best[t]), int(best_offset[t]), table[t])
+            if event:
+                result.events.append((t, event, int(best[t]), int(best_offset[t])))
+            if event == "lock":
+                result.locks.append((t, self.lock_offset))
+
+            shown = t + STROBE_LATENCY
+            if shown < cycles:
+                result.rng_strobe[shown] = int(strobe)
+                result.rng_lock[shown] = int(self.state in (LOCKED, FLYWHEEL))
+
+            # Payload symbol i of the frame ends in word marker + 1 + i
+            if self.frame_marker is None:
+                continue
+            index = t - self.frame_marker - 1
+            if not 0 <= index < self.codeword_length:
+                continue
+
+            symbol = self.align(metrics, t)
+            visit, out = self.deinterleaver.step(symbol)
+            result.visits.append((t, visit, symbol))
+
+            shown = t + OUTPUT_LATENCY
+            if visit >= PRIMING_VISITS and shown < cycles:
+                assert out is not None, f"visit {visit} reads an unwritten word"
+                result.dec_valid[shown] = 1
+                result.dec_symbol[shown] = out
+                if (visit - PRIMING_VISITS) % self.codeword_length == 0:
+                    result.dec_cw_start[shown] = 1
+
+        return result
