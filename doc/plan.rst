@@ -8,9 +8,8 @@ deinterleaves the payload for the SCPPM decoder. It is one flat block,
 at 75 MHz (``core_clk``, 13.333 ns), one PPM symbol in and at most one symbol
 vector out every cycle, and never stalls. Registers are reached over AXI4-Lite
 on ``axi_clk`` (37.5 MHz), which is divided 2:1 from the source of ``core_clk``
-outside the block. The ports and registers are given in the interface
-specification (doc/interface.rst is its home in this repository, and it is
-cited below as *Interface*).
+outside the block. The ports and registers are given in the *Anhinga-SDI
+interface* document, cited below as *Interface*.
 
 Stream and frame format
 -----------------------
@@ -54,7 +53,7 @@ Marker symbol ``k`` (0 to 31) carries its pulse in signal slot ``P[k]``::
 
    P = 8 7 5 3 0 6 13 1 6 15 15 3 0 10 0 4 7 13 1 10 8 2 13 13 7 15 9 14 15 9 4 2
 
-The sequence was chosen by the reference model (``model/marker.py``) as the
+The sequence was chosen by the reference model's marker search as the
 best of 4,000 random draws (seed 7) for low sidelobes. With the marker alone in
 an otherwise empty stream, the taps of the last ``MARKER_TAPS`` symbols
 coincide with at most 4 pulses at any slot shift other than zero, for every
