@@ -8,7 +8,11 @@
 module lock_fsm
   import anhinga_pkg::*;
 #(
+  // T is taken like every other detection module's, but nothing here
+  // depends on it.
+  /* verilator lint_off UNUSEDPARAM */
   parameter int T = 24
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic clk,
   input  logic rst_n,
