@@ -175,7 +175,7 @@ module deinterleaver (
     if (a_valid && a_branch == 4'd15) begin
       a_select[Banks] = 1'b1;
     end else if (a_valid) begin
-      a_select[branch_bank(a_branch)] = 1'b1;
+      a_select[3'(branch_bank(a_branch))] = 1'b1;
     end
   end
 
