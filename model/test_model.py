@@ -1,0 +1,149 @@
+"""Self-test of the reference model against properties of the specification."""
+
+import os
+
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+import sys
+import unittest
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from anhinga_model import AnhingaModel, DETECT_THRESHOLD, FRAME, VERIFY_THRESHOLD, scores
+from marker import MARKER, SIDELOBE_LIMIT, sidelobe
+from transmitter import Channel, Stream, Transmitter, clean_vector
+
+SIGNAL = 12
+TAPS = 24
+
+
+def clean_run(offset, codeword_length, frames, seed=1, young_rule=True, channel=None, config=()):
+    transmitter = Transmitter(codeword_length, seed=seed)
+    stream = Stream(channel or Channel(signal=SIGNAL, background=0.0, poisson=False), seed=seed)
+    stream.gap(offset)
+    stream.filler(transmitter, 20)
+    for _ in range(frames):
+        stream.frame(transmitter)
+    metrics = np.vstack((stream.render(), np.zeros((16, 20), dtype=np.int32)))
+
+    model = AnhingaModel(TAPS, young_rule=young_rule)
+    model.write(FRAME, codeword_length)
+    for address, data in config:
+        model.write(address, data)
+    result = model.run(np.ones(len(metrics), dtype=np.int32), metrics)
+    return transmitter, stream, result
+
+
+class MarkerTest(unittest.TestCase):
+
+    def test_sidelobes(self):
+        for taps in range(16, 33):
+            self.assertLessEqual(sidelobe(MARKER, taps), SIDELOBE_LIMIT, f"T={taps}")
+
+
+class ScoreTest(unittest.TestCase):
+
+    def test_scores_match_the_slot_stream(self):
+        # Marker at slot position 20 b + o, summed straight from the flat slot stream
+        rng = np.random.default_rng(3)
+        metrics = rng.integers(0, 16, size=(120, 20)).astype(np.int32)
+        table = scores(metrics, TAPS)
+        flat = np.concatenate((np.zeros(40 * 20, dtype=np.int32), metrics.reshape(-1)))
+        for t in range(40, 120):
+            for offset in range(20):
+                first_word = t - 31 if offset == 0 else t - 32
+                base = 40 * 20 + first_word * 20 + offset
+                expected = sum(int(flat[base + 20 * k + MARKER[k]]) for k in range(32 - TAPS, 32))
+                self.assertEqual(table[t, offset], expected, f"t={t} o={offset}")
+
+
+class StrobeTest(unittest.TestCase):
+
+    def test_strobe_at_t_plus_7_every_offset(self):
+        for offset in range(20):
+            with self.subTest(offset=offset):
+                _, stream, result = clean_run(offset, 64, 8)
+                markers = stream.detection_cycles()
+                strobes = [int(c) - 7 for c in np.nonzero(result.rng_strobe)[0]]
+                self.assertEqual(result.locks, [(markers[2], offset)])
+                self.assertEqual(strobes, markers[2:])
+                lock_cycles = np.nonzero(result.rng_lock)[0]
+                self.assertEqual(lock_cycles[0], markers[2] + 7)
+                self.assertTrue(result.rng_lock[markers[2] + 7:].all())
+
+
+class DeinterleaverTest(unittest.TestCase):
+    codeword_length = 256
+
+    @classmethod
+    def setUpClass(cls):
+        cls.runs = {offset: clean_run(offset, cls.codeword_length, 22) for offset in (0, 5, 19)}
+
+    def each_run(self):
+        runs = []
+        for offset, (transmitter, stream, result) in self.runs.items():
+            lock_cycle, _ = result.locks[0]
+            lock_frame = stream.detection_cycles().index(lock_cycle)
+            out = np.nonzero(result.dec_valid)[0]
+            runs.append((offset, transmitter, result, lock_cycle, lock_frame, out))
+        return runs
+
+    def test_delay_is_3840_payload_symbols(self):
+        for offset, _, result, lock_cycle, _, out in self.each_run():
+            with self.subTest(offset=offset):
+                visit_cycle = {v: c for c, v, _ in result.visits}
+                self.assertEqual(visit_cycle[0], lock_cycle + 1)
+                self.assertEqual(out[0], visit_cycle[3840] + 12)
+                self.assertFalse(result.dec_valid[:out[0]].any())
+
+    def test_codewords_recovered(self):
+        # Output n is data symbol n of the frame that made lock, 3,840 payload symbols on
+        for offset, transmitter, result, _, lock_frame, out in self.each_run():
+            with self.subTest(offset=offset):
+                first_data = lock_frame * self.codeword_length
+                self.assertGreaterEqual(len(out), 4 * self.codeword_length)
+                got = [result.dec_symbol[cycle] for cycle in out]
+                sent = [clean_vector(transmitter.data[first_data + n], SIGNAL) for n in range(len(out))]
+                wrong = [n for n in range(len(out)) if got[n] != sent[n]]
+                self.assertEqual(wrong, [], f"{len(wrong)} symbols wrong")
+
+    def test_codeword_start_every_codeword_length(self):
+        for offset, _, result, _, _, out in self.each_run():
+            with self.subTest(offset=offset):
+                starts = [n for n, cycle in enumerate(out) if result.dec_cw_start[cycle]]
+                self.assertEqual(starts, list(range(0, len(out), self.codeword_length)))
+
+    def test_quiet_outputs_are_zero(self):
+        for offset, _, result, _, _, _ in self.each_run():
+            with self.subTest(offset=offset):
+                quiet = result.dec_valid == 0
+                self.assertFalse(result.dec_cw_start[quiet].any())
+                self.assertTrue(all(result.dec_symbol[c] == 0 for c in np.nonzero(quiet)[0]))
+
+
+class YoungCandidateTest(unittest.TestCase):
+    """True marker at offset 1 with each pulse split 10 into its slot and 5 before it."""
+
+    def straddle(self, young_rule):
+        channel = Channel(background=0.0, poisson=False, straddle=(10, 5))
+        config = [(DETECT_THRESHOLD, 100), (VERIFY_THRESHOLD, 100)]
+        _, stream, result = clean_run(1, 256, 5, channel=channel, young_rule=young_rule, config=config)
+        return stream, result
+
+    def test_locks_at_offset_1(self):
+        stream, result = self.straddle(young_rule=True)
+        markers = stream.detection_cycles()
+        self.assertEqual(result.locks, [(markers[2], 1)])
+
+    def test_without_the_rule_locks_at_offset_0(self):
+        stream, result = self.straddle(young_rule=False)
+        markers = stream.detection_cycles()
+        self.assertEqual(result.locks, [(markers[2] - 1, 0)])
+
+
+if __name__ == "__main__":
+    unittest.main()
