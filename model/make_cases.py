@@ -250,6 +250,8 @@ def relock():
     require(case.lock_offsets() == [2, 13], f"relock: locks {case.lock_offsets()}")
     require(counts["marker_missed"] == 2 and counts["lock_lost"] == 1, f"relock: {counts}")
     require(codewords_out(case) >= 1, "relock: no codeword before the loss")
+    require(not case.result.dec_valid[event_cycle(case, "lock_lost"):].any(),
+            "relock: output after the loss")
     case.summary = (f"lock at offset 2, loss at cycle {event_cycle(case, 'lock_lost')}, "
                     f"lock at offset 13 in cycle {case.result.locks[1][0]}")
     return case
