@@ -1,0 +1,4 @@
+# anhinga_sdi
+
+include flow/flow.mk
+include tools/tools.mk

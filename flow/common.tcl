@@ -1,0 +1,47 @@
+# Shared by every stage of the flow
+
+set flow_dir $::env(FLOW_DIR)
+set top $::env(DESIGN_TOP)
+set_thread_count 8
+
+proc read_libraries {} {
+    read_liberty $::env(CELL_LIB)
+    read_liberty $::env(SRAM_LIB)
+}
+
+# Reads the constraints and fails where a query in them matches nothing.
+proc read_constraints {} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename $query loose_$query
+        proc $query {args} [string map [list QUERY $query] {
+            set found [loose_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "constraint matches nothing: QUERY $args"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $::env(FLOW_SDC)} message]
+    foreach query $queries {
+        rename $query {}
+        rename loose_$query $query
+    }
+    if {$failed} {
+        error $message
+    }
+}
+
+proc read_stage {name} {
+    read_libraries
+    read_db $::flow_dir/$name.odb
+    read_constraints
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc write_stage {name} {
+    write_db $::flow_dir/$name.odb
+}
+
+# Outline figures from flow/outline.py
+source $::env(OUTLINE_TCL)

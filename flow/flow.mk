@@ -1,0 +1,113 @@
+# Physical flow of anhinga_sdi, by stage. The recipes that run the tools are in tools/tools.mk.
+# A stage runs again when the content of its inputs changes, whatever their dates: each stage's
+# .inputs file holds their digests and is rewritten only when one of them differs.
+
+DESIGN_TOP ?= anhinga_sdi
+FLOW_DIR ?= build/flow
+SIGNOFF_CONFIG ?= signoff/anhinga_sdi.toml
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+
+# Kit views; the SRAM's own are run-time copies made by flow/macro_views.py
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TECH_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LEF := $(FLOW_DIR)/views/$(SRAM).lef
+SRAM_LIB := $(FLOW_DIR)/views/$(SRAM).lib
+
+# Design
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+FLOW_SDC := flow/anhinga_sdi.sdc
+NETLIST := $(FLOW_DIR)/synth/$(DESIGN_TOP).v
+
+# Floorplan settings: placed cell area that sizes the outline (first guess until RTL freeze),
+# how macros are told apart by name, and the reset ports whose synchronizers stay out of scan
+OUTLINE_CELL_AREA ?= 450000
+MACRO_BANK_PATTERN ?= g_bank\D*(\d+)
+MACRO_HIGH_PATTERN ?= u_high
+RESET_PORTS ?= core_rst_n axi_rst_n
+
+# Placement settings
+PLACE_DENSITY ?= 0.6
+
+export DESIGN_TOP FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIB SRAM_LEF SRAM_LIB RTL_FILES
+export FLOW_SDC NETLIST MACRO_BANK_PATTERN MACRO_HIGH_PATTERN RESET_PORTS PLACE_DENSITY
+export OUTLINE_TCL := $(FLOW_DIR)/outline.tcl
+export SDC_FILE := $(FUNC_SDC)
+export SYNTH_DIR := $(FLOW_DIR)/synth
+
+STAGES := 1_floorplan 2_macros 3_taps 4_pins 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_repair 10_detail_place
+COMMON_INPUTS := flow/common.tcl $(FLOW_SDC) $(FUNC_SDC) $(OUTLINE_TCL) $(SRAM_LIB) $(CELL_LIB) -- \
+                 '$(PLATFORM_DIR)' '$(MACRO_BANK_PATTERN)' '$(MACRO_HIGH_PATTERN)' '$(RESET_PORTS)' '$(PLACE_DENSITY)'
+
+.PHONY: views synth floorplan place-global place equivalence signoff-early signoff-grid floorplan-check flow-checks picture FORCE
+FORCE:
+
+# Stage targets
+views: $(SRAM_LEF) $(SRAM_LIB)
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/5_grid.odb
+place-global: $(FLOW_DIR)/8_scan_stitch.odb
+place: $(FLOW_DIR)/10_detail_place.odb
+
+$(SRAM_LEF) $(SRAM_LIB) &: flow/macro_views.py
+	python3 flow/macro_views.py --lef $(KIT_SRAM)/lef/$(SRAM).lef \
+	    --lib $(KIT_SRAM)/lib/$(SRAM)_TT_1p8V_25C.lib --out $(FLOW_DIR)/views
+
+$(OUTLINE_TCL): flow/outline.py FORCE
+	@mkdir -p $(FLOW_DIR)
+	python3 flow/outline.py --cell-area-um2 $(OUTLINE_CELL_AREA) --tcl $@.new > $(FLOW_DIR)/outline.txt
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_DIR)/synth.inputs: $(SRAM_LIB) FORCE
+	@python3 flow/stamp.py $@ tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF)
+
+# Each stage reads the previous stage's database.
+$(FLOW_DIR)/1_floorplan.inputs: $(NETLIST) $(OUTLINE_TCL) FORCE
+	@python3 flow/stamp.py $@ flow/1_floorplan.tcl $(NETLIST) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(COMMON_INPUTS)
+$(FLOW_DIR)/2_macros.inputs: $(FLOW_DIR)/1_floorplan.odb FORCE
+	@python3 flow/stamp.py $@ flow/2_macros.tcl $< $(COMMON_INPUTS)
+$(FLOW_DIR)/3_taps.inputs: $(FLOW_DIR)/2_macros.odb FORCE
+	@python3 flow/stamp.py $@ flow/3_taps.tcl $< $(COMMON_INPUTS)
+$(FLOW_DIR)/4_pins.inputs: $(FLOW_DIR)/3_taps.odb FORCE
+	@python3 flow/stamp.py $@ flow/4_pins.tcl $< $(COMMON_INPUTS)
+$(FLOW_DIR)/5_grid.inputs: $(FLOW_DIR)/4_pins.odb FORCE
+	@python3 flow/stamp.py $@ flow/5_grid.tcl $< $(COMMON_INPUTS)
+$(FLOW_DIR)/6_scan_swap.inputs: $(FLOW_DIR)/5_grid.odb FORCE
+	@python3 flow/stamp.py $@ flow/6_scan_swap.tcl $< $(COMMON_INPUTS)
+$(FLOW_DIR)/7_global_place.inputs: $(FLOW_DIR)/6_scan_swap.odb FORCE
+	@python3 flow/stamp.py $@ flow/7_global_place.tcl flow/regions.tcl $< $(COMMON_INPUTS)
+$(FLOW_DIR)/8_scan_stitch.inputs: $(FLOW_DIR)/7_global_place.odb FORCE
+	@python3 flow/stamp.py $@ flow/8_scan_stitch.tcl $< $(COMMON_INPUTS)
+$(FLOW_DIR)/9_repair.inputs: $(FLOW_DIR)/8_scan_stitch.odb FORCE
+	@python3 flow/stamp.py $@ flow/9_repair.tcl $< $(COMMON_INPUTS)
+$(FLOW_DIR)/10_detail_place.inputs: $(FLOW_DIR)/9_repair.odb FORCE
+	@python3 flow/stamp.py $@ flow/10_detail_place.tcl $< $(COMMON_INPUTS)
+
+# Checks of the placed design against the floorplan and scan targets
+FLOORPLAN_CHECK_DEF ?= $(FLOW_DIR)/$(DESIGN_TOP).placed.def
+floorplan-check:
+	python3 scripts/floorplan_check.py --def $(FLOORPLAN_CHECK_DEF) --outline $(OUTLINE_TCL) \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --chains $(FLOW_DIR)/scan_chains.txt \
+	    --flow-settings flow/common.tcl flow/4_pins.tcl flow/5_grid.tcl
+
+flow-checks: $(FLOW_DIR)/10_detail_place.odb
+	python3 scripts/utilization.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def --lef $(CELL_LEF) --lef $(SRAM_LEF)
+	python3 scripts/west_arm.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def --outline $(OUTLINE_TCL) \
+	    --lef $(CELL_LEF) --lef $(SRAM_LEF)
+
+# Sign-off's early check on the DEF of the flow through global placement, and its grid and macro checks
+signoff-early: $(FLOW_DIR)/8_scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/$(DESIGN_TOP).global.def
+
+signoff-grid: $(FLOW_DIR)/10_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --only grid,macros --out build/signoff-runs/grid
+
+# Picture of the placed block
+picture: doc/$(DESIGN_TOP)_placed.png
+doc/$(DESIGN_TOP)_placed.png: $(FLOW_DIR)/10_detail_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
