@@ -79,8 +79,9 @@ We made these choices, and the RTL must agree with them for the cases to pass:
   with the next cycle.
 * The payload after the marker that loses lock is not delivered. The payload of
   a flywheeled frame is delivered.
-* The cases use MARKER_TAPS = 24, the planned value. The case files carry no
-  MARKER_TAPS, so the cases must be generated again if it changes.
+* The cases use MARKER_TAPS = 32, the value fixed from the first synthesis.
+  The case files carry no MARKER_TAPS, so the cases must be generated again if
+  it changes.
 
 Transmitter and channel
 -----------------------
@@ -176,7 +177,7 @@ offset_4   0x406   1           9       0     0     0      0         0
 offset_5   0x506   1           9       0     0     0      0         0
 offset_19  0x1306  1           9       0     0     0      0         0
 erasures   0x306   5           8       1     0     0      0         136
-noise      0x606   9           10      0     0     7      56        0
+noise      0x606   9           10      0     0     10     187       0
 relock     0xd06   7           19      3     1     0      0         0
 straddle   0x106   1           4       0     0     0      0         0
 branches   0x906   1           9       0     0     0      0         0
@@ -185,14 +186,14 @@ branches   0x906   1           9       0     0     0      0         0
 ``make_cases.py`` stops without writing if a case no longer does what the table
 says (lock offsets, event counts, distinct symbols, erased symbols at the
 output), if a strobe falls on no marker, or if the folder grows past 3 MB.
-The whole folder is 2.45 MB. Generation is seeded and gives byte-identical
+The whole folder is 2.6 MB. Generation is seeded and gives byte-identical
 files, and ``--check`` fails on any difference.
 
 Acquisition
 -----------
 
-The table was made by ``python3 model/acquisition.py`` at MARKER_TAPS = 24
-with the default thresholds (detect 192, verify 144, VERIFY_COUNT 2,
+The table was made by ``python3 model/acquisition.py`` at MARKER_TAPS = 32
+with the default thresholds (detect 256, verify 192, VERIFY_COUNT 2,
 MISS_LIMIT 3) and CODEWORD_LENGTH 256. Each row is 250 seeded trials of 8
 frames at a random offset, 2,000 frames in all. Signal and background are mean
 photons a slot. Detect and verify are the shares of markers whose score at the
@@ -204,19 +205,19 @@ is the mean number of markers up to and including the one that made lock.
 ======  ==========  ======  ======  ==========  ===========  ======  ==========  =======
 Signal  Background  Detect  Verify  False det.  False cand.  Locked  Wrong lock  Markers
 ======  ==========  ======  ======  ==========  ===========  ======  ==========  =======
-5       0.5         0.000   0.164   0           0            0.000   0           none
-6       0.5         0.001   0.849   0           0            0.004   0           6.00
-7       0.5         0.192   0.998   0           0            0.708   0           4.82
-8       0.5         0.803   1.000   0           0            1.000   0           3.22
+5       0.5         0.000   0.123   0           0            0.000   0           none
+6       0.5         0.001   0.879   0           0            0.004   0           3.00
+7       0.5         0.160   0.999   0           0            0.668   0           5.01
+8       0.5         0.839   1.000   0           0            1.000   0           3.18
 10      0.5         1.000   1.000   0           0            1.000   0           3.00
 8       2.0         1.000   1.000   0           0            1.000   0           3.00
 8       4.0         1.000   1.000   0           0            1.000   0           3.00
-8       5.0         1.000   1.000   6           0            1.000   0           3.00
-8       6.0         1.000   1.000   4,241       28.5         1.000   0           3.00
+8       5.0         1.000   1.000   0           0            1.000   0           3.00
+8       6.0         1.000   1.000   660         2.5          1.000   0           3.00
 ======  ==========  ======  ======  ==========  ===========  ======  ==========  =======
 
 The detect threshold of 8 a tap sets the sensitivity: a pulse of 7 photons on
-average locks within 8 frames in about 70% of trials, and 8 photons always
+average locks within 8 frames in about two thirds of trials, and 8 photons always
 does. The verify threshold of 6 a tap holds lock down to about 6 photons. A
 false candidate needs a background near 6 photons a slot, and even there every
 trial locks on the true marker, because a noise candidate fails its verify one

@@ -72,7 +72,12 @@ whose last word is ``t``. With ``m(w, s)`` the metric of slot ``s`` of word
    S(t, o) = sum over k of m(t - 32 + k + c, (o + P[k]) - 20 c)     for o = 1 .. 19,
              where c = 1 if o + P[k] >= 20, else c = 0
 
-Scores are 9 bits (at most 15 T). Note that offset 0 is taken one word earlier
+Scores are 9 bits (at most 15 T). MARKER_TAPS is 32, the largest value
+allowed: the plan sizes it to bring the synthesized netlist nearest 37,000
+cells, and the full function synthesizes to about 12,100 cells (buffers and
+ties aside) at 32 and fewer at every smaller value, so the specification's size
+is about 12,000 cells and not the estimate. No logic was added to reach a
+count. Note that offset 0 is taken one word earlier
 than offsets 1 to 19, so that every score is complete in the cycle in which its
 own last marker slot arrives, and the latency is the same at every offset. The
 20 scores of one cycle therefore cover marker positions one slot apart over

@@ -64,7 +64,7 @@ def trial(signal, background, taps, seed):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--taps", type=int, default=24, help="MARKER_TAPS")
+    parser.add_argument("--taps", type=int, default=32, help="MARKER_TAPS")
     parser.add_argument("--trials", type=int, default=250)
     args = parser.parse_args()
 

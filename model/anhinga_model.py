@@ -137,7 +137,7 @@ class Deinterleaver:
 
 class AnhingaModel:
 
-    def __init__(self, marker_taps=24, young_rule=True):
+    def __init__(self, marker_taps=32, young_rule=True):
         if not 16 <= marker_taps <= 32:
             raise ValueError("MARKER_TAPS must be 16 to 32")
         self.marker_taps = marker_taps

@@ -18,7 +18,7 @@ from marker import MARKER, SIDELOBE_LIMIT, sidelobe
 from transmitter import Channel, Stream, Transmitter, clean_vector
 
 SIGNAL = 12
-TAPS = 24
+TAPS = 32
 
 
 def clean_run(offset, codeword_length, frames, seed=1, young_rule=True, channel=None, config=()):

@@ -1,6 +1,6 @@
 // Anhinga-SDI top: marker detection, lock, slot alignment and deinterleaving, with AXI4-Lite registers
 module anhinga_sdi #(
-  parameter int MARKER_TAPS = 24
+  parameter int MARKER_TAPS = 32
 ) (
   input  logic        core_clk,
   input  logic        axi_clk,

@@ -3,7 +3,7 @@
 // The copy follows the toggle in every cycle, and no write is applied while the AXI side is in reset,
 // so a toggle that a reset left behind is never taken for a write. Reads are a plain mux for axi_regs.
 module core_regs #(
-  parameter int MARKER_TAPS = 24
+  parameter int MARKER_TAPS = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -6,7 +6,7 @@
 module correlator
   import anhinga_pkg::*;
 #(
-  parameter int T = 24
+  parameter int T = 32
 ) (
   input  logic clk,
   input  logic [T:0][WORD_WIDTH-1:0] window,

@@ -11,7 +11,7 @@ module lock_fsm
   // T is taken like every other detection module's, but nothing here
   // depends on it.
   /* verilator lint_off UNUSEDPARAM */
-  parameter int T = 24
+  parameter int T = 32
   /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic clk,

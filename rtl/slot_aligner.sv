@@ -6,7 +6,7 @@
 module slot_aligner
   import anhinga_pkg::*;
 #(
-  parameter int T = 24
+  parameter int T = 32
 ) (
   input  logic clk,
   input  logic rst_n,

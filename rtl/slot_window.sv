@@ -2,7 +2,7 @@
 module slot_window
   import anhinga_pkg::*;
 #(
-  parameter int T = 24
+  parameter int T = 32
 ) (
   input  logic clk,
   input  logic rst_n,
