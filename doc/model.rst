@@ -186,7 +186,7 @@ branches   0x906   1           9       0     0     0      0         0
 ``make_cases.py`` stops without writing if a case no longer does what the table
 says (lock offsets, event counts, distinct symbols, erased symbols at the
 output), if a strobe falls on no marker, or if the folder grows past 3 MB.
-The whole folder is 2.6 MB. Generation is seeded and gives byte-identical
+The whole folder is 2.45 MB. Generation is seeded and gives byte-identical
 files, and ``--check`` fails on any difference.
 
 Acquisition
