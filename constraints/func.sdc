@@ -86,9 +86,9 @@ set_input_delay {*}$axi_outside 0 [get_ports axi_rst_n]
 # core_rst_n is asynchronous to the block and goes only into its two-flop synchronizer, or past it
 # in scan mode; the bound keeps that wire short, and hold has no meaning for it.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 6.0
-# See core_rst_n.
+# Hold has no meaning for the asynchronous core_rst_n.
 set_false_path -hold -from [get_ports core_rst_n]
 # axi_rst_n is asynchronous like core_rst_n and is bounded the same way.
 set_max_delay -ignore_clock_latency -from [get_ports axi_rst_n] 6.0
-# See core_rst_n.
+# Hold has no meaning for the asynchronous axi_rst_n.
 set_false_path -hold -from [get_ports axi_rst_n]

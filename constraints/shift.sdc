@@ -68,9 +68,9 @@ set_input_delay {*}$axi_outside 0 [get_ports axi_rst_n]
 # In scan mode core_rst_n drives the domain's reset pins past its synchronizer; it is held
 # inactive while shifting, so only a bound on the wire applies and hold has no meaning.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 6.0
-# See core_rst_n.
+# Hold has no meaning for the asynchronous core_rst_n.
 set_false_path -hold -from [get_ports core_rst_n]
 # axi_rst_n is bypassed and bounded like core_rst_n.
 set_max_delay -ignore_clock_latency -from [get_ports axi_rst_n] 6.0
-# See core_rst_n.
+# Hold has no meaning for the asynchronous axi_rst_n.
 set_false_path -hold -from [get_ports axi_rst_n]

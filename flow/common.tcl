@@ -37,6 +37,7 @@ proc read_stage {name} {
     read_db $::flow_dir/$name.odb
     read_constraints
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_routing_layers -signal met1-met4 -clock met3-met4
 }
 
 proc write_stage {name} {

@@ -44,7 +44,7 @@ STAGES := 1_floorplan 2_macros 3_taps 4_pins 5_grid 6_scan_swap 7_global_place 8
 COMMON_INPUTS := flow/common.tcl $(FLOW_SDC) $(FUNC_SDC) $(OUTLINE_TCL) $(SRAM_LIB) $(CELL_LIB) -- \
                  '$(PLATFORM_DIR)' '$(MACRO_BANK_PATTERN)' '$(MACRO_HIGH_PATTERN)' '$(RESET_PORTS)' '$(PLACE_DENSITY)'
 
-.PHONY: views synth floorplan place-global place equivalence signoff-early signoff-grid floorplan-check flow-checks picture FORCE
+.PHONY: views synth floorplan place-global place equivalence signoff-early signoff-grid floorplan-check floorplan-check-test flow-checks picture FORCE
 FORCE:
 
 # Stage targets
@@ -89,11 +89,14 @@ $(FLOW_DIR)/10_detail_place.inputs: $(FLOW_DIR)/9_repair.odb FORCE
 	@python3 flow/stamp.py $@ flow/10_detail_place.tcl $< $(COMMON_INPUTS)
 
 # Checks of the placed design against the floorplan and scan targets
-FLOORPLAN_CHECK_DEF ?= $(FLOW_DIR)/$(DESIGN_TOP).placed.def
-floorplan-check:
-	python3 scripts/floorplan_check.py --def $(FLOORPLAN_CHECK_DEF) --outline $(OUTLINE_TCL) \
-	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --chains $(FLOW_DIR)/scan_chains.txt \
-	    --flow-settings flow/common.tcl flow/4_pins.tcl flow/5_grid.tcl
+FLOORPLAN_CHECK_ARGS = --outline $(OUTLINE_TCL) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+    --chains $(FLOW_DIR)/scan_chains.txt --flow-settings flow/common.tcl flow/4_pins.tcl flow/5_grid.tcl
+floorplan-check: $(FLOW_DIR)/10_detail_place.odb floorplan-check-test
+	python3 scripts/floorplan_check.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def $(FLOORPLAN_CHECK_ARGS)
+
+# The check must refuse a floorplan with a flipped SRAM and a pin on the wrong edge.
+floorplan-check-test: $(OUTLINE_TCL) $(SRAM_LEF)
+	python3 tests/floorplan_check_test.py $(FLOORPLAN_CHECK_ARGS)
 
 flow-checks: $(FLOW_DIR)/10_detail_place.odb
 	python3 scripts/utilization.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def --lef $(CELL_LEF) --lef $(SRAM_LEF)
@@ -104,8 +107,8 @@ flow-checks: $(FLOW_DIR)/10_detail_place.odb
 signoff-early: $(FLOW_DIR)/8_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/$(DESIGN_TOP).global.def
 
-signoff-grid: $(FLOW_DIR)/10_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --only grid,macros --out build/signoff-runs/grid
+signoff-grid:
+	signoff run $(SIGNOFF_CONFIG) -D stage=floorplan --only grid,macros --out build/signoff-runs/grid
 
 # Picture of the placed block
 picture: doc/$(DESIGN_TOP)_placed.png

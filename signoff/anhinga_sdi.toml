@@ -1,0 +1,72 @@
+# Sign-off of anhinga_sdi, rev A
+
+include = "signoff/anhinga_sdi.limits.toml"
+design = "design.json"
+
+# axi_clk is divided 2:1 from core_clk's source with rising edges together, so the two are in phase.
+related_clocks = [["core_clk", "axi_clk"]]
+
+# The layout that the checks read: placed, or floorplan for the grid and macro checks alone
+[vars]
+stage = "placed"
+
+[files]
+synth = "build/flow/synth/anhinga_sdi.v"
+def = "build/flow/anhinga_sdi.$stage.def"
+gds = "build/flow/anhinga_sdi.gds"
+
+# The flow's run-time views: the LEF with its supply corridors opened and antenna areas added,
+# the Liberty without the 0.04 ns pin slew limits.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+lib = { slow = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib", typical = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib", fast = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
+
+[[timing.macro_pin]]
+name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
+reason = "the SRAM's Liberty limits these pins to 0.04 ns, below what any cell of the kit drives; the SDC's 0.75 ns bound holds them instead"
+
+# The project's own test budgets: 40% of the period of each port's clock
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+stages = 2
+reason = "each reset port reaches only its own two-flop reset_sync, asserted and released on its clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in scan mode each reset port bypasses its synchronizer and is held inactive while shifting"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after the floorplan; functional mode holds scan off"
