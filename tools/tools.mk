@@ -19,8 +19,11 @@ $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(STAGES))): $(FLOW_DIR)/%.odb: $(FLOW
 
 # DEFs for sign-off and the checks, written from the databases
 $(FLOW_DIR)/$(DESIGN_TOP).global.def: $(FLOW_DIR)/8_scan_stitch.odb
-	$(LAYPNR) -exit tools/write_def.tcl $< $@ > $(FLOW_DIR)/logs/global_def.log 2>&1
+	DATABASE=$< DEF=$@ $(LAYPNR) -exit tools/write_def.tcl > $(FLOW_DIR)/logs/global_def.log 2>&1
+$(FLOW_DIR)/$(DESIGN_TOP).floorplan.def: $(FLOW_DIR)/5_grid.odb
+	DATABASE=$< DEF=$@ $(LAYPNR) -exit tools/write_def.tcl > $(FLOW_DIR)/logs/floorplan_def.log 2>&1
 place-global: $(FLOW_DIR)/$(DESIGN_TOP).global.def
+signoff-grid: $(FLOW_DIR)/$(DESIGN_TOP).floorplan.def
 signoff-early: $(FLOW_DIR)/$(DESIGN_TOP).global.def
 
 # Equivalence of the netlist after scan stitching and global placement with the RTL. The checker

@@ -1,3 +1,3 @@
-# Writes a saved layout database as DEF: laypnr write_def.tcl DATABASE DEF
-read_db [lindex $argv 0]
-write_def [lindex $argv 1]
+# Writes a saved layout database as DEF: DATABASE=... DEF=... laypnr -exit tools/write_def.tcl
+read_db $::env(DATABASE)
+write_def $::env(DEF)
