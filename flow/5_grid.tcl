@@ -39,7 +39,21 @@ for {set x [expr {$margin_x + 30}]} {$x < $notch_x - 20} {set x [expr {$x + $pit
         -offset [expr {$x - $margin_x - $pair_width / 2}] -number_of_straps 1
 }
 
+# A met3 pair along each strip between and below the SRAM rows joins the short met4 pieces there.
+set macro_height 416.54
+set strips [list [expr {($margin_y + $lower_row_y) / 2}] \
+                 [expr {($lower_row_y + $macro_height + $upper_row_y) / 2}] \
+                 [expr {($upper_row_y + $macro_height + $notch_y - $margin_y) / 2}]]
+# Each pair lies on two neighbouring rails, vssd1 first, so that the vias to met1 are whole.
+foreach y $strips {
+    set ground_rail [expr {$margin_y + 5.44 * round(($y - $margin_y) / 5.44)}]
+    add_pdn_stripe -grid core -layer met3 -width $strap_width -spacing [expr {2.72 - $strap_width}] \
+        -pitch $die_height -offset [expr {$ground_rail - $margin_y}] -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met1 met3}
+add_pdn_connect -grid core -layers {met3 met4}
 pdngen
 
 # SRAM supply stubs. Each SRAM's rings are reached by met3 through the corridors that the run-time
