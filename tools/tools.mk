@@ -40,3 +40,56 @@ equivalence: $(FLOW_DIR)/8_scan_stitch.odb
 	    tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
 	    echo "eqcheck exit $$status"; test $$status -eq 0
+
+# Scan shift through every chain of the stitched netlist, and the four-state run of the RTL, in
+# the simulator. Each check is first run on a bad input that it must refuse.
+SCAN_CHECK_DIR ?= build/scancheck
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+              -v tb/sram_model.v
+POPPY_RUN = $(POPPY) sim --threads 4 --build-threads 4
+SHIFT_DIR := $(SCAN_CHECK_DIR)/shift
+XPROP_DIR := $(SCAN_CHECK_DIR)/xprop
+
+.PHONY: scan-shift scan-shift-test xprop xprop-test
+
+$(SHIFT_DIR)/scan_chains.svh: $(FLOW_DIR)/8_scan_stitch.odb scripts/scan_chains.py
+	@mkdir -p $(SHIFT_DIR)
+	python3 scripts/scan_chains.py --netlist $(FLOW_DIR)/8_scan_stitch.v --chains $(FLOW_DIR)/scan_chains.txt \
+	    --reset-ports $(RESET_PORTS) --header $@
+
+# Refused: chain 3 cut at its 300th flop, and a shift with the reset synchronizers left in the path
+scan-shift-test: $(SHIFT_DIR)/scan_chains.svh
+	python3 scripts/cut_scan_chain.py --netlist $(FLOW_DIR)/8_scan_stitch.v --chains $(FLOW_DIR)/scan_chains.txt \
+	    --chain 3 --position 300 --out $(SHIFT_DIR)/cut.v
+	printf '%s\n' $(SIM_MODELS) -nospecify +incdir+$(SHIFT_DIR) $(SHIFT_DIR)/cut.v tests/scan_shift_tb.sv > $(SHIFT_DIR)/cut.f
+	! $(POPPY_RUN) -f $(SHIFT_DIR)/cut.f --top scan_shift_tb --seed 1 > $(SHIFT_DIR)/cut.log 2>&1
+	grep -q '^ERROR: chain 3: pattern never came out whole' $(SHIFT_DIR)/cut.log
+	printf '%s\n' $(SIM_MODELS) -nospecify +incdir+$(SHIFT_DIR) $(FLOW_DIR)/8_scan_stitch.v tests/scan_shift_tb.sv \
+	    > $(SHIFT_DIR)/shift.f
+	! $(POPPY_RUN) -f $(SHIFT_DIR)/shift.f --top scan_shift_tb --seed 1 +scan_mode=0 > $(SHIFT_DIR)/no_bypass.log 2>&1
+	grep -qE '^ERROR: chain [0-9]+: pattern never came out whole' $(SHIFT_DIR)/no_bypass.log
+	@echo "scan shift test: cut chain and synchronizer in the path both refused"
+
+scan-shift: scan-shift-test
+	$(POPPY_RUN) -f $(SHIFT_DIR)/shift.f --top scan_shift_tb --seed 1 > $(SHIFT_DIR)/shift.log 2>&1; \
+	    status=$$?; grep -E '^(chain|synchronizer|scan shift|ERROR|FATAL)' $(SHIFT_DIR)/shift.log; \
+	    test $$status -eq 0 && grep -q '^scan shift: PASS' $(SHIFT_DIR)/shift.log
+
+$(XPROP_DIR)/files.f: design.json
+	@mkdir -p $(XPROP_DIR)
+	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) tests/xprop_tb.sv > $@
+
+# Refused: checks from the first cycle of reset
+xprop-test: $(XPROP_DIR)/files.f
+	! $(POPPY_RUN) -f $< --top xprop_tb --seed 1 +check_from_reset > $(XPROP_DIR)/from_reset.log 2>&1
+	grep -q '^ERROR: .* unknown in core cycle' $(XPROP_DIR)/from_reset.log
+	@echo "xprop test: checks from reset refused"
+
+# AXI reset released before the core reset (its minimum length), then after it
+xprop: xprop-test
+	for run in "1 4" "2 30"; do set -- $$run; \
+	    $(POPPY_RUN) -f $(XPROP_DIR)/files.f --top xprop_tb --seed $$1 +axi_reset_cycles=$$2 \
+	        > $(XPROP_DIR)/seed_$$1.log 2>&1; status=$$?; \
+	    grep -E '^(both resets|note|xprop|ERROR|FATAL)' $(XPROP_DIR)/seed_$$1.log; \
+	    test $$status -eq 0 && grep -q '^xprop: PASS' $(XPROP_DIR)/seed_$$1.log || exit 1; done
