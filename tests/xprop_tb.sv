@@ -88,7 +88,7 @@ module xprop_tb;
 
   // Run settings
   int axi_reset_cycles = 4;
-  int traffic_cycles = 1300;
+  int traffic_cycles = 5800;
   bit check_from_reset = 1'b0;
   string case_dir = "tests/cases/offset_4";
 
@@ -161,6 +161,8 @@ module xprop_tb;
   int rdata_first = -1;
   int rdata_last = -1;
   int checked_cycles = 0;
+  int symbols_out = 0;
+  int symbols_first = -1;
 
   always @(negedge core_clk) begin
     if (checking || check_from_reset) begin
@@ -180,6 +182,10 @@ module xprop_tb;
       check_control("scan_out", ^scan_out);
 
       // Data outputs are only reported
+      if (dec_valid === 1'b1) begin
+        symbols_out++;
+        if (symbols_first < 0) symbols_first = core_cycle;
+      end
       if ($isunknown(dec_symbol)) begin
         symbol_unknown++;
         if (symbol_first < 0) symbol_first = core_cycle;
@@ -295,7 +301,8 @@ module xprop_tb;
     end else begin
       $display("note: s_axi_rdata never unknown");
     end
-    $display("rng_lock %b, irq %b after %0d traffic cycles", rng_lock, irq, cycle);
+    $display("note: %0d symbols out from core cycle %0d, rng_lock %b, irq %b after %0d traffic cycles",
+             symbols_out, symbols_first, rng_lock, irq, cycle);
     if (violations != 0) $fatal(1, "xprop: FAIL, %0d unknown control outputs in %0d cycles", violations,
                                 checked_cycles);
     if (checked_cycles < traffic_cycles) $fatal(1, "xprop: FAIL, only %0d cycles checked", checked_cycles);
@@ -305,7 +312,7 @@ module xprop_tb;
 
   // A run that stalls on a handshake must not end quietly
   initial begin
-    #100us;
+    #200us;
     $fatal(1, "xprop: FAIL, time-out at traffic cycle %0d", cycle);
   end
 
