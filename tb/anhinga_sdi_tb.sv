@@ -121,9 +121,7 @@ module anhinga_sdi_tb;
     .scan_out(scan_out)
   );
 
-  // ---------------------------------------------------------------------------
   // Clocks, phases and watchdog
-  // ---------------------------------------------------------------------------
 
   // Cycle n starts at core edge n. The bench drives every input a quarter
   // period after the edge and samples every output three quarters after it,
@@ -174,6 +172,7 @@ module anhinga_sdi_tb;
     if (finished)
       forever @(drive_phase);
     finished = 1'b1;
+    $display("run: %0d core cycles", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -212,9 +211,7 @@ module anhinga_sdi_tb;
     return value == 0 ? 1 : value;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Reset windows
-  // ---------------------------------------------------------------------------
 
   // Each reset closes the AXI port for a window of axi_clk edges (lo, hi]:
   // no handshake may complete at those edges and every ready is low just
@@ -274,9 +271,7 @@ module anhinga_sdi_tb;
     block_hi[index] = axi_edge_at_or_after(cycle + 1) + 4;
   endtask
 
-  // ---------------------------------------------------------------------------
   // AXI4-Lite master
-  // ---------------------------------------------------------------------------
 
   // Set while the expected lock machine must follow the writes
   bit note_writes = 1'b0;
@@ -462,9 +457,7 @@ module anhinga_sdi_tb;
     endcase
   endfunction
 
-  // ---------------------------------------------------------------------------
   // AXI protocol monitor
-  // ---------------------------------------------------------------------------
 
   localparam int W_IDLE = 0;
   localparam int W_ADDRESS = 1;
@@ -580,9 +573,7 @@ module anhinga_sdi_tb;
       fail("a control output is unknown after reset");
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Bring-up
-  // ---------------------------------------------------------------------------
 
   int taps = 24;
   int case_taps = 0;
@@ -658,9 +649,7 @@ module anhinga_sdi_tb;
       fail("a read in flight at the AXI reset was answered");
   endtask
 
-  // ---------------------------------------------------------------------------
   // Bench-made streams and their expected outputs
-  // ---------------------------------------------------------------------------
 
   // These streams are at offset 0 with clean markers (metric 15 on each
   // pulse), so every marker scores 15 x MARKER_TAPS and no other cycle
@@ -715,7 +704,6 @@ module anhinga_sdi_tb;
   int count_overflow = 0;
   int count_erasure = 0;
   int causes = 0;
-  int strobes_seen = 0;
 
   typedef struct {
     int at;
@@ -744,7 +732,6 @@ module anhinga_sdi_tb;
     count_overflow = 0;
     count_erasure = 0;
     causes = 0;
-    strobes_seen = 0;
     config_queue.delete();
   endfunction
 
@@ -933,12 +920,6 @@ module anhinga_sdi_tb;
     return count;
   endfunction
 
-  function automatic int predicted_state();
-    if (predicted_locked)
-      return predicted_flywheel ? 3 : 2;
-    return predicted_candidates() > 0 ? 1 : 0;
-  endfunction
-
   function automatic void own_step();
     int n = cycle;
     logic [79:0] word = '0;
@@ -1020,7 +1001,6 @@ module anhinga_sdi_tb;
     else if (decoder[65])
       branch_checks[decoder_branch[n]]++;
     if (rng_strobe === 1'b1) begin
-      strobes_seen++;
       foreach (own_present_markers[i]) begin
         if (own_present_markers[i] <= n)
           last_marker = own_present_markers[i];
@@ -1096,9 +1076,7 @@ module anhinga_sdi_tb;
     expect_register(ADDR_PARAMS, taps, what);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Cases from the reference model
-  // ---------------------------------------------------------------------------
 
   logic [83:0] case_stimulus [CASE_LINES_MAX];
   logic [67:0] case_expected [CASE_LINES_MAX];
@@ -1359,9 +1337,7 @@ module anhinga_sdi_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // Bench-made tests
-  // ---------------------------------------------------------------------------
 
   // Lock, priming and output framing at CODEWORD_LENGTH 256, every output
   // symbol checked against the deinterleaver's delays. An AXI reset alone
@@ -1770,13 +1746,15 @@ module anhinga_sdi_tb;
   // port closes or at the first edge after it opens, never in between.
   task automatic test_resets();
     int trial = 0;
+    int held = 0;
+    int dropped = 0;
 
     bring_up(1'b1);
     expect_defaults("after a reset from a random start");
 
     for (int kind = 0; kind < 3; kind++) begin
       for (int is_read = 0; is_read < 2; is_read++) begin
-        for (int offset = -4; offset <= 6; offset++) begin
+        for (int offset = -8; offset <= 6; offset++) begin
           int accept_edge = -1;
           int status = AXI_OK;
           int origin;
@@ -1831,6 +1809,10 @@ module anhinga_sdi_tb;
             fail({label, ": response given after the AXI reset"});
           if (status == AXI_TIMEOUT)
             fail({label, ": transfer never completed"});
+          if (accept_edge == port_open_edge())
+            held++;
+          if (status == AXI_DROPPED)
+            dropped++;
 
           // A write taken before a core reset is applied and then cleared.
           // One taken at the edge where the AXI request rises is never applied.
@@ -1847,12 +1829,13 @@ module anhinga_sdi_tb;
     end
     if (handshakes_in_reset != 0)
       fail($sformatf("%0d handshakes completed while the port was in reset", handshakes_in_reset));
-    $display("resets: %0d trials", trial);
+    $display("resets: %0d trials, %0d transfers held across a reset, %0d responses dropped", trial,
+             held, dropped);
+    if (held == 0 || dropped == 0)
+      fail("the reset trials never held a transfer or never dropped a response");
   endtask
 
-  // ---------------------------------------------------------------------------
   // Run selection
-  // ---------------------------------------------------------------------------
 
   initial begin
     automatic string test = "";
