@@ -244,7 +244,10 @@ read them after the next marker was due. On bad inputs, a flipped bit in
 ``expected.hex``, a marker moved by one cycle, a config line ``zz 12``, a
 missing ``markers.hex``, a wrong ``+registers_NAME`` value, the workload
 window on a case with erasures and a watchdog of 300 cycles each gave
-``BENCH FAIL``.
+``BENCH FAIL``. Two faults put into a copy of the RTL were caught as well: read
+capture enabled by the same-cycle bank select failed runs 1, 7 and 8, and
+clears that win over an event of their own cycle (in a counter and in
+IRQ_STATUS) failed run 10.
 
 What is not covered
 -------------------
