@@ -196,8 +196,8 @@ Simulators
 ----------
 
 The runs build in Verilator (``--binary --timing``) and run unchanged under
-the project's four-state simulator (see tools/), where the known-output rule is checked on every
-sample after the first reset: no control output (``rng_*``, ``dec_valid``,
+the project's four-state simulator (see tools/), where the known-output rule
+is checked on every sample after the first reset: no control output (``rng_*``, ``dec_valid``,
 ``dec_cw_start``, ``irq``, the AXI ready, valid and response signals,
 ``scan_out``) may be unknown.
 
@@ -215,7 +215,8 @@ Results
 -------
 
 On the RTL of commit ``336bd32`` every run passes in both simulators.
-Verilator needs about 0.6 s for all twelve and the four-state simulator about 3 s.
+Verilator needs about 0.6 s for all twelve and the four-state simulator
+about 3 s.
 
 ====  ===========  =============  ======
 Run   Core cycles  Verilator (s)  Result
