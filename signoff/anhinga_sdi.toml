@@ -22,6 +22,7 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
 lib = { slow = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib", typical = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib", fast = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
+model = ["tb/sram_model.v"]
 
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
