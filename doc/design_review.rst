@@ -26,38 +26,40 @@ First round
      - High
      - Exact branch delays, (15 - j) x 16 + 1 words, branch 15 in flops; 1,920
        words of storage, 3,840 symbols end to end; the model derives the framing.
-     - Bench runs ``workload`` and ``framing``: first ``dec_valid`` at visit
-       3,840 and every ``dec_cw_start``, each symbol compared with the model.
+     - Bench runs 1 (workload, every bit against the model) and 8
+       (framing: first ``dec_valid`` at visit 3,840, every ``dec_cw_start``,
+       every symbol against the visit rule). Both pass.
    * - DR-2
      - A fixed rotation by the offset made offset 0 pass the last marker symbol
        as payload and drop one payload symbol in every frame.
      - High
      - One offset definition (specification, Slot offset); at offset 0 the first
        payload symbol is the whole next word (rotation of 20 over the pair).
-     - Bench run ``offsets`` at offsets 0, 1, 4, 5 and 19 against the model.
+     - Bench run 2 at offsets 0, 1, 4, 5 and 19 against the model. Passes.
    * - DR-3
      - Configuration in ``axi_clk`` flops reverted on an AXI reset alone, and
        lock was lost; asynchronous clears landed mid-cycle in the other domain.
      - High
      - Configuration, status and counters in ``core_clk`` flops; each reset
        synchronized on its own clock; an AXI reset clears only the handshake.
-     - Bench run ``resets``: each reset alone in mid-traffic, an access in the
-       first cycle after each, both at minimum length from a random start.
+     - Bench runs 3 (AXI reset alone in mid-traffic), 7 (core reset alone)
+       and 12 (each reset and both at minimum length from a random start, in
+       each cycle of a transfer). All pass.
    * - DR-4
      - A one-cycle core event was lost by an ``axi_clk`` counter when it fell in
        the wrong phase, so a miss counter counted all misses or none.
      - High
      - Counters and causes on ``core_clk``; ``irq`` follows a level.
-     - Bench run ``events``: misses in both phases and adjacent cycles, counts
-       checked exactly.
+     - Bench runs 9 (misses in both phases of ``axi_clk``, every counter
+       exactly) and 10 (clears at, before and after an event). Both pass.
    * - DR-5
      - Read capture enabled by the same-cycle bank select lost the last read of
        each bank run, so 6 of every 16 symbols were wrong.
      - High
      - Capture enabled by the bank select delayed one cycle, the 4:1 select by
        it delayed two.
-     - Every output symbol compared in ``workload``; directed check of branches
-       1, 3, 5, 9, 11 and 13.
+     - Bench run 7 (distinct symbols, 288 on branches 1, 3, 5, 9, 11 and 13)
+       and every symbol of runs 1 and 8. All pass.
    * - DR-6
      - The SRAM supply rings are walled off on met3 and met4 in the kit's
        abstract view and met1 and met2 are blocked, so no grid wire could reach
@@ -65,8 +67,8 @@ First round
      - High
      - A run-time copy of the abstract view opens the corridors at the ring
        corners, where the layout has no metal; met3 stubs join the rings.
-     - Sign-off's grid and macros checks on the first floorplan; DRC and LVS on
-       the first GDS (not run yet).
+     - Sign-off's grid and macros checks on the first floorplan pass (7 of 7
+       items each). DRC and LVS on the GDS have not been run yet.
    * - DR-7
      - The channels took 0.50 mm2 for 0.03 mm2 of cells, leaving the west arm at
        about 73% density, which does not route on four metals.
@@ -95,7 +97,9 @@ First round
        data shifts through it.
      - Medium
      - In scan mode the reset port bypasses the synchronizer.
-     - The scan shift simulation through every chain (not run yet).
+     - The scan shift simulation through every chain (``make scan-shift``)
+       passes on the stitched netlist, with zeros shifted through both
+       synchronizers.
 
 Second round
 ------------
@@ -118,8 +122,8 @@ Second round
      - In search, a detection with a higher score within 32 cycles of a young
        candidate (no hits yet) replaces it; only a surviving candidate can make
        lock. The strobe latency in lock is unchanged.
-     - Bench run ``straddle`` and the model's self-test, which shows the wrong
-       lock with the rule switched off.
+     - Bench run 6 (locks at offset 1) and the model's self-test, which shows
+       the wrong lock with the rule switched off. Both pass.
    * - DR-12
      - Gating the window with ``slot_valid`` deleted a symbol period, so every
        later payload symbol went to the wrong branch and the next marker was
@@ -128,8 +132,8 @@ Second round
      - The window shifts in every cycle; a word with ``slot_valid`` low is an
        erased symbol of zero metrics, and frame position is counted in core
        cycles.
-     - Bench run ``gaps``: erased words in the payload, inside and next to a
-       marker, with lock and framing kept.
+     - Bench run 3: erased words in the payload, inside and next to a marker,
+       with lock and framing kept. Passes.
    * - DR-13
      - A write strobe held in an ``axi_clk`` flop is seen at two core edges, so
        clearing a cause or a counter lost an event that came in the first core
@@ -137,8 +141,8 @@ Second round
      - High
      - Writes cross as a toggle; the core applies each write at exactly one
        edge, and follows the toggle while either domain is in reset.
-     - Bench run ``regs``: a cause cleared with a new event in the first core
-       cycle after the write, and a counter cleared while it counts.
+     - Bench run 10: a cause cleared at the event's edge and one edge either
+       side, and a counter cleared while it counts. Passes.
    * - DR-14
      - A core reset asserted midway between two ``axi_clk`` edges let the next
        edge accept a write into registers already in reset, answered OKAY and
@@ -147,5 +151,5 @@ Second round
      - The synchronized reset request drops the ready signals first; the core
        reset follows four core cycles later, once accepted writes have landed.
        The minimum core reset length covers the delay.
-     - Bench run ``resets``: the core reset asserted in each core cycle of a
-       register transfer.
+     - Bench run 12: the core reset asserted in each of 15 cycles around a
+       register transfer, 90 trials. Passes.
