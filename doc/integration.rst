@@ -1,0 +1,107 @@
+Anhinga-SDI integration notes
+=============================
+
+These notes are for the chip's top level. They give what the top must provide
+and what it can rely on at the boundary of ``anhinga_sdi``. Port functions and
+registers are in the *Anhinga-SDI interface*, and the behaviour behind them in
+the *Anhinga-SDI specification*.
+
+Clocks
+------
+
+=========  ===========  ===========================================================
+Port       Period       Relation
+=========  ===========  ===========================================================
+core_clk   13.333 ns    75 MHz, the datapath, SRAMs and registers
+axi_clk    26.666 ns    Divided 2:1 from core_clk's source outside the block
+=========  ===========  ===========================================================
+
+The rising edges of ``axi_clk`` must coincide with every second rising edge of
+``core_clk`` at the block's pins, because every path between the two domains is
+timed as synchronous (there are no synchronizers on register traffic). The
+block's constraints define both clocks at their ports with this phase, and the
+two trees inside the block are built to the same insertion delay. The top must
+keep the skew between the two pins within what its own timing of the divider
+allows, and the block's timing against it is only valid for that phase. In
+scan shift both clocks run at 40 ns.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins.
+Each reaches only a two-flop synchronizer on its own clock. Both clocks must run
+while a reset is held. The minimum low times are 48 ``core_clk`` cycles for the
+core reset and 4 ``axi_clk`` cycles for the AXI reset. The AXI port accepts no
+transfer while either domain is in reset.
+
+Marker strobe and latency
+-------------------------
+
+``rng_strobe`` is high for one ``core_clk`` cycle exactly 7 cycles after the
+cycle in which the last slot of a marker was on ``slot_metric``, at every slot
+offset and for every marker. The ranging unit subtracts these 7 cycles from its
+time tags. ``rng_lock`` is high while the block is locked. Both are driven from
+flops next to their pins on the notch edge, with an output budget of 4.7 ns.
+
+Decoder port
+------------
+
+``dec_symbol[63:0]``, ``dec_valid`` and ``dec_cw_start`` leave from flops on the
+south edge (output budget 5.3 ns). There is no ready, because the decoder
+buffers whole codewords. After each new lock, ``dec_valid`` stays low for the
+first 3,840 payload symbols, then marks every payload symbol, and
+``dec_cw_start`` marks the first symbol of each codeword of ``CODEWORD_LENGTH``
+symbols. ``dec_valid`` is low in the 32 marker cycles of every frame, and
+``dec_symbol`` is zero whenever ``dec_valid`` is low. A symbol leaves 12
+cycles after the last slot of the payload symbol that made its visit arrived,
+so the decoder sees a fixed pipeline with gaps at the markers.
+
+Supplies and power grid
+-----------------------
+
+The supplies are ``vccd1`` and ``vssd1``, shared with the SRAMs. The block's
+metal stops at met4. Its vertical met4 straps are its supply pins, and the top
+level's met5 grid must cross them and drop vias onto them. The block's IR-drop
+analysis assumes horizontal met5 straps every 180 um, feeding the block only
+where they cross the met4 straps, and each SRAM at 4 mW. If the top's met5
+pitch is wider, the block's drop must be analysed again. The block takes the
+whole 3% limit of each rail. A top level that adds its own drop must share that
+limit with the block.
+
+Outline and pins
+----------------
+
+The outline is an L whose notch at the northeast corner holds the ranging
+unit. Pins are placed by interface:
+
+==============================================  ====================================
+Interface                                       Edge
+==============================================  ====================================
+``slot_metric``, ``slot_valid``                 West
+AXI4-Lite, ``irq``, clocks, resets, scan        North edge of the west arm
+``rng_strobe``, ``rng_lock``                    West-facing edge of the notch
+``dec_symbol``, ``dec_valid``, ``dec_cw_start`` South
+==============================================  ====================================
+
+Rev B takes a strip off the south edge for the decoder. Its south pins keep
+their order and x positions and move north with the edge, and every other pin
+stays where it is in rev A. The outline's dimensions are given in the
+specification (Floorplan).
+
+Timing budgets at the boundary
+------------------------------
+
+Every budget is held against the mean clock arrival at the block's registers,
+with a hold (minimum) delay of 0 on every input and output. Inputs are
+characterised as driven by ``sky130_fd_sc_hd__buf_4`` and outputs as loaded
+with 15 fF.
+
+=====================  ========  ======================
+Ports                  Clock     Budget outside
+=====================  ========  ======================
+``slot_*``             core_clk  input 6.0 ns
+``s_axi_*``            axi_clk   input and output 12 ns
+``irq``                axi_clk   output 12 ns
+``rng_*``              core_clk  output 4.7 ns
+``dec_*``              core_clk  output 5.3 ns
+=====================  ========  ======================
