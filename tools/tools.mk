@@ -93,3 +93,8 @@ xprop: xprop-test
 	        > $(XPROP_DIR)/seed_$$1.log 2>&1; status=$$?; \
 	    grep -E '^(both resets|note|xprop|ERROR|FATAL)' $(XPROP_DIR)/seed_$$1.log; \
 	    test $$status -eq 0 && grep -q '^xprop: PASS' $(XPROP_DIR)/seed_$$1.log || exit 1; done
+
+# Global routing of the placed design, to judge the floorplan's congestion before the clock tree
+$(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/10_detail_place.odb flow/global_route_trial.tcl
+	$(LAYPNR) -exit flow/global_route_trial.tcl > $(FLOW_DIR)/logs/global_route_trial.log 2>&1 \
+	    || (tail -30 $(FLOW_DIR)/logs/global_route_trial.log; exit 1)
