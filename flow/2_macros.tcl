@@ -23,6 +23,8 @@ if {$placed != 8} {
     error "placed $placed SRAMs, not 8"
 }
 
+set micron [$block getDbUnitsPerMicron]
+
 # Soft blockages keep global placement out of the side channels, which have room only for the
 # wires, the straps and the few cells that repair and legalization put there.
 set core [$block getCoreArea]
@@ -43,5 +45,17 @@ foreach row_y [list $lower_row_y $upper_row_y] {
         $blockage setSoft
     }
 }
+
+# The north strip east of the west arm carries only the upper row's write bus. Global placement
+# would spread the window into it, and the wires back to the arm then crowd the notch corner.
+set strip_bottom [expr {round(($upper_row_y + 416.54 + 2.0) * $micron)}]
+set arm_east [expr {round(($notch_x - $margin_x + 10.0) * $micron)}]
+set blockage [odb::dbBlockage_create $block $arm_east $strip_bottom [$core xMax] [expr {round(($notch_y - $margin_y) * $micron)}]]
+$blockage setSoft
+
+# Rev B's strip stays clear in global placement, so that its cut moves as few cells as possible.
+set revb_top [expr {round(($margin_y + $revb_strip) * $micron)}]
+set blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $revb_top]
+$blockage setSoft
 
 write_stage 2_macros

@@ -40,11 +40,12 @@ foreach port {rng_strobe rng_lock} {
     set rng_y [expr {$rng_y - 10.0}]
 }
 
-# Symbols to the decoder on the south edge, under the middle two columns
+# Symbols to the decoder on the south edge, below col12, which brings the high word and the low
+# bypass word down between the SRAM rows
 set dec_ports [concat [ports_of {dec_symbol[*]}] dec_valid dec_cw_start]
-set first [lindex $column_x 1]
-set last [expr {[lindex $column_x 2] + 683.1}]
-place_along $dec_ports met2 $first 0 $last 0
+set col12_middle [expr {[lindex $column_x 2] - $channel_width(col12) / 2}]
+set dec_span [expr {4.6 * [llength $dec_ports]}]
+place_along $dec_ports met2 [expr {$col12_middle - $dec_span / 2}] 0 [expr {$col12_middle + $dec_span / 2}] 0
 
 set unplaced 0
 foreach bterm [[ord::get_db_block] getBTerms] {

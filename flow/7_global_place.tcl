@@ -1,8 +1,11 @@
 source flow/common.tcl
 read_stage 6_scan_swap
 
+# One tie cell for each tied pin, so that the SRAMs' tied pins in every strip get their own
+repair_tie_fanout -separation 1
+
 source flow/regions.tcl
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed 1
+global_placement -density $::env(PLACE_DENSITY) -random_seed 1
 
 # Every endpoint constrained, every clock pin clocked, no loop
 with_output_to_variable setup_report { check_setup -verbose }

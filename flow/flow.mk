@@ -24,15 +24,19 @@ FUNC_SDC := constraints/func.sdc
 FLOW_SDC := flow/anhinga_sdi.sdc
 NETLIST := $(FLOW_DIR)/synth/$(DESIGN_TOP).v
 
-# Floorplan settings: placed cell area that sizes the outline (first guess until RTL freeze),
-# how macros are told apart by name, and the reset ports whose synchronizers stay out of scan
-OUTLINE_CELL_AREA ?= 450000
+# Floorplan settings: the placed cell area that sizes the outline, the clock tree and hold buffers
+# still to come, and the detection datapath's share that the west arm holds (all measured on the
+# placed netlist until RTL freeze); how macros are told apart by name; and the reset ports whose
+# synchronizers stay out of scan
+OUTLINE_CELL_AREA ?= 252000
+OUTLINE_ALLOWANCE ?= 13000
+OUTLINE_WEST_AREA ?= 190000
 MACRO_BANK_PATTERN ?= g_bank\D*(\d+)
 MACRO_HIGH_PATTERN ?= u_high
 RESET_PORTS ?= core_rst_n axi_rst_n
 
 # Placement settings
-PLACE_DENSITY ?= 0.6
+PLACE_DENSITY ?= 0.7
 
 export DESIGN_TOP FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIB SRAM_LEF SRAM_LIB RTL_FILES
 export FLOW_SDC NETLIST MACRO_BANK_PATTERN MACRO_HIGH_PATTERN RESET_PORTS PLACE_DENSITY
@@ -44,7 +48,7 @@ STAGES := 1_floorplan 2_macros 3_taps 4_pins 5_grid 6_scan_swap 7_global_place 8
 COMMON_INPUTS := flow/common.tcl $(FLOW_SDC) $(FUNC_SDC) $(OUTLINE_TCL) $(SRAM_LIB) $(CELL_LIB) -- \
                  '$(PLATFORM_DIR)' '$(MACRO_BANK_PATTERN)' '$(MACRO_HIGH_PATTERN)' '$(RESET_PORTS)' '$(PLACE_DENSITY)'
 
-.PHONY: views synth floorplan place-global place equivalence signoff-early signoff-grid floorplan-check floorplan-check-test flow-checks picture FORCE
+.PHONY: views synth floorplan place-global place congestion equivalence signoff-early signoff-grid floorplan-check floorplan-check-test flow-checks picture FORCE
 FORCE:
 
 # Stage targets
@@ -60,7 +64,8 @@ $(SRAM_LEF) $(SRAM_LIB) &: flow/macro_views.py
 
 $(OUTLINE_TCL): flow/outline.py FORCE
 	@mkdir -p $(FLOW_DIR)
-	python3 flow/outline.py --cell-area-um2 $(OUTLINE_CELL_AREA) --tcl $@.new > $(FLOW_DIR)/outline.txt
+	python3 flow/outline.py --cell-area-um2 $(OUTLINE_CELL_AREA) --allowance-um2 $(OUTLINE_ALLOWANCE) \
+	    --west-cell-area-um2 $(OUTLINE_WEST_AREA) --tcl $@.new > $(FLOW_DIR)/outline.txt
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_DIR)/synth.inputs: $(SRAM_LIB) FORCE
@@ -92,16 +97,16 @@ $(FLOW_DIR)/10_detail_place.inputs: $(FLOW_DIR)/9_repair.odb FORCE
 FLOORPLAN_CHECK_ARGS = --outline $(OUTLINE_TCL) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
     --chains $(FLOW_DIR)/scan_chains.txt --flow-settings flow/common.tcl flow/4_pins.tcl flow/5_grid.tcl
 floorplan-check: $(FLOW_DIR)/10_detail_place.odb floorplan-check-test
-	python3 scripts/floorplan_check.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def $(FLOORPLAN_CHECK_ARGS)
+	python3 scripts/floorplan_check.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def --before-tree $(FLOORPLAN_CHECK_ARGS)
 
 # The check must refuse a floorplan with a flipped SRAM and a pin on the wrong edge.
 floorplan-check-test: $(OUTLINE_TCL) $(SRAM_LEF)
 	python3 tests/floorplan_check_test.py $(FLOORPLAN_CHECK_ARGS)
 
-flow-checks: $(FLOW_DIR)/10_detail_place.odb
+flow-checks: $(FLOW_DIR)/10_detail_place.odb $(FLOW_DIR)/reports/congestion.rpt
 	python3 scripts/utilization.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def --lef $(CELL_LEF) --lef $(SRAM_LEF)
 	python3 scripts/west_arm.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def --outline $(OUTLINE_TCL) \
-	    --lef $(CELL_LEF) --lef $(SRAM_LEF)
+	    --lef $(CELL_LEF) --lef $(SRAM_LEF) --congestion $(FLOW_DIR)/reports/congestion.rpt
 
 # Sign-off's early check on the DEF of the flow through global placement, and its grid and macro checks
 signoff-early: $(FLOW_DIR)/8_scan_stitch.odb
@@ -114,3 +119,6 @@ signoff-grid:
 picture: doc/$(DESIGN_TOP)_placed.png
 doc/$(DESIGN_TOP)_placed.png: $(FLOW_DIR)/10_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# Global routing of the placed design with its congestion report, no detailed routing
+congestion: $(FLOW_DIR)/reports/congestion.rpt

@@ -1,74 +1,127 @@
 #!/usr/bin/env python3
-"""Sizes the L-shaped outline of anhinga_sdi and writes it as Tcl variables for the floorplan."""
+"""Sizes the L-shaped outline of anhinga_sdi from the cell area and the deinterleaver's wire counts."""
 import argparse
 import math
 
 SRAM_WIDTH = 683.1
 SRAM_HEIGHT = 416.54
 COLUMNS = 4
+ROWS = 2
 ROW_HEIGHT = 2.72
 SITE_WIDTH = 0.46
 DIE_MARGIN_X = 2.76
 DIE_MARGIN_Y = 2.72
+HALO = 2.0
 
 # The router's 6.9 um rule for SRAM top edges, and the offset above a grid line that routed.
 SRAM_TOP_GRID = 6.9
 SRAM_TOP_OFFSET = 0.8
+SRAM_GRID_SHORTFALL = 1.0
 
 # Signal tracks per um: met2 and met4 across a vertical channel, met1 (less its rails) and met3
-# along a horizontal strip.
+# along a horizontal strip. The met4 pair in every channel and the met3 pair along every strip
+# (two 1.6 um straps) take these tracks away.
 VERTICAL_TRACKS_PER_UM = 1 / 0.46 + 1 / 0.92
 HORIZONTAL_TRACKS_PER_UM = (1 / 0.34) * (1 - 0.48 / ROW_HEIGHT) + 1 / 0.68
+CHANNEL_STRAP_TRACKS = 5.4 / 0.92
+STRIP_STRAP_TRACKS = 4.3 / 0.68
 
-# Share of the tracks that signals may take where cells and supply straps sit too.
+# Share of the free tracks that signals may take, the rest being left for detours and pin access.
 VERTICAL_USE = 0.7
-HORIZONTAL_USE = 0.6
+HORIZONTAL_USE = 0.7
 
-# Narrowest channel: 14 um of rows to get taps, plus the 2 um halo on each side.
-MIN_CHANNEL = 18.0
+# A channel with rows needs 14 um of them for a tap, plus the halo on both sides. Narrower channels
+# get no rows and carry only wires and the supply pair, which needs about 12 um with its halos.
+MIN_CHANNEL_WITH_ROWS = 18.0
+MIN_CHANNEL = 12.0
 
-# Wires each channel carries, from the data flow of the deinterleaver (bank b, macros MX).
-#   west   low-word write bus to the lower row (32 data, 9 address, 4 mask, 4 selects) and 2 clock trunks
-#   col01  selected high read word to the south strip (32), lower-row read address and selects (13), 2 clock
-#   col12, col23, east  side pins of the macros on both sides (8) and 2 clock
-#   north  high-word write bus along the upper row (49) and the read address's top bit (1), 2 clock
-#   central  low-word write bus (49), high read word to col01 (32), read address (14), 2 clock
-#   south  read address along the lower row (13), high word from col01 (32), low word to the output flops (32), 64 dec pins' feeds
-CHANNEL_WIRES = {"west": 51, "col01": 47, "col12": 10, "col23": 10, "east": 10}
-STRIP_WIRES = {"north": 52, "central": 97, "south": 141}
+# Pins on the SRAM's side edges (MX): addr0[8:2], csb0, web0 and clk0 on the west edge, addr1[6:2]
+# and csb1 on the east edge. Every channel between two columns carries both sets.
+WEST_SIDE_PINS = 10
+EAST_SIDE_PINS = 6
+CLOCK_WIRES = 2
 
-WEST_ARM_WIDTH = 1000.0
+# Wires through each channel in its busier row, besides the side pins and clock. The regions put the
+# write bus of each row on its north side, the read capture on its south side and the 4:1 select
+# between banks 1 and 2, with the decoder pins below col12. Only these then cross a row: the low write
+# word (32) and the four address bits on the macro faces (4) from the west arm down the west channel
+# of the upper row, and in the lower row of col12 the selected high word (32), the low bypass word of
+# branch 15 (32) and the two south-face address bits (2). A um of channel costs a third of a um of
+# strip, so the crossings are gathered in channels.
+THROUGH_WIRES = {"west": 32 + 4, "col01": 0, "col12": 32 + 32 + 2, "col23": 0, "east": 0}
+
+# Wires along each strip at its worst column, from the same regions: the high write word (32), the
+# face address bits (4) and the aligner's controls (8) in the north strip; the low write word (32),
+# both address trunks (18), the high word's select (32: synthesis pairs banks 0 and 1 and banks 2 and
+# 3, and with each pair's stage placed beside the select one word passes every column) and the bank
+# controls and clocks (16) in the central strip; the low word's select (32), the lower row's
+# south-face pins (2) and the output stage's controls (8) in the south strip.
+STRIP_WIRES = {"north": 32 + 4 + 8, "central": 32 + 18 + 32 + 16, "south": 32 + 2 + 8}
+
+# Rows that the strips' own cells need, in um of height: the high write word and the hand-over
+# register in the north strip; the high capture and select over the low write word and the
+# deinterleaver's control in the central strip; the low capture, select, bypass and output registers
+# in the south strip.
+STRIP_ROWS = {"north": 4 * ROW_HEIGHT, "central": 10 * ROW_HEIGHT, "south": 8 * ROW_HEIGHT}
+
+# The arm is kept narrow and tall, because the correlator trees run along it and a wide arm
+# crowds their horizontal tracks (at 900 um, global routing overflowed four times as much).
+WEST_ARM_WIDTH = 700.0
+WEST_ARM_DENSITY = 0.65
 
 
 def snap(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 4)
 
 
+def on_sram_grid(bottom):
+    """The bottom edge nearest the given one whose top edge meets the router's rule, never more than
+    SRAM_GRID_SHORTFALL below it. The 6.9 um grid quantizes the strips, and a full step costs 20,000 um2."""
+    top = SRAM_TOP_GRID * math.ceil((bottom + SRAM_HEIGHT - SRAM_TOP_OFFSET - SRAM_GRID_SHORTFALL) / SRAM_TOP_GRID - 1e-9)
+    return round(top + SRAM_TOP_OFFSET - SRAM_HEIGHT, 3)
+
+
+def channel_width(name):
+    side = {"west": WEST_SIDE_PINS, "east": EAST_SIDE_PINS}.get(name, WEST_SIDE_PINS + EAST_SIDE_PINS)
+    wires = side + CLOCK_WIRES + THROUGH_WIRES[name]
+    tracks = wires / VERTICAL_USE + CHANNEL_STRAP_TRACKS
+    width = tracks / VERTICAL_TRACKS_PER_UM
+    if width > MIN_CHANNEL_WITH_ROWS - 2 * HALO:
+        width = max(width, MIN_CHANNEL_WITH_ROWS)
+    return wires, snap(max(width, MIN_CHANNEL), SITE_WIDTH)
+
+
+def strip_height(name):
+    wires = STRIP_WIRES[name] + CLOCK_WIRES
+    tracks = wires / HORIZONTAL_USE + STRIP_STRAP_TRACKS
+    return wires, max(tracks / HORIZONTAL_TRACKS_PER_UM, STRIP_ROWS[name] + HALO)
+
+
 def outline(cell_area_um2, utilization, revb_utilization):
-    channels = {name: max(MIN_CHANNEL, wires / (VERTICAL_TRACKS_PER_UM * VERTICAL_USE))
-                for name, wires in CHANNEL_WIRES.items()}
-    channels = {name: snap(width, SITE_WIDTH) for name, width in channels.items()}
-    strips = {name: wires / (HORIZONTAL_TRACKS_PER_UM * HORIZONTAL_USE) for name, wires in STRIP_WIRES.items()}
+    channels = {name: channel_width(name) for name in THROUGH_WIRES}
+    strips = {name: strip_height(name) for name in STRIP_WIRES}
 
-    macro_area = 2 * COLUMNS * SRAM_WIDTH * SRAM_HEIGHT
-    core_area = macro_area + cell_area_um2 / utilization
-    revb_core_area = macro_area + cell_area_um2 / revb_utilization
-    core_width = COLUMNS * SRAM_WIDTH + sum(channels.values())
-    revb_strip = snap((core_area - revb_core_area) / core_width, ROW_HEIGHT)
+    macro_area = ROWS * COLUMNS * SRAM_WIDTH * SRAM_HEIGHT
+    free_area = cell_area_um2 / utilization
+    core_area = macro_area + free_area
+    core_width = COLUMNS * SRAM_WIDTH + sum(width for _, width in channels.values())
+    revb_area = cell_area_um2 / utilization - cell_area_um2 / revb_utilization
+    revb_strip = round(round(revb_area / core_width / ROW_HEIGHT) * ROW_HEIGHT, 3)
 
-    # Lower row: south strip and rev B's strip below it, top edge on the SRAM grid.
-    lower_y = DIE_MARGIN_Y + strips["south"] + revb_strip
-    lower_top = SRAM_TOP_GRID * math.ceil((lower_y + SRAM_HEIGHT - SRAM_TOP_OFFSET) / SRAM_TOP_GRID) + SRAM_TOP_OFFSET
-    lower_y = round(lower_top - SRAM_HEIGHT, 3)
-    upper_y = lower_y + SRAM_HEIGHT + strips["central"]
-    upper_top = SRAM_TOP_GRID * math.ceil((upper_y + SRAM_HEIGHT - SRAM_TOP_OFFSET) / SRAM_TOP_GRID) + SRAM_TOP_OFFSET
-    upper_y = round(upper_top - SRAM_HEIGHT, 3)
-    south_arm_top = snap(upper_top + strips["north"] - DIE_MARGIN_Y, ROW_HEIGHT) + DIE_MARGIN_Y
+    # From the south edge: rev B's strip, the south strip, the lower row, the central strip, the
+    # upper row and the north strip. Each row is raised to the SRAM grid, which widens the strip below.
+    lower_y = on_sram_grid(DIE_MARGIN_Y + revb_strip + strips["south"][1])
+    upper_y = on_sram_grid(lower_y + SRAM_HEIGHT + strips["central"][1])
+    upper_top = upper_y + SRAM_HEIGHT
+    south_arm_top = snap(upper_top + strips["north"][1] - DIE_MARGIN_Y, ROW_HEIGHT) + DIE_MARGIN_Y
+    heights = {"south": lower_y - DIE_MARGIN_Y - revb_strip, "central": upper_y - lower_y - SRAM_HEIGHT,
+               "north": south_arm_top - upper_top}
 
     south_arm_area = core_width * (south_arm_top - DIE_MARGIN_Y)
-    west_area = core_area - south_arm_area
-    west_height = snap(west_area / WEST_ARM_WIDTH, ROW_HEIGHT)
+    channel_area = south_arm_area - macro_area
     west_width = snap(WEST_ARM_WIDTH, SITE_WIDTH)
+    west_area = core_area - south_arm_area
+    west_height = snap(west_area / west_width, ROW_HEIGHT)
 
     die_width = round(core_width + 2 * DIE_MARGIN_X, 3)
     die_height = round(south_arm_top + west_height + DIE_MARGIN_Y, 3)
@@ -77,17 +130,17 @@ def outline(cell_area_um2, utilization, revb_utilization):
 
     columns = []
     x = DIE_MARGIN_X
-    names = list(CHANNEL_WIRES)
+    names = list(THROUGH_WIRES)
     for column in range(COLUMNS):
-        x += channels[names[column]]
+        x += channels[names[column]][1]
         columns.append(round(x, 3))
         x += SRAM_WIDTH
     return {
         "cell_area_um2": cell_area_um2, "utilization": utilization, "macro_area_um2": macro_area,
-        "core_area_um2": core_area, "free_area_um2": core_area - macro_area,
-        "channels": channels, "strips": strips, "revb_strip": revb_strip,
-        "south_arm_area_um2": south_arm_area, "channel_area_um2": south_arm_area - macro_area,
-        "west_area_um2": west_area, "west_width": west_width, "west_height": west_height,
+        "core_area_um2": core_area, "free_area_um2": free_area, "revb_area_um2": revb_area,
+        "channels": channels, "strips": strips, "strip_heights": heights, "revb_strip": revb_strip,
+        "core_width": core_width, "south_arm_area_um2": south_arm_area, "channel_area_um2": channel_area,
+        "west_area_um2": west_width * west_height, "west_width": west_width, "west_height": west_height,
         "die_width": die_width, "die_height": die_height, "notch_x": notch_x, "notch_y": notch_y,
         "columns_x": columns, "lower_y": lower_y, "upper_y": upper_y,
     }
@@ -96,27 +149,42 @@ def outline(cell_area_um2, utilization, revb_utilization):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cell-area-um2", type=float, required=True,
-                        help="placed standard-cell area with taps, tree and repair")
+                        help="placed standard-cell area, taps and repair included")
+    parser.add_argument("--allowance-um2", type=float, required=True,
+                        help="clock tree and hold buffers still to come")
+    parser.add_argument("--west-cell-area-um2", type=float, required=True,
+                        help="placed cell area of the detection datapath that the west arm holds")
     parser.add_argument("--utilization", type=float, default=0.42)
     parser.add_argument("--revb-utilization", type=float, default=0.48)
-    parser.add_argument("--west-cell-share", type=float, default=0.93,
-                        help="share of the cell area that lies in the west arm")
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
-    size = outline(args.cell_area_um2, args.utilization, args.revb_utilization)
+    cell_area = args.cell_area_um2 + args.allowance_um2
+    size = outline(cell_area, args.utilization, args.revb_utilization)
 
-    print(f"core {size['core_area_um2'] / 1e6:.3f} mm2, free of macros {size['free_area_um2'] / 1e6:.3f} mm2")
-    print("channels " + ", ".join(f"{k} {v:.1f} um" for k, v in size["channels"].items()))
-    print("strips " + ", ".join(f"{k} {v:.1f} um" for k, v in size["strips"].items()) + f", rev B {size['revb_strip']:.1f} um")
-    print(f"south arm channels {size['channel_area_um2'] / 1e6:.3f} mm2, west arm {size['west_area_um2'] / 1e6:.3f} mm2")
+    print(f"cells {args.cell_area_um2:.0f} um2 placed + {args.allowance_um2:.0f} um2 tree and hold = {cell_area:.0f} um2")
+    print(f"free of macros {size['free_area_um2']:.0f} um2 at {args.utilization:.0%}, "
+          f"macros {size['macro_area_um2']:.0f} um2, core {size['core_area_um2']:.0f} um2")
+    print("channel  wires  width um")
+    for name, (wires, width) in size["channels"].items():
+        print(f"{name:8} {wires:5d} {width:9.2f}")
+    print("strip    wires  from wires um  as placed um")
+    for name, (wires, height) in size["strips"].items():
+        print(f"{name:8} {wires:5d} {height:14.1f} {size['strip_heights'][name]:13.1f}")
+    print(f"rev B    {size['revb_area_um2']:.0f} um2 over {size['core_width']:.1f} um = {size['revb_strip']:.2f} um")
+    print(f"south arm {size['core_width']:.1f} um wide, channels and strips {size['channel_area_um2']:.0f} um2 "
+          f"(rev B's strip {size['revb_strip'] * size['core_width']:.0f} um2 of it)")
     if size["west_height"] <= 0:
-        raise SystemExit("the channels take more than the free area; no west arm is left at this cell area")
-    west_density = args.west_cell_share * args.cell_area_um2 / size["west_area_um2"]
+        raise SystemExit("the channels and strips take more than the free area; no west arm is left")
+    density = args.west_cell_area_um2 / size["west_area_um2"]
+    print(f"west arm {size['west_width']:.1f} x {size['west_height']:.1f} um = {size['west_area_um2']:.0f} um2, "
+          f"detection datapath {args.west_cell_area_um2:.0f} um2, density {density:.0%}")
+    needed = size["channel_area_um2"] + args.west_cell_area_um2 / WEST_ARM_DENSITY
+    print(f"a west arm at {WEST_ARM_DENSITY:.0%} needs {needed:.0f} um2 free of macros, "
+          f"which is {cell_area / needed:.1%} utilization")
     print(f"die {size['die_width']:.1f} x {size['die_height']:.1f} um, notch from x {size['notch_x']:.1f} y {size['notch_y']:.1f}")
-    print(f"west arm {size['west_width']:.1f} x {size['west_height']:.1f} um, cell density {west_density:.0%}")
 
     lines = [
-        f"# Generated by flow/outline.py from {args.cell_area_um2:.0f} um2 of cells at {args.utilization:.0%}",
+        f"# Generated by flow/outline.py from {cell_area:.0f} um2 of cells at {args.utilization:.0%}",
         f"set die_width {size['die_width']}",
         f"set die_height {size['die_height']}",
         f"set notch_x {size['notch_x']}",
@@ -127,7 +195,8 @@ def main():
         f"set lower_row_y {size['lower_y']}",
         f"set upper_row_y {size['upper_y']}",
         f"set revb_strip {size['revb_strip']}",
-        "array set channel_width {" + " ".join(f"{k} {v}" for k, v in size["channels"].items()) + "}",
+        f"set allowance {args.allowance_um2:.0f}",
+        "array set channel_width {" + " ".join(f"{k} {v[1]}" for k, v in size["channels"].items()) + "}",
     ]
     open(args.tcl, "w").write("\n".join(lines) + "\n")
 

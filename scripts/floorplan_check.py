@@ -28,11 +28,13 @@ def pin_edge(name):
     return "north"
 
 
-def check_utilization(layout, sizes):
+def check_utilization(layout, sizes, allowance):
+    """Before the clock tree, the outline's allowance for the tree and hold buffers is counted in."""
     cells, macros, core = areas(layout, sizes)
-    value = 100 * cells / (core - macros)
+    value = 100 * (cells + allowance) / (core - macros)
     if abs(value - UTILIZATION) > UTILIZATION_TOLERANCE:
-        return [f"utilization {value:.1f} %, target {UTILIZATION:.0f} %"]
+        counted = f" with the {allowance:.0f} um2 allowed for the tree and hold" if allowance else ""
+        return [f"utilization {value:.1f} %{counted}, target {UTILIZATION:.0f} %"]
     return []
 
 
@@ -199,13 +201,14 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--flow-settings", nargs="+", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--before-tree", action="store_true", help="a placed layout, without its clock tree and hold buffers")
     args = parser.parse_args()
     layout = Def(args.def_file)
     sizes = read_lef_sizes(args.lef)
     outline = read_outline(args.outline)
 
     checks = {
-        "floorplan-utilization": lambda: check_utilization(layout, sizes),
+        "floorplan-utilization": lambda: check_utilization(layout, sizes, outline["allowance"] if args.before_tree else 0.0),
         "floorplan-keepouts": lambda: check_keepouts(layout, sizes, outline),
         "floorplan-pins": lambda: check_pins(layout, outline),
         "floorplan-macros": lambda: check_macros(layout, sizes, outline),

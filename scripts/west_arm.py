@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""West-arm cell density, and the wires that each channel beside the SRAMs carries against its tracks."""
+"""West-arm cell density, the wires that each channel beside the SRAMs carries against its tracks, and
+the overflow of global routing."""
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(__file__))
@@ -40,9 +42,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--outline", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--congestion", help="congestion report of global routing")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
-    faults = {"west-arm-density": [], "channel-wires": []}
+    faults = {"west-arm-density": [], "channel-wires": [], "global-route-overflow": []}
     layout = Def(args.def_file)
     sizes = read_lef_sizes(args.lef)
     outline = read_outline(args.outline)
@@ -107,6 +110,23 @@ def main():
         print(f"{name:9} {b - a:10.1f} {most:6d} {tracks:7d} {100 * most / tracks:4.0f} %")
         if most > tracks:
             faults["channel-wires"].append(f"strip {name}: {most} wires on {tracks} tracks")
+
+    # Global routing: every gcell edge over its capacity is one item of the report.
+    if args.congestion:
+        report = Path(args.congestion)
+        if not report.exists():
+            raise SystemExit(f"no congestion report at {report}")
+        items = re.findall(r"^violation type: (\w+) congestion\n.*?\n\s*comment: capacity:(\d+) usage:(\d+) congestion:(\d+)",
+                           report.read_text(), re.M)
+        headers = len(re.findall(r"^violation type:", report.read_text(), re.M))
+        if len(items) != headers:
+            raise SystemExit(f"{report}: {headers - len(items)} items not understood")
+        overflow = sum(int(item[3]) for item in items)
+        # The router lists at most 20,000 gcell edges, so a full report gives a lower bound.
+        bound = "at least " if len(items) >= 20000 else ""
+        print(f"global routing: {bound}{overflow} tracks over capacity on {bound}{len(items)} gcell edges")
+        if overflow:
+            faults["global-route-overflow"].append(f"{bound}{overflow} tracks over capacity on {bound}{len(items)} gcell edges")
 
     pending = set()
     if Path(args.pending).exists():
