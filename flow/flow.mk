@@ -28,9 +28,10 @@ NETLIST := $(FLOW_DIR)/synth/$(DESIGN_TOP).v
 # still to come, and the detection datapath's share that the west arm holds (all measured on the
 # placed netlist until RTL freeze); how macros are told apart by name; and the reset ports whose
 # synchronizers stay out of scan
-OUTLINE_CELL_AREA ?= 252000
+OUTLINE_CELL_AREA ?= 258000
 OUTLINE_ALLOWANCE ?= 13000
 OUTLINE_WEST_AREA ?= 190000
+OUTLINE_UTILIZATION ?= 0.42
 MACRO_BANK_PATTERN ?= g_bank\D*(\d+)
 MACRO_HIGH_PATTERN ?= u_high
 RESET_PORTS ?= core_rst_n axi_rst_n
@@ -65,7 +66,7 @@ $(SRAM_LEF) $(SRAM_LIB) &: flow/macro_views.py
 $(OUTLINE_TCL): flow/outline.py FORCE
 	@mkdir -p $(FLOW_DIR)
 	python3 flow/outline.py --cell-area-um2 $(OUTLINE_CELL_AREA) --allowance-um2 $(OUTLINE_ALLOWANCE) \
-	    --west-cell-area-um2 $(OUTLINE_WEST_AREA) --tcl $@.new > $(FLOW_DIR)/outline.txt
+	    --west-cell-area-um2 $(OUTLINE_WEST_AREA) --utilization $(OUTLINE_UTILIZATION) --tcl $@.new > $(FLOW_DIR)/outline.txt
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_DIR)/synth.inputs: $(SRAM_LIB) FORCE

@@ -43,26 +43,27 @@ CLOCK_WIRES = 2
 
 # Wires through each channel in its busier row, besides the side pins and clock. The regions put the
 # write bus of each row on its north side, the read capture on its south side and the 4:1 select
-# between banks 1 and 2, with the decoder pins below col12. Only these then cross a row: the low write
-# word (32) and the four address bits on the macro faces (4) from the west arm down the west channel
-# of the upper row, and in the lower row of col12 the selected high word (32), the low bypass word of
-# branch 15 (32) and the two south-face address bits (2). A um of channel costs a third of a um of
-# strip, so the crossings are gathered in channels.
-THROUGH_WIRES = {"west": 32 + 4, "col01": 0, "col12": 32 + 32 + 2, "col23": 0, "east": 0}
+# between banks 1 and 2, with the decoder pins below col12. Only these then cross a row: in the upper
+# row the low write word (32), the four address bits on the macro faces (4) and the deinterleaver's
+# controls (16) come down from under the west arm, by the west channel or by col01 below the arm's
+# east edge, whichever is nearer; in the lower row of col12 the selected high word (32), the low
+# bypass word of branch 15 (32) and the two south-face address bits (2) go south. A um of channel
+# costs a third of a um of strip, so the crossings are gathered in channels.
+THROUGH_WIRES = {"west": 32 + 4 + 16, "col01": 0, "col12": 32 + 32 + 2, "col23": 0, "east": 0}
 
-# Wires along each strip at its worst column, from the same regions: the high write word (32), the
-# face address bits (4) and the aligner's controls (8) in the north strip; the low write word (32),
-# both address trunks (18), the high word's select (32: synthesis pairs banks 0 and 1 and banks 2 and
-# 3, and with each pair's stage placed beside the select one word passes every column) and the bank
-# controls and clocks (16) in the central strip; the low word's select (32), the lower row's
-# south-face pins (2) and the output stage's controls (8) in the south strip.
-STRIP_WIRES = {"north": 32 + 4 + 8, "central": 32 + 18 + 32 + 16, "south": 32 + 2 + 8}
+# Wires along each strip at its worst column, from the same regions: the high write word (32), both
+# address trunks (18), the face address bits (4), the aligner's controls (8) and the bank selects
+# and clocks (16) in the north strip, beside the deinterleaver's control under the west arm; the low
+# write word (32), the high word's select (32: synthesis pairs banks 0 and 1 and banks 2 and 3, and
+# with each pair's stage placed beside the select one word passes every column) and the capture
+# banks' own clocks and selects (16) in the central strip; the low word's select (32), the lower
+# row's south-face pins (2) and the output stage's controls (8) in the south strip.
+STRIP_WIRES = {"north": 32 + 18 + 4 + 8 + 16, "central": 32 + 32 + 16, "south": 32 + 2 + 8}
 
-# Rows that the strips' own cells need, in um of height: the high write word and the hand-over
-# register in the north strip; the high capture and select over the low write word and the
-# deinterleaver's control in the central strip; the low capture, select, bypass and output registers
-# in the south strip.
-STRIP_ROWS = {"north": 4 * ROW_HEIGHT, "central": 10 * ROW_HEIGHT, "south": 8 * ROW_HEIGHT}
+# Rows that the strips' own cells need, in um of height: the high write word and the deinterleaver's
+# control in the north strip; the high capture and select over the low write word in the central
+# strip; the low capture, select, bypass and output registers in the south strip.
+STRIP_ROWS = {"north": 8 * ROW_HEIGHT, "central": 8 * ROW_HEIGHT, "south": 8 * ROW_HEIGHT}
 
 # The arm is kept narrow and tall, because the correlator trees run along it and a wide arm
 # crowds their horizontal tracks (at 900 um, global routing overflowed four times as much).
@@ -97,7 +98,7 @@ def strip_height(name):
     return wires, max(tracks / HORIZONTAL_TRACKS_PER_UM, STRIP_ROWS[name] + HALO)
 
 
-def outline(cell_area_um2, utilization, revb_utilization):
+def outline(cell_area_um2, utilization, revb_utilization, reva_utilization=0.42):
     channels = {name: channel_width(name) for name in THROUGH_WIRES}
     strips = {name: strip_height(name) for name in STRIP_WIRES}
 
@@ -105,7 +106,7 @@ def outline(cell_area_um2, utilization, revb_utilization):
     free_area = cell_area_um2 / utilization
     core_area = macro_area + free_area
     core_width = COLUMNS * SRAM_WIDTH + sum(width for _, width in channels.values())
-    revb_area = cell_area_um2 / utilization - cell_area_um2 / revb_utilization
+    revb_area = cell_area_um2 / reva_utilization - cell_area_um2 / revb_utilization
     revb_strip = round(round(revb_area / core_width / ROW_HEIGHT) * ROW_HEIGHT, 3)
 
     # From the south edge: rev B's strip, the south strip, the lower row, the central strip, the

@@ -171,8 +171,9 @@ dict for {cell group} $cone_group {
     if {$group ne "shared"} { assign $cell $group }
 }
 
-# Control by module: the aligner's hand-over register beside the high write word, the rest of the
-# deinterleaver beside the low write word, the lock machine and aligner at the notch corner, and the
+# Control by module: the rest of the deinterleaver (hand-over register, pointers, addresses and bank
+# selects) beside the high write word under the west arm, from where the address trunks reach every
+# macro's side pins down the channels; the lock machine and aligner at the notch corner; and the
 # registers under the north pins
 foreach inst [$block getInsts] {
     if {![is_flop $inst]} continue
@@ -180,7 +181,7 @@ foreach inst [$block getInsts] {
     if {[string match u_deinterleaver.a_symbol* $name]} {
         assign $inst north_write
     } elseif {[string match u_deinterleaver.* $name]} {
-        assign $inst low_write
+        assign $inst north_write
     } elseif {[string match u_lock_fsm.* $name] || [string match u_aligner.* $name]} {
         assign $inst notch
     } elseif {[string match u_core_regs.* $name] || [string match u_axi_regs.* $name]} {
