@@ -81,8 +81,10 @@ set_input_delay {*}$axi_outside -max 10.666 -add_delay $test_controls
 set_input_delay {*}$axi_outside -min 0 -add_delay $test_controls
 
 # Resets
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$axi_outside 0 [get_ports axi_rst_n]
+# The reset ports are bounded by set_max_delay alone, so their delay counts from the clock's own
+# edge; against the tree's mean arrival it would add the whole insertion delay to the bound.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 # core_rst_n is asynchronous to the block and goes only into its two-flop synchronizer, or past it
 # in scan mode; the bound keeps that wire short, and hold has no meaning for it.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 6.0

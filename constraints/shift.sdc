@@ -63,8 +63,10 @@ set_output_delay {*}$axi_outside -max 16.0 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # Resets
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$axi_outside 0 [get_ports axi_rst_n]
+# The reset ports are bounded by set_max_delay alone, so their delay counts from the clock's own
+# edge; against the tree's mean arrival it would add the whole insertion delay to the bound.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 # In scan mode core_rst_n drives the domain's reset pins past its synchronizer; it is held
 # inactive while shifting, so only a bound on the wire applies and hold has no meaning.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 6.0

@@ -4,7 +4,8 @@ set test_inputs_free 1
 source constraints/func.sdc
 
 # scan_en and scan_mode change only between shift and capture, under the 25 MHz test clock, so
-# their setup is timed over three core_clk periods (40 ns) and their hold at the launching edge.
-set_multicycle_path -setup 3 -from [get_ports {scan_en scan_mode}]
-# See the setup multicycle above.
-set_multicycle_path -hold 2 -from [get_ports {scan_en scan_mode}]
+# their setup into core_clk registers is timed over three periods (40 ns).
+set_multicycle_path -setup -end 3 -from [get_ports {scan_en scan_mode}] -to [get_clocks core_clk]
+# Both are held steady for several test clock periods around every change, so their hold, and the
+# removal of the resets that scan_mode switches, have no meaning here; sign-off holds them constant.
+set_false_path -hold -from [get_ports {scan_en scan_mode}]
