@@ -32,8 +32,22 @@ proc read_constraints {} {
     }
 }
 
-proc read_stage {name} {
-    read_libraries
+# From the clock tree on, both corners are timed: setup at the slow one, hold at both. The SRAM has
+# a typical view only, which serves both, and the constraints derate it.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    read_liberty -corner slow $::env(CELL_LIB)
+    read_liberty -corner slow $::env(SRAM_LIB)
+    read_liberty -corner fast $::env(FAST_CELL_LIB)
+    read_liberty -corner fast $::env(SRAM_LIB)
+}
+
+proc read_stage {name {corners slow}} {
+    if {$corners eq "both"} {
+        read_corner_libraries
+    } else {
+        read_libraries
+    }
     read_db $::flow_dir/$name.odb
     read_constraints
     source $::env(PLATFORM_DIR)/setRC.tcl

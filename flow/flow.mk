@@ -15,6 +15,7 @@ KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 TECH_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 CELL_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_CELL_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_LEF := $(FLOW_DIR)/views/$(SRAM).lef
 SRAM_LIB := $(FLOW_DIR)/views/$(SRAM).lib
 
@@ -39,17 +40,18 @@ RESET_PORTS ?= core_rst_n axi_rst_n
 # Placement settings
 PLACE_DENSITY ?= 0.7
 
-export DESIGN_TOP FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIB SRAM_LEF SRAM_LIB RTL_FILES
+export DESIGN_TOP FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIB FAST_CELL_LIB SRAM_LEF SRAM_LIB RTL_FILES
 export FLOW_SDC NETLIST MACRO_BANK_PATTERN MACRO_HIGH_PATTERN RESET_PORTS PLACE_DENSITY
 export OUTLINE_TCL := $(FLOW_DIR)/outline.tcl
 export SDC_FILE := $(FUNC_SDC)
 export SYNTH_DIR := $(FLOW_DIR)/synth
 
-STAGES := 1_floorplan 2_macros 3_taps 4_pins 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_repair 10_detail_place
+STAGES := 1_floorplan 2_macros 3_taps 4_pins 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_repair 10_detail_place \
+          11_clock_tree 12_global_route 13_detail_route 14_finish
 COMMON_INPUTS := flow/common.tcl $(FLOW_SDC) $(FUNC_SDC) $(OUTLINE_TCL) $(SRAM_LIB) $(CELL_LIB) -- \
                  '$(PLATFORM_DIR)' '$(MACRO_BANK_PATTERN)' '$(MACRO_HIGH_PATTERN)' '$(RESET_PORTS)' '$(PLACE_DENSITY)'
 
-.PHONY: views synth floorplan place-global place congestion equivalence signoff-early signoff-grid floorplan-check floorplan-check-test flow-checks picture FORCE
+.PHONY: views synth floorplan place-global place clock-tree route-global route finish gds congestion equivalence signoff-early signoff-grid floorplan-check floorplan-check-test flow-checks picture FORCE
 FORCE:
 
 # Stage targets
@@ -58,6 +60,10 @@ synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/5_grid.odb
 place-global: $(FLOW_DIR)/8_scan_stitch.odb
 place: $(FLOW_DIR)/10_detail_place.odb
+clock-tree: $(FLOW_DIR)/11_clock_tree.odb
+route-global: $(FLOW_DIR)/12_global_route.odb
+route: $(FLOW_DIR)/13_detail_route.odb
+finish: $(FLOW_DIR)/14_finish.odb
 
 $(SRAM_LEF) $(SRAM_LIB) &: flow/macro_views.py
 	python3 flow/macro_views.py --lef $(KIT_SRAM)/lef/$(SRAM).lef \
@@ -93,6 +99,14 @@ $(FLOW_DIR)/9_repair.inputs: $(FLOW_DIR)/8_scan_stitch.odb FORCE
 	@python3 flow/stamp.py $@ flow/9_repair.tcl $< $(COMMON_INPUTS)
 $(FLOW_DIR)/10_detail_place.inputs: $(FLOW_DIR)/9_repair.odb FORCE
 	@python3 flow/stamp.py $@ flow/10_detail_place.tcl $< $(COMMON_INPUTS)
+$(FLOW_DIR)/11_clock_tree.inputs: $(FLOW_DIR)/10_detail_place.odb FORCE
+	@python3 flow/stamp.py $@ flow/11_clock_tree.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS)
+$(FLOW_DIR)/12_global_route.inputs: $(FLOW_DIR)/11_clock_tree.odb FORCE
+	@python3 flow/stamp.py $@ flow/12_global_route.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS)
+$(FLOW_DIR)/13_detail_route.inputs: $(FLOW_DIR)/12_global_route.odb FORCE
+	@python3 flow/stamp.py $@ flow/13_detail_route.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS)
+$(FLOW_DIR)/14_finish.inputs: $(FLOW_DIR)/13_detail_route.odb FORCE
+	@python3 flow/stamp.py $@ flow/14_finish.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS)
 
 # Checks of the placed design against the floorplan and scan targets
 FLOORPLAN_CHECK_ARGS = --outline $(OUTLINE_TCL) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
@@ -116,10 +130,22 @@ signoff-early: $(FLOW_DIR)/8_scan_stitch.odb
 signoff-grid:
 	signoff run $(SIGNOFF_CONFIG) -D stage=floorplan --only grid,macros --out build/signoff-runs/grid
 
-# Picture of the placed block
-picture: doc/$(DESIGN_TOP)_placed.png
-doc/$(DESIGN_TOP)_placed.png: $(FLOW_DIR)/10_detail_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+# GDS of the finished block, merged with the kit's cells and the SRAM's layout
+KLAYOUT_TECH ?= $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS ?= $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(KIT_SRAM)/gds/$(SRAM).gds
+gds: $(FLOW_DIR)/$(DESIGN_TOP).gds
+$(FLOW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/14_finish.odb flow/gds.py
+	python3 flow/gds.py --def $(FLOW_DIR)/$(DESIGN_TOP).routed.def --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
+	    --top $(DESIGN_TOP) --out $@
+
+# Picture of the block: the routed layout once it exists, else the placed one, with the regions
+PICTURE_DEF = $(firstword $(wildcard $(FLOW_DIR)/$(DESIGN_TOP).routed.def) $(FLOW_DIR)/$(DESIGN_TOP).placed.def)
+picture: $(FLOW_DIR)/10_detail_place.odb flow/picture.py
+	python3 flow/picture.py --def $(PICTURE_DEF) --regions-def $(FLOW_DIR)/$(DESIGN_TOP).global.def \
+	    --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --top $(DESIGN_TOP) \
+	    --out doc/$(DESIGN_TOP)_layout.png
 
 # Global routing of the placed design with its congestion report, no detailed routing
 congestion: $(FLOW_DIR)/reports/congestion.rpt

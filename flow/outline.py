@@ -28,7 +28,7 @@ STRIP_STRAP_TRACKS = 4.3 / 0.68
 
 # Share of the free tracks that signals may take, the rest being left for detours and pin access.
 VERTICAL_USE = 0.7
-HORIZONTAL_USE = 0.7
+HORIZONTAL_USE = 0.5
 
 # A channel with rows needs 14 um of them for a tap, plus the halo on both sides. Narrower channels
 # get no rows and carry only wires and the supply pair, which needs about 12 um with its halos.

@@ -1,0 +1,26 @@
+source flow/common.tcl
+read_stage 11_clock_tree both
+
+# Capacity held back for detailed routing, and the pin access of the cells on met1 and met2
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3-met4 0.1
+
+set reports $flow_dir/reports
+file mkdir $reports
+global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion
+
+# Antennas, with a margin because the SRAM inputs' gate area is an estimate of the run-time view
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_antennas -report_file $reports/route_antennas.txt
+
+# Timing on the global routes, both corners
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/route_wns.txt
+report_worst_slack -min > $reports/route_hold.txt
+report_tns -max > $reports/route_tns.txt
+report_tns -min >> $reports/route_tns.txt
+report_checks -path_delay max -group_path_count 10 -format full -fields {fanout cap slew} > $reports/route_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full -fields {fanout cap slew} > $reports/route_hold_paths.txt
+
+write_stage 12_global_route
