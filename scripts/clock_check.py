@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+"""Holds the clock reports of scripts/clock_report.tcl to the insertion-delay and skew limits below."""
+import argparse
+import re
+import sys
+
+# Limits in ns
+# Paths between the clocks are timed at core_clk's period, so the means get sign-off's port-register allowance of 300 ps (2% of 13.333 ns is less).
+TREE_MEAN_DIFFERENCE = 0.300
+# Every flop within that 300 ps of its tree's mean puts the earliest and latest at most 600 ps apart.
+TREE_SKEW = 0.600
+# An SRAM clock pin gets sign-off's allowance beside macros, 500 ps from its flops' mean (3% of 13.333 ns is less).
+SRAM_OFFSET = 0.500
+
+CLOCKS = ("axi_clk", "core_clk")
+SRAM_CLOCK = "core_clk"
+SRAM_PINS = 16
+
+NUMBER = r"(-?\d+\.\d+)"
+LINES = {
+    "corner": re.compile(r"corner (\S+)$"),
+    "database": re.compile(r"database (\S+)$"),
+    "parasitics": re.compile(r"parasitics (placement|spef \S+)$"),
+    "clock": re.compile(rf"clock (\S+) period {NUMBER} flops (\d+) gates (\d+) sram (\d+)$"),
+    "latency": re.compile(rf"latency (\S+) (flops|gates|sram) {NUMBER} {NUMBER} {NUMBER}$"),
+    "skew": re.compile(rf"skew (\S+) {NUMBER}$"),
+    "sram": re.compile(rf"sram (\S+) clock (\S+) latency {NUMBER} launch (\d+) capture (\d+) flops_mean (-?\d+\.\d+|none)$"),
+}
+
+
+class ReportError(Exception):
+    pass
+
+
+def read_report(path):
+    """The report as a dictionary; any line out of place makes it unreadable."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise ReportError(f"{path}: {error}") from None
+    if not lines or lines[-1] != "end":
+        raise ReportError(f"{path}: no 'end' line, so the report is cut short")
+    report = {"clocks": {}, "sram": []}
+    for number, line in enumerate(lines[:-1], 1):
+        if line.startswith("#"):
+            continue
+        kind = line.split(" ", 1)[0]
+        match = LINES[kind].match(line) if kind in LINES else None
+        if not match:
+            raise ReportError(f"{path}:{number}: unreadable line: {line}")
+        fields = match.groups()
+        if kind in ("corner", "database", "parasitics"):
+            report[kind] = fields[0]
+        elif kind == "clock":
+            name, period, flops, gates, sram = fields
+            report["clocks"][name] = {"period": float(period), "flops": int(flops), "gates": int(gates),
+                                      "sram": int(sram), "latency": {}}
+        elif kind == "latency":
+            name, sinks, low, mean, high = fields
+            clock_entry(report, path, name)["latency"][sinks] = (float(low), float(mean), float(high))
+        elif kind == "skew":
+            clock_entry(report, path, fields[0])["skew"] = float(fields[1])
+        else:
+            pin, clock, latency, launch, capture, mean = fields
+            report["sram"].append({"pin": pin, "clock": clock, "latency": float(latency),
+                                   "flops": int(launch) + int(capture), "mean": None if mean == "none" else float(mean)})
+    complete(report, path)
+    return report
+
+
+def clock_entry(report, path, name):
+    if name not in report["clocks"]:
+        raise ReportError(f"{path}: figures for {name} ahead of its clock line")
+    return report["clocks"][name]
+
+
+def complete(report, path):
+    """Every figure that the check needs must be present."""
+    for key in ("corner", "database", "parasitics"):
+        if key not in report:
+            raise ReportError(f"{path}: no {key} line")
+    for name in CLOCKS:
+        clock = report["clocks"].get(name)
+        if clock is None:
+            raise ReportError(f"{path}: no figures for {name}")
+        if clock["flops"] == 0 or "flops" not in clock["latency"] or "skew" not in clock:
+            raise ReportError(f"{path}: {name} has no flop latency or skew")
+    if report["clocks"][SRAM_CLOCK]["sram"] != SRAM_PINS or len(report["sram"]) != SRAM_PINS:
+        raise ReportError(f"{path}: {len(report['sram'])} SRAM clock pins reported, not {SRAM_PINS}")
+    for sram in report["sram"]:
+        if sram["clock"] != SRAM_CLOCK or sram["mean"] is None:
+            raise ReportError(f"{path}: {sram['pin']} is on {sram['clock']} with {sram['flops']} flops beside it")
+
+
+def violations(report):
+    corner = report["corner"]
+    found = []
+    means = {name: report["clocks"][name]["latency"]["flops"][1] for name in CLOCKS}
+    difference = abs(means["core_clk"] - means["axi_clk"])
+    if difference > TREE_MEAN_DIFFERENCE:
+        found.append(f"{corner}: mean latency of core_clk {means['core_clk']:.3f} ns and axi_clk "
+                     f"{means['axi_clk']:.3f} ns differ by {difference:.3f} ns, over {TREE_MEAN_DIFFERENCE:.3f}")
+    for name in CLOCKS:
+        skew = report["clocks"][name]["skew"]
+        if skew > TREE_SKEW:
+            found.append(f"{corner}: skew of {name} {skew:.3f} ns, over {TREE_SKEW:.3f}")
+    for sram in report["sram"]:
+        offset = sram["latency"] - sram["mean"]
+        if abs(offset) > SRAM_OFFSET:
+            found.append(f"{corner}: {sram['pin']} at {sram['latency']:.3f} ns is {offset:+.3f} ns off its "
+                         f"{sram['flops']} flops' mean {sram['mean']:.3f} ns, over {SRAM_OFFSET:.3f}")
+    return found
+
+
+def summary(report):
+    clocks = report["clocks"]
+    offsets = [sram["latency"] - sram["mean"] for sram in report["sram"]]
+    parts = [f"{name} mean {clocks[name]['latency']['flops'][1]:.3f} skew {clocks[name]['skew']:.3f}"
+             for name in CLOCKS]
+    parts.append(f"SRAM pins off their flops {min(offsets):+.3f} to {max(offsets):+.3f}")
+    return f"{report['corner']}: " + ", ".join(parts) + " (ns)"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("reports", nargs="+")
+    args = parser.parse_args()
+    try:
+        reports = [read_report(path) for path in args.reports]
+    except ReportError as error:
+        print(f"ERROR: {error}")
+        sys.exit(2)
+    found = []
+    for report in reports:
+        print(summary(report))
+        found += violations(report)
+    for line in found:
+        print(f"VIOLATION: {line}")
+    if found:
+        print(f"clock check: FAIL, {len(found)} violations")
+        sys.exit(1)
+    print(f"clock check: PASS at {len(reports)} corners")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,168 @@
+# Clock-tree latency of both trees at one corner, and of each SRAM clock pin against the flops beside it
+
+set_thread_count 4
+
+# One corner per session
+read_liberty $::env(CLOCK_CELL_LIB)
+read_liberty $::env(SRAM_LIB)
+read_db $::env(CLOCK_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Functional constraints with the built tree
+set clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Parasitics, read after the SDC because its port loads change the clock nets
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+if {$spef ne ""} {
+    read_spef $spef
+    set parasitics "spef $spef"
+} else {
+    estimate_parasitics -placement
+    set parasitics placement
+}
+
+# Latencies are read as arrivals, so every clock must rise at time zero.
+foreach clock [all_clocks] {
+    if {[lindex [$clock waveform] 0] != 0} {
+        error "[get_name $clock] does not rise at time zero"
+    }
+}
+
+# Latency of the rising edge at a clock pin, midway between its early and late arrival, as sign-off
+# takes it. A pin that the clock does not reach on a rising edge stops the report.
+proc rise_latency {pin clock} {
+    with_output_to_variable text { report_arrival -digits 4 $pin }
+    set head "([get_name $clock] ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no rising arrival of [get_name $clock] at [get_full_name $pin]:\n$text"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc summary {values} {
+    set total [tcl::mathop::+ {*}$values]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    format "%.4f %.4f %.4f" $low [expr {$total / [llength $values]}] $high
+}
+
+proc clock_of {pin} {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+        error "[get_full_name $pin] is reached by [llength $clocks] clocks"
+    }
+    return $clocks
+}
+
+# Sort the sinks: macros from the database, clock gates by their cell, flops by the timer
+set block [ord::get_db_block]
+set sram_pins {}
+set flop_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set instance [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$instance getMaster] isBlock]} {
+        lappend sram_pins $pin
+    } else {
+        lappend flop_pins $pin
+    }
+}
+set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ *__sdlclkp_*"] -filter "lib_pin_name == CLK"]
+
+# Latency of every sink, by clock and kind
+set latency {}
+set clock_names {}
+foreach {kind pins} [list flops $flop_pins gates $gate_pins sram $sram_pins] {
+    foreach pin $pins {
+        set clock [clock_of $pin]
+        set name [get_name $clock]
+        if {$name ni $clock_names} {
+            lappend clock_names $name
+        }
+        set time [rise_latency $pin $clock]
+        dict lappend latency "$name $kind" $time
+        dict set sink_latency [get_full_name $pin] $time
+    }
+}
+
+# Flops beside each SRAM clock pin: those that launch the inputs of its port and those that capture
+# its outputs. Port 0 is clocked by clk0, port 1 by clk1.
+set flop_of_instance {}
+foreach pin $flop_pins {
+    dict set flop_of_instance [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+}
+set sram_lines {}
+foreach pin $sram_pins {
+    set instance [get_cells -of_objects $pin]
+    regexp {(\d+)$} [get_property $pin lib_pin_name] -> port
+    set inputs {}
+    set outputs {}
+    foreach other [get_pins -of_objects $instance] {
+        if {![regexp "^\[a-z\]+$port\$" [regsub {\[\d+\]$} [get_property $other lib_pin_name] ""]]} continue
+        if {[get_property $other lib_pin_name] eq "clk$port"} continue
+        if {[get_property $other direction] eq "input"} {
+            lappend inputs $other
+        } else {
+            lappend outputs $other
+        }
+    }
+
+    set launch {}
+    foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+        set cell [get_full_name [get_cells -of_objects $start]]
+        if {[dict exists $flop_of_instance $cell] && [get_full_name $start] ni $launch} {
+            lappend launch [get_full_name $start]
+        }
+    }
+    set capture {}
+    if {[llength $outputs]} {
+        foreach end [get_fanout -from $outputs -flat -endpoints_only] {
+            set cell [get_full_name [get_cells -of_objects $end]]
+            if {[dict exists $flop_of_instance $cell]} {
+                set name [dict get $flop_of_instance $cell]
+                if {$name ni $capture} {
+                    lappend capture $name
+                }
+            }
+        }
+    }
+
+    set times [lmap name [concat $launch $capture] { dict get $sink_latency $name }]
+    set own [dict get $sink_latency [get_full_name $pin]]
+    if {[llength $times]} {
+        set flops_mean [lindex [summary $times] 1]
+    } else {
+        set flops_mean none
+    }
+    lappend sram_lines [format "sram %s clock %s latency %.4f launch %d capture %d flops_mean %s" \
+        [get_full_name $pin] [get_name [clock_of $pin]] $own [llength $launch] [llength $capture] $flops_mean]
+}
+
+# Report
+set out [open $::env(CLOCK_REPORT) w]
+puts $out "corner $::env(CLOCK_CORNER)"
+puts $out "database $::env(CLOCK_DB)"
+puts $out "parasitics $parasitics"
+foreach name [lsort $clock_names] {
+    foreach kind {flops gates sram} {
+        dict lappend latency "$name $kind"
+    }
+    set counts [lmap kind {flops gates sram} { llength [dict get $latency "$name $kind"] }]
+    puts $out [format "clock %s period %.4f flops %d gates %d sram %d" $name \
+        [get_property [get_clocks $name] period] {*}$counts]
+    foreach kind {flops gates sram} {
+        if {[llength [dict get $latency "$name $kind"]]} {
+            puts $out "latency $name $kind [summary [dict get $latency "$name $kind"]]"
+        }
+    }
+    lassign [summary [dict get $latency "$name flops"]] low average high
+    puts $out [format "skew %s %.4f" $name [expr {$high - $low}]]
+}
+foreach line $sram_lines {
+    puts $out $line
+}
+puts $out end
+close $out
