@@ -98,3 +98,31 @@ xprop: xprop-test
 $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/10_detail_place.odb flow/global_route_trial.tcl
 	$(LAYPNR) -exit flow/global_route_trial.tcl > $(FLOW_DIR)/logs/global_route_trial.log 2>&1 \
 	    || (tail -30 $(FLOW_DIR)/logs/global_route_trial.log; exit 1)
+
+# Clock-tree latency and skew of both trees, one corner a session, and the project's check of them.
+# The check first refuses its typed-in bad report.
+CLOCK_DB ?= $(FLOW_DIR)/11_clock_tree.odb
+CLOCK_SPEF ?=
+CLOCK_DIR ?= build/clockcheck
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/clock_$(corner).rpt)
+CLOCK_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+.PHONY: clock-report clock-check clock-check-test
+
+$(CLOCK_DIR)/clock_%.rpt: $(CLOCK_DB) scripts/clock_report.tcl $(FUNC_SDC) FORCE
+	@mkdir -p $(CLOCK_DIR)
+	rm -f $@
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$* CLOCK_REPORT=$@ \
+	    CLOCK_CELL_LIB=$(CLOCK_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
+	    $(LAYPNR) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/clock_$*.log 2>&1 \
+	    || (tail -20 $(CLOCK_DIR)/clock_$*.log; exit 1)
+
+clock-report: $(CLOCK_REPORTS)
+
+clock-check-test:
+	python3 tests/clock_check_test.py
+
+clock-check: clock-check-test
+	$(MAKE) --no-print-directory clock-report
+	python3 scripts/clock_check.py $(CLOCK_REPORTS)
