@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage 11_clock_tree both
+read_stage 11_clock_tree both built
 
 # Capacity held back for detailed routing, and the pin access of the cells on met1 and met2
 set_global_routing_layer_adjustment met1 0.45
@@ -13,6 +13,17 @@ global_route -congestion_report_file $reports/route_congestion.rpt -allow_conges
 # Antennas, with a margin because the SRAM inputs' gate area is an estimate of the run-time view
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_antennas -report_file $reports/route_antennas.txt
+
+# Repairs on the global routes' parasitics, which are longer than placement foretold, and the
+# routes of what they change
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
 
 # Timing on the global routes, both corners
 estimate_parasitics -global_routing

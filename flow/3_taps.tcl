@@ -1,9 +1,10 @@
 source flow/common.tcl
 read_stage 2_macros
 
-# Rows are cut 2 um around each macro, which is its keep-out. Channels too narrow for a tapped row
-# keep no rows and carry only wires and the supply pair.
+# Rows are cut 2 um around each macro, which is its keep-out. The channels beside the SRAMs keep
+# no rows: they carry only wires and the supply pair, and a cell there blocks the pin access that
+# the crossing wires need.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 2 -halo_width_y 2 \
-    -row_min_width 14
+    -row_min_width 40
 
 write_stage 3_taps

@@ -28,6 +28,8 @@ foreach x $channel_x {
 }
 
 # Pairs every 60 um over the west arm, clear of the channel pairs; over the SRAMs pdngen drops them.
+# The strips' rails run the full width and are fed where they cross the channel pairs, and the
+# strips keep their met3 for signals.
 set pitch 60.0
 for {set x [expr {$margin_x + 30}]} {$x < $notch_x - 20} {set x [expr {$x + $pitch}]} {
     set clear 1
@@ -39,21 +41,7 @@ for {set x [expr {$margin_x + 30}]} {$x < $notch_x - 20} {set x [expr {$x + $pit
         -offset [expr {$x - $margin_x - $pair_width / 2}] -number_of_straps 1
 }
 
-# A met3 pair along each strip between and below the SRAM rows joins the short met4 pieces there.
-set macro_height 416.54
-set strips [list [expr {($margin_y + $lower_row_y) / 2}] \
-                 [expr {($lower_row_y + $macro_height + $upper_row_y) / 2}] \
-                 [expr {($upper_row_y + $macro_height + $notch_y - $margin_y) / 2}]]
-# Each pair lies on two neighbouring rails, vssd1 first, so that the vias to met1 are whole.
-foreach y $strips {
-    set ground_rail [expr {$margin_y + 5.44 * round(($y - $margin_y) / 5.44)}]
-    add_pdn_stripe -grid core -layer met3 -width $strap_width -spacing [expr {2.72 - $strap_width}] \
-        -pitch $die_height -offset [expr {$ground_rail - $margin_y}] -number_of_straps 1
-}
-
 add_pdn_connect -grid core -layers {met1 met4}
-add_pdn_connect -grid core -layers {met1 met3}
-add_pdn_connect -grid core -layers {met3 met4}
 pdngen
 
 # SRAM supply stubs. Each SRAM's rings are reached by met3 through the corridors that the run-time
@@ -64,7 +52,6 @@ set met3 [$tech findLayer met3]
 set met4 [$tech findLayer met4]
 set via [$tech findVia M3M4_PR]
 set micron [$block getDbUnitsPerMicron]
-set half_stub [expr {int(0.5 * $micron)}]
 set overlap [expr {int(1.0 * $micron)}]
 set stubs 0
 foreach inst [$block getInsts] {
@@ -93,6 +80,8 @@ foreach inst [$block getInsts] {
                 if {[$shape getTechLayer] ne $met3 || [$shape getDX] < [$shape getDY]} continue
                 set ring_left [expr {$origin_x + [$shape xMin]}]
                 set ring_right [expr {$origin_x + [$shape xMax]}]
+                # Each stub is as tall as the ring it lands on, so that the two make no notch.
+                set half_stub [expr {([$shape yMax] - [$shape yMin]) / 2}]
                 if {$orient eq "MX"} {
                     set center [expr {$origin_y + [$master getHeight] - ([$shape yMin] + [$shape yMax]) / 2}]
                 } else {

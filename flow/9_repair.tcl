@@ -7,6 +7,9 @@ set block [ord::get_db_block]
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+# Every port that switches gets a buffer of its own.
+buffer_ports
+
 # Slew, load and fanout first, then setup at the slow corner, the only one loaded
 estimate_parasitics -placement
 repair_design

@@ -42,14 +42,22 @@ proc read_corner_libraries {} {
     read_liberty -corner fast $::env(SRAM_LIB)
 }
 
-proc read_stage {name {corners slow}} {
+# A stage after the clock tree reads both corners and times the built tree, with the port budgets
+# counted from its mean arrival.
+proc read_stage {name {corners slow} {tree ideal}} {
     if {$corners eq "both"} {
         read_corner_libraries
     } else {
         read_libraries
     }
     read_db $::flow_dir/$name.odb
+    if {$tree eq "built"} {
+        set ::clock_tree_built 1
+    }
     read_constraints
+    if {$tree eq "built"} {
+        set_propagated_clock [all_clocks]
+    }
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_routing_layers -signal met1-met4 -clock met3-met4
 }

@@ -6,6 +6,10 @@ from pathlib import Path
 
 MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
+# Each corridor reaches the met3 spacing for wide metal past its ring, so that a stub as tall as the
+# ring keeps clear of the obstruction. The kit's GDS has no met3 within 0.7 um of the rings there.
+CORRIDOR_MARGIN = 0.4
+
 # Antenna gate area given to every signal input, which the kit's LEF lacks.
 INPUT_GATE_AREA = 0.06
 
@@ -51,8 +55,8 @@ def open_corridors(lef_text):
     width = float(re.search(r"SIZE\s+([\d.]+)\s+BY", lef_text).group(1))
     corridors = []
     for net, x0, y0, x1, y1 in ring_bands(lef_text):
-        corridors.append((0.0, y0, x0, y1))
-        corridors.append((x1, y0, width, y1))
+        corridors.append((0.0, y0 - CORRIDOR_MARGIN, x0, y1 + CORRIDOR_MARGIN))
+        corridors.append((x1, y0 - CORRIDOR_MARGIN, width, y1 + CORRIDOR_MARGIN))
 
     head, obs, tail = re.match(r"(.*?\n\s*OBS\n)(.*?)(\n\s*END\n\s*END\s+" + MACRO + r".*)", lef_text, re.S).groups()
     lines = []
