@@ -242,23 +242,29 @@ module anhinga_sdi_tb;
     return last + 2;
   endfunction
 
-  // Called in a drive phase; returns in the drive phase of the release
+  // Called in a drive phase; returns in the drive phase of the release.
+  // With scan_mode high each port drives its domain's resets directly, so
+  // the synchronizer's two stages and the core's four-cycle delay drop out
+  // of the windows, and the AXI reset acts before the next edge.
   task automatic core_reset_pulse(int length);
     int start = cycle;
     int index;
+    int stages = scan_mode ? 0 : SYNC_STAGES;
+    int delay = scan_mode ? 0 : CORE_RESET_DELAY;
     core_rst_n = 1'b0;
-    block_lo.push_back(axi_edge_at_or_after(start + SYNC_STAGES + 1));
+    block_lo.push_back(axi_edge_at_or_after(start + stages + 1));
     block_hi.push_back(NEVER);
     index = block_hi.size() - 1;
     repeat (length) @(drive_phase);
     core_rst_n = 1'b1;
-    core_reset_off_edge = cycle + SYNC_STAGES + CORE_RESET_DELAY;
+    core_reset_off_edge = cycle + stages + delay;
     block_hi[index] = axi_edge_at_or_after(core_reset_off_edge + 1);
   endtask
 
   task automatic axi_reset_pulse(int axi_cycles);
     int start = cycle;
-    int request_edge = axi_edge_at_or_after(start + 1) + 2;
+    int stages = scan_mode ? 0 : 2 * SYNC_STAGES;
+    int request_edge = axi_edge_at_or_after(start + 1) + stages - 2;
     int index;
     axi_rst_n = 1'b0;
     block_lo.push_back(request_edge);
@@ -268,7 +274,7 @@ module anhinga_sdi_tb;
     axi_abort_edge = request_edge;
     repeat (2 * axi_cycles) @(drive_phase);
     axi_rst_n = 1'b1;
-    block_hi[index] = axi_edge_at_or_after(cycle + 1) + 4;
+    block_hi[index] = axi_edge_at_or_after(cycle + 1) + stages;
   endtask
 
   // AXI4-Lite master
@@ -575,6 +581,7 @@ module anhinga_sdi_tb;
 
   // Bring-up
 
+  bit brought_up = 1'b0;
   int taps = 24;
   int case_taps = 0;
   int default_detect = 192;
@@ -601,6 +608,7 @@ module anhinga_sdi_tb;
     default_detect = 8 * taps;
     default_verify = 6 * taps;
     own_defaults();
+    brought_up = 1'b1;
   endtask
 
   // Resets at their minimum length with a read held from inside them, which
@@ -986,9 +994,16 @@ module anhinga_sdi_tb;
   function automatic void own_compare();
     int n = cycle;
     bit strobe = expected_strobe.exists(n);
-    bit lock = expected_lock.exists(n) ? expected_lock[n] : 1'b0;
-    logic [65:0] decoder = expected_decoder.exists(n) ? expected_decoder[n] : '0;
+    bit lock = 1'b0;
+    logic [65:0] decoder = '0;
     int last_marker = -1;
+
+    // Read an expected entry only where one exists, because the simulator can
+    // create a missing entry with a random value when it is read.
+    if (expected_lock.exists(n))
+      lock = expected_lock[n];
+    if (expected_decoder.exists(n))
+      decoder = expected_decoder[n];
 
     if (rng_strobe !== strobe)
       fail($sformatf("rng_strobe %b, expected %b", rng_strobe, strobe));
@@ -1835,13 +1850,639 @@ module anhinga_sdi_tb;
       fail("the reset trials never held a transfer or never dropped a response");
   endtask
 
+  // Bench-made trials at any offset
+
+  // A trial lays markers with chosen metrics over a zero stream, scores every
+  // cycle and offset with the formula of the specification, follows the lock
+  // rules on those scores, and compares every strobe, the lock level and the
+  // STATUS read after it. The rules must decide nothing in the QUIET cycles
+  // after a trial, so the restart that ends it needs no exact cycle.
+  localparam int TRIAL_WORDS = 1024;
+  localparam int QUIET = 32;
+  localparam int NO_LOCK = -1;
+  localparam int ANY_OUTCOME = -2;
+
+  typedef struct packed {
+    int detection;
+    int offset;
+    logic [31:0][3:0] metric;
+  } trial_marker_t;
+
+  trial_marker_t trial_markers[$];
+  logic [79:0] trial_word [TRIAL_WORDS];
+  int trial_origin = 0;
+  bit trial_active = 1'b0;
+  int trial_from = NEVER;
+  int trial_until = NEVER;
+  bit trial_strobe [int];
+  bit trial_lock [int];
+  int trial_hits[$];
+  int trial_number = 0;
+  int trial_frame = 48;
+  int trial_verify_count = 1;
+  int trial_miss_limit = 1;
+
+  bit outcome_ever_locked;
+  int outcome_offset;
+  int outcome_state;
+  int outcome_candidates;
+
+  function automatic int metric_at(int word, int slot);
+    int index = word - trial_origin;
+    logic [79:0] value;
+    if (index < 0 || index >= TRIAL_WORDS)
+      return 0;
+    value = trial_word[index];
+    return int'(value[4 * slot +: 4]);
+  endfunction
+
+  // S(t, o) of the specification for a marker whose last word is t
+  function automatic int spec_score(int t, int offset);
+    int sum = 0;
+    for (int k = MARKER_SYMBOLS - taps; k < MARKER_SYMBOLS; k++) begin
+      int slot = offset + MARKER_PULSE[k];
+      if (offset == 0)
+        sum += metric_at(t - 31 + k, MARKER_PULSE[k]);
+      else if (slot >= 20)
+        sum += metric_at(t - 31 + k, slot - 20);
+      else
+        sum += metric_at(t - 32 + k, slot);
+    end
+    return sum;
+  endfunction
+
+  // B(t), with O(t) the lowest offset that reaches it
+  function automatic int spec_best(int t, output int best_offset);
+    int best = -1;
+    best_offset = 0;
+    for (int offset = 0; offset < 20; offset++) begin
+      int score = spec_score(t, offset);
+      if (score > best) begin
+        best = score;
+        best_offset = offset;
+      end
+    end
+    return best;
+  endfunction
+
+  // Slot of the pulse of marker symbol k, counted from slot 0 of word 0
+  function automatic int pulse_position(int detection, int offset, int k);
+    return 20 * (detection - 32) + (offset == 0 ? 20 : offset) + 20 * k + MARKER_PULSE[k];
+  endfunction
+
+  // Where pulses of two markers meet, the slot keeps the higher metric
+  function automatic void build_stream();
+    foreach (trial_word[i])
+      trial_word[i] = '0;
+    foreach (trial_markers[i]) begin
+      trial_marker_t marker = trial_markers[i];
+      for (int k = 0; k < MARKER_SYMBOLS; k++) begin
+        int position = pulse_position(marker.detection, marker.offset, k);
+        int index = position / 20 - trial_origin;
+        int slot = position % 20;
+        if (index < 0 || index >= TRIAL_WORDS) begin
+          fail($sformatf("trial %0d: marker at %0d is outside the stream", trial_number,
+                         marker.detection));
+          return;
+        end
+        if (marker.metric[k] > trial_word[index][4 * slot +: 4])
+          trial_word[index][4 * slot +: 4] = marker.metric[k];
+      end
+    end
+  endfunction
+
+  function automatic int add_marker(int detection, int offset, int metric);
+    trial_marker_t marker;
+    marker.detection = detection;
+    marker.offset = offset;
+    for (int k = 0; k < MARKER_SYMBOLS; k++)
+      marker.metric[k] = 4'(metric);
+    trial_markers.push_back(marker);
+    return trial_markers.size() - 1;
+  endfunction
+
+  // The same marker one frame or more later
+  function automatic int repeat_marker(int index, int detection);
+    trial_marker_t marker = trial_markers[index];
+    marker.detection = detection;
+    trial_markers.push_back(marker);
+    return trial_markers.size() - 1;
+  endfunction
+
+  function automatic int own_score(int index);
+    return spec_score(trial_markers[index].detection, trial_markers[index].offset);
+  endfunction
+
+  function automatic bit shared_pulse(int index, int position);
+    foreach (trial_markers[i]) begin
+      if (i != index) begin
+        for (int k = 0; k < MARKER_SYMBOLS; k++) begin
+          if (pulse_position(trial_markers[i].detection, trial_markers[i].offset, k) == position)
+            return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Takes one step of metric off each of `units` summed pulses that no other
+  // marker shares, starting at symbol `start`, so that only this marker's own
+  // score drops, by exactly `units`
+  function automatic void lower_marker(int index, int units, int start);
+    trial_marker_t marker = trial_markers[index];
+    int done = 0;
+    for (int step = 0; step < 15 * MARKER_SYMBOLS && done < units; step++) begin
+      int k = MARKER_SYMBOLS - taps + (start + step) % taps;
+      if (marker.metric[k] > 1
+          && !shared_pulse(index, pulse_position(marker.detection, marker.offset, k))) begin
+        marker.metric[k] = marker.metric[k] - 1;
+        done++;
+      end
+    end
+    trial_markers[index] = marker;
+    if (done < units)
+      fail($sformatf("trial %0d: marker %0d cannot be lowered by %0d", trial_number, index, units));
+  endfunction
+
+  // Lowers one marker or the other until own_score(y) - own_score(x) = difference
+  function automatic void match_scores(int x, int y, int difference);
+    int gap;
+    build_stream();
+    gap = own_score(y) - own_score(x) - difference;
+    if (gap > 0)
+      lower_marker(y, gap, 3 * trial_number);
+    else if (gap < 0)
+      lower_marker(x, -gap, 5 * trial_number);
+    build_stream();
+    if (own_score(y) - own_score(x) != difference)
+      fail($sformatf("trial %0d: scores %0d and %0d, planned %0d apart", trial_number,
+                     own_score(x), own_score(y), difference));
+  endfunction
+
+  function automatic void note_hit(int n);
+    trial_strobe[n + STROBE_LATENCY] = 1'b1;
+    trial_hits.push_back(n);
+    count_marker++;
+  endfunction
+
+  // The lock rules of the specification, cycle by cycle, on the trial's scores
+  function automatic void predict_trial(int first, int last, int detect, int verify);
+    bit locked = 1'b0;
+    int lock_offset = 0;
+    int lock_due = 0;
+    int misses = 0;
+    bit valid [4] = '{4{1'b0}};
+    int offset [4];
+    int score [4];
+    int due [4];
+    int hits [4];
+    int detected [4];
+
+    outcome_ever_locked = 1'b0;
+    outcome_offset = -1;
+    for (int n = first; n <= last + QUIET; n++) begin
+      bit decided = 1'b0;
+      int due_slot = -1;
+      int best_offset;
+      int best;
+
+      if (locked) begin
+        if (n == lock_due) begin
+          decided = 1'b1;
+          lock_due = n + trial_frame;
+          if (spec_score(n, lock_offset) >= verify) begin
+            misses = 0;
+            note_hit(n);
+          end else begin
+            misses++;
+            count_miss++;
+            causes |= CAUSE_MISSED;
+            if (misses >= at_least_one(trial_miss_limit)) begin
+              locked = 1'b0;
+              misses = 0;
+              count_lost++;
+              causes |= CAUSE_LOST;
+            end
+          end
+        end
+      end else begin
+        for (int i = 0; i < 4; i++) begin
+          if (valid[i] && due[i] == n) begin
+            if (due_slot >= 0)
+              fail($sformatf("trial %0d: two candidates due in cycle %0d", trial_number, n));
+            due_slot = i;
+          end
+        end
+        best = spec_best(n, best_offset);
+        if (due_slot >= 0) begin
+          decided = 1'b1;
+          if (spec_score(n, offset[due_slot]) >= verify) begin
+            hits[due_slot]++;
+            if (hits[due_slot] >= at_least_one(trial_verify_count)) begin
+              locked = 1'b1;
+              lock_offset = offset[due_slot];
+              lock_due = n + trial_frame;
+              misses = 0;
+              for (int i = 0; i < 4; i++)
+                valid[i] = 1'b0;
+              note_hit(n);
+              causes |= CAUSE_ACQUIRED;
+              outcome_ever_locked = 1'b1;
+              outcome_offset = lock_offset;
+            end else begin
+              due[due_slot] = n + trial_frame;
+            end
+          end else begin
+            valid[due_slot] = 1'b0;
+            count_false++;
+          end
+        end else if (best >= detect) begin
+          int young = -1;
+          int free = -1;
+          decided = 1'b1;
+          for (int i = 0; i < 4; i++) begin
+            if (valid[i] && hits[i] == 0 && n - detected[i] < YOUNG_WINDOW)
+              young = i;
+          end
+          for (int i = 3; i >= 0; i--) begin
+            if (!valid[i])
+              free = i;
+          end
+          if (young >= 0) begin
+            if (best > score[young]) begin
+              offset[young] = best_offset;
+              score[young] = best;
+              due[young] = n + trial_frame;
+            end
+          end else if (free >= 0) begin
+            valid[free] = 1'b1;
+            offset[free] = best_offset;
+            score[free] = best;
+            due[free] = n + trial_frame;
+            hits[free] = 0;
+            detected[free] = n;
+          end else begin
+            count_overflow++;
+            causes |= CAUSE_OVERFLOW;
+          end
+        end
+      end
+
+      if (decided && n > last)
+        fail($sformatf("trial %0d: the rules still decide in cycle %0d, after the trial", trial_number,
+                       n));
+      if (n <= last)
+        trial_lock[n + STROBE_LATENCY] = locked;
+    end
+
+    outcome_candidates = 0;
+    for (int i = 0; i < 4; i++)
+      outcome_candidates += valid[i];
+    if (locked)
+      outcome_state = misses > 0 ? 3 : 2;
+    else
+      outcome_state = outcome_candidates > 0 ? 1 : 0;
+  endfunction
+
+  always @(drive_phase) begin
+    if (trial_active) begin
+      automatic int index = cycle - trial_origin;
+      slot_valid = 1'b1;
+      slot_metric = (index >= 0 && index < TRIAL_WORDS) ? trial_word[index] : '0;
+    end
+  end
+
+  always @(sample_phase) begin
+    if (trial_active && cycle >= trial_from && cycle <= trial_until) begin
+      if (rng_strobe !== trial_strobe.exists(cycle))
+        fail($sformatf("trial %0d: rng_strobe %b, expected %b", trial_number, rng_strobe,
+                       trial_strobe.exists(cycle)));
+      if (trial_lock.exists(cycle) && rng_lock !== trial_lock[cycle])
+        fail($sformatf("trial %0d: rng_lock %b, expected %b", trial_number, rng_lock,
+                       trial_lock[cycle]));
+      if ({dec_valid, dec_cw_start, dec_symbol} !== '0)
+        fail($sformatf("trial %0d: decoder port active before any codeword", trial_number));
+      if (rng_strobe === 1'b1) begin
+        automatic int last_hit = -1;
+        foreach (trial_hits[i]) begin
+          if (trial_hits[i] <= cycle)
+            last_hit = trial_hits[i];
+        end
+        print_latency(cycle, last_hit);
+      end
+    end
+  end
+
+  // The stream of the next trial starts 40 cycles from now, room for the
+  // three writes that set it up
+  function automatic int trial_begin();
+    trial_markers.delete();
+    trial_origin = cycle + 40;
+    trial_number++;
+    return trial_origin;
+  endfunction
+
+  // Runs the laid markers with the given thresholds up to cycle `last`, and
+  // fails if the rules do not give the lock that the trial was planned for
+  task automatic trial_run(string label, int detect, int verify, int last, int planned_offset);
+    logic [31:0] data;
+    int first = trial_origin;
+
+    build_stream();
+    trial_strobe.delete();
+    trial_lock.delete();
+    trial_hits.delete();
+    predict_trial(first, last, detect, verify);
+    if (planned_offset == NO_LOCK && outcome_ever_locked)
+      fail($sformatf("trial %0d (%s): planned without a lock, the rules lock at %0d", trial_number,
+                     label, outcome_offset));
+    if (planned_offset >= 0 && outcome_offset != planned_offset)
+      fail($sformatf("trial %0d (%s): planned to lock at offset %0d, the rules give %0d",
+                     trial_number, label, planned_offset, outcome_offset));
+
+    // The restart goes first, so no lock of the last trial is due before it applies
+    write_register(ADDR_CTRL, 32'h1);
+    write_register(ADDR_DETECT, detect);
+    write_register(ADDR_VERIFY, verify);
+    if (cycle >= first)
+      fail($sformatf("trial %0d: set-up ran into its stream", trial_number));
+    trial_from = first;
+    trial_until = last + STROBE_LATENCY;
+    trial_active = 1'b1;
+    wait_until(last + STROBE_LATENCY + 1);
+    read_register(ADDR_STATUS, data);
+    if (data[1:0] != outcome_state[1:0] || data[2] != (outcome_state >= 2)
+        || data[18:16] != outcome_candidates[2:0]
+        || (outcome_ever_locked && data[12:8] != outcome_offset[4:0]))
+      fail($sformatf("trial %0d (%s): STATUS 0x%08x, expected state %0d, %0d candidates, offset %0d",
+                     trial_number, label, data, outcome_state, outcome_candidates, outcome_offset));
+    trial_active = 1'b0;
+    slot_metric = '0;
+  endtask
+
+  task automatic trial_frame_length(int codeword);
+    write_register(ADDR_FRAME, codeword);
+    trial_frame = MARKER_SYMBOLS + codeword;
+  endtask
+
+  // A test after the first in a run starts from both resets again
+  task automatic begin_bench_test();
+    own_active = 1'b0;
+    trial_active = 1'b0;
+    if (brought_up)
+      reset_both(1'b1);
+    else
+      bring_up(1'b1);
+    write_register(ADDR_COUNTS, 32'h0101);
+    trial_verify_count = 1;
+    trial_miss_limit = 1;
+  endtask
+
+  // Two offsets in one detection cycle, the lower one's marker brought to
+  // `level` and the higher one's to `level + difference`
+  task automatic contest(int low, int high, int level, int difference);
+    int t = trial_begin() + 40;
+    int x = add_marker(t, low, 15);
+    int y = add_marker(t, high, 15);
+    int best;
+    build_stream();
+    lower_marker(x, own_score(x) - level, trial_number);
+    match_scores(x, y, difference);
+    best = own_score(y) > own_score(x) ? own_score(y) : own_score(x);
+    void'(repeat_marker(x, t + trial_frame));
+    void'(repeat_marker(y, t + trial_frame));
+    trial_run($sformatf("offsets %0d and %0d at %0d and %0d", low, high, own_score(x), own_score(y)),
+              best, best, t + trial_frame + 10, difference > 0 ? high : low);
+  endtask
+
+  task automatic test_scores();
+    int across [6][2] = '{'{4, 5}, '{9, 10}, '{14, 15}, '{0, 19}, '{3, 13}, '{7, 17}};
+    int low [$];
+    int high [$];
+    int mask = 1;
+
+    begin_bench_test();
+    trial_frame_length(16);
+
+    // 15 on every pulse scores 15 x MARKER_TAPS at exactly that threshold.
+    // With one bit taken out of every tap, one above the score must not detect.
+    for (int offset = 0; offset < 20; offset++) begin
+      int t = trial_begin() + 40;
+      int full;
+      int highest = 0;
+      void'(add_marker(t, offset, 15));
+      void'(add_marker(t + trial_frame, offset, 15));
+      build_stream();
+      full = spec_score(t, offset);
+      if (full != 15 * taps)
+        fail($sformatf("offset %0d: the bench scores its marker %0d", offset, full));
+      trial_run($sformatf("offset %0d, full marker", offset), full, full, t + trial_frame + 10,
+                offset);
+
+      t = trial_begin() + 40;
+      for (int pattern = 0; pattern < 4; pattern++) begin
+        int index = add_marker(t + 40 * pattern, offset, 15);
+        for (int k = 0; k < MARKER_SYMBOLS; k++)
+          trial_markers[index].metric[k] = 4'(15 - (1 << ((k + pattern) % 4)));
+      end
+      build_stream();
+      for (int pattern = 0; pattern < 4; pattern++)
+        highest = max_int(highest, spec_score(t + 40 * pattern, offset));
+      trial_run($sformatf("offset %0d, one bit out of every tap", offset), highest + 1,
+                highest + 1, t + 130, NO_LOCK);
+    end
+
+    // Every pair inside each group of five, and pairs across the groups.
+    // Each pair meets tied and one apart, each at two levels whose bits are
+    // complements (level and mask - level, with level even), so a compare
+    // that takes any bit of either score wrongly picks the wrong winner or
+    // a score below the threshold in at least one of the four.
+    for (int group = 0; group < 4; group++) begin
+      for (int i = 0; i < 5; i++) begin
+        for (int j = i + 1; j < 5; j++) begin
+          low.push_back(5 * group + i);
+          high.push_back(5 * group + j);
+        end
+      end
+    end
+    foreach (across[i]) begin
+      low.push_back(across[i][0]);
+      high.push_back(across[i][1]);
+    end
+    while (mask < 15 * taps)
+      mask = 2 * mask + 1;
+    foreach (low[i]) begin
+      int level = ((5 * mask) / 8 + i) & ~1;
+      contest(low[i], high[i], level, 0);
+      contest(low[i], high[i], mask - level, 0);
+      contest(low[i], high[i], level, 1);
+      contest(low[i], high[i], mask - level - 1, 1);
+    end
+    expect_counters("scores and contests");
+    $display("scores: %0d trials", trial_number);
+  endtask
+
+  // A young candidate in each place of the list, met by a later detection of
+  // equal score (kept) or of one more (replaced), at both parities of the
+  // score. Then a full list, a lock lost by a miss, every counter cleared by
+  // a write, and two counters run into saturation.
+  task automatic test_candidates();
+    logic [11:0] counters [6] = '{ADDR_MARKER_COUNT, ADDR_MISS_COUNT, ADDR_LOCK_LOST_COUNT,
+                                  ADDR_FALSE_COUNT, ADDR_OVERFLOW_COUNT, ADDR_ERASURE_COUNT};
+    logic [31:0] value;
+
+    begin_bench_test();
+    trial_frame_length(112);
+
+    for (int place = 0; place < 4; place++) begin
+      for (int difference = 0; difference < 2; difference++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          int base = trial_begin();
+          int first_a = base + 40 + 33 * place;
+          int offset_a = (2 + 5 * place + 3 * parity) % 20;
+          int offset_b = (offset_a + 7 + difference) % 20;
+          int first_b = first_a + 3 + 2 * place + parity;
+          int a;
+          int b;
+          int threshold;
+          for (int i = 0; i < place; i++)
+            void'(add_marker(base + 40 + 33 * i, (7 * i + 1) % 20, 15));
+          a = add_marker(first_a, offset_a, 15);
+          b = add_marker(first_b, offset_b, 15);
+          lower_marker(a, 20 + 11 * place + 5 * difference, trial_number);
+          build_stream();
+          if (own_score(a) % 2 != parity)
+            lower_marker(a, 1, trial_number + 7);
+          match_scores(a, b, difference);
+          threshold = own_score(a) - 50;
+          void'(repeat_marker(a, first_a + trial_frame));
+          void'(repeat_marker(b, first_b + trial_frame));
+          trial_run($sformatf("young candidate in place %0d at %0d, then %0d", place, own_score(a),
+                              own_score(b)),
+                    threshold, threshold, first_b + trial_frame + 10,
+                    difference > 0 ? offset_b : offset_a);
+        end
+      end
+    end
+
+    begin
+      int base = trial_begin();
+      for (int i = 0; i < 5; i++)
+        void'(add_marker(base + 40 + 33 * i, 4 * i, 15));
+      trial_run("five detections for four places", 15 * taps, 15 * taps,
+                base + 40 + 33 * 3 + trial_frame + 10, NO_LOCK);
+    end
+    begin
+      int t = trial_begin() + 40;
+      void'(add_marker(t, 11, 15));
+      void'(add_marker(t + trial_frame, 11, 15));
+      trial_run("lock lost at its first miss", 15 * taps, 15 * taps, t + 2 * trial_frame + 10, 11);
+    end
+    @(drive_phase);
+    slot_valid = 1'b0;
+    wait_cycles(3);
+    slot_valid = 1'b1;
+    count_erasure += 3;
+    wait_cycles(8);
+    expect_counters("candidate trials");
+    expect_register(ADDR_IRQ_STATUS, causes, "IRQ_STATUS after the candidate trials");
+
+    // Every counter cleared by a write with one strobe, never without one
+    foreach (counters[i]) begin
+      read_register(counters[i], value);
+      if (value == 0)
+        fail($sformatf("counter 0x%03x has nothing to clear", counters[i]));
+      write_register(counters[i], 32'hFFFF_FFFF, 4'b0000);
+      expect_register(counters[i], value, "a counter after a write with no strobe");
+      write_register(counters[i], 32'hFFFF_FFFF, 4'(1 << (i % 4)));
+      expect_register(counters[i], 0, "a counter after a write with one strobe");
+    end
+
+    // With both thresholds at 0 every cycle detects, so a full list overflows
+    // in every cycle while the erasures count too. The longest frame keeps
+    // the candidates from falling due before both counters saturate.
+    write_register(ADDR_FRAME, 32'hFFF0);
+    write_register(ADDR_COUNTS, 32'h030F);
+    write_register(ADDR_VERIFY, 32'h0);
+    write_register(ADDR_DETECT, 32'h0);
+    write_register(ADDR_CTRL, 32'h1);
+    @(drive_phase);
+    slot_valid = 1'b0;
+    wait_cycles(65800);
+    expect_register(ADDR_OVERFLOW_COUNT, 32'hFFFF, "OVERFLOW_COUNT saturated");
+    expect_register(ADDR_ERASURE_COUNT, 32'hFFFF, "ERASURE_COUNT saturated");
+    expect_register(ADDR_FALSE_COUNT, 0, "FALSE_CANDIDATE_COUNT while the list holds");
+    slot_valid = 1'b1;
+  endtask
+
+  // Scan mode with scan_en low: each reset port acts without its
+  // synchronizer, so the windows close and open one edge after the port,
+  // and a core reset drops rng_lock in the cycle it begins
+  task automatic test_scan();
+    logic [31:0] value;
+    int t;
+    int full;
+
+    begin_bench_test();
+    trial_frame_length(16);
+    t = trial_begin() + 40;
+    void'(add_marker(t, 7, 15));
+    void'(add_marker(t + trial_frame, 7, 15));
+    full = 15 * taps;
+    trial_run("lock before scan mode", full, full, t + trial_frame + 10, 7);
+
+    @(drive_phase);
+    scan_mode = 1'b1;
+    wait_cycles(2);
+    if (rng_lock !== 1'b1)
+      fail("rng_lock is low before the core reset in scan mode");
+    fork
+      pulse_with_held_read(1'b1, 1'b0, ADDR_DETECT, value);
+      begin
+        @(sample_phase);
+        if (rng_lock !== 1'b0)
+          fail("rng_lock is still high in the first cycle of a core reset in scan mode");
+      end
+    join
+    if (value !== default_detect)
+      fail($sformatf("DETECT_THRESHOLD reads 0x%03x after a core reset in scan mode", value));
+    expect_status(0, 0, "STATUS after a core reset in scan mode");
+
+    write_register(ADDR_DETECT, 32'h0AB);
+    pulse_with_held_read(1'b0, 1'b1, ADDR_DETECT, value);
+    if (value !== 32'h0AB)
+      fail($sformatf("DETECT_THRESHOLD reads 0x%03x after an AXI reset alone in scan mode", value));
+
+    pulse_with_held_read(1'b1, 1'b1, ADDR_DETECT, value);
+    if (value !== default_detect)
+      fail($sformatf("DETECT_THRESHOLD reads 0x%03x after both resets in scan mode", value));
+    own_defaults();
+    expect_defaults("registers after both resets in scan mode");
+    if (handshakes_in_reset != 0)
+      fail("handshakes completed while the port was in reset");
+  endtask
+
   // Run selection
+
+  function automatic void split_list(string list, ref string items[$]);
+    string current = "";
+    for (int i = 0; i < list.len(); i++) begin
+      if (list[i] == ",") begin
+        items.push_back(current);
+        current = "";
+      end else begin
+        current = {current, string'(list[i])};
+      end
+    end
+    if (current.len() > 0)
+      items.push_back(current);
+  endfunction
 
   initial begin
     automatic string test = "";
     automatic string cases = "";
     automatic string names[$];
-    automatic string current = "";
+    automatic string tests[$];
     automatic int axi_reset_at = -1;
     automatic int core_reset_at = -1;
     automatic int expect_offset = -1;
@@ -1853,16 +2494,8 @@ module anhinga_sdi_tb;
     void'($value$plusargs("lock_offset=%d", expect_offset));
     void'($value$plusargs("taps=%d", case_taps));
 
-    for (int i = 0; i < cases.len(); i++) begin
-      if (cases[i] == ",") begin
-        names.push_back(current);
-        current = "";
-      end else begin
-        current = {current, string'(cases[i])};
-      end
-    end
-    if (current.len() > 0)
-      names.push_back(current);
+    split_list(cases, names);
+    split_list(test, tests);
 
     if (names.size() > 0) begin
       bring_up(1'b0);
@@ -1870,14 +2503,21 @@ module anhinga_sdi_tb;
         run_case(names[i], test == "workload", (i == names.size() - 1) ? axi_reset_at : -1,
                  (i == names.size() - 1) ? core_reset_at : -1, expect_offset);
     end else begin
-      case (test)
-        "framing": test_framing();
-        "lock": test_lock();
-        "overflow": test_overflow();
-        "registers": test_registers();
-        "resets": test_resets();
-        default: fail($sformatf("no case and no known test ('%s')", test));
-      endcase
+      foreach (tests[i]) begin
+        case (tests[i])
+          "framing": test_framing();
+          "lock": test_lock();
+          "overflow": test_overflow();
+          "registers": test_registers();
+          "resets": test_resets();
+          "scores": test_scores();
+          "candidates": test_candidates();
+          "scan": test_scan();
+          default: fail($sformatf("no case and no known test ('%s')", tests[i]));
+        endcase
+      end
+      if (tests.size() == 0)
+        fail("no case and no test");
     end
     wait_cycles(4);
     finish_run();
