@@ -60,10 +60,10 @@
       "+case=straddle +lock_offset=1 +registers_straddle=106/1/4/0/0/0/0 +taps=32",
       "+case=branches +core_reset_at=5950 +taps=32",
       "+test=framing",
-      "+test=lock",
-      "+test=overflow",
+      "+test=lock,scores",
+      "+test=overflow,candidates",
       "+test=registers",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets,scan +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/plan.rst",

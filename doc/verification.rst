@@ -23,7 +23,7 @@ period after an edge and every output is sampled three quarters after it, so
 nothing the bench does races a clock edge. An AXI handshake is judged from the
 sample just before the ``axi_clk`` edge that takes it.
 
-Expected values come from two places:
+Expected values come from three places:
 
 * **The model's cases** in ``tests/cases``. The bench applies ``config.txt``
   over AXI after both resets, waits 17 core cycles with ``slot_valid`` low,
@@ -41,6 +41,9 @@ Expected values come from two places:
   by cycle: it predicts every strobe, the lock level, every counter and cause,
   and every deinterleaved symbol from the visit rule of the specification
   (symbol ``v - 256 x (15 - v mod 16)`` leaves 12 cycles after visit ``v``).
+* **Trials**, short bench-made streams at any offset with chosen metrics on
+  each pulse (see below). The bench scores them with the formula of the
+  specification and follows the lock rules on those scores.
 
 An AXI monitor runs in every run. Before each ``axi_clk`` edge it checks the
 ready, valid and response signals against the handshake state that it has
@@ -77,6 +80,46 @@ every run checks an access in the first cycle after each reset. Outputs of the
 core are zero from cycle ``k + 6`` of a core reset. The AXI request drops any
 response owed at the edge where it rises (the second axi edge after ``k``),
 and a write taken at that same edge is never applied.
+
+With ``scan_mode`` high each port drives its domain's resets directly (the
+specification, Modes, scan and clock gating). We take that to mean no
+synchronizer and no four-cycle core delay, so the windows shrink:
+
+==========  =======================================  ===============================================
+Reset       Ready signals low after edge             Ready signals high again after edge
+==========  =======================================  ===============================================
+core        first axi edge after ``k``               first axi edge after ``m``
+AXI         at once (the handshake flops clear)      first axi edge after ``m``
+==========  =======================================  ===============================================
+
+Outputs of the core are then zero in cycle ``k`` itself.
+
+Trials
+~~~~~~
+
+A trial lays one or more markers over a zero stream, each at a chosen
+detection cycle and offset and with its own metric on every pulse. Where
+pulses of two markers fall on one slot, the slot keeps the higher metric. The
+bench scores every cycle ``t`` and offset ``o`` with the formula for
+``S(t, o)``, takes ``B(t)`` and ``O(t)`` from those scores, and runs the lock
+rules of the specification over them: the due candidate and its probe score,
+detections, the young window and its replacement, overflow, lock, hits and
+misses in lock. That gives every strobe, the lock level 7 cycles later, the
+counters and causes, and STATUS after the trial. The rules must decide nothing
+in the 32 cycles after a trial, so the CTRL write that starts the next one
+needs no exact cycle. Each trial also states the lock it was planned for, and
+the bench fails if its own rules disagree, so that a trial that tests nothing
+is seen.
+
+To give two markers scores a set distance apart, the bench lowers the metric
+of pulses that only one of them owns. Each step then moves that marker's score
+by exactly one and leaves the other's alone. For example, two markers at
+offsets 12 and 13 in one detection cycle that start at 15 on every pulse
+score about 480 each plus a few sidelobe pulses of the other. The bench first
+lowers offset 12 by a trial-dependent amount, then lowers whichever is higher
+until offset 13 scores exactly 0 or 1 more. With DETECT_THRESHOLD and
+VERIFY_THRESHOLD at the higher score, lock must come one frame later at
+offset 12 for the tie and at offset 13 for the higher score.
 
 Runs
 ----
@@ -125,21 +168,21 @@ checkout, with ``+period_ns=13.333`` added last.
      - Bench-made stream at CODEWORD_LENGTH 256: lock, priming, first ``dec_valid`` at visit 3,840 (cycle ``c + 12``), ``dec_cw_start`` every codeword, every symbol against the visit rule (at least 16 checks on each branch). An AXI reset alone during priming keeps lock and framing. A CTRL write restarts framing. A core reset alone in mid-traffic ends it
      - Output framing; DR-1; DR-3; DR-5
    * - 9
-     - ``+test=lock``
-     - Frame spacing 48: VERIFY_COUNT lowered during verify, MISS_LIMIT lowered in flywheel, an erased marker, misses in both phases of ``axi_clk`` (a one-cycle slip between two locks), VERIFY_THRESHOLD raised in lock, FRAME written in lock, CTRL.ENABLE low, one false candidate. Every strobe and lock level by cycle, every counter and IRQ_STATUS exactly
-     - Lock machine; Registers; DR-4
+     - ``+test=lock,scores``
+     - Frame spacing 48: VERIFY_COUNT lowered during verify, MISS_LIMIT lowered in flywheel, an erased marker, misses in both phases of ``axi_clk`` (a one-cycle slip between two locks), VERIFY_THRESHOLD raised in lock, FRAME written in lock, CTRL.ENABLE low, one false candidate. Every strobe and lock level by cycle, every counter and IRQ_STATUS exactly. Then 224 trials: at every offset a marker with 15 on every pulse locks with both thresholds at exactly 15 x MARKER_TAPS, and four markers with one bit out of every tap do not detect at one above their score; contests of two offsets, tied and one apart at two levels with complementary bits, for every pair inside each group of five and six pairs across groups (LOCK_OFFSET and the strobe cycle show the winner)
+     - Lock machine; Registers; Correlator and peak select; DR-4
    * - 10
-     - ``+test=overflow``
-     - A full list, the overflow cause's latency measured through ``irq`` in both phases, then RW1C clears applied at the event's edge, one edge before it and one edge after. A CTRL write in verify. ERASURE_COUNT cleared inside a run of erasures (see below)
-     - Registers (IRQ_STATUS, counters); DR-4; DR-13
+     - ``+test=overflow,candidates``
+     - A full list, the overflow cause's latency measured through ``irq`` in both phases, then RW1C clears applied at the event's edge, one edge before it and one edge after. A CTRL write in verify. ERASURE_COUNT cleared inside a run of erasures (see below). Then trials with a young candidate in each of the four places of the list, met by a detection of equal score (kept) or one more (replaced) at both parities, a full list and a lock lost at its first miss; every counter exactly, each cleared by a write with one strobe and kept by a write with none; OVERFLOW_COUNT and ERASURE_COUNT held at 65,535 after 65,800 cycles of events
+     - Registers (IRQ_STATUS, counters); Search and verify; DR-4; DR-13
    * - 11
      - ``+test=registers``
      - Reset values, unused bits, read-only registers, unmapped and aliased addresses, address bits 1:0, byte strobes on RW, RW1C and WC registers, a read and a write of one register at one edge, a read one edge before a write and one after, address and data apart in both orders, late ``bready`` and ``rready``
      - AXI4-Lite slave; Registers
    * - 12
-     - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
-     - From a random start state: core, AXI and both resets at their minimum length asserted in each of the 15 cycles from 8 before a write or read until its response, 90 trials. Checks the windows, that a response owed is given through a core reset and dropped by an AXI reset, and the register afterwards (reset value, old value or the written one, as the table above decides)
-     - Resets; AXI4-Lite slave; DR-3; DR-14
+     - ``+test=resets,scan +verilator+rand+reset+2 +verilator+seed+7``
+     - From a random start state: core, AXI and both resets at their minimum length asserted in each of the 15 cycles from 8 before a write or read until its response, 90 trials. Checks the windows, that a response owed is given through a core reset and dropped by an AXI reset, and the register afterwards (reset value, old value or the written one, as the table above decides). Then, with ``scan_mode`` high and ``scan_en`` low, a core reset, an AXI reset and both against the scan-mode windows, ``rng_lock`` low in the first cycle of the core reset, and the configuration kept through the AXI reset alone
+     - Resets; Modes, scan and clock gating; AXI4-Lite slave; DR-3; DR-14
 
 The values in ``+registers_NAME`` are STATUS and IRQ_STATUS in hex, then
 MARKER_COUNT, MISS_COUNT, LOCK_LOST_COUNT, FALSE_CANDIDATE_COUNT and
@@ -214,25 +257,26 @@ two cells, made at run time outside the repository.
 Results
 -------
 
-On the RTL of commit ``336bd32`` every run passes in both simulators.
-Verilator needs about 0.6 s for all twelve and the four-state simulator
-about 3 s.
+On the RTL of commit ``4786ba5`` every run passes in Verilator, where all
+twelve take about 1.2 s. Runs 9, 10 and 12 also pass under the four-state
+simulator with the same cycle counts. The other runs did not change and were
+last run there on the RTL of commit ``336bd32``.
 
 ====  ===========  =============  ======
 Run   Core cycles  Verilator (s)  Result
 ====  ===========  =============  ======
-1     7,737        0.04           pass
-2     30,879       0.18           pass
-3     6,233        0.04           pass
+1     7,737        0.06           pass
+2     30,879       0.15           pass
+3     6,233        0.05           pass
 4     2,455        0.02           pass
-5     7,737        0.06           pass
+5     7,737        0.05           pass
 6     1,989        0.02           pass
 7     6,251        0.04           pass
-8     11,639       0.07           pass
-9     1,541        0.02           pass
-10    1,049        0.01           pass
+8     11,639       0.05           pass
+9     37,139       0.42           pass
+10    72,799       0.31           pass
 11    821          0.01           pass
-12    6,623        0.04           pass
+12    7,075        0.04           pass
 ====  ===========  =============  ======
 
 The workload gives ``FIGURE symbols_per_cycle 1.0000`` (2,048 payload symbols
@@ -248,20 +292,75 @@ window on a case with erasures and a watchdog of 300 cycles each gave
 ``BENCH FAIL``. Two faults put into a copy of the RTL were caught as well: read
 capture enabled by the same-cycle bank select failed runs 1, 7 and 8, and
 clears that win over an event of their own cycle (in a counter and in
-IRQ_STATUS) failed run 10.
+IRQ_STATUS) failed run 10. Contests planned for the wrong winner failed on the
+trials' own plan check, and the new trials failed on the six mutants in the
+table below.
+
+Mutant check
+------------
+
+Sign-off's mutant check puts one fault at a time into the RTL and runs all
+twelve runs. Its first draw over all modules caught 22 of 30 and its draw in
+control logic 19 of 20. The survivors, and the tests added for them:
+
+======  ==================================================================  ========================================
+Mutant  Fault                                                               Answer
+======  ==================================================================  ========================================
+0       Bit 0 of one tap of offset 1, quarter 3, stuck at 0                 Run 9: exact score at every offset
+4       MISS_COUNT's clear decode reads address bit 10 as 1                 Run 10: every counter cleared by a write
+6       Bit 5 of offset 12's score inverted in one compare                  Run 9: contests at complementary levels
+9       Core reset synchronizer not bypassed in scan mode                   Run 12: reset windows in scan mode
+15      Bit 0 of candidate 2's score inverted                               Run 10: young candidate in each place
+26      Bit 0 of candidate 1's score stuck at 0 in the replacement compare  Run 10: young candidate in each place
+3       ``payload_q`` in the aligner not reset                              None, no output can change (below)
+17      Block count advanced in a cycle without a payload symbol            None, no output can change (below)
+100     No saturation in LOCK_LOST_COUNT (control draw)                     None within the time budget (below)
+======  ==================================================================  ========================================
+
+The first contests, one tie and one a point apart for each pair, still let
+mutant 6 through. Whether a flipped bit moves the winner depends on that bit
+of the two scores, and in both of offset 12's trials it had the harmless
+value. Each pair now meets at a level and at its complement as well.
+
+Three survivors are left, each for a reason:
+
+* Mutant 3 (``payload_q`` without reset) cannot reach a port. The flop loads
+  the lock machine's payload flag at every edge, and that flag is reset. Every
+  core reset spans at least one ``core_clk`` edge with the clock running (the
+  minimum is 48 cycles, and the window is flushed on that clock), so the flop
+  holds 0 before the reset ends, in scan mode as well. Only a reset pulse
+  between two clock edges, which the specification excludes, could show it.
+* Mutant 17 (block count advanced while ``align_valid`` is low) cannot reach
+  a port either. The extra step needs the next visit's branch to be 15 in a
+  cycle without a payload symbol. In lock, such cycles are the 32 marker
+  cycles of each frame, and every frame carries a multiple of 16 payload
+  symbols counted from the codeword start, so the next branch there is 0.
+  The count stops at another branch only when a CTRL or FRAME write or a core
+  reset ends the lock, and the next payload symbol is then the first of a new
+  lock, whose codeword start sets the count to zero.
+* Mutant 100 needs 65,535 lost locks. One lock and its loss take at least two
+  frames of 48 cycles, about 6.4 million cycles in all, which is beyond the
+  40 seconds that all runs may take. The control draw passes without it.
+
+With these tests the draw over all modules catches 28 of 30 and the control
+draw 19 of 20 (bars 26 and 14), coverage still passes, and every run passes
+with no mutant.
 
 What is not covered
 -------------------
 
-* Scan mode is held off throughout. Scan shift has its own bench.
-* The young-candidate rule is only met in the straddle case, and replacement
-  of a young candidate by a higher detection only as far as that case goes.
-* Bench-made streams use offset 0 and clean markers only. Other offsets,
-  noise and partial erasures of a marker come from the model's cases alone.
+* Scan mode is only entered in run 12, with ``scan_en`` low, for the reset
+  bypass. Scan shift has its own bench.
+* Trials place markers at any offset with chosen metrics, but noise, partial
+  erasures of a marker and payload under a lock at offsets other than 0 come
+  from the model's cases alone.
 * ERASURE_COUNT is not compared after a case, because the cycles before cycle
   0 (``slot_valid`` held low) add to it by an amount that depends on the
   reset's release. It is checked exactly in runs 9 to 11.
-* Counter saturation at 65,535 and the wrap of MARKER_COUNT are not reached.
+* Saturation at 65,535 is reached only by OVERFLOW_COUNT and ERASURE_COUNT.
+  MISS_COUNT, LOCK_LOST_COUNT and FALSE_CANDIDATE_COUNT need at least a frame
+  of 48 cycles for each event, so about 3 million cycles or more, and the wrap
+  of MARKER_COUNT needs 2^32 strobes.
 * A CTRL or FRAME write with every byte strobe low is not checked for the
   absence of a restart.
 * The exact cycle in which a threshold or count write takes effect is not
