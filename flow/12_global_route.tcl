@@ -19,7 +19,8 @@ check_antennas -report_file $reports/route_antennas.txt
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# Detailed routes come out longer still, so slew and load keep a margin.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 detailed_placement

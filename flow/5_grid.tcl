@@ -42,7 +42,76 @@ for {set x [expr {$margin_x + 30}]} {$x < $notch_x - 20} {set x [expr {$x + $pit
 }
 
 add_pdn_connect -grid core -layers {met1 met4}
+
 pdngen
+
+# The arm's straps end at the arm. Below it their pieces would end at the SRAMs' north and south
+# faces, whose met4 pins need the room; the strips there are fed by the channel pairs.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set met4 [[ord::get_db_tech] findLayer met4]
+set arm_bottom [expr {round(($notch_y - $margin_y) * $micron)}]
+set arm_right [expr {round(($notch_x - $margin_x) * $micron)}]
+set channel_straps [lmap x $channel_x { expr {round($x * $micron)} }]
+set trimmed 0
+foreach net_name {vccd1 vssd1} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {$middle > $arm_right || [$box yMin] >= $arm_bottom} continue
+            set near_channel 0
+            foreach x $channel_straps {
+                if {abs($middle - $x) < 5 * $micron} { set near_channel 1 }
+            }
+            if {$near_channel} continue
+            # Vias and the small shapes of the via stacks go; rails stay.
+            if {[$box isVia] || ([$box getTechLayer] ne $met4 && [$box getDX] < 10 * $micron)} {
+                odb::dbSBox_destroy $box
+                incr trimmed
+                continue
+            }
+            if {[$box getTechLayer] ne $met4 || [$box getDY] < [$box getDX]} continue
+            set top [$box yMax]
+            set left [$box xMin]
+            set right [$box xMax]
+            odb::dbSBox_destroy $box
+            if {$top > $arm_bottom} {
+                odb::dbSBox_create $swire $met4 $left $arm_bottom $right $top STRIPE
+            }
+            incr trimmed
+        }
+    }
+}
+# The straps' pin shapes are trimmed alike: each net's pin is drawn again without the pieces below
+# the arm.
+foreach net_name {vccd1 vssd1} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set kept {}
+            foreach box [$bpin getBoxes] {
+                set shape [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+                set near_channel 0
+                foreach x $channel_straps {
+                    if {abs($middle - $x) < 5 * $micron} { set near_channel 1 }
+                }
+                if {$middle < $arm_right && [$box yMin] < $arm_bottom && [$box getTechLayer] eq $met4 && !$near_channel} {
+                    incr trimmed
+                    if {[$box yMax] <= $arm_bottom} continue
+                    lset shape 2 $arm_bottom
+                }
+                lappend kept $shape
+            }
+            odb::dbBPin_destroy $bpin
+            set pin [odb::dbBPin_create $bterm]
+            foreach shape $kept {
+                odb::dbBox_create $pin {*}$shape
+            }
+            $pin setPlacementStatus FIRM
+        }
+    }
+}
+puts "arm straps trimmed to the arm: $trimmed shapes"
 
 # SRAM supply stubs. Each SRAM's rings are reached by met3 through the corridors that the run-time
 # LEF opens at the ring corners, from the nearest met4 strap of the same net in the side channel.

@@ -6,9 +6,9 @@ design = "design.json"
 # axi_clk is divided 2:1 from core_clk's source with rising edges together, so the two are in phase.
 related_clocks = [["core_clk", "axi_clk"]]
 
-# The layout that the checks read: placed, or floorplan for the grid and macro checks alone
+# The layout that the checks read: routed, or placed or floorplan for checks of an earlier stage
 [vars]
-stage = "placed"
+stage = "routed"
 
 [files]
 synth = "build/flow/synth/anhinga_sdi.v"
