@@ -19,12 +19,14 @@ SRAM_TOP_OFFSET = 0.8
 SRAM_GRID_SHORTFALL = 1.0
 
 # Signal tracks per um: met2 and met4 across a vertical channel, met1 (less its rails) and met3
-# along a horizontal strip. The met4 pair in every channel and the met3 pair along every strip
-# (two 1.6 um straps) take these tracks away.
+# along a horizontal strip. The met4 pair in every channel (two 1.6 um straps) takes tracks away.
 VERTICAL_TRACKS_PER_UM = 1 / 0.46 + 1 / 0.92
 HORIZONTAL_TRACKS_PER_UM = (1 / 0.34) * (1 - 0.48 / ROW_HEIGHT) + 1 / 0.68
 CHANNEL_STRAP_TRACKS = 5.4 / 0.92
-STRIP_STRAP_TRACKS = 4.3 / 0.68
+
+# Each strip keeps 4.3 um of met3 tracks in reserve for the pin access at the SRAM faces. Without
+# it the trial global route overflowed half as much again and col01 ran over its tracks.
+STRIP_RESERVE_TRACKS = 4.3 / 0.68
 
 # Share of the free tracks that signals may take, the rest being left for detours and pin access.
 VERTICAL_USE = 0.7
@@ -45,9 +47,9 @@ CLOCK_WIRES = 2
 # between banks 1 and 2, with the decoder pins below col12. Only these then cross a row: in the upper
 # row the low write word (32), the four address bits on the macro faces (4) and the deinterleaver's
 # controls (16) come down from under the west arm by the west channel, and as many wires again by
-# col01 below the arm's east edge, whichever is nearer; in the lower row of col12 the selected high word (32), the low
-# bypass word of branch 15 (32) and the two south-face address bits (2) go south. A um of channel
-# costs a third of a um of strip, so the crossings are gathered in channels.
+# col01 below the arm's east edge, whichever is nearer; in the lower row of col12 the selected high
+# word (32), the low bypass word of branch 15 (32) and the two south-face address bits (2) go south.
+# A um of channel costs a third of a um of strip, so the crossings are gathered in channels.
 THROUGH_WIRES = {"west": 32 + 4 + 16, "col01": 32, "col12": 32 + 32 + 2, "col23": 0, "east": 0}
 
 # Wires along each strip at its worst column, from the same regions: the high write word (32), both
@@ -91,7 +93,7 @@ def channel_width(name):
 
 def strip_height(name):
     wires = STRIP_WIRES[name] + CLOCK_WIRES
-    tracks = wires / HORIZONTAL_USE + STRIP_STRAP_TRACKS
+    tracks = wires / HORIZONTAL_USE + STRIP_RESERVE_TRACKS
     return wires, max(tracks / HORIZONTAL_TRACKS_PER_UM, STRIP_ROWS[name] + HALO)
 
 
