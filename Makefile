@@ -6,9 +6,9 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 SIGNOFF_RUNS ?= build/signoff-runs
 
-.PHONY: all ci model-check bench function signoff-function signoff-full help
+.PHONY: all ci model-check signoff-function signoff help
 
-all: place
+all: gds
 
 # Reference model: marker search, self-test and the committed cases
 model-check:
@@ -23,11 +23,18 @@ signoff-function:
 # What every landing runs
 ci: model-check signoff-function place-global equivalence signoff-early floorplan-check
 
-# The whole sign-off on the finished layout
-signoff-full: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+# The whole sign-off on the finished layout, then the project's own checks; every one runs, and
+# the target fails if any of them fails
+OWN_CHECKS := floorplan-check flow-checks clock-check scan-shift xprop
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 help:
 	@echo "make ci            model checks, function sign-off, flow through global placement, equivalence, early sign-off, floorplan check"
 	@echo "make place         the flow through detailed placement"
-	@echo "make signoff-full  the whole sign-off run"
+	@echo "make signoff       the layout to GDS, the whole sign-off run and the project's own checks"
