@@ -54,7 +54,7 @@ STAGES := 1_floorplan 2_macros 3_taps 4_pins 5_grid 6_scan_swap 7_global_place 8
 COMMON_INPUTS := flow/common.tcl $(FLOW_SDC) $(FUNC_SDC) $(OUTLINE_TCL) $(SRAM_LIB) $(CELL_LIB) -- \
                  '$(PLATFORM_DIR)' '$(MACRO_BANK_PATTERN)' '$(MACRO_HIGH_PATTERN)' '$(RESET_PORTS)' '$(PLACE_DENSITY)'
 
-.PHONY: views synth floorplan place-global place clock-tree route-global route finish gds congestion equivalence signoff-early signoff-grid floorplan-check floorplan-check-test flow-checks picture FORCE
+.PHONY: views synth floorplan place-global place clock-tree route-global route finish gds supply-feeds congestion equivalence signoff-early signoff-grid floorplan-check floorplan-check-test flow-checks picture FORCE
 FORCE:
 
 # Stage targets
@@ -142,6 +142,11 @@ $(FLOW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/14_finish.odb flow/gds.py
 	python3 flow/gds.py --def $(FLOW_DIR)/$(DESIGN_TOP).routed.def --tech $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
 	    --top $(DESIGN_TOP) --out $@
+
+# Sign-off's supply feed points, where the top level's met5 straps would cross the routed met4 straps;
+# written again whenever the straps move
+supply-feeds: $(FLOW_DIR)/14_finish.odb scripts/supply_feeds.py
+	python3 scripts/supply_feeds.py --def $(FLOW_DIR)/$(DESIGN_TOP).routed.def --out signoff/$(DESIGN_TOP).feeds.toml
 
 # Picture of the block: the routed layout once it exists, else the placed one, with the regions
 PICTURE_DEF = $(firstword $(wildcard $(FLOW_DIR)/$(DESIGN_TOP).routed.def) $(FLOW_DIR)/$(DESIGN_TOP).placed.def)

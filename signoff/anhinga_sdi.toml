@@ -1,6 +1,7 @@
 # Sign-off of anhinga_sdi, rev A
 
-include = "signoff/anhinga_sdi.limits.toml"
+# The limits, and the supply feed points that make supply-feeds writes from the routed layout
+include = ["signoff/anhinga_sdi.limits.toml", "signoff/anhinga_sdi.feeds.toml"]
 design = "design.json"
 
 # axi_clk is divided 2:1 from core_clk's source with rising edges together, so the two are in phase.
