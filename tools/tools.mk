@@ -53,19 +53,22 @@ XPROP_DIR := $(SCAN_CHECK_DIR)/xprop
 
 .PHONY: scan-shift scan-shift-test xprop xprop-test
 
-$(SHIFT_DIR)/scan_chains.svh: $(FLOW_DIR)/8_scan_stitch.odb scripts/scan_chains.py
+# The chains are simulated in the routed netlist, with the tree, repair and hold buffers in them
+SHIFT_NETLIST ?= $(FLOW_DIR)/$(DESIGN_TOP).routed.v
+
+$(SHIFT_DIR)/scan_chains.svh: $(SHIFT_NETLIST) scripts/scan_chains.py
 	@mkdir -p $(SHIFT_DIR)
-	python3 scripts/scan_chains.py --netlist $(FLOW_DIR)/8_scan_stitch.v --chains $(FLOW_DIR)/scan_chains.txt \
+	python3 scripts/scan_chains.py --netlist $(SHIFT_NETLIST) --chains $(FLOW_DIR)/scan_chains.txt \
 	    --reset-ports $(RESET_PORTS) --header $@
 
 # Refused: chain 3 cut at its 300th flop, and a shift with the reset synchronizers left in the path
 scan-shift-test: $(SHIFT_DIR)/scan_chains.svh
-	python3 scripts/cut_scan_chain.py --netlist $(FLOW_DIR)/8_scan_stitch.v --chains $(FLOW_DIR)/scan_chains.txt \
+	python3 scripts/cut_scan_chain.py --netlist $(SHIFT_NETLIST) --chains $(FLOW_DIR)/scan_chains.txt \
 	    --chain 3 --position 300 --out $(SHIFT_DIR)/cut.v
 	printf '%s\n' $(SIM_MODELS) -nospecify +incdir+$(SHIFT_DIR) $(SHIFT_DIR)/cut.v tests/scan_shift_tb.sv > $(SHIFT_DIR)/cut.f
 	! $(POPPY_RUN) -f $(SHIFT_DIR)/cut.f --top scan_shift_tb --seed 1 > $(SHIFT_DIR)/cut.log 2>&1
 	grep -q '^ERROR: chain 3: pattern never came out whole' $(SHIFT_DIR)/cut.log
-	printf '%s\n' $(SIM_MODELS) -nospecify +incdir+$(SHIFT_DIR) $(FLOW_DIR)/8_scan_stitch.v tests/scan_shift_tb.sv \
+	printf '%s\n' $(SIM_MODELS) -nospecify +incdir+$(SHIFT_DIR) $(SHIFT_NETLIST) tests/scan_shift_tb.sv \
 	    > $(SHIFT_DIR)/shift.f
 	! $(POPPY_RUN) -f $(SHIFT_DIR)/shift.f --top scan_shift_tb --seed 1 +scan_mode=0 > $(SHIFT_DIR)/no_bypass.log 2>&1
 	grep -qE '^ERROR: chain [0-9]+: pattern never came out whole' $(SHIFT_DIR)/no_bypass.log
@@ -101,7 +104,7 @@ $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/10_detail_place.odb flow/global_
 
 # Clock-tree latency and skew of both trees, one corner a session, and the project's check of them.
 # The check first refuses its typed-in bad report.
-CLOCK_DB ?= $(FLOW_DIR)/11_clock_tree.odb
+CLOCK_DB ?= $(FLOW_DIR)/14_finish.odb
 CLOCK_SPEF ?=
 CLOCK_DIR ?= build/clockcheck
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
