@@ -12,7 +12,10 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*$", re.S)
 DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\b")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf)_\d+$")
-CLOCK_CELL = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|s?dlclkp)_\d+$")
+# Cells that pass their input unchanged, as repair and hold fixing put them into chains
+REPEATER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$")
+INVERTER = re.compile(r"^sky130_fd_sc_hd__(clk)?inv_\d+$")
+CLOCK_CELL = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|s?dlclkp)_\d+$")
 HEADER = re.compile(r"^chain (\d+) (\S+) (\d+) (\S+) (\S+)$")
 
 
@@ -66,16 +69,28 @@ def read_chain_list(path):
     return chains
 
 
-def trace(chain, flops, by_scan_data, aliases):
+def repeated(net, repeaters, inverters):
+    # The net and every net that buffers, delay cells and inverter pairs copy it to
+    nets = [net]
+    for current in nets:
+        copies = list(repeaters.get(current, []))
+        for inverted in inverters.get(current, []):
+            copies.extend(inverters.get(inverted, []))
+        nets.extend(output for output in copies if output not in nets)
+    return nets
+
+
+def trace(chain, flops, by_scan_data, aliases, repeaters, inverters):
     order = []
     net = chain["in"]
     out_net = aliases.get(chain["out"], chain["out"])
     while True:
-        takers = by_scan_data.get(net, [])
-        if net == out_net and not takers:
+        nets = repeated(net, repeaters, inverters)
+        takers = [flop for each in nets for flop in by_scan_data.get(each, [])]
+        if out_net in nets and not takers:
             return order, None
         if len(takers) != 1:
-            if net == out_net:
+            if out_net in nets:
                 return order, f"{net} feeds {chain['out']} and also {len(takers)} scan inputs"
             return order, f"net {net} after {len(order)} flops feeds {len(takers)} scan inputs"
         flop = takers[0]
@@ -120,9 +135,16 @@ def main():
     for name, flop in flops.items():
         if flop["scan"]:
             by_scan_data.setdefault(flop["pins"].get("SCD"), []).append(name)
+    repeaters = {}
+    inverters = {}
+    for entry in cells.values():
+        if REPEATER.match(entry["cell"]):
+            repeaters.setdefault(entry["pins"].get("A"), []).append(entry["pins"].get("X"))
+        if INVERTER.match(entry["cell"]):
+            inverters.setdefault(entry["pins"].get("A"), []).append(entry["pins"].get("Y"))
     traced = {}
     for chain in chains:
-        order, problem = trace(chain, flops, by_scan_data, aliases)
+        order, problem = trace(chain, flops, by_scan_data, aliases, repeaters, inverters)
         traced[chain["index"]] = order
         label = f"chain {chain['index']} ({chain['clock']})"
         if problem:
@@ -160,7 +182,8 @@ def main():
         if source not in args.reset_ports:
             errors.append(f"plain flop {name} is not a reset synchronizer first stage")
             continue
-        seconds = [other for other, entry in flops.items() if entry["pins"].get("D") == flop["pins"].get("Q")]
+        first_outputs = repeated(flop["pins"].get("Q"), repeaters, inverters)
+        seconds = [other for other, entry in flops.items() if entry["pins"].get("D") in first_outputs]
         if len(seconds) != 1 or not flops[seconds[0]]["scan"]:
             errors.append(f"first stage {name} does not feed exactly one scan flop")
             continue
