@@ -75,23 +75,25 @@ First round
      - Medium
      - Channels sized from a wire count, at most about 0.43 mm2, with the
        deinterleaver datapath placed in them by region; west arm near 65%.
-     - The project's density and channel wire-count scripts on the first
-       placement.
+     - The project's density and channel wire-count scripts (``make
+       flow-checks``). Every channel is within its tracks. The west arm is at
+       65.7%, but only because the layout leaves 42% (DR-15).
    * - DR-8
      - Sign-off's utilisation counts macros over the bounding box, so no report
        would show 42% or 48%.
      - Medium
      - Utilization defined as standard-cell area over the core less the macros,
        measured by the project's own script.
-     - The utilization script on every placed and routed layout.
+     - The utilization script on every placed and routed layout: 32.2% on
+       the routed layout, against 42% (DR-15).
    * - DR-9
      - Choosing MARKER_TAPS by cell count moves acquisition sensitivity for an
        area reason.
      - Medium
      - No change: any value from 16 to 32 is accepted and adds no logic beyond
        the function. Thresholds default from the chosen value.
-     - The model's acquisition figures at the chosen value, beside the cell
-       counts of the first synthesis.
+     - The model's acquisition figures at MARKER_TAPS = 32 and the cell counts
+       at 16, 24 and 32 (9,569, 10,902 and 12,144), recorded with the choice.
    * - DR-10
      - A synchronizer whose second stage is a scan flop resets the domain while
        data shifts through it.
@@ -153,3 +155,28 @@ Second round
        The minimum core reset length covers the delay.
      - Bench run 12: the core reset asserted in each of 15 cycles around a
        register transfer, 90 trials. Passes.
+
+From the first layout
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - The netlist is 12,200 cells (0.26 mm2), a third of the estimate. At 42%
+       the core free of macros is 0.63 mm2, of which the SRAM field's channels
+       and strips take 0.50 mm2 once sized to route, so the west arm would be
+       148% dense. Trials at 42% overflowed at global routing or did not place.
+     - High
+     - None within the target: no arrangement of the eight macros, whose pins
+       sit on all four edges, saves enough. The west arm is sized for 65% and
+       the layout is at 33.1% (32.2% routed). The utilization target stays
+       open with that figure.
+     - The floorplan trials in the run records, and the utilization and
+       west-arm checks on every layout.

@@ -353,6 +353,62 @@ The outline is an L whose notch at the northeast holds the ranging unit. The
 eight macros form four columns by two rows across the south arm, one bank per
 column, with the high word in the upper row, every macro mirrored about x so
 that its write port faces north and its read port south. The west arm stands
-over columns 0 and 1 and holds the logic in the order of the data flow from
-north to south. The outline's dimensions are derived in the floorplan section
-of the flow once the first netlist is placed, and are fixed at RTL freeze.
+over column 0 and holds the window, correlator and peak select. The
+deinterleaver's datapath sits in the strips beside the pins that it serves: the
+upper row's write bus in the north strip, the upper row's read capture and the
+lower row's write bus in the central strip, and the lower row's read capture,
+the 4:1 select and the ``dec_*`` output registers in the south strip. The
+registers sit under the north pins, and the lock machine and aligner at the
+notch corner.
+
+Channels are sized from the wires that cross them, at 70% of their vertical
+tracks (met2 and met4, less the met4 supply pair), with 12 um at least. Strips
+are sized at 50% of their horizontal tracks (met1 and met3) plus room for pin
+access, and snapped so that each SRAM's top edge lies 0.8 um above a multiple
+of 6.9 um, which is where the router reaches the SRAM pins cleanly.
+
+=========  =====  ========  ========  =====  ========
+Channel    Wires  Width um  Strip     Wires  Height um
+=========  =====  ========  ========  =====  ========
+west       64     29.90     north     80     44.2
+col01      50     23.92     central   82     45.8
+col12      84     38.64     south     44     23.5
+col23      18     12.42     rev B     -      27.2
+east       8      12.42
+=========  =====  ========  ========  =====  ========
+
+The outline is derived from the placed cell area at RTL freeze (251,000 um2)
+plus 13,000 um2 for the clock tree and hold buffers, 264,000 um2 in all. The
+routed layout measured 257,500 um2, inside the allowance. Rev B's strip is the
+difference between the core area free of macros at 42% and at 48%, over the
+full width: (264,000 / 0.42 - 264,000 / 0.48) / 2,849.7 um = 27.6 um, which
+is 27.2 um on the row grid (ten rows).
+
+The 42% target cannot be met by this netlist. At 42% the core free of macros
+is 628,600 um2. The south arm's channels and strips take 498,600 um2 of that
+(rev B's strip included), which leaves the west arm 131,400 um2 for about
+195,000 um2 of detection datapath, a density of 148%. Four metals route the
+correlator's scatter at about 65%, so the west arm is sized for 65% instead:
+195,000 / 0.65 + 498,600 = 798,600 um2 free of macros, a utilization of 33.1%
+by the outline's arithmetic and 32.2% on the routed layout. The utilization
+target stays open with that figure. The plan's 42% assumed 0.45 mm2 of
+standard cells, where the same channels are a far smaller share.
+
+=================================  ===============================
+Rev A figure                       Value
+=================================  ===============================
+Die (bounding box)                 2,855.22 x 1,408.96 um (4,022,891 um2)
+Core                               2,849.7 x 1,403.5 um
+West arm                           700.1 x 429.8 um
+Notch                              from x = 705.6 um, y = 979.2 um to the die corner
+SRAM columns (x of lower left)     32.66, 739.68, 1,461.42, 2,156.94 um
+SRAM rows (y of lower left)        53.46, 515.76 um
+=================================  ===============================
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that the README names for it, and the outline
+above is derived from its placed netlist. From here on, an RTL change needs a
+reason from a report, a review or a failing test, and each one is recorded in
+the run records.

@@ -369,3 +369,49 @@ What is not covered
 * The four-state runs use behavioural models of the two kit cells, so an
   unknown that only the netlist's cells would produce is left to sign-off's
   netlist runs.
+
+Scan shift and reset state
+--------------------------
+
+``make scan-shift`` simulates the netlist written after scan stitching. A script
+first traces every chain from ``scan_in[k]`` to ``scan_out[k]`` in the netlist
+and checks it against the chain list of the stitch stage (order, clock, and that
+every scan flop is on one chain). The testbench then holds both resets inactive
+in shift mode at 40 ns and shifts a random pattern through all eight chains at
+once. Each chain must return the pattern whole, in order, delayed by exactly its
+listed length. Zeros pass both synchronizers' second stages during the shift, so
+an intact pattern also shows that shifting through them resets nothing
+(DR-10). Before the real run, the same testbench must refuse a netlist with
+chain 3 cut and a shift with ``scan_mode`` low, and it does.
+
+``make xprop`` runs the RTL in four states from an unknown start, SRAM contents
+included, with each reset at its minimum length. From the first cycle after both
+resets are released, every control output is checked in every core cycle through
+lock and the first codewords. Unknown data outputs are reported only. One run
+releases the AXI reset first and one releases it after the core reset. A run
+that checks from the first cycle of reset must fail, and it does.
+
+==========  ============================================================
+Check       Result on the netlist through global placement
+==========  ============================================================
+Chains      657, 657, 657, 657, 657, 657, 658 (core_clk) and 84 (axi_clk)
+Shift       all eight intact, no reset during the shift
+Xprop       no unknown control output in about 5,900 cycles per run
+==========  ============================================================
+
+Scan capture and the SRAM deselection in scan mode are not simulated. The
+four-state run uses ordinary simulation semantics, which can hide an unknown at
+an ``if`` or ``case``.
+
+Clock trees
+-----------
+
+``make clock-check`` reports, at each corner in a session of its own, both
+trees' insertion delay and skew at the flops and each SRAM clock pin's latency
+against the flops that launch its inputs and capture its read data, and fails
+when the two trees' mean insertion delays differ by more than 300 ps, a tree's
+skew exceeds 600 ps, or an SRAM clock pin lies more than 500 ps from its flops'
+mean. The limits come from sign-off's allowance for registers on port paths
+(300 ps from the mean, 500 ps beside macros). The check must first refuse a
+typed-in report with all three faults, and it does. It reads wire parasitics
+estimated from placement, not extracted ones.
