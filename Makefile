@@ -16,9 +16,9 @@ model-check:
 	python3 -m unittest model/test_model.py
 	python3 model/make_cases.py --check
 
-# Specification lock, design description, testbench and mutants
+# Specification lock, design description, testbench, coverage and mutants
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_RUNS)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/function
 
 # What every landing runs
 ci: model-check signoff-function place-global equivalence signoff-early floorplan-check
