@@ -38,8 +38,38 @@ built. A dash is a figure that the run did not produce.
      - not run
      - -
      - 0.259 mm2 cells, utilization 24.2% (first-guess outline)
+   * - outline-42-trials
+     - e9ca5de, 3fc800a, 27c8d9f
+     - Global routing
+     - +2.43
+     - 0
+     - -
+     - 25,700 to 257,800 at 42%; 7,224 at 37.7%
+     - 4,554 at 37.7%, 561 at 34.8%
+     - 42% does not place or route
+   * - arm-at-65
+     - 8fc932a
+     - Detailed routing
+     - +2.00
+     - 0
+     - +0.06
+     - 1,380 (1% of the die)
+     - 8, then 2 after trimming the arm's straps
+     - utilization 33.1% by the outline
+   * - routed-rev-a
+     - 6fe758d
+     - GDS, whole sign-off
+     - +1.88
+     - 0
+     - +0.055
+     - 1,380, cleared by detailed routing
+     - 0 (sign-off DRC and router checker)
+     - die 4,022,891 um2, cells 245,812 um2, utilization 32.2%
 
 Records
 -------
 
 * ``size_marker_taps.rst``: MARKER_TAPS set to 32 from the first synthesis.
+* ``first_placement.rst``: the first placement on the architecture's outline.
+* ``floorplan_utilization.rst``: the floorplan trials at 42% and why it cannot route.
+* ``routed_rev_a.rst``: the flow to GDS, the routing fixes and the whole sign-off run.
