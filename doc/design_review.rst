@@ -67,8 +67,8 @@ First round
      - High
      - A run-time copy of the abstract view opens the corridors at the ring
        corners, where the layout has no metal; met3 stubs join the rings.
-     - Sign-off's grid and macros checks on the first floorplan pass (7 of 7
-       items each). DRC and LVS on the GDS have not been run yet.
+     - Sign-off's grid and macros checks pass (7 of 7 items each), and DRC
+       and LVS pass on the routed GDS, which holds every join.
    * - DR-7
      - The channels took 0.50 mm2 for 0.03 mm2 of cells, leaving the west arm at
        about 73% density, which does not route on four metals.
@@ -100,7 +100,7 @@ First round
      - Medium
      - In scan mode the reset port bypasses the synchronizer.
      - The scan shift simulation through every chain (``make scan-shift``)
-       passes on the stitched netlist, with zeros shifted through both
+       passes on the routed netlist, with zeros shifted through both
        synchronizers.
 
 Second round
