@@ -85,3 +85,15 @@ on ``axi_clk``), the four-state run finds no unknown control output, the
 clock-tree check passes at all three corners, and the floorplan check passes
 but for the utilization, which stays open with the west-arm density and the
 global-route overflow. SRAM timing and power rest on its typical-only view.
+
+From a clean checkout
+---------------------
+
+``make signoff`` on a fresh clone of commit ac9a8ca (no build folder) ran
+synthesis, the layout to GDS, the whole sign-off and the project's own checks
+in 416 s of wall time on this machine. It gave SIGNOFF PASS, with the record
+check passing (18 of 18 figures within 2% of ``runs/signoff.csv``), every own
+check passed after refusing its bad input, and the target exited 0. The open
+rows of ``signoff/pending`` (utilization, west-arm density, global-route
+overflow) are reported as pending by the checks and do not fail the target. The lock check had nothing to compare there, because the clone had
+no copy of the locked limits beside it.
