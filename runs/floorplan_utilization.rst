@@ -1,7 +1,7 @@
 Floorplan trials at the specification's 42%
 ===========================================
 
-After the first placement (``first_placement.rst``) the outline was derived
+After the first placement (*First placement on the architecture's outline*) the outline was derived
 from the placed cell area plus an allowance of 13,000 um2 for the clock tree
 and hold buffers, about 0.27 mm2 of standard cells. At 42% that leaves
 0.63 mm2 of core free of macros. We tried three different floorplans at that
@@ -30,7 +30,7 @@ select, about 0.195 mm2) needs about 0.30 mm2 at the 65% that four metals
 route. Together that is about 0.80 mm2 free of macros, which puts the
 utilization near 33%. The plan's 42% assumed 0.45 mm2 of cells, where the same
 channels are a much smaller share. The netlist is a third of that estimate
-(``size_marker_taps.rst``), and no logic is added to reach a size.
+(*Sizing MARKER_TAPS from the first synthesis*), and no logic is added to reach a size.
 
 A different arrangement of the field does not change the sum, because every
 arrangement of eight macros with pins on every edge keeps three full-width

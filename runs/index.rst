@@ -69,7 +69,8 @@ built. A dash is a figure that the run did not produce.
 Records
 -------
 
-* ``size_marker_taps.rst``: MARKER_TAPS set to 32 from the first synthesis.
-* ``first_placement.rst``: the first placement on the architecture's outline.
-* ``floorplan_utilization.rst``: the floorplan trials at 42% and why it cannot route.
-* ``routed_rev_a.rst``: the flow to GDS, the routing fixes and the whole sign-off run.
+* *Sizing MARKER_TAPS from the first synthesis*: MARKER_TAPS set to 32.
+* *First placement on the architecture's outline*: the first placement.
+* *Floorplan trials at the specification's 42%*: why 42% does not route.
+* *Rev A to GDS and the whole sign-off run*: the routing fixes and the whole
+  sign-off run, also from a clean checkout.

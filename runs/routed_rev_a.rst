@@ -2,7 +2,7 @@ Rev A to GDS and the whole sign-off run
 =======================================
 
 Commits 27c8d9f to 6fe758d added the stages from the clock tree to the GDS
-and took the layout at 33.1% utilization (``floorplan_utilization.rst``) to a
+and took the layout at 33.1% utilization (*Floorplan trials at the specification's 42%*) to a
 clean route. The whole flow takes under two minutes on 8 threads and gives a
 byte-identical database for the same settings.
 

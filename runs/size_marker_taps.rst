@@ -23,6 +23,6 @@ The specification now states the synthesized size in place of the estimate,
 and the outline is sized from this netlist.
 
 The counts are from synthesis runs whose log notes that no path was timed
-(the constraint file was read without signoff's helper folder), so they are
+(the constraint file was read without the sign-off command's SDC procedures), so they are
 area-driven. A timed run adds sizing and buffering but does not move the
 choice, since every value is far below the target.
