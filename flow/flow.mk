@@ -157,3 +157,73 @@ picture: $(FLOW_DIR)/10_detail_place.odb flow/picture.py
 
 # Global routing of the placed design with its congestion report, no detailed routing
 congestion: $(FLOW_DIR)/reports/congestion.rpt
+
+# Hand-off views of the routed block for the top level, one folder per kind. The recipes that run
+# the place-and-route tool are in tools/tools.mk.
+HANDOFF_DIR ?= build/handoff
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# Extraction rules of each corner: the kit's calibre-derived sets, maximum RC at the slow corner and
+# minimum at the fast one, which are those that sign-off extracts with. The platform's single set
+# would leave the slow and fast views on nominal wires.
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_RULES_ss_100C_1v60 := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RC_RULES_tt_025C_1v80 := $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+RC_RULES_ff_n40C_1v95 := $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+
+# Timing models are written from the functional constraints without set_driving_cell, because the
+# model would otherwise count the clock port's driver into every arc.
+VIEWS_SDC := $(HANDOFF_DIR)/work/func_views.sdc
+
+HANDOFF_LEF := $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef
+HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(corner).spef)
+HANDOFF_COPIES := $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_DIR)/def/$(DESIGN_TOP).def \
+                  $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v $(HANDOFF_DIR)/sdc/func.sdc $(HANDOFF_DIR)/sdc/shift.sdc \
+                  $(HANDOFF_DIR)/sdc/README.rst
+
+.PHONY: handoff handoff-check handoff-check-test
+
+handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_COPIES)
+	@cd $(HANDOFF_DIR) && ls -l $(patsubst $(HANDOFF_DIR)/%,%,$^)
+
+# Copies of the finished layout, its netlist and the constraints of both modes
+$(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds: $(FLOW_DIR)/$(DESIGN_TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/def/$(DESIGN_TOP).def: $(FLOW_DIR)/14_finish.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/$(DESIGN_TOP).routed.def $@
+$(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v: $(FLOW_DIR)/14_finish.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/$(DESIGN_TOP).routed.v $@
+$(HANDOFF_DIR)/sdc/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -q '^set_driving_cell ' $<
+	sed '/^set_driving_cell /d' $< > $@
+
+# The abstract is written with every layer closed over the bounding box; the notch and met5 are
+# opened again here.
+$(HANDOFF_LEF): $(HANDOFF_DIR)/work/abstract.lef flow/abstract_outline.py
+	@mkdir -p $(@D)
+	python3 flow/abstract_outline.py --lef $< --def $(FLOW_DIR)/$(DESIGN_TOP).routed.def --top-layer met4 --out $@
+
+# Views held to each other. The check must first refuse an abstract that lacks one pin.
+HANDOFF_CHECK_ARGS = --top $(DESIGN_TOP) --netlist $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v \
+    --def $(HANDOFF_DIR)/def/$(DESIGN_TOP).def --clock core_clk --clock axi_clk \
+    $(foreach corner,$(VIEW_CORNERS),--lib $(corner) $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib \
+        --spef $(corner) $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(corner).spef)
+handoff-check-test: handoff
+	python3 tests/make_bad_lef.py --lef $(HANDOFF_LEF) --pin rng_strobe --out $(HANDOFF_DIR)/work/missing_pin.lef
+	! python3 scripts/handoff_check.py $(HANDOFF_CHECK_ARGS) --lef $(HANDOFF_DIR)/work/missing_pin.lef \
+	    > $(HANDOFF_DIR)/work/missing_pin.log 2>&1
+	grep -q '^ERROR: netlist port rng_strobe has no pin in the LEF' $(HANDOFF_DIR)/work/missing_pin.log
+	@echo "handoff check test: abstract without rng_strobe refused"
+
+handoff-check: handoff-check-test
+	python3 scripts/handoff_check.py $(HANDOFF_CHECK_ARGS) --lef $(HANDOFF_LEF)

@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+"""Fits the abstract's obstructions to the block's L-shaped outline and the layers that it owns."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def die_polygon(def_path):
+    """The DIEAREA corners of a DEF, in um."""
+    text = Path(def_path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    area = re.search(r"^DIEAREA (.*?);", text, re.M)
+    if not units or not area:
+        sys.exit(f"{def_path}: no UNITS or DIEAREA")
+    points = [(int(x) / int(units.group(1)), int(y) / int(units.group(1)))
+              for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area.group(1))]
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
+    return points
+
+
+def rectangles(polygon):
+    """Cuts a rectilinear polygon into horizontal bands, joining bands that span the same x."""
+    edges = [(a, b) for a, b in zip(polygon, polygon[1:] + polygon[:1]) if a[0] == b[0]]
+    levels = sorted({y for _, y in polygon})
+    bands = []
+    for low, high in zip(levels, levels[1:]):
+        middle = (low + high) / 2
+        crossings = sorted(a[0] for a, b in edges if min(a[1], b[1]) < middle < max(a[1], b[1]))
+        spans = list(zip(crossings[0::2], crossings[1::2]))
+        if bands and bands[-1][1] == low and bands[-1][2] == spans:
+            bands[-1][1] = high
+        else:
+            bands.append([low, high, spans])
+    return [(x0, low, x1, high) for low, high, spans in bands for x0, x1 in spans]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lef", required=True, help="abstract as written, with every layer closed")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--top-layer", required=True, help="highest layer that the block owns")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    text = Path(args.lef).read_text()
+    obstruction = re.search(r"^  OBS\n(.*?)^  END\n", text, re.S | re.M)
+    if not obstruction:
+        sys.exit(f"{args.lef}: no OBS section")
+    layers = re.findall(r"^\s*LAYER (\S+) ;", obstruction.group(1), re.M)
+    if args.top_layer not in layers:
+        sys.exit(f"{args.lef}: {args.top_layer} is not obstructed")
+    kept = layers[:layers.index(args.top_layer) + 1]
+
+    # The notch belongs to the top level's neighbour, and the layers above the block's own are
+    # the top's grid, so neither may be closed.
+    shapes = rectangles(die_polygon(args.def_file))
+    lines = ["  OBS"]
+    for layer in kept:
+        lines.append(f"    LAYER {layer} ;")
+        lines += [f"      RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;" for x0, y0, x1, y1 in shapes]
+    lines.append("  END\n")
+    text = text[:obstruction.start()] + "\n".join(lines) + text[obstruction.end():]
+    Path(args.out).write_text(text)
+    print(f"obstructions on {' '.join(kept)}: {len(shapes)} rectangles each; "
+          f"dropped {' '.join(layers[len(kept):]) or 'none'}")
+
+
+if __name__ == "__main__":
+    main()
