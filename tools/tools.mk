@@ -129,3 +129,24 @@ clock-check-test:
 clock-check: clock-check-test
 	$(MAKE) --no-print-directory clock-report
 	python3 scripts/clock_check.py $(CLOCK_REPORTS)
+
+# ---------------------------------------------------------------------------------------------
+# Hand-off views: the abstract, and the parasitics and timing model of each corner, each corner in
+# a session of its own. flow/flow.mk names the views and collects them.
+
+$(HANDOFF_DIR)/work/abstract.lef: $(FLOW_DIR)/14_finish.odb flow/15_abstract.tcl
+	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	rm -f $@
+	ABSTRACT_LEF=$@ $(LAYPNR) -exit flow/15_abstract.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1 \
+	    || (tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1)
+
+$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef: $(FLOW_DIR)/14_finish.odb \
+        flow/15_timing_views.tcl $(VIEWS_SDC)
+	@mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/logs
+	test -n "$(RC_RULES_$*)" -a -f "$(RC_RULES_$*)"
+	rm -f $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$*.lib $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$*.spef
+	FLOW_SDC=$(VIEWS_SDC) VIEW_CORNER=$* VIEW_CELL_LIB=$(VIEW_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
+	    VIEW_RC_RULES=$(RC_RULES_$*) VIEW_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$*.spef \
+	    VIEW_LIB=$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$*.lib \
+	    $(LAYPNR) -exit flow/15_timing_views.tcl > $(HANDOFF_DIR)/logs/views_$*.log 2>&1 \
+	    || (tail -30 $(HANDOFF_DIR)/logs/views_$*.log; exit 1)
