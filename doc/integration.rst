@@ -105,3 +105,70 @@ Ports                  Clock     Budget outside
 ``rng_*``              core_clk  output 4.7 ns
 ``dec_*``              core_clk  output 5.3 ns
 =====================  ========  ======================
+
+Views
+-----
+
+``make handoff`` writes the views of the routed rev A block into
+``build/handoff/``, one folder per kind. All of them come from the finished
+layout database of the flow.
+
+================  ==============================================  ==========================================
+Folder            File                                            Contents
+================  ==============================================  ==========================================
+``gds/``          ``anhinga_sdi.gds``                             Routed and filled layout, merged with the
+                                                                  cells and SRAMs
+``lef/``          ``anhinga_sdi.lef``                             Abstract with pins on met1 to met4 and the
+                                                                  supply pins on met4
+``lib/``          ``anhinga_sdi_<corner>.lib``                    Timing model, one per corner (below)
+``spef/``         ``anhinga_sdi_<corner>.spef``                   Extracted parasitics, one per corner
+``netlist/``      ``anhinga_sdi.v``                               Routed netlist, without taps and fill
+``def/``          ``anhinga_sdi.def``                             Routed layout with the pin placement
+``sdc/``          ``func.sdc``, ``shift.sdc``, ``README.rst``     Constraints of both modes
+================  ==============================================  ==========================================
+
+==================  =====================  =============================  ==========================
+Corner              Cells                  Extraction rules               Used for
+==================  =====================  =============================  ==========================
+``ss_100C_1v60``    ss, 1.60 V, 100 C      calibre-derived, maximum RC    Setup
+``tt_025C_1v80``    tt, 1.80 V, 25 C       calibre-derived, nominal RC    Power and typical timing
+``ff_n40C_1v95``    ff, 1.95 V, -40 C      calibre-derived, minimum RC    Hold
+==================  =====================  =============================  ==========================
+
+The extraction rules are the PDK's calibre-derived sets, the same that sign-off
+extracts with. We don't use the platform's single rule set, because it would
+put the slow and fast corners on nominal wires.
+
+Each timing model is written in a session with only its own corner loaded, so
+the fast model carries the fast clock-to-output (for example 1.70 ns from
+``core_clk`` to ``dec_symbol[63]`` at ff against 4.79 ns at ss). The models
+describe the functional mode, with ``scan_mode`` and ``scan_en`` held at 0, so
+those two ports carry no arcs and must be timed in the shift mode at the top.
+The models are written from ``func.sdc`` without its ``set_driving_cell`` line,
+so the top's own drivers set the input slews.
+
+Note that the setup and hold checks of the models already contain the block's
+derates (at ss the hold check of ``slot_metric[0]`` is 3.09 ns with them and
+2.87 ns without), while the clock-to-output arcs come out the same either way.
+The SRAM arcs at every corner come from the kit's typical-only view, so they
+are estimates.
+
+The LEF is closed on every layer up to met4 over the L-shaped outline. The
+notch and met5 are left open. LEF has no way to give a block an L-shaped
+outline, so ``SIZE`` is the bounding box (2,855.22 x 1,408.96 um) and the top
+must let the ranging unit overlap that box in the notch.
+
+Both SDC files source ``/opt/signoff/sdc.tcl``, the helper of the sign-off
+command, for the port budgets against the mean clock arrival. ``sdc/README.rst``
+describes what a top without that helper must replace.
+
+``make handoff-check`` compares the views with each other:
+
+* the LEF's signal pins equal the netlist's ports and the DEF's pins, with the
+  same directions, and its supply pins equal the DEF's and lie on met4 alone,
+* every model has each netlist port with its direction, ``core_clk`` and
+  ``axi_clk`` as its only clock pins, and the temperature and voltage of its
+  corner,
+* every SPEF has parasitics for each net of the netlist that has routed wire.
+
+Before that, it must refuse a copy of the LEF without ``rng_strobe``.
