@@ -158,9 +158,9 @@ notch and met5 are left open. LEF has no way to give a block an L-shaped
 outline, so ``SIZE`` is the bounding box (2,855.22 x 1,408.96 um) and the top
 must let the ranging unit overlap that box in the notch.
 
-Both SDC files source ``/opt/signoff/sdc.tcl``, the helper of the sign-off
+Both SDC files source ``/opt/signoff/sdc.tcl``, a Tcl file of the sign-off
 command, for the port budgets against the mean clock arrival. ``sdc/README.rst``
-describes what a top without that helper must replace.
+describes what a top without that file must replace.
 
 ``make handoff-check`` compares the views with each other:
 
