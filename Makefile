@@ -38,3 +38,5 @@ help:
 	@echo "make ci            model checks, function sign-off, flow through global placement, equivalence, early sign-off, floorplan check"
 	@echo "make place         the flow through detailed placement"
 	@echo "make signoff       the layout to GDS, the whole sign-off run and the project's own checks"
+	@echo "make handoff       GDS, LEF, Liberty and SPEF by corner, netlist and SDC into build/handoff"
+	@echo "make handoff-check the views against each other, after refusing a bad LEF"
