@@ -158,6 +158,43 @@ picture: $(FLOW_DIR)/10_detail_place.odb flow/picture.py
 # Global routing of the placed design with its congestion report, no detailed routing
 congestion: $(FLOW_DIR)/reports/congestion.rpt
 
+# Rev B: the decoder's strip cut off the south edge of rev A's routed layout by the script in eco/,
+# its GDS, its sign-off and the comparison of its pins with rev A's
+REVB_DIR ?= build/revb
+REVB_CONFIG := signoff/anhinga_sdi_revb.toml
+REVB_DEF := $(REVB_DIR)/$(DESIGN_TOP).routed.def
+REVB_STRIP = $(shell sed -n 's/^set revb_strip //p' $(OUTLINE_TCL))
+export REVB_DIR
+
+.PHONY: revb revb-signoff revb-supply-feeds compare-pins compare-pins-test
+
+revb: $(REVB_DIR)/$(DESIGN_TOP).gds
+$(REVB_DIR)/$(DESIGN_TOP).gds: $(REVB_DIR)/revb.odb flow/gds.py
+	python3 flow/gds.py --def $(REVB_DEF) --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
+	    --top $(DESIGN_TOP) --out $@
+
+revb-supply-feeds: $(REVB_DIR)/revb.odb scripts/supply_feeds.py
+	python3 scripts/supply_feeds.py --def $(REVB_DEF) --out signoff/$(DESIGN_TOP)_revb.feeds.toml
+
+# The comparison must refuse rev B's pins with one north pin moved by a track.
+compare-pins-test: $(REVB_DIR)/revb.odb
+	python3 tests/make_moved_pin.py --def $(REVB_DEF) --out $(REVB_DIR)/moved_pin.def
+	! python3 scripts/compare_pins.py --before $(FLOW_DIR)/$(DESIGN_TOP).routed.def \
+	    --after $(REVB_DIR)/moved_pin.def --strip-um $(REVB_STRIP) > $(REVB_DIR)/moved_pin.log 2>&1
+	grep -q '^FAIL: .* north pin' $(REVB_DIR)/moved_pin.log
+	@echo "pin comparison test: a moved north pin refused"
+
+compare-pins: compare-pins-test
+	python3 scripts/compare_pins.py --before $(FLOW_DIR)/$(DESIGN_TOP).routed.def --after $(REVB_DEF) \
+	    --strip-um $(REVB_STRIP)
+
+revb-signoff: revb
+	@status=0; \
+	$(SIGNOFF) run $(REVB_CONFIG) -j 8 --out build/signoff-runs/revb || status=1; \
+	$(MAKE) --no-print-directory compare-pins || { echo "own check failed: compare-pins"; status=1; }; \
+	exit $$status
+
 # Hand-off views of the routed block for the top level, one folder per kind. The recipes that run
 # the place-and-route tool are in tools/tools.mk.
 HANDOFF_DIR ?= build/handoff
