@@ -150,3 +150,10 @@ $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef:
 	    VIEW_LIB=$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$*.lib \
 	    $(LAYPNR) -exit flow/15_timing_views.tcl > $(HANDOFF_DIR)/logs/views_$*.log 2>&1 \
 	    || (tail -30 $(HANDOFF_DIR)/logs/views_$*.log; exit 1)
+
+# ---------------------------------------------------------------------------------------------
+# Rev B: the cut of the decoder's strip, run on rev A's routed layout
+
+$(REVB_DIR)/revb.odb: $(FLOW_DIR)/14_finish.odb eco/revb.tcl flow/common.tcl $(OUTLINE_TCL)
+	@mkdir -p $(REVB_DIR)/logs
+	$(LAYPNR) -exit eco/revb.tcl > $(REVB_DIR)/logs/revb.log 2>&1 || (tail -30 $(REVB_DIR)/logs/revb.log; exit 1)
