@@ -23,8 +23,9 @@ signoff-function:
 # What every landing runs
 ci: model-check signoff-function place-global equivalence signoff-early floorplan-check
 
-# The whole sign-off on the finished layout, then the project's own checks; every one runs, and
-# the target fails if any of them fails
+# The whole sign-off of rev A and the project's own checks on it, then rev B's change on rev A's
+# routed layout with its own sign-off and the pin comparison; every one runs, and the target fails
+# if any of them fails
 OWN_CHECKS := floorplan-check flow-checks clock-check scan-shift xprop
 signoff: gds
 	@status=0; \
@@ -32,11 +33,13 @@ signoff: gds
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory revb-signoff || { echo "rev B failed"; status=1; }; \
 	exit $$status
 
 help:
 	@echo "make ci            model checks, function sign-off, flow through global placement, equivalence, early sign-off, floorplan check"
 	@echo "make place         the flow through detailed placement"
-	@echo "make signoff       the layout to GDS, the whole sign-off run and the project's own checks"
+	@echo "make signoff       rev A to GDS, its whole sign-off and own checks, then rev B and its sign-off"
+	@echo "make revb          rev B: the decoder's strip cut off rev A's routed layout, to GDS"
 	@echo "make handoff       GDS, LEF, Liberty and SPEF by corner, netlist and SDC into build/handoff"
 	@echo "make handoff-check the views against each other, after refusing a bad LEF"
