@@ -65,6 +65,15 @@ built. A dash is a figure that the run did not produce.
      - 1,380, cleared by detailed routing
      - 0 (sign-off DRC and router checker)
      - die 4,022,891 um2, cells 245,812 um2, utilization 32.2%
+   * - revb
+     - aff3075
+     - GDS, whole sign-off
+     - +1.88
+     - 0
+     - +0.013
+     - incremental reroute of 378 nets
+     - 0
+     - die 3,945,230 um2, 198 cells moved, utilization 35.5%
 
 Records
 -------
@@ -74,3 +83,5 @@ Records
 * *Floorplan trials at the specification's 42%*: why 42% does not route.
 * *Rev A to GDS and the whole sign-off run*: the routing fixes and the whole
   sign-off run, also from a clean checkout.
+* *Rev B: the decoder's strip cut off rev A*: the scripted change and its
+  sign-off.
