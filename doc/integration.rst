@@ -83,9 +83,12 @@ AXI4-Lite, ``irq``, clocks, resets, scan        North edge of the west arm
 ``dec_symbol``, ``dec_valid``, ``dec_cw_start`` South
 ==============================================  ====================================
 
-Rev B takes a strip off the south edge for the decoder. Its south pins keep
-their order and x positions and move north with the edge, and every other pin
-stays where it is in rev A. The outline's dimensions are given in the
+Rev B takes a strip of 27.2 um off the south edge for the decoder. Its south
+pins keep their order and x positions and move north with the edge, and every
+other pin stays where it is in rev A. Rev B keeps rev A's coordinates, so its
+die area starts at y = 27.2 um in its own views: the top places rev B 27.2 um
+higher than rev A, or shifts it by that much, to keep its north edge where rev
+A's was. The outline's dimensions are given in the
 specification (Floorplan).
 
 Timing budgets at the boundary
