@@ -97,3 +97,10 @@ check passed after refusing its bad input, and the target exited 0. The open
 rows of ``signoff/pending`` (utilization, west-arm density, global-route
 overflow) are reported as pending by the checks and do not fail the target. The lock check had nothing to compare there, because the clone had
 no copy of the locked limits beside it.
+
+A second clean run of ``make signoff``, on commit 71439c5 with rev B added to
+the target, took 1,263 s at a lowered process priority. Rev A gave SIGNOFF
+PASS and passed its own checks as before, rev B gave SIGNOFF PASS (30 checks
+passed, the lock had nothing to compare), the pin comparison passed over 135
+north, 2 notch, 81 west and 2 supply pins and the 66 south pins moved north by
+27.2 um in their order, and the target exited 0.
