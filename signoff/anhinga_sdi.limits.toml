@@ -102,3 +102,11 @@ max = 9
 figure = "marker_latency_spread_cycles"
 value = "bench_max_marker_latency_cycles - bench_min_marker_latency_cycles"
 max = 0
+
+# Outline at the specification's 42% utilization: the macros (2,276,304 um2), the cells with the
+# tree and repair allowance over 0.42 (264,000 / 0.42 = 628,600 um2), the die margin ring, and the
+# ranging unit's notch as the frozen floorplan offers it (2,149.6 x 429.8 um), with room for a few
+# thousand um2 of cells more. The figure is the bounding box, so the notch is counted.
+[[goal]]
+figure = "die_area_um2"
+max = 3870000
