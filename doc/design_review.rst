@@ -180,3 +180,135 @@ From the first layout
        open with that figure.
      - The floorplan trials in the run records, and the utilization and
        west-arm checks on every layout.
+
+Single-port banks
+-----------------
+
+The revision that moves the deinterleaver to port 0 of its SRAMs, so that both
+SRAM rows can face one central strip, had two reviews of the revision of its
+own, both by reading and calculation. The second also read the RTL as it stood
+before the change, the kit's SRAM views and netlist, and a cycle model of the
+new deinterleaver. Nothing was run on the layout for either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - With the read capture still enabled by the bank select delayed one
+       cycle, every bank is selected in two consecutive visits (a read, then a
+       write), so the capture reloads after the write with a word that the
+       macro does not drive. The select delayed two cycles is then two-hot at
+       every visit. An extra output register instead would move branch 0's word
+       into a marker cycle at every frame boundary.
+     - High
+     - Each bank's capture is enabled only by its own port-0 read, delayed one
+       cycle. The 4:1 select is one-hot, from the visit's own pipeline at the
+       same stage as before, with no extra register. The specification states
+       the hold window (Deinterleaver, Read capture and output select).
+     - The model's self-test, which compares the banked deinterleaver with the
+       simple one from visit 3,840 on and fails with a capture on the write.
+       It passes. Bench runs 1, 7 and 8 compare every symbol and pass on the
+       new RTL, and fail on a copy with the capture also enabled after a
+       write. Runs with CODEWORD_LENGTH 16, distinct symbols on every branch
+       and ``dec_symbol`` checked in marker cycles have not been made yet.
+   * - DR-17
+     - At the busiest column the shared strip carries about 145 wires (the
+       write and read words of the columns beyond it, an address and the bank
+       controls), 76 um by the strip model. The field then takes about
+       0.40 mm2, and the block reaches about 37.6% with the west arm at 65%, or
+       38.8% at 70%, not 42%.
+     - High
+     - None within the target. The outline model is run on the new field
+       before the layout is rebuilt, and the change is kept only for a clear
+       gain. The 42% target stays open with this cause and the best routed
+       figure.
+     - The outline model on the new field and a floorplan trial at global
+       routing. Neither has been run yet.
+   * - DR-18
+     - Rev B's free area is the west arm plus the field less the strip, about
+       626,000 um2 at best, so rev B cannot pass about 42%. A strip sized for
+       48% from rev A at 37.6% would be 54 um high and cut into the lower SRAM
+       row.
+     - Medium
+     - The strip is sized from the free areas at 42% and 48% (about 27 um),
+       and rev B's measured utilization is reported against 48% with this
+       bound.
+     - Rev B's routed layout and the utilization script, once the layout is
+       rebuilt on the new field. Not run yet.
+   * - DR-19
+     - With ``clk1`` tied low, port 1's chip-select register is never clocked
+       and keeps its power-up value, and while ``clk1`` is low the port's
+       wordline enable follows it. In about half of the power-ups of each
+       macro one row's port-1 wordline stays on, against every port-0 write to
+       those four words. No simulation model or timing view shows it.
+     - High
+     - ``clk1`` is tied high with ``csb1``, which holds the port's wordline and
+       sense enables off whatever the register holds (read from the kit's
+       netlist). ``addr1`` stays low and ``dout1`` open. The specification
+       says why ``clk1`` must not be tied low.
+     - Not covered by a run. A netlist check that every macro's ``clk1`` and
+       ``csb1`` sit on tie-high nets is wanted in the floorplan check, and a
+       circuit simulation of the port's control block has not been made.
+   * - DR-20
+     - The kit's timing view gives ``dout0`` only a falling-edge arc, so timing
+       analysis takes the read word as stable until the next falling edge. The
+       macro changes ``dout0`` a short internal delay after the rising edge of
+       the write that follows every read, which is the capture edge. A capture
+       clock that arrives late takes a precharged or written value. All 15
+       branches now depend on this window, where 8 did before.
+     - Medium
+     - The specification states the window. The bank and capture clock gates
+       are to be driven from one clock buffer, and the run-time timing view is
+       to carry a minimum rising-edge arc to ``dout0``, marked as an estimate.
+       Neither flow change has been made yet.
+     - Hold at the fast corner with the added arc. Not run yet.
+   * - DR-21
+     - In every payload cycle bank(j) writes at branch j's pointer and
+       bank(j + 1) reads at branch j + 1's. A single address bus, with each
+       bank writing at the address of its last read, writes the first visit
+       after a restart into the wrong branch, and visit 3,840 then delivers a
+       stale symbol of the previous lock with ``dec_cw_start`` set. The plan's
+       wire count for the shared strip has one address.
+     - Medium
+     - Both pointers are registered in stage B, and each bank takes its
+       ``addr0`` from the write or read bus under its write select. The strip
+       must be counted with both buses (about 154 wires, some 5 um higher),
+       which lowers the figures of DR-17 by about 0.7 points.
+     - The model's self-test, whose locks end inside a round, so that every
+       restart follows a branch other than 15. It passes. A bench run that
+       compares the first codeword after such a relock has not been made.
+   * - DR-22
+     - Bank and capture clock gates were not restated for the new access
+       pattern. With today's enable a bank gets no clock edge for its read, and
+       a capture gate taken from the unmasked read loads an undriven ``dout0``
+       into the chains in scan capture.
+     - Low
+     - Each bank's gate is enabled by its write or its read. The capture gate
+       is enabled by the read as driven to the pins, after the scan-mode mask,
+       delayed one cycle.
+     - Bench runs 1 and 7 for the enables. Both pass. No run checks the
+       capture flops for unknowns in a scan capture cycle.
+   * - DR-23
+     - Text left wrong by the change: the old buffer sizes, port-1 reads and
+       bank order, and the claim that the read capture is flushed with zeros in
+       reset (its gates are closed then).
+     - Low
+     - The specification's Deinterleaver section is rewritten, and the Resets
+       section says that the read capture is not flushed and why no output
+       takes it first.
+     - Reading only.
+   * - DR-24
+     - The lower row is placed MX, so its port-1 tie pins face the south edge
+       that rev B moves north. A south margin no higher than rev B's strip
+       leaves rev B no row for those tie cells, and macros may not move.
+     - Low
+     - None in the RTL. The south margin is to be sized as rev B's strip plus
+       a cell row and pin access, or the ties placed in the side channels.
+     - Rev B's placement and DRC and the floorplan check, once the layout is
+       rebuilt. Not run yet.

@@ -15,7 +15,7 @@ model writes the testbench's datapath cases.
 File                        Contents
 ==========================  ==========================================================
 ``model/marker.py``         Marker search and sidelobe check, and the marker itself
-``model/anhinga_model.py``  Scores, lock machine, aligner, deinterleaver, registers
+``model/anhinga_model.py``  Scores, lock machine, aligner, deinterleaver and its banks, registers
 ``model/transmitter.py``    Frames, the transmitter's interleaver, PPM slots and noise
 ``model/make_cases.py``     Writes ``tests/cases`` and checks it against the model
 ``model/test_model.py``     Self-test against properties of the specification
@@ -59,6 +59,15 @@ and is not a formula. The symbol read at visit ``v >= 3840`` goes out in cycle
 ``c + 12``, where ``c`` is the cycle of the visit's word, with ``dec_cw_start``
 when ``v - 3840`` is a multiple of CODEWORD_LENGTH. The model stops with an
 error if such a read meets a word that was never written.
+
+These simple buffers give the ports. Beside them, ``BankedDeinterleaver``
+builds the deinterleaver as the RTL does, cycle by cycle from the aligner's
+output. It places the 15 branches in four banks of 512 words with the
+specification's assignment and first addresses, reads each branch's oldest
+word in the visit before its own, and keeps one read capture per bank, loaded
+at the edge after that bank's read. A bank that is accessed twice in one cycle
+stops the model with ``BankConflict``. The self-test runs both deinterleavers
+on one stream and compares them. The cases do not use the banked one.
 
 Register writes go through ``write(address, data, strobes)`` with the effects
 of the *Anhinga-SDI interface* register table, and ``read()`` returns the
@@ -104,21 +113,32 @@ block must ignore a word with ``slot_valid`` low rather than rely on zeros.
 Self-test
 ---------
 
-================================================  ==============================================================
-Test                                              What it shows
-================================================  ==============================================================
-``test_sidelobes``                                Sidelobe at most 4 for every MARKER_TAPS from 16 to 32
-``test_scores_match_the_slot_stream``             ``scores()`` equals a sum taken straight from the flat slot stream
-``test_strobe_at_t_plus_7_every_offset``          Offsets 0 to 19 on a clean stream: lock at the third marker, every strobe at ``t + 7``, ``rng_lock`` from then on
-``test_delay_is_3840_payload_symbols``            First ``dec_valid`` 12 cycles after visit 3,840, none before
-``test_codewords_recovered``                      Every output symbol equals the transmitted data symbol (offsets 0, 5, 19)
-``test_codeword_start_every_codeword_length``     ``dec_cw_start`` on output symbols 0, CODEWORD_LENGTH, 2 x CODEWORD_LENGTH and so on
-``test_quiet_outputs_are_zero``                   ``dec_symbol`` and ``dec_cw_start`` are zero without ``dec_valid``
-``test_locks_at_offset_1``                        The straddle stream locks at offset 1
-``test_without_the_rule_locks_at_offset_0``       With the young-candidate rule switched off the same stream locks at offset 0, one cycle earlier
-================================================  ==============================================================
+======================================================  ==============================================================
+Test                                                    What it shows
+======================================================  ==============================================================
+``test_sidelobes``                                      Sidelobe at most 4 for every MARKER_TAPS from 16 to 32
+``test_scores_match_the_slot_stream``                   ``scores()`` equals a sum taken straight from the flat slot stream
+``test_strobe_at_t_plus_7_every_offset``                Offsets 0 to 19 on a clean stream: lock at the third marker, every strobe at ``t + 7``, ``rng_lock`` from then on
+``test_delay_is_3840_payload_symbols``                  First ``dec_valid`` 12 cycles after visit 3,840, none before
+``test_codewords_recovered``                            Every output symbol equals the transmitted data symbol (offsets 0, 5, 19)
+``test_codeword_start_every_codeword_length``           ``dec_cw_start`` on output symbols 0, CODEWORD_LENGTH, 2 x CODEWORD_LENGTH and so on
+``test_quiet_outputs_are_zero``                         ``dec_symbol`` and ``dec_cw_start`` are zero without ``dec_valid``
+``test_banks_hold_the_branches``                        Banks 0 to 2 hold 512 words and bank 3 holds 384, at the specification's first addresses
+``test_equal_to_simple_from_visit_3840``                The banked and simple deinterleavers agree on all 2,183 symbols from visit 3,840 on (see below)
+``test_consecutive_branches_in_one_bank_conflict``      With branches 13 and 14 in one bank, the same stream stops on a bank conflict
+``test_capture_on_write_gives_wrong_symbols``           With the capture also loaded after a write, every branch but 15 goes wrong
+``test_locks_at_offset_1``                              The straddle stream locks at offset 1
+``test_without_the_rule_locks_at_offset_0``             With the young-candidate rule switched off the same stream locks at offset 0, one cycle earlier
+======================================================  ==============================================================
 
-The switch ``young_rule=False`` exists only for the last test.
+The switch ``young_rule=False`` exists only for the last test, and
+``branch_banks`` and ``capture_on_write`` of ``BankedDeinterleaver`` only for
+the two tests that show the comparison failing.
+
+The stream for the banked deinterleaver has four locks with CODEWORD_LENGTH
+16, 16, 256 and 48, and 32 marker cycles after every frame. They last 4,500,
+37, 5,003 and 4,200 visits, so each ends inside a round of 16 and the next
+restart does not follow branch 15. Every symbol is a different number.
 
 Datapath cases
 --------------

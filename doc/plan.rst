@@ -187,30 +187,115 @@ Branch ``j`` delays by exactly ``(15 - j) x 16`` of its own visits, the
 transmitter's interleaver by ``j x 16``, so every symbol is delayed by 240
 visits, which is 3,840 payload symbols. The storage is 1,920 symbol vectors.
 
-Branches 0 to 14 are circular buffers of ``(15 - j) x 16 + 1`` words. At each
-visit the new vector is written at the branch's write pointer on port 0, the
-next word is read on port 1, and the pointer moves on. A read never meets a
-write at the same address. Branch 15 has no delay and goes through flops that
-match the read pipeline. The branches sit in four banks of two macros (bits
-63:32 in the upper macro, 31:0 in the lower):
+Branches 0 to 14 are circular buffers of exactly ``(15 - j) x 16`` words, and
+each keeps a pointer to its oldest word. That word is read in the visit of the
+payload symbol before branch ``j``'s own (branch ``j - 1``, or branch 15 for
+branch 0). In branch ``j``'s visit the new vector is written at the same
+address and the pointer moves on. Between the two visits the word waits in its
+bank's read capture, so marker cycles between them change nothing and the
+buffer needs no spare word. Branch 15 has no delay and goes through a flop that
+matches the read pipeline.
 
-====  =================  =====
-Bank  Branches           Words
-====  =================  =====
-0     0, 1, 14           483
-1     2, 3, 12, 13       484
-2     4, 5, 10, 11       484
-3     6, 7, 8, 9         484
-====  =================  =====
+Banks
+~~~~~
 
-Over 16 visits the banks are used in the order 0 0 1 1 2 2 3 3 3 3 2 2 1 1 0
-(and branch 15 in flops), so at most one bank is busy in a cycle and the other
-three are deselected with their clocks gated. Read data comes after the
-falling edge, so each macro's ``dout1`` is captured at the next rising edge by
-flops beside its pins, enabled by the bank select delayed by one cycle. The
-4:1 select uses the bank select delayed by two cycles, because the last read of
-a bank's run (branches 1, 3, 5, 9, 11 and 13) is captured in a cycle in which
-another bank is selected.
+The branches sit in four banks of two macros (bits 63:32 in the upper macro,
+31:0 in the lower), and every macro is used on port 0 alone. No two
+consecutive branches (``j`` and ``j + 1`` for ``j`` = 0 to 13) share a bank.
+In the cycle in which visit ``j`` reaches the macros, bank(``j``) writes and
+bank(``j + 1``) reads, so no bank has more than one access in a cycle. Each
+branch takes the next free words of its bank in branch order:
+
+====  ==========================================  =====
+Bank  Branches (first address)                    Words
+====  ==========================================  =====
+0     0 (0), 2 (240), 12 (448), 14 (496)          512
+1     1 (0), 3 (224), 9 (416)                     512
+2     4 (0), 6 (176), 8 (320), 10 (432)           512
+3     5 (0), 7 (160), 11 (288), 13 (352)          384
+====  ==========================================  =====
+
+For example, in the visit of branch 4 bank 2 writes branch 4's new word and
+bank 3 reads branch 5's oldest word. In the visit of branch 14 bank 0 writes
+and nothing is read, because branch 15 is in flops. In the visit of branch 15
+bank 0 reads branch 0's oldest word and nothing is written.
+
+=====  ===========================  ===========================  =====
+Pin    Write, bank(``j``)           Read, bank(``j + 1``)        Idle
+=====  ===========================  ===========================  =====
+csb0   0                            0                            1
+web0   0                            1                            1
+addr0  pointer of branch ``j``      pointer of branch ``j + 1``  any
+=====  ===========================  ===========================  =====
+
+The write and the read of one cycle go to different addresses, so the field
+carries two 9-bit address buses, and each bank takes ``addr0`` from one of them
+under its write select. ``wmask0`` is tied to all ones. Each bank's clock gate
+is enabled in a cycle in which the bank reads or writes. In scan mode every
+bank is deselected.
+
+Port 1 carries nothing: ``csb1`` and ``clk1`` are tied high, ``addr1`` low,
+and ``dout1`` is left open. Note that ``clk1`` must not be tied low. The port
+registers its chip select on ``clk1``, and while ``clk1`` is low its wordline
+enable follows that register, which then never loads. A register that powers
+up selected would hold one row's port-1 wordline on, against every port-0
+write to that row. With ``clk1`` high the wordline enable and sense enable are
+off whatever the register holds.
+
+Read capture and output select
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A visit takes five cycles from the aligner's output to the ``dec_*``
+registers:
+
+=====  ==========================================================================
+Cycle  Stage
+=====  ==========================================================================
+1      Visit count and branch registered, pointers of ``j`` and ``j + 1`` looked up
+2      SRAM pins: bank(``j``) writes, bank(``j + 1``) reads
+3      Read data after the falling edge, captured at the next rising edge
+4      One-hot 4:1 select by bank(``j``), or the branch 15 flop
+5      ``dec_symbol``, ``dec_valid`` and ``dec_cw_start`` registered
+=====  ==========================================================================
+
+Each macro's ``dout0`` is captured by flops beside its pins. A bank's capture
+is enabled only by that bank's own read as driven to its pins (chip select on,
+write enable off), delayed one cycle. It must not load after a write, because
+every bank is selected in two consecutive visits, once to read and once to
+write, and the macro does not drive its read data after a write. In scan mode
+no bank is selected, so the captures take nothing from the macros.
+
+The select in cycle 4 is driven by bank(``j``) from visit ``j``'s own pipeline,
+with no extra register, so the latency at the ports is the one given under
+Output framing. It picks the word that visit ``j - 1`` read. That word is
+loaded at the edge after the read and is next overwritten at the edge after
+bank(``j``)'s next read. Because bank(``j + 1``) differs from bank(``j``), that
+read is in visit ``j + 1`` at the earliest, and its capture edge is at the
+latest the edge at which the ``dec_*`` registers take visit ``j``'s word. The
+held word is therefore still sampled. Marker cycles only lengthen the hold:
+with CODEWORD_LENGTH 16, branch 0's word is read in the last payload cycle of a
+frame and waits in bank 0's capture through the 32 marker cycles.
+
+Inside a codeword the capture edge of branch ``j``'s word is also the edge at
+which bank(``j``) is clocked for the write, and ``dout0`` starts to change a
+short internal delay after a rising ``clk0``. The capture's clock must
+therefore not arrive later than the bank's clock by more than that delay less
+the flop's hold time. The kit's timing view has no arc from the rising edge to
+``dout0``, so timing analysis does not see this window by itself. The bank and
+capture clock gates must be driven from one clock buffer, and the run-time
+timing view of the SRAM must carry a minimum arc from the rising edge to
+``dout0`` for the hold check. Its value is an estimate until it is
+characterized from the kit's netlist.
+
+Restarts
+~~~~~~~~
+
+A restart sets the visit count to 0 and keeps the pointers and the SRAM
+contents. The read that belongs to the first visit after a restart was not
+made, so that visit selects whatever bank 0's capture holds. This is harmless,
+because ``dec_valid`` stays low for the first 3,840 payload symbols of a lock.
+A core reset returns every pointer to its branch's first address. SRAM
+contents are never reset.
 
 Output framing
 ~~~~~~~~~~~~~~
@@ -296,9 +381,12 @@ core_rst_n     48 core_clk cycles    Synchronizer (2), request delay (4), the wi
 axi_rst_n      4 axi_clk cycles      Synchronizer (2) and the AXI handshake
 =============  ====================  ===================================================
 
-The datapath flops (window, correlator, peak select, aligner, read capture)
-have no reset. They are flushed with zero words while the core reset is held,
-which is why the core reset has its long minimum length.
+The datapath flops (window, correlator, peak select, aligner) have no reset.
+They are flushed with zero words while the core reset is held, which is why
+the core reset has its long minimum length. The read capture flops have no
+reset either, and they are not flushed, because their clock gates stay closed
+while the selects are in reset. No output takes them before they are loaded,
+because the output select is reset and follows delivery.
 
 Modes, scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,7 +408,7 @@ nothing, and the SRAMs are deselected.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``, with
 ``scan_en`` on the test enable) sit on each SRAM bank and its read capture
-(bank select), the candidate list, and the register groups that have a write
+(the bank's own access), the candidate list, and the register groups that have a write
 enable. The window has no clock gate: it shifts in every cycle, because an
 erased symbol period must still move the frame timing on.
 

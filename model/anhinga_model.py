@@ -14,6 +14,14 @@ BRANCHES = 16
 BRANCH_STEP = 16
 PRIMING_VISITS = (BRANCHES - 1) * BRANCH_STEP * BRANCHES
 
+# SRAM banks on port 0 alone. Branch 15 stays in flops.
+BANK_WORDS = 512
+BRANCH_BANKS = (0, 1, 0, 1, 2, 3, 2, 3, 2, 1, 2, 3, 0, 3, 0)
+
+# Deinterleaver pipeline, in cycles after the visit's symbol is on align_*
+ACCESS_STAGE = 2
+SELECT_STAGE = 4
+
 SEARCH, VERIFY, LOCKED, FLYWHEEL = 0, 1, 2, 3
 
 # Register offsets
@@ -133,6 +141,116 @@ class Deinterleaver:
         visit = self.visit
         self.visit += 1
         return visit, out
+
+
+class BankConflict(AssertionError):
+    pass
+
+
+UNDRIVEN = "undriven"
+
+
+class Bank:
+    """Two macros on port 0: one access a cycle, read data captured at the next edge."""
+
+    def __init__(self, number, capture_on_write=False):
+        self.number = number
+        self.capture_on_write = capture_on_write
+        self.words = [None] * BANK_WORDS
+        self.last = None
+        self.capture = None
+
+    def access(self, cycle, address, data=None):
+        if self.last is not None and self.last[0] == cycle:
+            raise BankConflict(f"bank {self.number} accessed twice in cycle {cycle}")
+        if data is None:
+            self.last = (cycle, "read", self.words[address])
+        else:
+            self.words[address] = data
+            self.last = (cycle, "write", UNDRIVEN)
+
+    def edge(self, cycle):
+        """Rising edge at the end of cycle: the capture takes the data of an access one cycle earlier."""
+        if self.last is None or self.last[0] != cycle - 1:
+            return
+        _, kind, value = self.last
+        if kind == "read" or self.capture_on_write:
+            self.capture = value
+
+
+def bank_regions(branch_banks=BRANCH_BANKS):
+    """Base address of each branch, in branch order within its bank."""
+    used = [0] * (max(branch_banks) + 1)
+    bases = []
+    for branch, bank in enumerate(branch_banks):
+        bases.append(used[bank])
+        used[bank] += (BRANCHES - 1 - branch) * BRANCH_STEP
+    assert max(used) <= BANK_WORDS, f"banks hold {used} words"
+    return bases, used
+
+
+class BankedDeinterleaver:
+    """The deinterleaver as the RTL builds it, cycle by cycle.
+
+    Branch j's oldest word is read in the visit before its own and captured per bank. Its own visit
+    writes the new word at the same address and selects that capture two cycles after the access.
+    """
+
+    def __init__(self, branch_banks=BRANCH_BANKS, capture_on_write=False):
+        self.branch_banks = branch_banks
+        self.bases, self.used = bank_regions(branch_banks)
+        self.banks = [Bank(number, capture_on_write) for number in range(len(self.used))]
+        self.pointers = list(self.bases)
+        self.bypass = None
+        self.visit = 0
+        self.cycle = 0
+        self.accesses = {}
+        self.selects = {}
+
+    def advance(self, branch):
+        pointer = self.pointers[branch] + 1
+        if pointer == self.bases[branch] + (BRANCHES - 1 - branch) * BRANCH_STEP:
+            pointer = self.bases[branch]
+        self.pointers[branch] = pointer
+
+    def step(self, valid=False, start=False, symbol=None):
+        """One cycle of align_*; returns (visit, symbol) selected for output in this cycle, or None."""
+        cycle = self.cycle
+        self.cycle += 1
+
+        # Output select of a visit whose access was two cycles ago
+        out = None
+        if cycle in self.selects:
+            visit, branch = self.selects.pop(cycle)
+            if branch == BRANCHES - 1:
+                out = (visit, self.bypass)
+            else:
+                out = (visit, self.banks[self.branch_banks[branch]].capture)
+
+        # Capture edge at the end of the cycle sees the accesses of the cycle before
+        for bank in self.banks:
+            bank.edge(cycle)
+
+        # Bank pins: write of this visit's branch, read of the next branch's oldest word
+        if cycle in self.accesses:
+            visit, branch, word = self.accesses.pop(cycle)
+            following = (branch + 1) % BRANCHES
+            if branch < BRANCHES - 1:
+                self.banks[self.branch_banks[branch]].access(cycle, self.pointers[branch], word)
+                self.advance(branch)
+            else:
+                self.bypass = word
+            if following < BRANCHES - 1:
+                self.banks[self.branch_banks[following]].access(cycle, self.pointers[following])
+            self.selects[cycle + SELECT_STAGE - ACCESS_STAGE] = (visit, branch)
+
+        if valid:
+            if start:
+                self.visit = 0
+            self.accesses[cycle + ACCESS_STAGE] = (self.visit, self.visit % BRANCHES, symbol)
+            self.visit += 1
+
+        return out
 
 
 class AnhingaModel:

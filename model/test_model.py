@@ -13,7 +13,9 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from anhinga_model import AnhingaModel, DETECT_THRESHOLD, FRAME, VERIFY_THRESHOLD, scores
+from anhinga_model import (AnhingaModel, BankConflict, BankedDeinterleaver, Deinterleaver,
+                           DETECT_THRESHOLD, FRAME, PRIMING_VISITS, VERIFY_THRESHOLD, bank_regions,
+                           scores)
 from marker import MARKER, SIDELOBE_LIMIT, sidelobe
 from transmitter import Channel, Stream, Transmitter, clean_vector
 
@@ -123,6 +125,71 @@ class DeinterleaverTest(unittest.TestCase):
                 quiet = result.dec_valid == 0
                 self.assertFalse(result.dec_cw_start[quiet].any())
                 self.assertTrue(all(result.dec_symbol[c] == 0 for c in np.nonzero(quiet)[0]))
+
+
+def align_stream(seed):
+    """align_* of several locks, each frame's payload followed by 32 marker cycles.
+
+    Locks end at any branch, and one lasts only 37 visits. Symbols are numbered, so every one differs.
+    """
+    rng = np.random.default_rng(seed)
+    cycles = []
+    number = 0
+    for visits, codeword_length in ((4_500, 16), (37, 16), (5_003, 256), (4_200, 48)):
+        for visit in range(visits):
+            if visit and visit % codeword_length == 0:
+                cycles.extend([(False, False, None)] * 32)
+            cycles.append((True, visit == 0, number))
+            number += 1
+        cycles.extend([(False, False, None)] * int(rng.integers(1, 90)))
+    return cycles
+
+
+def compare_with_simple(banked, cycles):
+    """Runs both deinterleavers; returns the visits compared and those that differ."""
+    simple = Deinterleaver()
+    expected = []
+    for valid, start, symbol in cycles:
+        if valid and start:
+            simple.restart()
+        if valid:
+            expected.append(simple.step(symbol))
+
+    got = []
+    for valid, start, symbol in cycles + [(False, False, None)] * 8:
+        out = banked.step(valid, start, symbol)
+        if out is not None:
+            got.append(out)
+
+    assert [visit for visit, _ in got] == [visit for visit, _ in expected]
+    compared = [n for n, (visit, _) in enumerate(expected) if visit >= PRIMING_VISITS]
+    wrong = [n for n in compared if got[n][1] != expected[n][1]]
+    return len(compared), wrong
+
+
+class BankedDeinterleaverTest(unittest.TestCase):
+    cycles = align_stream(seed=11)
+
+    def test_banks_hold_the_branches(self):
+        bases, used = bank_regions()
+        self.assertEqual(used, [512, 512, 512, 384])
+        self.assertEqual(bases, [0, 0, 240, 224, 0, 0, 176, 160, 320, 416, 432, 288, 448, 352, 496])
+
+    def test_equal_to_simple_from_visit_3840(self):
+        compared, wrong = compare_with_simple(BankedDeinterleaver(), self.cycles)
+        self.assertEqual(compared, 660 + 1_163 + 360)
+        self.assertEqual(wrong, [])
+
+    def test_consecutive_branches_in_one_bank_conflict(self):
+        # Branches 13 and 14 both in bank 3
+        bad = (0, 1, 0, 1, 2, 3, 2, 3, 2, 1, 2, 3, 0, 3, 3)
+        with self.assertRaises(BankConflict):
+            compare_with_simple(BankedDeinterleaver(branch_banks=bad), self.cycles)
+
+    def test_capture_on_write_gives_wrong_symbols(self):
+        # Every branch but 15 goes wrong
+        compared, wrong = compare_with_simple(BankedDeinterleaver(capture_on_write=True), self.cycles)
+        self.assertGreaterEqual(len(wrong), compared * 15 // 16)
 
 
 class YoungCandidateTest(unittest.TestCase):

@@ -1,8 +1,9 @@
-// Convolutional deinterleaver for the payload symbols of a lock. Visit v goes to branch v mod 16,
-// and branch j is a circular buffer of (15 - j) x 16 + 1 words in one of four SRAM banks, written at
-// its pointer and read one word ahead, so it gives back what it was given (15 - j) x 16 of its own
-// visits earlier. Branch 15 has no delay and waits in a flop for the read pipeline to catch up.
-// From align_* to dec_* it takes five cycles: count, address, SRAM access, read capture, output select.
+// Convolutional deinterleaver for the payload symbols of a lock. Visit v goes to branch v mod 16, and
+// branch j is a circular buffer of exactly (15 - j) x 16 words in one of four SRAM banks, each used on
+// port 0 alone. Branch j's oldest word is read into its bank's capture flops in the visit before its
+// own, and its own visit writes the new word at that address and sends the captured one on, so no two
+// consecutive branches may share a bank. Branch 15 has no delay and waits in a flop, and from align_*
+// to dec_* a visit takes five cycles: count, address, SRAM access, read capture, output select.
 module deinterleaver (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,45 +26,45 @@ module deinterleaver (
   // Branch placement in the banks
   function automatic logic [1:0] branch_bank(input logic [3:0] branch);
     case (branch)
-      4'd0, 4'd1, 4'd14: branch_bank = 2'd0;
-      4'd2, 4'd3, 4'd12, 4'd13: branch_bank = 2'd1;
-      4'd4, 4'd5, 4'd10, 4'd11: branch_bank = 2'd2;
+      4'd0, 4'd2, 4'd12, 4'd14: branch_bank = 2'd0;
+      4'd1, 4'd3, 4'd9: branch_bank = 2'd1;
+      4'd4, 4'd6, 4'd8, 4'd10: branch_bank = 2'd2;
       default: branch_bank = 2'd3;
     endcase
   endfunction
 
   function automatic logic [8:0] branch_base(input logic [3:0] branch);
     case (branch)
-      4'd1: branch_base = 9'd241;
-      4'd14: branch_base = 9'd466;
-      4'd3: branch_base = 9'd209;
-      4'd12: branch_base = 9'd402;
-      4'd13: branch_base = 9'd451;
-      4'd5: branch_base = 9'd177;
-      4'd10: branch_base = 9'd338;
-      4'd11: branch_base = 9'd419;
-      4'd7: branch_base = 9'd145;
-      4'd8: branch_base = 9'd274;
-      4'd9: branch_base = 9'd387;
+      4'd2: branch_base = 9'd240;
+      4'd12: branch_base = 9'd448;
+      4'd14: branch_base = 9'd496;
+      4'd3: branch_base = 9'd224;
+      4'd9: branch_base = 9'd416;
+      4'd6: branch_base = 9'd176;
+      4'd8: branch_base = 9'd320;
+      4'd10: branch_base = 9'd432;
+      4'd7: branch_base = 9'd160;
+      4'd11: branch_base = 9'd288;
+      4'd13: branch_base = 9'd352;
       default: branch_base = 9'd0;
     endcase
   endfunction
 
   function automatic logic [8:0] branch_last(input logic [3:0] branch);
     case (branch)
-      4'd0: branch_last = 9'd240;
-      4'd1: branch_last = 9'd465;
-      4'd14: branch_last = 9'd482;
-      4'd2: branch_last = 9'd208;
-      4'd3: branch_last = 9'd401;
-      4'd12: branch_last = 9'd450;
-      4'd4: branch_last = 9'd176;
-      4'd5: branch_last = 9'd337;
-      4'd10: branch_last = 9'd418;
-      4'd6: branch_last = 9'd144;
-      4'd7: branch_last = 9'd273;
-      4'd8: branch_last = 9'd386;
-      default: branch_last = 9'd483;
+      4'd0: branch_last = 9'd239;
+      4'd2: branch_last = 9'd447;
+      4'd12: branch_last = 9'd495;
+      4'd1: branch_last = 9'd223;
+      4'd3: branch_last = 9'd415;
+      4'd4: branch_last = 9'd175;
+      4'd6: branch_last = 9'd319;
+      4'd8: branch_last = 9'd431;
+      4'd5: branch_last = 9'd159;
+      4'd7: branch_last = 9'd287;
+      4'd11: branch_last = 9'd351;
+      4'd13: branch_last = 9'd383;
+      default: branch_last = 9'd511;
     endcase
   endfunction
 
@@ -131,16 +132,24 @@ module deinterleaver (
     end
   end
 
-  // Branch pointers
+  // Branch pointers, each at its branch's oldest word
   logic [8:0] pointer [Branches];
   logic [8:0] pointer_now;
   logic [8:0] pointer_next;
+  logic [3:0] a_read_branch;
+  logic [8:0] pointer_read;
+
+  assign a_read_branch = a_branch + 4'd1;
 
   always_comb begin
     pointer_now = '0;
+    pointer_read = '0;
     for (int j = 0; j < Branches; j++) begin
       if (a_branch == 4'(j)) begin
         pointer_now = pointer[j];
+      end
+      if (a_read_branch == 4'(j)) begin
+        pointer_read = pointer[j];
       end
     end
   end
@@ -164,6 +173,8 @@ module deinterleaver (
   // Stage B: SRAM pins
   logic [Sources-1:0] b_select;
   logic [Sources-1:0] a_select;
+  logic [Banks-1:0]   b_read;
+  logic [Banks-1:0]   a_read;
   logic [8:0]         b_write_address;
   logic [8:0]         b_read_address;
   logic               b_deliver;
@@ -179,20 +190,29 @@ module deinterleaver (
     end
   end
 
+  always_comb begin
+    a_read = '0;
+    if (a_valid && a_read_branch != 4'd15) begin
+      a_read[branch_bank(a_read_branch)] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_select <= '0;
+      b_read <= '0;
       b_write_address <= '0;
       b_read_address <= '0;
       b_deliver <= 1'b0;
       b_cw_start <= 1'b0;
     end else begin
       b_select <= a_select;
+      b_read <= a_read;
       b_deliver <= a_deliver;
       b_cw_start <= a_cw_start;
       if (a_valid) begin
         b_write_address <= pointer_now;
-        b_read_address <= pointer_next;
+        b_read_address <= pointer_read;
       end
     end
   end
@@ -205,6 +225,7 @@ module deinterleaver (
 
   // Stage C: SRAM access and branch 15
   logic [Sources-1:0] c_select;
+  logic [Banks-1:0]   c_read;
   logic               c_deliver;
   logic               c_cw_start;
   logic [63:0]        bypass;
@@ -212,10 +233,12 @@ module deinterleaver (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c_select <= '0;
+      c_read <= '0;
       c_deliver <= 1'b0;
       c_cw_start <= 1'b0;
     end else begin
       c_select <= b_select;
+      c_read <= b_read & ~{Banks{scan_mode}};
       c_deliver <= b_deliver;
       c_cw_start <= b_cw_start;
     end
@@ -234,44 +257,48 @@ module deinterleaver (
   for (genvar bank = 0; bank < Banks; bank++) begin : g_bank
     logic        bank_clk;
     logic        capture_clk;
+    logic        bank_access;
     logic        bank_select;
+    logic [8:0]  bank_address;
     logic [63:0] read_data;
     logic [63:0] capture;
 
+    assign bank_access = b_select[bank] | b_read[bank];
+    assign bank_address = b_select[bank] ? b_write_address : b_read_address;
+
     // Deselected in scan mode, where the gate runs the clock for shifting
-    assign bank_select = b_select[bank] & ~scan_mode;
+    assign bank_select = bank_access & ~scan_mode;
 
     clock_gate u_bank_gate (
       .clk         (clk),
-      .enable      (b_select[bank]),
+      .enable      (bank_access),
       .test_enable (scan_en),
       .gated_clk   (bank_clk)
     );
 
     sram_512x32 u_high (
-      .clk           (bank_clk),
-      .write_select  (bank_select),
-      .write_address (b_write_address),
-      .write_data    (b_symbol[63:32]),
-      .read_select   (bank_select),
-      .read_address  (b_read_address),
-      .read_data     (read_data[63:32])
+      .clk          (bank_clk),
+      .select       (bank_select),
+      .write_enable (b_select[bank]),
+      .address      (bank_address),
+      .write_data   (b_symbol[63:32]),
+      .read_data    (read_data[63:32])
     );
 
     sram_512x32 u_low (
-      .clk           (bank_clk),
-      .write_select  (bank_select),
-      .write_address (b_write_address),
-      .write_data    (b_symbol[31:0]),
-      .read_select   (bank_select),
-      .read_address  (b_read_address),
-      .read_data     (read_data[31:0])
+      .clk          (bank_clk),
+      .select       (bank_select),
+      .write_enable (b_select[bank]),
+      .address      (bank_address),
+      .write_data   (b_symbol[31:0]),
+      .read_data    (read_data[31:0])
     );
 
-    // The last read of a bank's run is captured while the next bank is selected, hence the delayed select
+    // Every bank is written in the visit after its read, and the macro does not drive dout0 after a
+    // write, so the capture follows the bank's own read alone, as driven to its pins.
     clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (c_select[bank]),
+      .enable      (c_read[bank]),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
     );
@@ -283,7 +310,7 @@ module deinterleaver (
     assign bank_data[bank] = capture;
   end
 
-  // Stage D: output select
+  // Stage D: output select of the word that the previous visit read
   logic [Sources-1:0] d_select;
   logic               d_deliver;
   logic               d_cw_start;

@@ -74,6 +74,15 @@ built. A dash is a figure that the run did not produce.
      - incremental reroute of 378 nets
      - 0
      - die 3,945,230 um2, 198 cells moved, utilization 35.5%
+   * - single-port-banks
+     - after e44fd3b
+     - Synthesis, function sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,418 cells (12,256 before)
 
 Records
 -------
@@ -85,3 +94,5 @@ Records
   sign-off run, also from a clean checkout.
 * *Rev B: the decoder's strip cut off rev A*: the scripted change and its
   sign-off.
+* *Deinterleaver on port 0 of its SRAMs*: the RTL change for single-port banks,
+  before the layout follows it.

@@ -73,7 +73,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan; functional mode holds scan off"
 
-# Structure of the final netlist
+# Structure of the final netlist. Port 1 of every SRAM is tied off (csb1 and clk1 high, addr1 low)
+# and dout1 is left open. They need no entry: a tied pin counts as driven, and only the block's own
+# ports can be constant outputs or unread inputs.
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
