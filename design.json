@@ -59,7 +59,7 @@
       "+case=relock +registers_relock=d06/7/19/3/1/0/0 +taps=32",
       "+case=straddle +lock_offset=1 +registers_straddle=106/1/4/0/0/0/0 +taps=32",
       "+case=branches +core_reset_at=5950 +taps=32",
-      "+test=framing",
+      "+test=framing,banks",
       "+test=lock,scores",
       "+test=overflow,candidates",
       "+test=registers",

@@ -121,6 +121,61 @@ until offset 13 scores exactly 0 or 1 more. With DETECT_THRESHOLD and
 VERIFY_THRESHOLD at the higher score, lock must come one frame later at
 offset 12 for the tie and at offset 13 for the higher score.
 
+Deinterleaver banks
+~~~~~~~~~~~~~~~~~~~
+
+The deinterleaver serves each bank on port 0 alone. Branch ``j``'s oldest word
+is read in the visit before its own (branch ``j - 1``, or branch 15 for branch
+0) and held in that bank's capture flops, and the new word is written at the
+same address in branch ``j``'s own visit. None of this shows at the ports, so
+the bank test (``+test=banks``) checks the ports in every cycle and the macros
+themselves once they are full.
+
+Its stream is bench-made at offset 0, but every payload symbol is distinct over
+the whole run, and so is each of its 32-bit halves. Every metric is 14 or less
+and both thresholds are set to 15 x MARKER_TAPS, so only a clean marker can
+reach them. A word from the wrong bank, branch or visit, or a held word that
+was overwritten, then shows as a wrong ``dec_symbol`` at once. Marker cycles
+are compared like the rest: ``dec_symbol`` zero with ``dec_valid`` and
+``dec_cw_start`` low, also in the cycle right after a delivered symbol.
+
+The test runs in this order:
+
+1. CODEWORD_LENGTH 16 (a frame of 48 cycles), lock at the second marker and
+   512 frames after it, which is 8,192 visits. Erased payload symbols fall on
+   each branch in turn, in a run across a marker (visits 4,271 to 4,275, which
+   are branch 15 and then branches 0 to 3), in a run of three and on every
+   other symbol. One marker is erased, so its frame is flywheeled.
+2. The bank fill, in the marker gap after visit 8,191 (below).
+3. CODEWORD_LENGTH 32. Sixteen locks, the one numbered ``r`` restarted by a
+   CTRL write in the cycle after its visit ``16 + r``, so that every branch in
+   turn is the last visit before a restart. The stream slips one cycle between
+   these locks because a write can only land on an ``axi_clk`` edge.
+4. A lock of 4,672 visits with erased symbols at visits 511 and 512 (the last
+   before a marker and the first after it) and 600 to 604, and one erased
+   marker. Two more erased markers then lose the lock (MISS_LIMIT is 2).
+5. The next lock, 4,352 visits, and the counters at the end.
+
+The output of locks 4 and 5 is checked from their visit 3,840 on, as in every
+lock. The record of the SRAM model (see The SRAM model) gives the bank fill.
+After visit 8,191 every branch has wrapped at least twice, and the bench
+requires:
+
+* eight macros, each holding words of exactly the branches of one bank as the
+  specification assigns them (Deinterleaver), one with bits 63:32 and one with
+  bits 31:0 of each bank;
+* for branch ``j`` exactly ``(15 - j) x 16`` words, which must be the newest of
+  that branch, each written and then read back during the lock, and all at the
+  addresses that the specification gives the branch (the next free words of
+  its bank in branch order);
+* 512 words in banks 0 to 2 and 384 in bank 3, and, where the instance path
+  holds ``bank[N]``, N equal to the bank that its branches give;
+* both macros of a bank accessed alike at every edge, and at every address the
+  two halves of one symbol;
+* port 1 never selected, no macro selected on both ports at one edge, and at
+  most one bank writing and one bank reading at any edge. This is checked
+  again at the end of the test.
+
 Runs
 ----
 
@@ -164,9 +219,9 @@ checkout, with ``+period_ns=13.333`` added last.
      - Distinct symbols on every branch (the last branch of each bank run included), then a core reset alone at case cycle 5,950: outputs zero, registers at their reset values, the port usable without an AXI reset
      - Deinterleaver; Resets; DR-5
    * - 8
-     - ``+test=framing``
-     - Bench-made stream at CODEWORD_LENGTH 256: lock, priming, first ``dec_valid`` at visit 3,840 (cycle ``c + 12``), ``dec_cw_start`` every codeword, every symbol against the visit rule (at least 16 checks on each branch). An AXI reset alone during priming keeps lock and framing. A CTRL write restarts framing. A core reset alone in mid-traffic ends it
-     - Output framing; DR-1; DR-3; DR-5
+     - ``+test=framing,banks``
+     - Bench-made stream at CODEWORD_LENGTH 256: lock, priming, first ``dec_valid`` at visit 3,840 (cycle ``c + 12``), ``dec_cw_start`` every codeword, every symbol against the visit rule (at least 16 checks on each branch). An AXI reset alone during priming keeps lock and framing. A CTRL write restarts framing. A core reset alone in mid-traffic ends it. Then the bank test: distinct symbols at CODEWORD_LENGTH 16 and 32, erasures, a restart after each branch, a lost lock and a new one, every output in every cycle, and the fill of every bank at the macros
+     - Output framing; Deinterleaver; DR-1; DR-3; DR-5
    * - 9
      - ``+test=lock,scores``
      - Frame spacing 48: VERIFY_COUNT lowered during verify, MISS_LIMIT lowered in flywheel, an erased marker, misses in both phases of ``axi_clk`` (a one-cycle slip between two locks), VERIFY_THRESHOLD raised in lock, FRAME written in lock, CTRL.ENABLE low, one false candidate. Every strobe and lock level by cycle, every counter and IRQ_STATUS exactly. Then 224 trials: at every offset a marker with 15 on every pulse locks with both thresholds at exactly 15 x MARKER_TAPS, and four markers with one bit out of every tap do not detect at one above their score; contests of two offsets, tied and one apart at two levels with complementary bits, for every pair inside each group of five and six pairs across groups (LOCK_OFFSET and the strobe cycle show the winner)
@@ -224,6 +279,10 @@ Where the specification leaves a choice
 * A write taken at the edge where the AXI reset request rises is not applied,
   because the core's copy of the write toggle follows the toggle while the AXI
   domain is in reset.
+* Whether the visits in flight when a restart applies still reach ``dec_*`` is
+  not specified. The bank test restarts in the middle of a payload only in
+  locks younger than 3,840 visits, where the output is idle either way, and
+  every other restart falls in a marker gap.
 
 The SRAM model
 --------------
@@ -234,6 +293,15 @@ Inputs are registered at the rising edge, writes are byte-masked at the
 falling edge, and read data appears 3 ns after the falling edge. Read data
 turns unknown 1 ns after every rising edge of the port's clock, as in the
 kit's model. It prints nothing and is named as the macro's model for sign-off.
+
+The same file holds a package, ``sram_record``, that the model fills and the
+testbench reads, so the bench itself reaches nothing inside ``dut``. Each
+instance enrolls with its path at time 0. Once the bench arms the record, each
+instance keeps a written flag, a read-back flag and the last word written for
+every address, counts its port-1 selections and the edges at which both ports
+are selected, and folds every port-0 selection (time, address, read or write)
+into a signature. The record also counts the edges at which more than two
+macros write or more than two read.
 
 Simulators
 ----------
@@ -257,26 +325,27 @@ two cells, made at run time outside the repository.
 Results
 -------
 
-On the RTL of commit ``4786ba5`` every run passes in Verilator, where all
-twelve take about 1.2 s. Runs 9, 10 and 12 also pass under the four-state
-simulator with the same cycle counts. The other runs did not change and were
-last run there on the RTL of commit ``336bd32``.
+On the single-port RTL every run passes in Verilator under sign-off, where all
+twelve took 4.6 s. Run 9 took 3.2 s on the same machine before the bank test
+was added, against 0.42 s when it was first recorded, so that time belongs to
+the machine and not to the bank test. All twelve also pass under the
+four-state simulator with the same cycle counts.
 
 ====  ===========  =============  ======
 Run   Core cycles  Verilator (s)  Result
 ====  ===========  =============  ======
-1     7,737        0.06           pass
-2     30,879       0.15           pass
-3     6,233        0.05           pass
+1     7,737        0.05           pass
+2     30,879       0.23           pass
+3     6,233        0.04           pass
 4     2,455        0.02           pass
-5     7,737        0.05           pass
-6     1,989        0.02           pass
-7     6,251        0.04           pass
-8     11,639       0.05           pass
-9     37,139       0.42           pass
-10    72,799       0.31           pass
-11    821          0.01           pass
-12    7,075        0.04           pass
+5     7,737        0.06           pass
+6     1,989        0.01           pass
+7     6,251        0.05           pass
+8     56,803       0.34           pass
+9     37,139       3.11           pass
+10    72,799       0.73           pass
+11    821          0.00           pass
+12    7,075        0.05           pass
 ====  ===========  =============  ======
 
 The workload gives ``FIGURE symbols_per_cycle 1.0000`` (2,048 payload symbols
@@ -295,6 +364,45 @@ clears that win over an event of their own cycle (in a counter and in
 IRQ_STATUS) failed run 10. Contests planned for the wrong winner failed on the
 trials' own plan check, and the new trials failed on the six mutants in the
 table below.
+
+Bank test
+~~~~~~~~~
+
+On the two-port RTL of commit ``cf5de80`` the bank test fails, which is the
+failure it was written to see first. The ports match in every cycle, but every
+macro is read on port 1 in the cycle in which port 0 writes it, and each bank
+still holds the old pairs of long and short branches, with one word more in
+every branch than the delay needs. On the single-port RTL it passes.
+
+===========================================  ============================  ============================
+Check                                        Two-port RTL                  Single-port RTL
+===========================================  ============================  ============================
+Outputs in every cycle (5,712 symbols, 315   pass                          pass
+idle cycles right after one)
+Counters and STATUS                          pass                          pass
+Port 1 never selected                        fail, 1,536 to 2,048          pass
+                                             selections per macro by the
+                                             fill
+Branches of banks 0 to 3                     fail, 0 1 14, 2 3 12 13,      pass, 0 2 12 14, 1 3 9,
+                                             4 5 10 11, 6 7 8 9            4 6 8 10, 5 7 11 13
+Words of branch ``j``                        fail, ``(15 - j) x 16 + 1``   pass, ``(15 - j) x 16``
+Words of banks 0 to 3                        fail, 483, 484, 484, 484      pass, 512, 512, 512, 384
+===========================================  ============================  ============================
+
+Four faults put into copies of the single-port RTL leave the ports as they
+are, and the bank test catches each of them at the macros:
+
+==============================================  ==================================================
+Fault                                           Bank test
+==============================================  ==================================================
+Address bit 0 inverted at every low-half macro  Both macros of each bank accessed differently, and
+                                                halves of different symbols at every address
+Banks 2 and 3 exchanged                         ``g_bank[2]`` holds the branches of bank 3, and
+                                                the reverse
+Each bank also read whenever the next one is    More than one bank reading at 3,072 edges
+Bank 1 filled in the order 9, 1, 3              288 words outside their branch's addresses in
+                                                both macros of bank 1
+==============================================  ==================================================
 
 Mutant check
 ------------
@@ -346,6 +454,17 @@ With these tests the draw over all modules catches 28 of 30 and the control
 draw 19 of 20 (bars 26 and 14), coverage still passes, and every run passes
 with no mutant.
 
+On the single-port RTL, with the bank test in run 8, the draws again catch 28
+of 30 and 19 of 20, and the survivors are the same three. Mutant 17 keeps its
+reason, because a restart after any branch is followed by the codeword start
+of a new lock. Two control mutants were set aside by sign-off's rule and
+redrawn: 93 (the stage-A valid of the read address stuck at 1, which only
+moves a deselected bank's address) and 99 (the write apply of the
+configuration stuck at 1 in its own if, whose clock gate lets it act only when
+a write applies anyway). Coverage reaches 100% of lines (529) and 235 of 236
+branches. The branch missed is the same if's empty else, which that clock gate
+never clocks out of reset.
+
 What is not covered
 -------------------
 
@@ -369,6 +488,13 @@ What is not covered
 * The four-state runs use behavioural models of the two kit cells, so an
   unknown that only the netlist's cells would produce is left to sign-off's
   netlist runs.
+* CODEWORD_LENGTH is a multiple of 16, so in lock every frame ends on branch
+  15 and the only read held across marker cycles is branch 0's. A held read of
+  another branch meets a gap only at a restart, which the bank test places
+  after each branch, but the word held then is never delivered.
+* The bank test checks how many macros are selected at each edge, not the
+  cycle in which a given visit reads or writes, and it looks at the contents
+  only once, after the fill.
 
 Scan shift and reset state
 --------------------------

@@ -763,6 +763,35 @@ module anhinga_sdi_tb;
     return word;
   endfunction
 
+  // Payload of the bank test. Every symbol and each of its 32-bit halves is
+  // distinct over the whole run, so a word found in a macro names its visit.
+  // Every metric is 14 or less, so with both thresholds at 15 x MARKER_TAPS
+  // only a clean marker reaches them.
+  bit own_distinct = 1'b0;
+  longint distinct_serial = 0;
+  int half_visit [logic [31:0]];
+
+  function automatic logic [31:0] distinct_half(longint number);
+    longint mixed = (number * 7919 + 1234567) % 64'd2562890625;
+    logic [31:0] half;
+    for (int slot = 0; slot < 8; slot++) begin
+      half[4 * slot +: 4] = 4'(mixed % 15);
+      mixed = mixed / 15;
+    end
+    return half;
+  endfunction
+
+  function automatic logic [79:0] distinct_word(int visit);
+    logic [79:0] word;
+    word[31:0] = distinct_half(2 * distinct_serial);
+    word[63:32] = distinct_half(2 * distinct_serial + 1);
+    word[79:64] = {4{4'(distinct_serial % 15)}};
+    half_visit[word[31:0]] = 2 * visit;
+    half_visit[word[63:32]] = 2 * visit + 1;
+    distinct_serial++;
+    return word;
+  endfunction
+
   function automatic void schedule_marker(int detection, int kind);
     if (detection - (MARKER_SYMBOLS - 1) <= cycle)
       fail($sformatf("marker at %0d scheduled too late", detection));
@@ -953,7 +982,7 @@ module anhinga_sdi_tb;
     end else if (own_low.exists(n)) begin
       valid = 1'b0;
     end else if (visit_cycle && own_payload_data) begin
-      word = visit_word(visit);
+      word = own_distinct ? distinct_word(visit) : visit_word(visit);
     end
     if (!valid) begin
       word = '0;
@@ -991,6 +1020,9 @@ module anhinga_sdi_tb;
                      strobe_cycle - last_marker, STROBE_LATENCY));
   endfunction
 
+  int idle_after_symbol = 0;
+  bit symbol_before = 1'b0;
+
   function automatic void own_compare();
     int n = cycle;
     bit strobe = expected_strobe.exists(n);
@@ -1015,6 +1047,9 @@ module anhinga_sdi_tb;
                      decoder[63:0]));
     else if (decoder[65])
       branch_checks[decoder_branch[n]]++;
+    else if (symbol_before)
+      idle_after_symbol++;
+    symbol_before = decoder[65];
     if (rng_strobe === 1'b1) begin
       foreach (own_present_markers[i]) begin
         if (own_present_markers[i] <= n)
@@ -1423,6 +1458,315 @@ module anhinga_sdi_tb;
     own_defaults();
     expect_defaults("registers after a core reset alone");
     expect_status(0, 0, "STATUS after a core reset alone");
+  endtask
+
+  // Deinterleaver banks
+
+  // Bank of each branch and the words that each bank holds. Branch j keeps
+  // exactly (15 - j) x 16 words, and branch 15 stays in flops.
+  localparam int BRANCH_BANK [15] = '{0, 1, 0, 1, 2, 3, 2, 3, 2, 1, 2, 3, 0, 3, 0};
+  localparam int BANK_WORDS [4] = '{512, 512, 512, 384};
+  localparam int MACROS = 8;
+
+  function automatic int bank_in_path(string path);
+    for (int i = 0; i + 5 < path.len(); i++) begin
+      if (path.substr(i, i + 4) == "bank[") begin
+        int value = 0;
+        int k = i + 5;
+        while (k < path.len() && path[k] >= 8'd48 && path[k] <= 8'd57) begin
+          value = 10 * value + (path[k] - 8'd48);
+          k++;
+        end
+        if (k > i + 5)
+          return value;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit path_has(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Port 1 idle, no macro on both ports at one edge, and at most one bank
+  // writing and one reading at any edge
+  function automatic void check_bank_ports(string when);
+    for (int i = 0; i < sram_record::enrolled; i++) begin
+      if (sram_record::port1_selects[i] != 0)
+        fail($sformatf("%s: %s selected on port 1 %0d times", when, sram_record::path[i],
+                       sram_record::port1_selects[i]));
+      if (sram_record::both_ports[i] != 0)
+        fail($sformatf("%s: %s selected on both ports at %0d edges", when, sram_record::path[i],
+                       sram_record::both_ports[i]));
+    end
+    if (sram_record::crowded_edges != 0)
+      fail($sformatf("%s: more than one bank wrote or read at %0d edges", when,
+                     sram_record::crowded_edges));
+  endfunction
+
+  // Once a lock has made `visits` visits (a multiple of 16), every macro must
+  // hold the newest (15 - j) x 16 words of exactly the branches of one bank,
+  // each word written and read back during the lock, with the two macros of
+  // a bank accessed alike at every edge.
+  function automatic void check_banks(int visits);
+    int high_of [4] = '{-1, -1, -1, -1};
+    int low_of [4] = '{-1, -1, -1, -1};
+
+    if (sram_record::enrolled != MACROS) begin
+      fail($sformatf("%0d SRAM macros enrolled, expected %0d", sram_record::enrolled, MACROS));
+      return;
+    end
+    check_bank_ports("bank fill");
+
+    for (int i = 0; i < MACROS; i++) begin
+      string path = sram_record::path[i];
+      int branch_words [16];
+      int words = 0;
+      int unread = 0;
+      int unknown = 0;
+      int stale = 0;
+      int mixed = 0;
+      int half = -1;
+      int bank = -1;
+      int named = bank_in_path(path);
+      int address_branch [sram_record::WORDS];
+      int first_address [15];
+      int misplaced = 0;
+      int next_free = 0;
+      string held = "";
+
+      foreach (branch_words[j])
+        branch_words[j] = 0;
+      foreach (address_branch[address])
+        address_branch[address] = -1;
+      for (int address = 0; address < sram_record::WORDS; address++) begin
+        logic [31:0] word = sram_record::contents[i][address];
+        int visit;
+        int branch;
+        if (!sram_record::written[i][address])
+          continue;
+        words++;
+        if (!sram_record::read_back[i][address])
+          unread++;
+        if (!half_visit.exists(word)) begin
+          unknown++;
+          continue;
+        end
+        visit = half_visit[word] / 2;
+        branch = visit % 16;
+        address_branch[address] = branch;
+        if (half < 0)
+          half = half_visit[word] % 2;
+        else if (half != half_visit[word] % 2)
+          mixed++;
+        branch_words[branch]++;
+        if (branch == 15 || visit < visits - 16 + branch - 16 * (16 * (15 - branch) - 1))
+          stale++;
+      end
+
+      for (int j = 0; j < 16; j++) begin
+        if (branch_words[j] > 0)
+          held = {held, $sformatf(" %0d", j)};
+      end
+      for (int b = 0; b < 4; b++) begin
+        bit same = 1'b1;
+        for (int j = 0; j < 15; j++)
+          same &= (branch_words[j] > 0) == (BRANCH_BANK[j] == b);
+        if (same && branch_words[15] == 0)
+          bank = b;
+      end
+      if (half == 1)
+        $display("banks: %s holds %0d words of branches%s, bits 63:32", path, words, held);
+      else
+        $display("banks: %s holds %0d words of branches%s, bits 31:0", path, words, held);
+
+      for (int j = 0; j < 15; j++) begin
+        if (branch_words[j] > 0 && branch_words[j] != 16 * (15 - j))
+          fail($sformatf("%s holds %0d words of branch %0d, expected %0d", path, branch_words[j], j,
+                         16 * (15 - j)));
+      end
+      if (unread + unknown + stale + mixed > 0)
+        fail($sformatf("%s: %0d words never read back, %0d not from this lock, %0d older than the branch delay, %0d of the other half",
+                       path, unread, unknown, stale, mixed));
+      if ((half == 1 && path_has(path, "_low")) || (half == 0 && path_has(path, "_high")))
+        fail($sformatf("%s holds the other half of the symbols", path));
+      if (bank < 0) begin
+        fail($sformatf("%s holds branches%s, which are no bank's", path, held));
+        continue;
+      end
+      if (named >= 0 && named != bank)
+        fail($sformatf("%s holds the branches of bank %0d", path, bank));
+      if (words != BANK_WORDS[bank])
+        fail($sformatf("%s has %0d words written, bank %0d holds %0d", path, words, bank,
+                       BANK_WORDS[bank]));
+
+      // Each branch takes the next free words of its bank in branch order
+      for (int j = 0; j < 15; j++) begin
+        first_address[j] = next_free;
+        if (BRANCH_BANK[j] == bank)
+          next_free += 16 * (15 - j);
+      end
+      foreach (address_branch[address]) begin
+        int branch = address_branch[address];
+        if (branch >= 0 && branch < 15 && (address < first_address[branch]
+                                            || address >= first_address[branch] + 16 * (15 - branch)))
+          misplaced++;
+      end
+      if (misplaced > 0)
+        fail($sformatf("%s: %0d words outside their branch's addresses", path, misplaced));
+      if (half == 1) begin
+        if (high_of[bank] >= 0)
+          fail($sformatf("bank %0d has two macros with bits 63:32", bank));
+        high_of[bank] = i;
+      end else if (half == 0) begin
+        if (low_of[bank] >= 0)
+          fail($sformatf("bank %0d has two macros with bits 31:0", bank));
+        low_of[bank] = i;
+      end
+    end
+
+    // Both macros of a bank, edge by edge and word by word
+    for (int b = 0; b < 4; b++) begin
+      int high = high_of[b];
+      int low = low_of[b];
+      int unmatched = 0;
+      if (high < 0 || low < 0) begin
+        fail($sformatf("bank %0d lacks a macro for one half", b));
+        continue;
+      end
+      if (sram_record::signature[high] != sram_record::signature[low])
+        fail($sformatf("the two macros of bank %0d were not accessed alike", b));
+      for (int address = 0; address < sram_record::WORDS; address++) begin
+        logic [31:0] upper = sram_record::contents[high][address];
+        logic [31:0] lower = sram_record::contents[low][address];
+        if (sram_record::written[high][address] != sram_record::written[low][address])
+          unmatched++;
+        else if (sram_record::written[high][address] && half_visit.exists(upper)
+                 && half_visit.exists(lower) && half_visit[upper] != half_visit[lower] + 1)
+          unmatched++;
+      end
+      if (unmatched > 0)
+        fail($sformatf("bank %0d: %0d addresses hold halves of different symbols", b, unmatched));
+    end
+  endfunction
+
+  // Cycle of visit `visit` of a lock made by the marker at `lock`
+  function automatic int visit_cycle_of(int lock, int frame, int codeword, int visit);
+    return lock + (visit / codeword) * frame + 1 + visit % codeword;
+  endfunction
+
+  // A restart that the core applies exactly in cycle `at`, which must be even
+  // because writes are taken at axi_clk edges
+  task automatic own_restart_at(int at);
+    int accept_edge;
+    own_write(ADDR_CTRL, 32'h1, at - 2, accept_edge);
+    if (accept_edge + 1 != at)
+      fail($sformatf("restart applied in cycle %0d, planned for %0d", accept_edge + 1, at));
+  endtask
+
+  // Long lock at CODEWORD_LENGTH 16 with distinct symbols and erasures, then
+  // the fill of every bank. Then CODEWORD_LENGTH 32 with a restart after each
+  // branch in turn, a lock whose output is checked from its visit 3,840, a
+  // lock lost to two erased markers, and the lock after it checked the same way.
+  task automatic test_banks();
+    int short_frame = MARKER_SYMBOLS + 16;
+    int long_frame = MARKER_SYMBOLS + 32;
+    int fill_frames = 512;
+    int first;
+    int lock;
+    int start_long;
+    int candidate;
+    int long_lock;
+    int accept_edge;
+
+    begin_bench_test();
+    own_write_now(ADDR_FRAME, 32'h10);
+    own_write_now(ADDR_COUNTS, 32'h0201);
+    own_write_now(ADDR_DETECT, 15 * taps);
+    own_write_now(ADDR_VERIFY, 15 * taps);
+    foreach (branch_checks[branch])
+      branch_checks[branch] = 0;
+    idle_after_symbol = 0;
+    symbol_before = 1'b0;
+    half_visit.delete();
+    own_distinct = 1'b1;
+    sram_record::arm();
+    own_start(1'b1);
+
+    // CODEWORD_LENGTH 16, candidate at marker 0, lock at marker 1, one marker erased
+    first = cycle + 40;
+    lock = first + short_frame;
+    for (int i = 0; i <= fill_frames + 1; i++)
+      schedule_marker(first + i * short_frame, i == 300 ? MARKER_ERASED : MARKER_PRESENT);
+
+    // One erased symbol on each branch, a run across a marker, a run and
+    // every other symbol inside the payload
+    for (int k = 0; k < 16; k++)
+      schedule_low(visit_cycle_of(lock, short_frame, 16, 4000 + 17 * k), 1);
+    for (int visit = 4271; visit <= 4275; visit++)
+      schedule_low(visit_cycle_of(lock, short_frame, 16, visit), 1);
+    for (int visit = 4290; visit <= 4292; visit++)
+      schedule_low(visit_cycle_of(lock, short_frame, 16, visit), 1);
+    for (int visit = 4300; visit <= 4304; visit += 2)
+      schedule_low(visit_cycle_of(lock, short_frame, 16, visit), 1);
+
+    // CODEWORD_LENGTH 32. Each short lock is restarted after visit 16 + r,
+    // and the stream slips one cycle between locks so that every restart
+    // falls on an axi_clk edge.
+    start_long = first + (fill_frames + 2) * short_frame;
+    candidate = start_long + start_long % 2;
+    for (int r = 0; r < 16; r++) begin
+      schedule_marker(candidate + 129 * r, MARKER_PRESENT);
+      schedule_marker(candidate + 129 * r + long_frame, MARKER_PRESENT);
+    end
+
+    // Two long locks, a lost lock between them
+    long_lock = candidate + 129 * 16 + long_frame;
+    for (int k = -1; k <= 283; k++) begin
+      int kind = MARKER_PRESENT;
+      if (k == 128 || k == 145 || k == 146)
+        kind = MARKER_ERASED;
+      schedule_marker(long_lock + k * long_frame, kind);
+    end
+    schedule_low(visit_cycle_of(long_lock, long_frame, 32, 511), 1);
+    schedule_low(visit_cycle_of(long_lock, long_frame, 32, 512), 1);
+    schedule_low(visit_cycle_of(long_lock, long_frame, 32, 600), 5);
+
+    // Bank fill, in the marker gap after visit 8,191
+    wait_until(lock + fill_frames * short_frame - 4);
+    if (predicted_visit != 16 * fill_frames)
+      fail($sformatf("the fill lock made %0d visits, planned %0d", predicted_visit, 16 * fill_frames));
+    check_banks(predicted_visit);
+
+    // End the lock in a marker gap, then restart after each branch
+    own_write(ADDR_FRAME, 32'h20, start_long - 14, accept_edge);
+    for (int r = 0; r < 16; r++)
+      own_restart_at(candidate + 129 * r + long_frame + 1 + 16 + r + 1);
+
+    wait_until(long_lock + 146 * long_frame + 20);
+    expect_status(0, 0, "lock lost to two erased markers");
+    wait_until(long_lock + 284 * long_frame - 14);
+    own_write_now(ADDR_CTRL, 32'h1);
+    wait_until(long_lock + 284 * long_frame + 20);
+    expect_counters("bank test");
+    check_bank_ports("bank test");
+    if (count_marker != fill_frames + 16 + 144 + 136 || count_miss != 4 || count_lost != 1)
+      fail($sformatf("the bank test did not go as planned: %0d hits, %0d misses, %0d losses",
+                     count_marker, count_miss, count_lost));
+    for (int branch = 0; branch < 16; branch++) begin
+      if (branch_checks[branch] < 32)
+        fail($sformatf("branch %0d was checked only %0d times", branch, branch_checks[branch]));
+    end
+    $display("banks: %0d symbols delivered and checked, %0d idle cycles checked right after one",
+             branch_checks.sum(), idle_after_symbol);
+    own_active = 1'b0;
+    own_distinct = 1'b0;
+    slot_valid = 1'b1;
+    slot_metric = '0;
   endtask
 
   // Lock rules with frame spacing 48: lowered counts, misses in both
@@ -2506,6 +2850,7 @@ module anhinga_sdi_tb;
       foreach (tests[i]) begin
         case (tests[i])
           "framing": test_framing();
+          "banks": test_banks();
           "lock": test_lock();
           "overflow": test_overflow();
           "registers": test_registers();
