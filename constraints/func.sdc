@@ -74,11 +74,12 @@ set_input_delay {*}$axi_outside -max 10.666 [get_ports {scan_in[7]}]
 set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$axi_outside -max 10.666 [get_ports {scan_out[7]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[7]}]
+# scan_en and scan_mode reach flops of both clocks but come from one source, so they are timed
+# against core_clk alone, the faster of the two. Launched by axi_clk with its own budget, they would
+# have 2.7 ns to reach the core_clk flops.
 set test_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -max 5.333 $test_controls
 set_input_delay {*}$core_outside -min 0 $test_controls
-set_input_delay {*}$axi_outside -max 10.666 -add_delay $test_controls
-set_input_delay {*}$axi_outside -min 0 -add_delay $test_controls
 
 # Resets
 # The reset ports are bounded by set_max_delay alone, so their delay counts from the clock's own

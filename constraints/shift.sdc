@@ -16,10 +16,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # Test mode
-# Scan mode bypasses the reset synchronizers and deselects the SRAMs.
+# Scan mode bypasses the reset synchronizers and deselects the SRAMs. It is set before the test and
+# held for all of it.
 set_case_analysis 1 [get_ports scan_mode]
-# Every scan flop loads from its chain while shifting.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free: it changes between shift and capture under this clock, so its path through
+# the buffer tree to every scan flop and clock gate is timed here as an input of core_clk.
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
