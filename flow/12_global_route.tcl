@@ -10,10 +10,6 @@ set reports $flow_dir/reports
 file mkdir $reports
 global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion
 
-# Antennas, with a margin because the SRAM inputs' gate area is an estimate of the run-time view
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-check_antennas -report_file $reports/route_antennas.txt
-
 # Repairs on the global routes' parasitics, which are longer than placement foretold, and the
 # routes of what they change
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -24,7 +20,26 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+global_route -end_incremental
+
+# The incremental routes keep most of the overflow that the tree and the repairs brought, so every net
+# is routed again from scratch, and what the new routes lengthen is repaired once more.
+global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+
+# A last full route, with more rounds than the default 50 for the few gcells still over
+global_route -congestion_iterations 200 -allow_congestion -congestion_report_file $reports/route_congestion.rpt
+
+# Antennas on the final routes, with a margin because the SRAM inputs' gate area is an estimate of the
+# run-time view
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_antennas -report_file $reports/route_antennas.txt
 
 # Timing on the global routes, both corners
 estimate_parasitics -global_routing

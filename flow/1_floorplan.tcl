@@ -19,10 +19,15 @@ set core [list $margin_x $margin_y $right $margin_y $right $notch_bottom $notch_
 initialize_floorplan -site unithd -die_area $die -core_area $core
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
-# The placer spreads cells over the core's bounding box, so the notch is blocked outright.
+# The placer spreads cells over the core's bounding box, and global routing routes over it, so the
+# notch is blocked outright for both.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-odb::dbBlockage_create $block [expr {round($notch_x * $micron)}] [expr {round($notch_y * $micron)}] \
-    [expr {round($die_width * $micron)}] [expr {round($die_height * $micron)}]
+set notch [list [expr {round($notch_x * $micron)}] [expr {round($notch_y * $micron)}] \
+    [expr {round($die_width * $micron)}] [expr {round($die_height * $micron)}]]
+odb::dbBlockage_create $block {*}$notch
+foreach layer {li1 met1 met2 met3 met4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$notch
+}
 
 write_stage 1_floorplan

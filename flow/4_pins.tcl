@@ -31,21 +31,23 @@ set north_ports [concat $write_channel core_clk axi_clk core_rst_n axi_rst_n $re
 place_along $north_ports met2 20 $die_height [expr {$notch_x - 20}] $die_height
 
 # Marker strobe and lock on the notch's west-facing edge. That edge is an inner one, where
-# -force_to_die_boundary would move them to the west edge, so each shape is drawn inside it.
+# -force_to_die_boundary would move them to the west edge, so each shape is drawn inside it. The
+# router counts the notch as an obstruction and flags a shape at exactly the met3 spacing (0.3 um),
+# so the shapes stand 0.5 um clear of it.
 set middle [expr {($notch_y + $die_height) / 2}]
 set rng_y $middle
 foreach port {rng_strobe rng_lock} {
     set track [expr {0.34 + 0.68 * round(($rng_y - 0.34) / 0.68)}]
-    place_pin -pin_name $port -layer met3 -location [list [expr {$notch_x - 0.5}] $track] -pin_size {1.0 0.3}
+    place_pin -pin_name $port -layer met3 -location [list [expr {$notch_x - 1.0}] $track] -pin_size {1.0 0.3}
     set rng_y [expr {$rng_y - 10.0}]
 }
 
-# Symbols to the decoder on the south edge, below col12, which brings the high word and the low
-# bypass word down between the SRAM rows
+# Symbols to the decoder on the south edge at the mouth of the shared channel, which brings them down
+# from the bank select in the middle of the central strip
 set dec_ports [concat [ports_of {dec_symbol[*]}] dec_valid dec_cw_start]
-set col12_middle [expr {[lindex $column_x 2] - $channel_width(col12) / 2}]
-set dec_span [expr {4.6 * [llength $dec_ports]}]
-place_along $dec_ports met2 [expr {$col12_middle - $dec_span / 2}] 0 [expr {$col12_middle + $dec_span / 2}] 0
+set shared_middle [expr {([lindex $column_x 1] + 683.1 + [lindex $column_x 2]) / 2}]
+set dec_span [expr {0.92 * [llength $dec_ports]}]
+place_along $dec_ports met2 [expr {$shared_middle - $dec_span / 2}] 0 [expr {$shared_middle + $dec_span / 2}] 0
 
 set unplaced 0
 foreach bterm [[ord::get_db_block] getBTerms] {

@@ -11,27 +11,26 @@ set_voltage_domain -name CORE -power vccd1 -ground vssd1
 define_pdn_grid -name core -voltage_domains CORE -pins met4
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 
-# One met4 pair in the middle of every channel beside the SRAMs
+# One met4 pair in the middle of each channel beside the SRAMs' port-0 edges; the tie gaps have none
 set strap_width 1.6
 set pair_spacing 1.6
 set pair_width [expr {2 * $strap_width + $pair_spacing}]
-set channel_x {}
-set left $margin_x
-foreach column $column_x name {west col01 col12 col23} {
-    lappend channel_x [expr {$left + ($column - $left) / 2}]
-    set left [expr {$column + 683.1}]
-}
-lappend channel_x [expr {$left + $channel_width(east) / 2}]
+set channel_x [list [expr {($margin_x + [lindex $column_x 0]) / 2}] \
+    [expr {([lindex $column_x 1] + 683.1 + [lindex $column_x 2]) / 2}] \
+    [expr {([lindex $column_x 3] + 683.1 + $die_width - $margin_x) / 2}]]
 foreach x $channel_x {
     add_pdn_stripe -grid core -layer met4 -width $strap_width -spacing $pair_spacing -pitch $die_width \
         -offset [expr {$x - $margin_x - $pair_width / 2}] -number_of_straps 1
 }
 
-# Pairs every 60 um over the west arm, clear of the channel pairs; over the SRAMs pdngen drops them.
-# The strips' rails run the full width and are fed where they cross the channel pairs, and the
-# strips keep their met3 for signals.
-set pitch 60.0
-for {set x [expr {$margin_x + 30}]} {$x < $notch_x - 20} {set x [expr {$x + $pitch}]} {
+# Two pairs over the west arm, 100 um in from its edges and clear of the channel pairs; over the SRAMs
+# pdngen drops them. The via stacks from met4 to the rails take met3 tracks along each pair: at a pitch
+# of 60 um global routing overflowed along every pair, and at 120 to 200 um along the ones that crossed
+# the arm's middle, where the correlator's sums meet the peak select. The rails between the pairs are
+# 500 um long. The strip's rails run the full width and are fed where they cross the channel pairs,
+# and the strip keeps its met3 for signals.
+set pitch 500.0
+for {set x [expr {$margin_x + 100}]} {$x < $notch_x - 20} {set x [expr {$x + $pitch}]} {
     set clear 1
     foreach taken $channel_x {
         if {abs($x - $taken) < 15} { set clear 0 }
@@ -113,8 +112,63 @@ foreach net_name {vccd1 vssd1} {
 }
 puts "arm straps trimmed to the arm: $trimmed shapes"
 
+# The shared channel's pair stops at the strip. The read words of both halves and the write word cross
+# it there, and the pair's via stacks to every rail took enough met3 tracks to overflow global routing
+# along it. The strip's rails are fed by the west and east pairs alone.
+set strip_bottom [expr {round(($lower_row_y + 416.54) * $micron)}]
+set strip_top [expr {round($upper_row_y * $micron)}]
+set shared_strap [expr {round([lindex $channel_x 1] * $micron)}]
+set cut 0
+foreach net_name {vccd1 vssd1} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {abs($middle - $shared_strap) > 5 * $micron} continue
+            if {[$box yMax] <= $strip_bottom || [$box yMin] >= $strip_top} continue
+            if {[$box isVia] || ([$box getTechLayer] ne $met4 && [$box getDX] < 10 * $micron)} {
+                odb::dbSBox_destroy $box
+                incr cut
+                continue
+            }
+            if {[$box getTechLayer] ne $met4} continue
+            set pieces [list [list [$box yMin] $strip_bottom] [list $strip_top [$box yMax]]]
+            set left [$box xMin]
+            set right [$box xMax]
+            odb::dbSBox_destroy $box
+            foreach piece $pieces {
+                lassign $piece low high
+                if {$high > $low} { odb::dbSBox_create $swire $met4 $left $low $right $high STRIPE }
+            }
+            incr cut
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set kept {}
+            foreach box [$bpin getBoxes] {
+                set shape [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+                if {abs($middle - $shared_strap) <= 5 * $micron && [$box yMin] < $strip_bottom && [$box yMax] > $strip_top} {
+                    lappend kept [lreplace $shape 4 4 $strip_bottom] [lreplace $shape 2 2 $strip_top]
+                } else {
+                    lappend kept $shape
+                }
+            }
+            odb::dbBPin_destroy $bpin
+            set pin [odb::dbBPin_create $bterm]
+            foreach shape $kept {
+                odb::dbBox_create $pin {*}$shape
+            }
+            $pin setPlacementStatus FIRM
+        }
+    }
+}
+puts "shared channel pair cut at the strip: $cut shapes"
+
 # SRAM supply stubs. Each SRAM's rings are reached by met3 through the corridors that the run-time
-# LEF opens at the ring corners, from the nearest met4 strap of the same net in the side channel.
+# LEF opens at the ring corners, from the met4 strap of the same net in the channel beside its port-0
+# edge. The port-1 edge faces a tie gap, which has no strap.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set met3 [$tech findLayer met3]
@@ -122,17 +176,18 @@ set met4 [$tech findLayer met4]
 set via [$tech findVia M3M4_PR]
 set micron [$block getDbUnitsPerMicron]
 set overlap [expr {int(1.0 * $micron)}]
+set reach [expr {int(50.0 * $micron)}]
 set stubs 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
     set box [$inst getBBox]
-    set origin_x [$box xMin]
-    set origin_y [$box yMin]
     set orient [$inst getOrient]
-    if {$orient ni {R0 MX}} {
-        error "[$inst getName]: stubs are drawn for R0 and MX only, not $orient"
+    if {$orient ni {R0 MX MY R180}} {
+        error "[$inst getName]: stubs are drawn for R0, MX, MY and R180 only, not $orient"
     }
+    set flip_x [expr {$orient in {MY R180}}]
+    set flip_y [expr {$orient in {MX R180}}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$net isSpecial]} continue
@@ -144,32 +199,36 @@ foreach inst [$block getInsts] {
             }
         }
         set swire [odb::dbSWire_create $net ROUTED]
+        set reached 0
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach shape [$mpin getGeometry] {
                 if {[$shape getTechLayer] ne $met3 || [$shape getDX] < [$shape getDY]} continue
-                set ring_left [expr {$origin_x + [$shape xMin]}]
-                set ring_right [expr {$origin_x + [$shape xMax]}]
+                if {$flip_x} {
+                    set ring_left [expr {[$box xMax] - [$shape xMax]}]
+                    set ring_right [expr {[$box xMax] - [$shape xMin]}]
+                } else {
+                    set ring_left [expr {[$box xMin] + [$shape xMin]}]
+                    set ring_right [expr {[$box xMin] + [$shape xMax]}]
+                }
                 # Each stub is as tall as the ring it lands on, so that the two make no notch.
                 set half_stub [expr {([$shape yMax] - [$shape yMin]) / 2}]
-                if {$orient eq "MX"} {
-                    set center [expr {$origin_y + [$master getHeight] - ([$shape yMin] + [$shape yMax]) / 2}]
+                if {$flip_y} {
+                    set center [expr {[$box yMax] - ([$shape yMin] + [$shape yMax]) / 2}]
                 } else {
-                    set center [expr {$origin_y + ([$shape yMin] + [$shape yMax]) / 2}]
+                    set center [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
                 }
                 foreach side {left right} {
                     set best ""
                     foreach strap $straps {
                         if {[$strap yMin] > $center - $half_stub || [$strap yMax] < $center + $half_stub} continue
-                        if {$side eq "left" && [$strap xMax] <= [$box xMin]} {
+                        if {$side eq "left" && [$strap xMax] <= [$box xMin] && [$strap xMax] > [$box xMin] - $reach} {
                             if {$best eq "" || [$strap xMax] > [$best xMax]} { set best $strap }
                         }
-                        if {$side eq "right" && [$strap xMin] >= [$box xMax]} {
+                        if {$side eq "right" && [$strap xMin] >= [$box xMax] && [$strap xMin] < [$box xMax] + $reach} {
                             if {$best eq "" || [$strap xMin] < [$best xMin]} { set best $strap }
                         }
                     }
-                    if {$best eq ""} {
-                        error "[$inst getName]/[$net getName]: no met4 strap in the $side channel"
-                    }
+                    if {$best eq ""} continue
                     if {$side eq "left"} {
                         set x1 [$best xMin]
                         set x2 [expr {$ring_left + $overlap}]
@@ -186,8 +245,12 @@ foreach inst [$block getInsts] {
                         }
                     }
                     incr stubs
+                    incr reached
                 }
             }
+        }
+        if {!$reached} {
+            error "[$inst getName]/[$net getName]: no met4 strap of the net within 50 um of either side"
         }
     }
 }

@@ -32,10 +32,9 @@ NETLIST := $(FLOW_DIR)/synth/$(DESIGN_TOP).v
 OUTLINE_CELL_AREA ?= 251000
 OUTLINE_ALLOWANCE ?= 13000
 OUTLINE_WEST_AREA ?= 195000
-# The specification's 42% leaves the west arm too little room once the SRAM field's strips and
-# channels are sized to route (outline.txt gives the figures), so the free area is sized for the arm
-# at 65% instead; the utilization that follows stands in the pending list.
-OUTLINE_UTILIZATION ?= arm
+# The west arm's density, which sizes the arm; the SRAM field is sized from its wire counts
+OUTLINE_ARM_DENSITY ?= 0.65
+OUTLINE_STRIP_USE ?= 0.45
 MACRO_BANK_PATTERN ?= g_bank\D*(\d+)
 MACRO_HIGH_PATTERN ?= u_high
 RESET_PORTS ?= core_rst_n axi_rst_n
@@ -75,7 +74,8 @@ $(SRAM_LEF) $(SRAM_LIB) &: flow/macro_views.py
 $(OUTLINE_TCL): flow/outline.py FORCE
 	@mkdir -p $(FLOW_DIR)
 	python3 flow/outline.py --cell-area-um2 $(OUTLINE_CELL_AREA) --allowance-um2 $(OUTLINE_ALLOWANCE) \
-	    --west-cell-area-um2 $(OUTLINE_WEST_AREA) --utilization $(OUTLINE_UTILIZATION) --tcl $@.new > $(FLOW_DIR)/outline.txt
+	    --west-cell-area-um2 $(OUTLINE_WEST_AREA) --arm-density $(OUTLINE_ARM_DENSITY) \
+	    --strip-use $(OUTLINE_STRIP_USE) --tcl $@.new > $(FLOW_DIR)/outline.txt
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_DIR)/synth.inputs: $(SRAM_LIB) FORCE

@@ -43,6 +43,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1400)
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the part of the block to draw, in um")
     args = parser.parse_args()
 
     technology = db.Technology()
@@ -83,6 +85,9 @@ def main():
     view.max_hier()
     view.zoom_fit()
     box = top.dbbox()
+    if args.window:
+        box = db.DBox(*args.window)
+        view.zoom_box(box)
     view.save_image(args.out, args.width, int(args.width * box.height() / box.width()) + 20)
     print(f"{args.out}: {len(regions_of(args.regions_def))} regions, {macros.size()} SRAMs, {cells.size()} cells")
 

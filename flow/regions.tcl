@@ -1,8 +1,10 @@
-# Placement regions. The deinterleaver's datapath goes to the strips where its SRAM pins are, found by
-# what the flops connect to: each bank's read capture under its own dout1 pins, and the 4:1 select
-# between banks 1 and 2 above col12, where the selected word goes south. The lock machine and aligner
-# go to the notch corner and the registers to the north pins, so that the west arm keeps the window,
-# correlator and peak select, which the placer spreads best on its own.
+# Placement regions. The deinterleaver's datapath goes to the central strip, found by what the flops
+# connect to: each macro's read capture under its own dout0 pins, the write register and the control
+# at the strip's west end, where the west channel brings the write word down from the arm, and the
+# output registers in the middle, where the read words meet and the shared channel takes dec_* down to
+# the south edge. The aligner sits at the arm's foot above the west channel, the lock machine at the
+# notch corner and the registers under the north pins, and the window, correlator and peak select
+# fill the rest of the arm.
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -10,44 +12,45 @@ set halo 2.0
 set sram_width 683.1
 set sram_height 416.54
 set lower_top [expr {$lower_row_y + $sram_height}]
-set upper_top [expr {$upper_row_y + $sram_height}]
 set left $margin_x
-set right [expr {$die_width - $margin_x}]
 set arm_bottom [expr {$notch_y - $margin_y}]
 set arm_right [expr {$notch_x - $margin_x}]
 set arm_top [expr {$die_height - $margin_y}]
-set col1 [lindex $column_x 1]
-set col2 [lindex $column_x 2]
+set col0 [lindex $column_x 0]
+set shared_middle [expr {([lindex $column_x 1] + $sram_width + [lindex $column_x 2]) / 2}]
 
-# Strips by height: the north strip, the central strip's upper half (high read) and lower half
-# (low write and control), and the south strip above rev B's strip (low read)
-set north_y [list [expr {$upper_top + $halo}] $arm_bottom]
-set central_middle [expr {($lower_top + $upper_row_y) / 2}]
-set high_read_y [list $central_middle [expr {$upper_row_y - $halo}]]
-set low_write_y [list [expr {$lower_top + $halo}] $central_middle]
-set low_read_y [list [expr {$margin_y + $revb_strip}] [expr {$lower_row_y - $halo}]]
+# The strip's upper half faces the high words, its lower half the low words.
+set strip_y [list [expr {$lower_top + $halo}] [expr {$upper_row_y - $halo}]]
+set strip_middle [expr {($lower_top + $upper_row_y) / 2}]
+set high_y [list $strip_middle [lindex $strip_y 1]]
+set low_y [list [lindex $strip_y 0] $strip_middle]
 
-# Across: each bank's capture under its dout1 pins (143 to 530 um into the macro), and the select
-# between banks 1 and 2
-set select_x [list [expr {$col1 + 483}] [expr {$col2 + 200}]]
+# Each column's dout0 pins lie 141 to 530 um from the macro's own west edge, mirrored in columns 1 and 3.
 proc capture_x {bank} {
     set x [lindex $::column_x $bank]
-    set from [expr {$bank == 2 ? 200 : 120}]
-    set to [expr {$bank == 1 ? 483 : 560}]
-    list [expr {$x + $from}] [expr {$x + $to}]
+    if {$bank % 2} {
+        return [list [expr {$x + 683.1 - 540}] [expr {$x + 683.1 - 130}]]
+    }
+    list [expr {$x + 130}] [expr {$x + 540}]
 }
 
+# Each region is a list of boxes. The west arm's detection datapath fills the arm around the foot,
+# the notch corner and the registers, so that the placer does not spread it into the strip.
 set boxes [dict create \
-    north_write [concat $left [lindex $north_y 0] $arm_right [lindex $north_y 1]] \
-    low_write [concat $left [lindex $low_write_y 0] [expr {$col2 + 200}] [lindex $low_write_y 1]] \
-    high_select [concat [lindex $select_x 0] [lindex $high_read_y 0] [lindex $select_x 1] [lindex $high_read_y 1]] \
-    low_select [concat [lindex $select_x 0] [lindex $low_read_y 0] [lindex $select_x 1] [lindex $low_read_y 1]] \
-    notch [list [expr {$arm_right - 250}] $arm_bottom $arm_right [expr {$arm_bottom + 100}]] \
-    registers [list $left [expr {$arm_top - 40}] $arm_right $arm_top]]
+    write [list [list $left $strip_middle [expr {$col0 + 150}] [lindex $strip_y 1]]] \
+    deinterleaver [list [list [expr {[lindex $column_x 3] + $sram_width - 330}] [lindex $strip_y 0] \
+                              [expr {$die_width - $margin_x}] [lindex $strip_y 1]]] \
+    select [list [list [expr {$shared_middle - 250}] [lindex $strip_y 0] [expr {$shared_middle + 250}] [expr {[lindex $strip_y 0] + 0.4 * ([lindex $strip_y 1] - [lindex $strip_y 0])}]]] \
+    foot [list [list $left $arm_bottom [expr {$left + 200}] [expr {$arm_bottom + 60}]]] \
+    notch [list [list [expr {$arm_right - 250}] $arm_bottom $arm_right [expr {$arm_bottom + 100}]]] \
+    registers [list [list $left [expr {$arm_top - 40}] $arm_right $arm_top]] \
+    arm [list [list $left [expr {$arm_bottom + 100}] $arm_right [expr {$arm_top - 40}]] \
+              [list $left [expr {$arm_bottom + 60}] [expr {$left + 200}] [expr {$arm_bottom + 100}]] \
+              [list [expr {$left + 200}] $arm_bottom [expr {$arm_right - 250}] [expr {$arm_bottom + 100}]]]]
 foreach bank {0 1 2 3} {
     lassign [capture_x $bank] x1 x2
-    dict set boxes high_capture_$bank [list $x1 [lindex $high_read_y 0] $x2 [lindex $high_read_y 1]]
-    dict set boxes low_capture_$bank [list $x1 [lindex $low_read_y 0] $x2 [lindex $low_read_y 1]]
+    dict set boxes high_capture_$bank [list [list $x1 [lindex $high_y 0] $x2 [lindex $high_y 1]]]
+    dict set boxes low_capture_$bank [list [list $x1 [lindex $low_y 0] $x2 [lindex $low_y 1]]]
 }
 
 proc is_buffer {inst} {
@@ -117,36 +120,21 @@ proc assign {inst group} {
     if {![dict exists $::members $inst]} { dict set ::members $inst $group }
 }
 
-# Read capture beside each macro's dout1 pins, write bus beside its din0 pins
+# Read capture beside each macro's dout0 pins
 foreach inst [$block getInsts] {
     if {![is_flop $inst]} continue
     set d_net [[$inst findITerm D] getNet]
-    if {$d_net ne "NULL"} {
-        foreach iterm [$d_net getITerms] {
-            set driver [$iterm getInst]
-            if {[$iterm isOutputSignal] && [[$driver getMaster] isBlock] && [string match dout1* [[$iterm getMTerm] getName]]} {
-                assign $inst [expr {[macro_row $driver] eq "upper" ? "high" : "low"}]_capture_[macro_bank $driver]
-            }
+    if {$d_net eq "NULL"} continue
+    foreach iterm [$d_net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [[$driver getMaster] isBlock] && [string match dout0* [[$iterm getMTerm] getName]]} {
+            assign $inst [expr {[macro_row $driver] eq "upper" ? "high" : "low"}]_capture_[macro_bank $driver]
         }
-    }
-    if {[output_net $inst] eq "NULL"} continue
-    set rows {}
-    foreach net [through_buffers [output_net $inst]] {
-        foreach iterm [$net getITerms] {
-            set load [$iterm getInst]
-            if {[[$load getMaster] isBlock] && [string match din0* [[$iterm getMTerm] getName]]} {
-                lappend rows [macro_row $load]
-            }
-        }
-    }
-    if {[llength $rows]} {
-        assign $inst [expr {"lower" in $rows ? "low_write" : "north_write"}]
     }
 }
 
-# Output registers and the select behind them: the high word's above the lower row, the low word's,
-# valid and codeword start below it. Cells that serve both words stay free.
-set cone_group [dict create]
+# Output registers. The select's gates stay free, so that each pair of banks is merged beside its
+# banks and one read word passes each column.
 foreach inst [$block getInsts] {
     if {![is_flop $inst] || [output_net $inst] eq "NULL"} continue
     set port ""
@@ -156,36 +144,94 @@ foreach inst [$block getInsts] {
         }
     }
     if {$port eq ""} continue
-    assign $inst low_select
-    set group [expr {[regexp {^dec_symbol\[(\d+)\]$} $port -> bit] && $bit >= 32 ? "high_select" : "low_select"}]
-    foreach cell [data_cone $inst] {
-        if {[[$cell getMaster] isBlock] || [dict exists $members $cell]} continue
-        if {[dict exists $cone_group $cell] && [dict get $cone_group $cell] ne $group} {
-            dict set cone_group $cell shared
-        } else {
-            dict set cone_group $cell $group
-        }
-    }
-}
-dict for {cell group} $cone_group {
-    if {$group ne "shared"} { assign $cell $group }
+    assign $inst select
 }
 
-# Control by module: the rest of the deinterleaver (hand-over register, pointers, addresses and bank
-# selects) beside the high write word under the west arm, from where the address trunks reach every
-# macro's side pins down the channels; the lock machine and aligner at the notch corner; and the
-# registers under the north pins
+# The rest by module: the deinterleaver's write register at the strip's west end, where the west
+# channel brings the write word down from the arm, and its pointers, addresses and bank selects beside
+# it, from where the address trunk runs along the strip; its later pipeline stages, the branch 15
+# register and the output registers in the middle of the strip; the aligner at the arm's foot above
+# the west channel; the lock machine at the notch corner; the registers and the reset synchronizers
+# under the north pins, where the resets come in; and the window, correlator and peak select in the
+# rest of the arm
 foreach inst [$block getInsts] {
     if {![is_flop $inst]} continue
     set name [$inst getName]
-    if {[string match u_deinterleaver.a_symbol* $name]} {
-        assign $inst north_write
+    if {[regexp {^u_deinterleaver\.(bypass|[cd]_|dec_)} $name]} {
+        assign $inst select
+    } elseif {[regexp {^u_deinterleaver\.[ab]_symbol} $name]} {
+        assign $inst write
     } elseif {[string match u_deinterleaver.* $name]} {
-        assign $inst north_write
-    } elseif {[string match u_lock_fsm.* $name] || [string match u_aligner.* $name]} {
+        assign $inst deinterleaver
+    } elseif {[string match u_aligner.* $name]} {
+        assign $inst foot
+    } elseif {[string match u_lock_fsm.* $name]} {
         assign $inst notch
-    } elseif {[string match u_core_regs.* $name] || [string match u_axi_regs.* $name]} {
+    } elseif {[regexp {^(u_core_regs|u_axi_regs|u_core_reset_sync|u_axi_reset_sync|core_reset_delay)} $name]} {
         assign $inst registers
+    } elseif {[string match u_window.* $name] || [string match u_correlator.* $name] || [string match u_peak_select.* $name]} {
+        assign $inst arm
+    }
+}
+
+# Logic in front of the arm's flops never goes to the strip, even where synthesis shares it with the
+# deinterleaver: a path from the registers to the lock machine would cross the SRAM row twice.
+set arm_groups {arm foot notch registers arm_glue}
+set arm_cone [dict create]
+set nets {}
+foreach inst [$block getInsts] {
+    if {[dict exists $members $inst] && [dict get $members $inst] in {arm foot notch registers}} {
+        lappend nets [[$inst findITerm D] getNet]
+    }
+}
+while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[dict exists $arm_cone $driver] || [is_flop $driver] || [[$driver getMaster] isBlock]} continue
+        dict set arm_cone $driver 1
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} { lappend nets [$input getNet] }
+        }
+    }
+}
+
+# The logic in front of the strip's own flops (enable muxes, pointer arithmetic) stays with them, so
+# that the write word crosses from the arm once, as flop inputs. Logic that synthesis shares with the
+# arm's flops is left to the glue below.
+foreach group {write deinterleaver} {
+    set cone [dict create]
+    foreach inst [$block getInsts] {
+        if {![dict exists $members $inst] || [dict get $members $inst] ne $group} continue
+        dict set cone $inst 1
+        foreach cell [data_cone $inst] {
+            if {![[$cell getMaster] isBlock] && ![is_flop $cell]} { dict set cone $cell 1 }
+        }
+    }
+
+    # A cell is the group's own when all its loads are the group's flops or its own cells.
+    set own [dict create]
+    dict for {cell _} $cone {
+        if {[is_flop $cell]} { dict set own $cell 1 }
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        dict for {cell _} $cone {
+            if {[dict exists $own $cell] || [dict exists $arm_cone $cell] || [output_net $cell] eq "NULL"} continue
+            set all_own 1
+            foreach iterm [[output_net $cell] getITerms] {
+                if {[$iterm isInputSignal] && ![dict exists $own [$iterm getInst]]} { set all_own 0 }
+            }
+            if {$all_own} {
+                dict set own $cell 1
+                assign $cell $group
+                set changed 1
+            }
+        }
     }
 }
 
@@ -223,7 +269,9 @@ while {$changed} {
             if {[llength [$net getBTerms]]} { lappend groups elsewhere }
         }
         set groups [lsort -unique $groups]
-        if {[llength $groups] == 1 && $groups ne "elsewhere"} {
+        if {[dict exists $arm_cone $inst] && $groups ni $arm_groups} {
+            lappend still_open $inst
+        } elseif {[llength $groups] == 1 && $groups ne "elsewhere"} {
             dict set members $inst $groups
             set changed 1
         } else {
@@ -233,16 +281,65 @@ while {$changed} {
     set open_cells $still_open
 }
 
-dict for {name box} $boxes {
+# Glue. A cell left between groups would be spread into whichever region has room, so one that
+# touches a group of the arm is kept anywhere in the arm, and one that touches the strip's groups
+# anywhere in the strip.
+dict set boxes arm_glue [list [list $left $arm_bottom $arm_right $arm_top]]
+dict set boxes strip_glue [list [list $left [lindex $strip_y 0] [expr {$die_width - $margin_x}] [lindex $strip_y 1]]]
+set changed 1
+while {$changed} {
+    set changed 0
+    set still_open {}
+    foreach inst $open_cells {
+        set side ""
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || ![dict exists $members $neighbour]} continue
+                if {[dict get $members $neighbour] in $arm_groups} {
+                    set side arm_glue
+                } elseif {$side eq ""} {
+                    set side strip_glue
+                }
+            }
+        }
+        if {$side ne ""} {
+            dict set members $inst $side
+            set changed 1
+        } else {
+            lappend still_open $inst
+        }
+    }
+    set open_cells $still_open
+}
+puts "cells of no group: [llength $open_cells]"
+
+# The SRAM tie cells and their diodes on the port-0 faces stay in the strip. A cell of no group is kept
+# out of every region, and the strip is all regions.
+foreach inst [$block getInsts] {
+    if {![regexp {_tie\d+(_(hi|lo)_diode)?$} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$y > [lindex $strip_y 0] * $micron - 5 * $micron && $y < [lindex $strip_y 1] * $micron} {
+        dict set members $inst strip_glue
+    }
+}
+
+dict for {name region_boxes} $boxes {
     set insts [lmap {inst group} $members { if {$group ne $name} continue; set inst }]
     if {![llength $insts]} {
         error "region $name has no members"
     }
     set region [odb::dbRegion_create $block "region_$name"]
     $region setRegionType INCLUSIVE
-    lassign $box x1 y1 x2 y2
-    odb::dbBox_create $region [expr {int($x1 * $micron)}] [expr {int($y1 * $micron)}] \
-        [expr {int($x2 * $micron)}] [expr {int($y2 * $micron)}]
+    set box_area 0.0
+    foreach box $region_boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region [expr {int($x1 * $micron)}] [expr {int($y1 * $micron)}] \
+            [expr {int($x2 * $micron)}] [expr {int($y2 * $micron)}]
+        set box_area [expr {$box_area + ($x2 - $x1) * ($y2 - $y1)}]
+    }
     set group [odb::dbGroup_create $region "group_$name"]
     foreach inst $insts { $group addInst $inst }
     set flops [llength [lmap inst $insts { if {![is_flop $inst]} continue; set inst }]]
@@ -250,7 +347,13 @@ dict for {name box} $boxes {
     foreach inst $insts {
         set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($micron * $micron)}]
     }
-    set density [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]
-    puts [format "region %-15s %4d flops, %4d other cells, %6.0f um2, %3.0f%% of its box" $name $flops \
-        [expr {[llength $insts] - $flops}] $area $density]
+    puts [format "region %-15s %4d flops, %4d other cells, %6.0f um2, %3.0f%% of its boxes" $name $flops \
+        [expr {[llength $insts] - $flops}] $area [expr {100.0 * $area / $box_area}]]
 }
+
+# The strip's cells are padded in placement, so that they spread along the strip instead of packing
+# to the arm's density under the wires that pass them.
+set strip_cells [lmap {inst group} $members {
+    if {$group ni {write deinterleaver select strip_glue} && ![string match *_capture_* $group]} continue
+    set inst
+}]

@@ -14,7 +14,7 @@ SRAM_OFFSET = 0.500
 
 CLOCKS = ("axi_clk", "core_clk")
 SRAM_CLOCK = "core_clk"
-SRAM_PINS = 16
+SRAM_PINS = 8
 
 NUMBER = r"(-?\d+\.\d+)"
 LINES = {

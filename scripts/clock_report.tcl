@@ -89,7 +89,7 @@ foreach {kind pins} [list flops $flop_pins gates $gate_pins sram $sram_pins] {
 }
 
 # Flops beside each SRAM clock pin: those that launch the inputs of its port and those that capture
-# its outputs. Port 0 is clocked by clk0, port 1 by clk1.
+# its outputs. Port 0 is clocked by clk0; port 1 is tied off and has no clock.
 set flop_of_instance {}
 foreach pin $flop_pins {
     dict set flop_of_instance [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]

@@ -15,6 +15,8 @@ HALO = 2.0
 PIN_LAYERS = {"met2", "met3"}
 ROUTING_LAYERS = {"li1", "met1", "met2", "met3", "met4"}
 CHAIN_CLOCKS = ["core_clk"] * 7 + ["axi_clk"]
+# The router counts the notch as an obstruction, so the notch pins stand 0.5 um inside it.
+NOTCH_PIN_CLEARANCE = 0.5
 SYNCHRONIZER_FIRST_STAGES = 2
 
 
@@ -75,12 +77,21 @@ def check_pins(layout, outline):
         on_edge = {
             "west": x0 <= 0.001 and y0 >= notch_y,
             "north": abs(y1 - height) <= 0.001 and x1 <= notch_x,
-            "notch": abs(x1 - notch_x) <= 0.001 and y0 >= notch_y,
+            "notch": notch_x - NOTCH_PIN_CLEARANCE - 0.001 <= x1 <= notch_x and y0 >= notch_y,
             "south": y0 <= 0.001,
         }[edge]
         if not on_edge:
             faults.append(f"pin {name} is not on the {edge} edge")
     return faults
+
+
+# DEF orientation of each SRAM by column parity and row: both rows face the central strip with their
+# port-0 edge, and the odd columns are mirrored in x so that each pair abuts on its port-1 edges.
+ORIENTATIONS = {(0, True): "N", (0, False): "FS", (1, True): "FN", (1, False): "S"}
+DEF_NAMES = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
+SRAM_HEIGHT = 416.54
+FACE_GRID = 6.9
+FACE_OFFSET = 0.8
 
 
 def check_macros(layout, sizes, outline):
@@ -89,15 +100,20 @@ def check_macros(layout, sizes, outline):
     if len(macros) != 8:
         faults.append(f"{len(macros)} SRAMs, not 8")
     for name, x, y, orient in macros:
-        if orient != "FS":
-            faults.append(f"{name} has orientation {orient}, not MX (FS)")
-        top = y + 416.54
-        offset = (top - 0.8) / 6.9
-        if abs(offset - round(offset)) > 0.001:
-            faults.append(f"{name} has its top edge at {top:.2f} um, off the 6.9 um grid plus 0.8 um")
+        bank = int(re.search(r"g_bank\D*(\d+)", name).group(1))
         high = "u_high" in name
+        expected = ORIENTATIONS[(bank % 2, high)]
+        if orient != expected:
+            faults.append(f"{name} has orientation {orient}, not {DEF_NAMES[expected]} ({expected})")
+        face = y + FACE_OFFSET if high else y + SRAM_HEIGHT - FACE_OFFSET
+        steps = face / FACE_GRID
+        if abs(steps - round(steps)) > 0.001:
+            faults.append(f"{name} has its port-0 edge at {y if high else y + SRAM_HEIGHT:.2f} um, "
+                          f"not {FACE_OFFSET} um from the 6.9 um grid on the strip's side")
         if abs(y - (outline["upper_row_y"] if high else outline["lower_row_y"])) > 0.001:
             faults.append(f"{name} is not in the {'upper' if high else 'lower'} row")
+        if abs(x - outline["column_x"][bank]) > 0.001:
+            faults.append(f"{name} is not in column {bank}")
     return faults
 
 

@@ -11,9 +11,6 @@ from pathlib import Path  # noqa: E402
 
 from layout_data import FILL_OR_DECAP, Def, read_lef_sizes, read_outline  # noqa: E402
 
-# The west arm's density, above which the correlator's scatter is not expected to route on met1 to met4
-WEST_ARM_DENSITY = 65.0
-
 SRAM_HEIGHT = 416.54
 VERTICAL_TRACKS_PER_UM = 1 / 0.46 + 1 / 0.92
 HORIZONTAL_TRACKS_PER_UM = (1 / 0.34) * (1 - 0.48 / 2.72) + 1 / 0.68
@@ -65,15 +62,17 @@ def main():
     arm_area = (right - left) * (top - bottom)
     density = 100 * cell_area / arm_area
     print(f"west arm {right - left:.1f} x {top - bottom:.1f} um, cells {cell_area:.0f} um2, density {density:.1f} %")
-    if density > WEST_ARM_DENSITY:
-        faults["west-arm-density"].append(f"west arm density {density:.1f} %, above {WEST_ARM_DENSITY:.0f} %")
+    # The outline sizes the arm for the density that routes, so a denser arm is a fault.
+    limit = 100 * outline["arm_density"]
+    if density > limit:
+        faults["west-arm-density"].append(f"west arm density {density:.1f} %, above {limit:.0f} %")
 
     # Vertical channels: nets that cross the middle of each SRAM row must pass between the macros.
     boxes = net_boxes(layout, places)
     columns = outline["column_x"]
     edges = [left] + [edge for x in columns for edge in (x, x + 683.1)] + [outline["die_width"] - outline["margin_x"]]
     channels = list(zip(edges[0::2], edges[1::2]))
-    names = ["west", "col01", "col12", "col23", "east"]
+    names = ["west", "gap01", "shared", "gap23", "east"]
     worst = {}
     for row_y in (outline["lower_row_y"], outline["upper_row_y"]):
         middle = row_y + SRAM_HEIGHT / 2
@@ -97,9 +96,9 @@ def main():
     # Horizontal strips: nets that cross the middle of each SRAM column run along a strip.
     lower_top = outline["lower_row_y"] + SRAM_HEIGHT
     upper_top = outline["upper_row_y"] + SRAM_HEIGHT
-    strips = {"south": (outline["margin_y"], outline["lower_row_y"]), "central": (lower_top, outline["upper_row_y"]),
-              "north": (upper_top, outline["notch_y"] - outline["margin_y"])}
-    print("strip     height um  wires  tracks  use   (worst column)")
+    strips = {"south margin": (outline["margin_y"], outline["lower_row_y"]), "central": (lower_top, outline["upper_row_y"]),
+              "north margin": (upper_top, outline["notch_y"] - outline["margin_y"])}
+    print("strip        height um  wires  tracks  use   (worst column)")
     for name, (a, b) in strips.items():
         most = 0
         for x in columns:
@@ -107,7 +106,7 @@ def main():
             count = sum(1 for x0, y0, x1, y1 in boxes.values() if x0 < middle < x1 and a <= (y0 + y1) / 2 <= b)
             most = max(most, count)
         tracks = int((b - a) * HORIZONTAL_TRACKS_PER_UM)
-        print(f"{name:9} {b - a:10.1f} {most:6d} {tracks:7d} {100 * most / tracks:4.0f} %")
+        print(f"{name:12} {b - a:7.1f} {most:6d} {tracks:7d} {100 * most / tracks:4.0f} %")
         if most > tracks:
             faults["channel-wires"].append(f"strip {name}: {most} wires on {tracks} tracks")
 

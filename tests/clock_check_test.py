@@ -9,7 +9,7 @@ BAD_REPORT = "tests/cases/clock_bad.rpt"
 EXPECTED = [
     "mean latency of core_clk 3.490 ns and axi_clk 2.590 ns differ by 0.900 ns",
     "skew of core_clk 0.750 ns, over",
-    "u_deinterleaver.g_bank[2].u_low.u_macro/clk1 at 4.200 ns is +0.720 ns off",
+    "u_deinterleaver.g_bank[2].u_low.u_macro/clk0 at 4.200 ns is +0.720 ns off",
 ]
 
 

@@ -3,7 +3,7 @@
 import subprocess
 import sys
 
-EXPECTED = ["has orientation N, not MX", "pin slot_metric[0] is not on the west edge"]
+EXPECTED = ["has orientation FS, not R0 (N)", "pin slot_metric[0] is not on the west edge"]
 
 
 def main():

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Writes a floorplan that the floorplan check must refuse: the placed outline, rows, SRAMs and pins,
-with one SRAM left unmirrored and one slot pin moved to the south edge. Cells and nets are left out."""
+with bank 0's upper SRAM mirrored (MX) and one slot pin moved to the south edge. Cells and nets are left out."""
 import argparse
 import re
 from pathlib import Path
@@ -17,7 +17,10 @@ def main():
 
     components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
     macros = [line for line in components.splitlines() if "sky130_sram_" in line]
-    macros[0] = macros[0].replace(" FS ;", " N ;")
+    flipped = [index for index, line in enumerate(macros) if re.search(r"g_bank\S*0\S*u_high", line)]
+    if len(flipped) != 1 or " N ;" not in macros[flipped[0]]:
+        raise SystemExit("no upper SRAM of bank 0 in R0 (N) to flip")
+    macros[flipped[0]] = macros[flipped[0]].replace(" N ;", " FS ;")
 
     pins = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.S | re.M).group(1)
     entries = re.split(r"\n(?=    - )", pins.rstrip("\n"))
