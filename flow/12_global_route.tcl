@@ -33,8 +33,14 @@ repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
 
-# A last full route, with more rounds than the default 50 for the few gcells still over
-global_route -congestion_iterations 200 -allow_congestion -congestion_report_file $reports/route_congestion.rpt
+# A last full route, with more rounds than the default 50 for the few gcells still over, and the slews
+# that its longer detours bring repaired with a wider margin
+global_route -congestion_iterations 200 -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
 
 # Antennas on the final routes, with a margin because the SRAM inputs' gate area is an estimate of the
 # run-time view
