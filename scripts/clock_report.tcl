@@ -65,6 +65,8 @@ set flop_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set instance [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     if {[[$instance getMaster] isBlock]} {
+        # Port 1 is tied off, so its clock pin sits on a tie net.
+        if {[get_property $pin lib_pin_name] eq "clk1"} continue
         lappend sram_pins $pin
     } else {
         lappend flop_pins $pin

@@ -55,13 +55,16 @@ def edges_of(die):
     return edges
 
 
-def edge_of(shapes, edges):
-    """The die edge that a pin's shapes touch, or None for a pin inside the outline."""
+def edge_of(shapes, edges, units):
+    """The die edge that a pin's shapes touch, or None for a pin inside the outline. The notch pins
+    stand 0.5 um inside their edge, clear of the notch that the router obstructs, so a notch edge
+    takes shapes within 1 um of it."""
     for layer, x0, y0, x1, y1 in shapes:
         for name, vertical, fixed, low, high in edges:
-            if vertical and x0 <= fixed <= x1 and low <= y0 and y1 <= high:
+            reach = units if name == "notch" else 0
+            if vertical and x0 <= fixed <= x1 + reach and low <= y0 and y1 <= high:
                 return name
-            if not vertical and y0 <= fixed <= y1 and low <= x0 and x1 <= high:
+            if not vertical and y0 <= fixed <= y1 + reach and low <= x0 and x1 <= high:
                 return name
     return None
 
@@ -94,7 +97,7 @@ def main():
     south = []
     for name in sorted(set(pins_a) & set(pins_b)):
         before, after = pins_a[name], pins_b[name]
-        edge = edge_of(before["shapes"], edges_a)
+        edge = None if before["special"] else edge_of(before["shapes"], edges_a, units)
         kind = edge or ("supply" if before["special"] else "inner")
         counts[kind] = counts.get(kind, 0) + 1
         if before["direction"] != after["direction"]:
@@ -103,7 +106,7 @@ def main():
             moved = [(layer, x0, y0 + strip, x1, y1 + strip) for layer, x0, y0, x1, y1 in before["shapes"]]
             if after["shapes"] != moved:
                 failures.append(f"{name}: south pin is {after['shapes']}, not rev A's moved north by the strip")
-            elif edge_of(after["shapes"], edges_b) != "south":
+            elif edge_of(after["shapes"], edges_b, units) != "south":
                 failures.append(f"{name}: south pin does not lie on rev B's south edge")
             south.append(name)
         elif kind == "supply":

@@ -70,14 +70,18 @@ def read_chain_list(path):
 
 
 def repeated(net, repeaters, inverters):
-    # The net and every net that buffers, delay cells and inverter pairs copy it to
-    nets = [net]
-    for current in nets:
-        copies = list(repeaters.get(current, []))
-        for inverted in inverters.get(current, []):
-            copies.extend(inverters.get(inverted, []))
-        nets.extend(output for output in copies if output not in nets)
-    return nets
+    # The net and every net that a chain of buffers, delay cells and an even number of inverters
+    # copies it to, in any order (repair puts buffers between the inverters of a pair)
+    seen = {(net, False)}
+    queue = [(net, False)]
+    for current, inverted in queue:
+        steps = [(output, inverted) for output in repeaters.get(current, [])]
+        steps += [(output, not inverted) for output in inverters.get(current, [])]
+        for step in steps:
+            if step not in seen:
+                seen.add(step)
+                queue.append(step)
+    return [current for current, inverted in queue if not inverted]
 
 
 def trace(chain, flops, by_scan_data, aliases, repeaters, inverters):
