@@ -37,6 +37,34 @@ def rectangles(polygon):
     return [(x0, low, x1, high) for low, high, spans in bands for x0, x1 in spans]
 
 
+def notch_corridors(text, polygon, reach=1.0, spacing=0.3):
+    """Openings in the obstruction from each pin that stands just inside a notch edge out to that
+    edge, on the pin's own layer, so that the top's wire can reach it."""
+    xs = [x for x, _ in polygon]
+    edges = [(a[0], min(a[1], b[1]), max(a[1], b[1])) for a, b in zip(polygon, polygon[1:] + polygon[:1])
+             if a[0] == b[0] and min(xs) < a[0] < max(xs)]
+    corridors = []
+    for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1", text, re.S | re.M):
+        for layer, body in re.findall(r"LAYER (\S+) ;\s*((?:RECT[^;]*;\s*)+)", pin.group(2)):
+            for rect in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body):
+                x0, y0, x1, y1 = map(float, rect)
+                for x, low, high in edges:
+                    if x - reach <= x1 < x and low <= y0 and y1 <= high:
+                        corridors.append((layer, (x0, y0 - spacing, x, y1 + spacing)))
+    return corridors
+
+
+def subtract(shape, hole):
+    """The parts of a rectangle outside another one."""
+    x0, y0, x1, y1 = shape
+    hx0, hy0, hx1, hy1 = hole
+    if hx0 >= x1 or hx1 <= x0 or hy0 >= y1 or hy1 <= y0:
+        return [shape]
+    parts = [(x0, y0, x1, max(y0, hy0)), (x0, min(y1, hy1), x1, y1),
+             (x0, max(y0, hy0), max(x0, hx0), min(y1, hy1)), (min(x1, hx1), max(y0, hy0), x1, min(y1, hy1))]
+    return [part for part in parts if part[2] > part[0] and part[3] > part[1]]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract as written, with every layer closed")
@@ -56,16 +84,22 @@ def main():
 
     # The notch belongs to the top level's neighbour, and the layers above the block's own are
     # the top's grid, so neither may be closed.
-    shapes = rectangles(die_polygon(args.def_file))
+    polygon = die_polygon(args.def_file)
+    shapes = rectangles(polygon)
+    corridors = notch_corridors(text, polygon)
     lines = ["  OBS"]
     for layer in kept:
+        layer_shapes = shapes
+        for corridor_layer, corridor in corridors:
+            if corridor_layer == layer:
+                layer_shapes = [part for shape in layer_shapes for part in subtract(shape, corridor)]
         lines.append(f"    LAYER {layer} ;")
-        lines += [f"      RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;" for x0, y0, x1, y1 in shapes]
+        lines += [f"      RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;" for x0, y0, x1, y1 in layer_shapes]
     lines.append("  END\n")
     text = text[:obstruction.start()] + "\n".join(lines) + text[obstruction.end():]
     Path(args.out).write_text(text)
-    print(f"obstructions on {' '.join(kept)}: {len(shapes)} rectangles each; "
-          f"dropped {' '.join(layers[len(kept):]) or 'none'}")
+    print(f"obstructions on {' '.join(kept)}: {len(shapes)} rectangles each, "
+          f"{len(corridors)} pin corridors to the notch; dropped {' '.join(layers[len(kept):]) or 'none'}")
 
 
 if __name__ == "__main__":
