@@ -228,8 +228,10 @@ new deinterleaver. Nothing was run on the layout for either.
        before the layout is rebuilt, and the change is kept only for a clear
        gain. The 42% target stays open with this cause and the best routed
        figure.
-     - The outline model on the new field and a floorplan trial at global
-       routing. Neither has been run yet.
+     - The outline model on the new field gave 35.7% before any layout and
+       33.2% with the widths that the layouts showed to be needed; the routed
+       layout is at 31.6% (*Single-port field: floorplan trials at global
+       routing*). The 42% target stays open.
    * - DR-18
      - Rev B's free area is the west arm plus the field less the strip, about
        626,000 um2 at best, so rev B cannot pass about 42%. A strip sized for
@@ -239,8 +241,8 @@ new deinterleaver. Nothing was run on the layout for either.
      - The strip is sized from the free areas at 42% and 48% (about 27 um),
        and rev B's measured utilization is reported against 48% with this
        bound.
-     - Rev B's routed layout and the utilization script, once the layout is
-       rebuilt on the new field. Not run yet.
+     - Rev B's routed layout on the single-port field and the utilization
+       script (the README's Rev B section gives the figure).
    * - DR-19
      - With ``clk1`` tied low, port 1's chip-select register is never clocked
        and keeps its power-up value, and while ``clk1`` is low the port's
@@ -308,7 +310,8 @@ new deinterleaver. Nothing was run on the layout for either.
        that rev B moves north. A south margin no higher than rev B's strip
        leaves rev B no row for those tie cells, and macros may not move.
      - Low
-     - None in the RTL. The south margin is to be sized as rev B's strip plus
-       a cell row and pin access, or the ties placed in the side channels.
-     - Rev B's placement and DRC and the floorplan check, once the layout is
-       rebuilt. Not run yet.
+     - None in the RTL. The south margin is rev B's strip plus two cell rows
+       and the macros' halo (36.9 um), and the lower row's outer tie cells
+       stand in those rows, above the strip.
+     - Rev B's layout on the single-port field: no tie cell lies in the strip,
+       and its sign-off checks placement, routing, DRC and LVS.

@@ -42,12 +42,17 @@ cycle in which the last slot of a marker was on ``slot_metric``, at every slot
 offset and for every marker. The ranging unit subtracts these 7 cycles from its
 time tags. ``rng_lock`` is high while the block is locked. Both are driven from
 flops next to their pins on the notch edge, with an output budget of 4.7 ns.
+Their met3 pin shapes (1.0 x 0.3 um) stand 0.5 um inside the notch edge,
+because the router treats the notch as an obstruction, so the ranging unit's
+wires reach 0.5 um into the block's outline to meet them.
 
 Decoder port
 ------------
 
-``dec_symbol[63:0]``, ``dec_valid`` and ``dec_cw_start`` leave from flops on the
-south edge (output budget 5.3 ns). There is no ready, because the decoder
+``dec_symbol[63:0]``, ``dec_valid`` and ``dec_cw_start`` leave on met2 pins at
+a 0.92 um pitch on the south edge, 1,413 to 1,474 um from the west edge, at the
+mouth of the channel that brings them down from the output registers (output
+budget 5.3 ns). There is no ready, because the decoder
 buffers whole codewords. After each new lock, ``dec_valid`` stays low for the
 first 3,840 payload symbols, then marks every payload symbol, and
 ``dec_cw_start`` marks the first symbol of each codeword of ``CODEWORD_LENGTH``
@@ -63,10 +68,15 @@ The supplies are ``vccd1`` and ``vssd1``, shared with the SRAMs. The block's
 metal stops at met4. Its vertical met4 straps are its supply pins, and the top
 level's met5 grid must cross them and drop vias onto them. The block's IR-drop
 analysis assumes horizontal met5 straps every 180 um, feeding the block only
-where they cross the met4 straps, and each SRAM at 4 mW. If the top's met5
-pitch is wider, the block's drop must be analysed again. The block takes the
-whole 3% limit of each rail. A top level that adds its own drop must share that
-limit with the block.
+where they cross the met4 straps (24 points on each rail,
+``signoff/anhinga_sdi.feeds.toml``), and each SRAM at 4 mW. The met4 pairs
+stand in the three channels beside the SRAMs' port-0 edges and twice over the
+west arm. The central strip's rails are fed only from the west and east
+pairs, so the worst drop lies in the middle of the strip: 1.38% (24.8 mV) on
+``vccd1`` and 1.33% (23.9 mV) on ``vssd1`` in the sign-off run on the layout of
+df91827. If the top's met5 pitch is wider, the block's drop must be analysed
+again. The block takes the whole 3% limit of each rail. A top level that adds
+its own drop must share that limit with the block.
 
 Outline and pins
 ----------------
@@ -143,23 +153,25 @@ extracts with. We don't use the platform's single rule set, because it would
 put the slow and fast corners on nominal wires.
 
 Each timing model is written in a session with only its own corner loaded, so
-the fast model carries the fast clock-to-output (for example 1.70 ns from
-``core_clk`` to ``dec_symbol[63]`` at ff against 4.79 ns at ss). The models
+the fast model carries the fast clock-to-output (for example 1.65 ns from
+``core_clk`` to ``dec_symbol[63]`` at ff against 4.65 ns at ss, at the smallest
+load of each table, in the views of the layout of df91827). The models
 describe the functional mode, with ``scan_mode`` and ``scan_en`` held at 0, so
 those two ports carry no arcs and must be timed in the shift mode at the top.
 The models are written from ``func.sdc`` without its ``set_driving_cell`` line,
 so the top's own drivers set the input slews.
 
 Note that the setup and hold checks of the models already contain the block's
-derates (at ss the hold check of ``slot_metric[0]`` is 3.09 ns with them and
-2.87 ns without), while the clock-to-output arcs come out the same either way.
+derates, while the clock-to-output arcs come out the same either way.
 The SRAM arcs at every corner come from the kit's typical-only view, so they
 are estimates.
 
 The LEF is closed on every layer up to met4 over the L-shaped outline. The
-notch and met5 are left open. LEF has no way to give a block an L-shaped
-outline, so ``SIZE`` is the bounding box (2,855.22 x 1,408.96 um) and the top
-must let the ranging unit overlap that box in the notch.
+notch and met5 are left open, and so is a met3 corridor from each ``rng_*``
+pin out to the notch edge, 0.3 um wider than the pin on each side. LEF has no
+way to give a block an L-shaped outline, so ``SIZE`` is the bounding box
+(2,852.46 x 1,411.68 um) and the top must let the ranging unit overlap that box
+in the notch.
 
 Both SDC files source ``/opt/signoff/sdc.tcl``, a Tcl file of the sign-off
 command, for the port budgets against the mean clock arrival. ``sdc/README.rst``

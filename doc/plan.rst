@@ -395,8 +395,13 @@ Modes, scan and clock gating
 Mode    Clocks                                          Held by case analysis
 ======  ==============================================  ================================
 func    core_clk 13.333 ns, axi_clk 26.666 ns           ``scan_mode`` = 0, ``scan_en`` = 0
-shift   both 40 ns (25 MHz)                             ``scan_mode`` = 1, ``scan_en`` = 1
+shift   both 40 ns (25 MHz)                             ``scan_mode`` = 1
 ======  ==============================================  ================================
+
+``scan_mode`` is set before a test and held through it. ``scan_en`` changes
+between shift and capture under the 25 MHz test clock, so the shift mode times
+it as an input of ``core_clk`` with the same 40% budget as the other ports,
+through its buffer tree to every scan flop and clock gate.
 
 Every flop except the synchronizers' first stages is a scan flop. There are
 eight chains, split by clock so that no lockup latch is needed: chains 0 to 6
@@ -439,58 +444,76 @@ this target. The project's script measures ours.
 
 The outline is an L whose notch at the northeast holds the ranging unit. The
 eight macros form four columns by two rows across the south arm, one bank per
-column, with the high word in the upper row, every macro mirrored about x so
-that its write port faces north and its read port south. The west arm stands
-over column 0 and holds the window, correlator and peak select. The
-deinterleaver's datapath sits in the strips beside the pins that it serves: the
-upper row's write bus in the north strip, the upper row's read capture and the
-lower row's write bus in the central strip, and the lower row's read capture,
-the 4:1 select and the ``dec_*`` output registers in the south strip. The
-registers sit under the north pins, and the lock machine and aligner at the
-notch corner.
+column, with the high word in the upper row. Port 1 carries only ties, so both
+rows turn their port-0 edge (``din0``, ``dout0``, ``wmask0`` and the low
+address bits) to one central strip: the upper row stands in R0 and the lower
+row in MX. Columns 1 and 3 are mirrored in x (MY above, R180 below), so that
+columns 0 and 1, and 2 and 3, abut on their port-1 edges across a tie gap of
+5.52 um. The port-0 side edges (``csb0``, ``web0``, ``clk0`` and
+``addr0[8:2]``, within 190 um of the strip) face a channel: column 0's the
+west channel, columns 1 and 2 the shared channel between them, and column 3's
+the east channel. The outer edges of both rows need only their tie cells, so a
+margin of two rows above and below the field serves them, and rev B's strip
+lies in the south margin.
 
-Channels are sized from the wires that cross them, at 70% of their vertical
-tracks (met2 and met4, less the met4 supply pair), with 12 um at least. Strips
-are sized at 50% of their horizontal tracks (met1 and met3) plus room for pin
-access, and snapped so that each SRAM's top edge lies 0.8 um above a multiple
-of 6.9 um, which is where the router reaches the SRAM pins cleanly.
+The west arm stands over column 0 and holds the window, correlator and peak
+select, the aligner at its foot above the west channel, the lock machine at the
+notch corner beside the ``rng_*`` pins, and the registers and reset
+synchronizers under the north pins. The write word crosses down the west
+channel into the strip, where the write register sits at the west end. Each
+bank's read capture lies beside its ``dout0`` pins, half in the upper half of
+the strip and half in the lower. The bank select and the output registers sit
+in the lower part of the strip at the shared channel, where the read words of
+both halves meet, and the ``dec_*`` outputs run down that channel to pins at
+its mouth. The deinterleaver's pointers and address logic sit at the strip's
+east end, beyond bank 3's pins, where few wires pass.
 
-=========  =====  ========  ========  =====  ========
-Channel    Wires  Width um  Strip     Wires  Height um
-=========  =====  ========  ========  =====  ========
-west       64     29.90     north     80     44.2
-col01      50     23.92     central   82     45.8
-col12      84     38.64     south     44     23.5
-col23      18     12.42     rev B     -      27.2
-east       8      12.42
-=========  =====  ========  ========  =====  ========
+The strip is sized from its busiest column: the write word of both rows (64),
+the read word of the banks beyond it (64), the two address trunks (18), the
+bank selects (8) and the capture clocks, 156 wires at 45% of its met1 and met3
+tracks, plus room for pin access at both faces. Channels are sized from the
+wires that cross them, at 65% of their vertical tracks (met2 and met4, less the
+met4 supply pair), with 12 um at least. The port-0 faces lie 0.8 um from a
+multiple of 6.9 um on the strip's side, which is where the router reaches the
+SRAM pins cleanly. *Single-port field: floorplan trials at global routing*
+records how these shares were found.
+
+=========  =====  ========  ==============  =====  ========
+Channel    Wires  Width um  Strip           Wires  Height um
+=========  =====  ========  ==============  =====  ========
+west       96     47.38     central         156    95.0
+shared     88     43.70     south margin    -      9.7
+east       12     12.42     north margin    -      8.7
+tie gaps   -      5.52      rev B           -      27.2
+=========  =====  ========  ==============  =====  ========
 
 The outline is derived from the placed cell area at RTL freeze (251,000 um2)
 plus 13,000 um2 for the clock tree and hold buffers, 264,000 um2 in all. The
-routed layout measured 257,500 um2, inside the allowance. Rev B's strip is the
+routed layout measured 251,200 um2, inside the allowance. Rev B's strip is the
 difference between the core area free of macros at 42% and at 48%, over the
-full width: (264,000 / 0.42 - 264,000 / 0.48) / 2,849.7 um = 27.6 um, which
-is 27.2 um on the row grid (ten rows).
+full width: (264,000 / 0.42 - 264,000 / 0.48) / 2,846.9 um = 27.6 um, which is
+27.2 um on the row grid (ten rows).
 
 The 42% target cannot be met by this netlist. At 42% the core free of macros
-is 628,600 um2. The south arm's channels and strips take 498,600 um2 of that
-(rev B's strip included), which leaves the west arm 131,400 um2 for about
-195,000 um2 of detection datapath, a density of 148%. Four metals route the
-correlator's scatter at about 65%, so the west arm is sized for 65% instead:
-195,000 / 0.65 + 498,600 = 798,600 um2 free of macros, a utilization of 33.1%
-by the outline's arithmetic and 32.2% on the routed layout. The utilization
-target stays open with that figure. The plan's 42% assumed 0.45 mm2 of
-standard cells, where the same channels are a far smaller share.
+is 628,600 um2. The south arm takes 495,900 um2 of that to route (rev B's strip
+included), which leaves the west arm 132,700 um2 for about 195,000 um2 of
+detection datapath, a density of 147%. The west arm is sized for 65% instead,
+as wide as a notch of at least 2,149.6 x 429.8 um (the room that the top level
+offers the ranging unit) allows: 195,000 / 0.65 + 495,900 = 795,900 um2 free
+of macros, a utilization of 33.2% by the outline's arithmetic
+and 31.6% on the routed layout. The utilization target stays open with that
+figure. The plan's 42% assumed 0.45 mm2 of standard cells, where the same
+channels are a far smaller share.
 
 =================================  ===============================
 Rev A figure                       Value
 =================================  ===============================
-Die (bounding box)                 2,855.22 x 1,408.96 um (4,022,891 um2)
-Core                               2,849.7 x 1,403.5 um
-West arm                           700.1 x 429.8 um
-Notch                              from x = 705.6 um, y = 979.2 um to the die corner
-SRAM columns (x of lower left)     32.66, 739.68, 1,461.42, 2,156.94 um
-SRAM rows (y of lower left)        53.46, 515.76 um
+Die (bounding box)                 2,852.46 x 1,411.68 um (4,026,761 um2)
+Core                               2,846.94 x 1,406.24 um
+West arm                           693.7 x 432.5 um
+Notch                              from x = 699.2 um, y = 979.2 um to the die corner
+SRAM columns (x of lower left)     50.14, 738.76, 1,465.56, 2,154.18 um
+SRAM rows (y of lower left)        39.66, 551.20 um
 =================================  ===============================
 
 RTL freeze

@@ -75,7 +75,7 @@ built. A dash is a figure that the run did not produce.
      - 0
      - die 3,945,230 um2, 198 cells moved, utilization 35.5%
    * - single-port-banks
-     - after e44fd3b
+     - 7ce74c8
      - Synthesis, function sign-off
      - -
      - -
@@ -83,6 +83,33 @@ built. A dash is a figure that the run did not produce.
      - -
      - -
      - 12,418 cells (12,256 before)
+   * - arm-density
+     - e44fd3b
+     - Global routing (trial), 12 layouts
+     - +1.85 to -0.89
+     - -
+     - -
+     - arm 100 to 9,716, die 826 to 91,610
+     - -
+     - arm at 45% to 90%, with and without a placement plan
+   * - single-port-field
+     - 4832e23
+     - Global routing, 12 trials
+     - -4.45 to +3.20
+     - -
+     - -
+     - 31,704 down to 16
+     - -
+     - strip 88 to 102 um, utilization by the outline 32.2% to 34.4%
+   * - routed-single-port
+     - df91827
+     - GDS, whole sign-off
+     - +1.27
+     - 0
+     - +0.046
+     - 42 (23 over capacity), cleared by detailed routing
+     - 0 (sign-off DRC and router checker)
+     - die 4,026,761 um2, cells 251,212 um2, utilization 31.6%
 
 Records
 -------
@@ -96,3 +123,8 @@ Records
   sign-off.
 * *Deinterleaver on port 0 of its SRAMs*: the RTL change for single-port banks,
   before the layout follows it.
+* *West-arm density, with and without a placement plan*: what the arm routes
+  at, on the first field.
+* *Single-port field: floorplan trials at global routing*: the outline model
+  on the revised field, the trials that led to the kept layout, and its
+  sign-off figures.

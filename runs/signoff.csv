@@ -1,20 +1,20 @@
 name,figure,value
 anhinga_sdi,bench_marker_latency_cycles,7
 anhinga_sdi,bench_symbols_per_cycle,1
-anhinga_sdi,cell_area_um2,245812
-anhinga_sdi,core_area_um2,3.99961e+06
-anhinga_sdi,die_area_um2,4.02289e+06
-anhinga_sdi,excepted_endpoints,1818
-anhinga_sdi,exceptions,12
-anhinga_sdi,hold_slack_ns,0.05451
+anhinga_sdi,cell_area_um2,240544
+anhinga_sdi,core_area_um2,4.00348e+06
+anhinga_sdi,die_area_um2,4.02676e+06
+anhinga_sdi,excepted_endpoints,1834
+anhinga_sdi,exceptions,11
+anhinga_sdi,hold_slack_ns,0.046081
 anhinga_sdi,marker_latency_spread_cycles,0
 anhinga_sdi,max_delays_ns,6
 anhinga_sdi,period_ns,13.333
-anhinga_sdi,power_mw,66.8151
-anhinga_sdi,setup_slack_ns,1.88013
-anhinga_sdi,synth_cells,12248
-anhinga_sdi,timed_endpoints,21115
-anhinga_sdi,wire_length_um,1.39777e+06
+anhinga_sdi,power_mw,65.3252
+anhinga_sdi,setup_slack_ns,1.27338
+anhinga_sdi,synth_cells,12410
+anhinga_sdi,timed_endpoints,25727
+anhinga_sdi,wire_length_um,1.32775e+06
 anhinga_sdi_revb,bench_marker_latency_cycles,7
 anhinga_sdi_revb,bench_symbols_per_cycle,1
 anhinga_sdi_revb,cell_area_um2,245820

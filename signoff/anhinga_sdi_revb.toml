@@ -21,15 +21,15 @@ keep = ["logic", "pins", "pin_order"]
 except = ["dec_*"]
 reason = "the south pins move north by the strip with the south edge, keeping their x, shape and order"
 
-# Rev B's own targets: the decoder gets the whole strip, and at most a third of rev A's 26,075
-# placed instances (fill aside) move.
+# Rev B's own targets: the decoder gets the whole strip (rev A's 2,852.46 x 1,411.68 um less
+# 27.2 um), and at most a third of rev A's 26,011 placed instances (fill aside) move.
 [[goal]]
 figure = "die_area_um2"
-max = 3945230
+max = 3949174
 
 [[goal]]
 figure = "cells_moved"
-max = 8691
+max = 8670
 
 [[goal]]
 figure = "nets_rerouted"
