@@ -17,17 +17,17 @@ anhinga_sdi,timed_endpoints,25727
 anhinga_sdi,wire_length_um,1.32775e+06
 anhinga_sdi_revb,bench_marker_latency_cycles,7
 anhinga_sdi_revb,bench_symbols_per_cycle,1
-anhinga_sdi_revb,cell_area_um2,245820
-anhinga_sdi_revb,core_area_um2,3.9221e+06
-anhinga_sdi_revb,die_area_um2,3.94523e+06
-anhinga_sdi_revb,excepted_endpoints,1818
-anhinga_sdi_revb,exceptions,12
-anhinga_sdi_revb,hold_slack_ns,0.013076
+anhinga_sdi_revb,cell_area_um2,240544
+anhinga_sdi_revb,core_area_um2,3.92604e+06
+anhinga_sdi_revb,die_area_um2,3.94917e+06
+anhinga_sdi_revb,excepted_endpoints,1834
+anhinga_sdi_revb,exceptions,11
+anhinga_sdi_revb,hold_slack_ns,0.0461
 anhinga_sdi_revb,marker_latency_spread_cycles,0
 anhinga_sdi_revb,max_delays_ns,6
 anhinga_sdi_revb,period_ns,13.333
-anhinga_sdi_revb,power_mw,66.8735
-anhinga_sdi_revb,setup_slack_ns,1.88068
-anhinga_sdi_revb,synth_cells,12248
-anhinga_sdi_revb,timed_endpoints,21115
-anhinga_sdi_revb,wire_length_um,1.40255e+06
+anhinga_sdi_revb,power_mw,65.3215
+anhinga_sdi_revb,setup_slack_ns,1.27312
+anhinga_sdi_revb,synth_cells,12410
+anhinga_sdi_revb,timed_endpoints,25727
+anhinga_sdi_revb,wire_length_um,1.32579e+06
