@@ -134,13 +134,13 @@ clock-check: clock-check-test
 # Hand-off views: the abstract, and the parasitics and timing model of each corner, each corner in
 # a session of its own. flow/flow.mk names the views and collects them.
 
-$(HANDOFF_DIR)/work/abstract.lef: $(FLOW_DIR)/14_finish.odb flow/15_abstract.tcl
+$(HANDOFF_DIR)/work/abstract.lef: $(HANDOFF_DB) flow/15_abstract.tcl
 	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
 	rm -f $@
 	ABSTRACT_LEF=$@ $(LAYPNR) -exit flow/15_abstract.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1 \
 	    || (tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1)
 
-$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef: $(FLOW_DIR)/14_finish.odb \
+$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef: $(HANDOFF_DB) \
         flow/15_timing_views.tcl $(VIEWS_SDC)
 	@mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/logs
 	test -n "$(RC_RULES_$*)" -a -f "$(RC_RULES_$*)"
