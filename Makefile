@@ -41,5 +41,6 @@ help:
 	@echo "make place         the flow through detailed placement"
 	@echo "make signoff       rev A to GDS, its whole sign-off and own checks, then rev B and its sign-off"
 	@echo "make revb          rev B: the decoder's strip cut off rev A's routed layout, to GDS"
-	@echo "make handoff       GDS, LEF, Liberty and SPEF by corner, netlist and SDC into build/handoff"
+	@echo "make handoff       views of both revisions (GDS, database, DEF, LEF, Liberty and SPEF by corner,"
+	@echo "                   netlist, SDC, pin table) into build/handoff/reva and build/handoff/revb"
 	@echo "make handoff-check the views against each other, after refusing a bad LEF"

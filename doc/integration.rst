@@ -25,6 +25,20 @@ keep the skew between the two pins within what its own timing of the divider
 allows, and the block's timing against it is only valid for that phase. In
 scan shift both clocks run at 40 ns.
 
+The mean arrival of each clock at the block's registers, which the top balances
+its own trees against, is the same in both revisions to within 1 ps (sign-off
+runs on the layouts of df91827 and of rev B on it):
+
+===============  ========  ========  ========
+Clock            ss        tt        ff
+===============  ========  ========  ========
+``core_clk``     3.719 ns  2.103 ns  1.405 ns
+``axi_clk``      3.763 ns  2.020 ns  1.326 ns
+===============  ========  ========  ========
+
+The SRAMs are clocked from the same tree, so these arrivals rest in part on the
+kit's typical-only SRAM view and are estimates.
+
 Resets
 ------
 
@@ -74,7 +88,9 @@ stand in the three channels beside the SRAMs' port-0 edges and twice over the
 west arm. The central strip's rails are fed only from the west and east
 pairs, so the worst drop lies in the middle of the strip: 1.38% (24.8 mV) on
 ``vccd1`` and 1.33% (23.9 mV) on ``vssd1`` in the sign-off run on the layout of
-df91827. If the top's met5 pitch is wider, the block's drop must be analysed
+df91827, and 1.38% (24.8 mV) and 1.32% (23.8 mV) in rev B, fed at its own 24
+points (``signoff/anhinga_sdi_revb.feeds.toml``). Both figures count each SRAM
+at the assumed 4 mW, so they are estimates. If the top's met5 pitch is wider, the block's drop must be analysed
 again. The block takes the whole 3% limit of each rail. A top level that adds
 its own drop must share that limit with the block.
 
@@ -93,13 +109,18 @@ AXI4-Lite, ``irq``, clocks, resets, scan        North edge of the west arm
 ``dec_symbol``, ``dec_valid``, ``dec_cw_start`` South
 ==============================================  ====================================
 
-Rev B takes a strip of 27.2 um off the south edge for the decoder. Its south
-pins keep their order and x positions and move north with the edge, and every
-other pin stays where it is in rev A. Rev B keeps rev A's coordinates, so its
-die area starts at y = 27.2 um in its own views: the top places rev B 27.2 um
-higher than rev A, or shifts it by that much, to keep its north edge where rev
-A's was. The outline's dimensions are given in the
-specification (Floorplan).
+Every pin's edge, layer and centre is listed in the pin table of each
+revision's views (``pins/anhinga_sdi_pins.csv``): 81 pins on the west edge, 135
+on the north edge of the west arm, 2 on the notch and 66 on the south edge.
+
+Rev B takes a strip of 27.2 um off the south edge for the decoder
+(2,852.46 x 1,384.48 um, 3,949,174 um2). Its south pins keep their order and x
+positions and move north with the edge, and every other pin stays where it is
+in rev A. Rev B's DEF and GDS keep rev A's coordinates, so its die starts at
+y = 27.2 um there, and placed at rev A's origin its north edge stays where rev
+A's is. Rev B's LEF has its origin at its own lower-left corner, so placed from
+the LEF, rev B goes 27.2 um higher than rev A to keep its north edge in place.
+The outline's dimensions are given in the specification (Floorplan).
 
 Timing budgets at the boundary
 ------------------------------
@@ -122,9 +143,10 @@ Ports                  Clock     Budget outside
 Views
 -----
 
-``make handoff`` writes the views of the routed rev A block into
-``build/handoff/``, one folder per kind. All of them come from the finished
-layout database of the flow.
+``make handoff`` writes the views of both routed revisions into
+``build/handoff/reva/`` and ``build/handoff/revb/``, one folder per kind. Rev
+A's come from the flow's finished layout database, rev B's from the database
+of the script that cuts rev B from it.
 
 ================  ==============================================  ==========================================
 Folder            File                                            Contents
@@ -137,6 +159,9 @@ Folder            File                                            Contents
 ``spef/``         ``anhinga_sdi_<corner>.spef``                   Extracted parasitics, one per corner
 ``netlist/``      ``anhinga_sdi.v``                               Routed netlist, without taps and fill
 ``def/``          ``anhinga_sdi.def``                             Routed layout with the pin placement
+``odb/``          ``anhinga_sdi.odb``                             Routed layout database
+``pins/``         ``anhinga_sdi_pins.csv``                        Pin placement table: name, direction,
+                                                                  edge, layer, x and y of the centre
 ``sdc/``          ``func.sdc``, ``shift.sdc``, ``README.rst``     Constraints of both modes
 ================  ==============================================  ==========================================
 
@@ -177,10 +202,11 @@ Both SDC files source ``/opt/signoff/sdc.tcl``, a Tcl file of the sign-off
 command, for the port budgets against the mean clock arrival. ``sdc/README.rst``
 describes what a top without that file must replace.
 
-``make handoff-check`` compares the views with each other:
+``make handoff-check`` compares the views of each revision with each other:
 
 * the LEF's signal pins equal the netlist's ports and the DEF's pins, with the
-  same directions, and its supply pins equal the DEF's and lie on met4 alone,
+  same directions, its supply pins equal the DEF's and lie on met4 alone, and
+  its size is the DEF's die,
 * every model has each netlist port with its direction, ``core_clk`` and
   ``axi_clk`` as its only clock pins, and the temperature and voltage of its
   corner,

@@ -7,7 +7,7 @@ set_thread_count 4
 set corner $::env(VIEW_CORNER)
 read_liberty $::env(VIEW_CELL_LIB)
 read_liberty $::env(SRAM_LIB)
-read_db $flow_dir/14_finish.odb
+read_db $::env(HANDOFF_DB)
 
 # Functional constraints with the built tree
 set clock_tree_built 1

@@ -97,6 +97,21 @@ def main():
         lines += [f"      RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;" for x0, y0, x1, y1 in layer_shapes]
     lines.append("  END\n")
     text = text[:obstruction.start()] + "\n".join(lines) + text[obstruction.end():]
+
+    # A die that does not start at the origin (rev B keeps rev A's coordinates, its south edge cut)
+    # gets an abstract whose origin is its own lower-left corner, and the bounding box as its size.
+    x_low = min(x for x, _ in polygon)
+    y_low = min(y for _, y in polygon)
+    width = max(x for x, _ in polygon) - x_low
+    height = max(y for _, y in polygon) - y_low
+    text = re.sub(r"^(\s*SIZE) [\d.]+ BY [\d.]+ ;", lambda match: f"{match.group(1)} {width:.3f} BY {height:.3f} ;",
+                  text, count=1, flags=re.M)
+    if x_low or y_low:
+        def shifted(match):
+            x0, y0, x1, y1 = (float(value) for value in match.groups())
+            return f"RECT {x0 - x_low:.3f} {y0 - y_low:.3f} {x1 - x_low:.3f} {y1 - y_low:.3f}"
+        text = re.sub(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", shifted, text)
+        print(f"origin moved to the die's lower-left corner at ({x_low:.3f}, {y_low:.3f}) um")
     Path(args.out).write_text(text)
     print(f"obstructions on {' '.join(kept)}: {len(shapes)} rectangles each, "
           f"{len(corridors)} pin corridors to the notch; dropped {' '.join(layers[len(kept):]) or 'none'}")

@@ -159,7 +159,8 @@ picture: $(FLOW_DIR)/10_detail_place.odb flow/picture.py
 congestion: $(FLOW_DIR)/reports/congestion.rpt
 
 # Rev B: the decoder's strip cut off the south edge of rev A's routed layout by the script in eco/,
-# its GDS, its sign-off and the comparison of its pins with rev A's
+# its GDS, its sign-off, the comparison of its pins with rev A's and the scan shift through its
+# routed netlist, whose chains are rev A's
 REVB_DIR ?= build/revb
 REVB_CONFIG := signoff/anhinga_sdi_revb.toml
 REVB_DEF := $(REVB_DIR)/$(DESIGN_TOP).routed.def
@@ -193,11 +194,22 @@ revb-signoff: revb
 	@status=0; \
 	$(SIGNOFF) run $(REVB_CONFIG) -j 8 --out build/signoff-runs/revb || status=1; \
 	$(MAKE) --no-print-directory compare-pins || { echo "own check failed: compare-pins"; status=1; }; \
+	$(MAKE) --no-print-directory scan-shift SHIFT_NETLIST=$(REVB_DIR)/$(DESIGN_TOP).routed.v \
+	    SCAN_CHECK_DIR=$(REVB_DIR)/scancheck || { echo "own check failed: rev B scan shift"; status=1; }; \
 	exit $$status
 
-# Hand-off views of the routed block for the top level, one folder per kind. The recipes that run
-# the place-and-route tool are in tools/tools.mk.
-HANDOFF_DIR ?= build/handoff
+# Hand-off views of the routed block for the top level, one folder per kind and one tree per
+# revision. The recipes that run the place-and-route tool are in tools/tools.mk. 'handoff' makes both
+# revisions by calling make again with the revision's sources.
+HANDOFF_ROOT := build/handoff
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/reva
+HANDOFF_DB ?= $(FLOW_DIR)/14_finish.odb
+HANDOFF_SOURCE_DEF ?= $(FLOW_DIR)/$(DESIGN_TOP).routed.def
+HANDOFF_SOURCE_GDS ?= $(FLOW_DIR)/$(DESIGN_TOP).gds
+HANDOFF_SOURCE_NETLIST ?= $(FLOW_DIR)/$(DESIGN_TOP).routed.v
+export HANDOFF_DB
+REVB_HANDOFF = HANDOFF_DIR=$(HANDOFF_ROOT)/revb HANDOFF_DB=$(REVB_DIR)/revb.odb HANDOFF_SOURCE_DEF=$(REVB_DEF) \
+    HANDOFF_SOURCE_GDS=$(REVB_DIR)/$(DESIGN_TOP).gds HANDOFF_SOURCE_NETLIST=$(REVB_DIR)/$(DESIGN_TOP).routed.v
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
@@ -216,25 +228,39 @@ VIEWS_SDC := $(HANDOFF_DIR)/work/func_views.sdc
 HANDOFF_LEF := $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef
 HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(corner).spef)
+HANDOFF_PINS := $(HANDOFF_DIR)/pins/$(DESIGN_TOP)_pins.csv
 HANDOFF_COPIES := $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_DIR)/def/$(DESIGN_TOP).def \
+                  $(HANDOFF_DIR)/odb/$(DESIGN_TOP).odb \
                   $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v $(HANDOFF_DIR)/sdc/func.sdc $(HANDOFF_DIR)/sdc/shift.sdc \
                   $(HANDOFF_DIR)/sdc/README.rst
 
-.PHONY: handoff handoff-check handoff-check-test
+.PHONY: handoff handoff-views handoff-check handoff-check-views handoff-check-test
 
-handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_COPIES)
+handoff: $(FLOW_DIR)/14_finish.odb $(REVB_DIR)/revb.odb
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-views $(REVB_HANDOFF)
+
+handoff-views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_COPIES) $(HANDOFF_PINS)
 	@cd $(HANDOFF_DIR) && ls -l $(patsubst $(HANDOFF_DIR)/%,%,$^)
 
-# Copies of the finished layout, its netlist and the constraints of both modes
-$(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds: $(FLOW_DIR)/$(DESIGN_TOP).gds
+# Copies of the finished layout, its database, netlist and the constraints of both modes
+$(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds: $(HANDOFF_SOURCE_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/def/$(DESIGN_TOP).def: $(FLOW_DIR)/14_finish.odb
+$(HANDOFF_DIR)/def/$(DESIGN_TOP).def: $(HANDOFF_DB)
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/$(DESIGN_TOP).routed.def $@
-$(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v: $(FLOW_DIR)/14_finish.odb
+	cp $(HANDOFF_SOURCE_DEF) $@
+$(HANDOFF_DIR)/odb/$(DESIGN_TOP).odb: $(HANDOFF_DB)
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/$(DESIGN_TOP).routed.v $@
+	cp $< $@
+$(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v: $(HANDOFF_DB)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SOURCE_NETLIST) $@
+
+# Pin placement table: name, direction, edge, layer and centre
+$(HANDOFF_PINS): $(HANDOFF_DIR)/def/$(DESIGN_TOP).def scripts/pin_table.py scripts/compare_pins.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py --def $< --out $@
 $(HANDOFF_DIR)/sdc/%: constraints/%
 	@mkdir -p $(@D)
 	cp $< $@
@@ -248,19 +274,23 @@ $(VIEWS_SDC): $(FUNC_SDC)
 # opened again here.
 $(HANDOFF_LEF): $(HANDOFF_DIR)/work/abstract.lef flow/abstract_outline.py
 	@mkdir -p $(@D)
-	python3 flow/abstract_outline.py --lef $< --def $(FLOW_DIR)/$(DESIGN_TOP).routed.def --top-layer met4 --out $@
+	python3 flow/abstract_outline.py --lef $< --def $(HANDOFF_SOURCE_DEF) --top-layer met4 --out $@
 
 # Views held to each other. The check must first refuse an abstract that lacks one pin.
 HANDOFF_CHECK_ARGS = --top $(DESIGN_TOP) --netlist $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v \
     --def $(HANDOFF_DIR)/def/$(DESIGN_TOP).def --clock core_clk --clock axi_clk \
     $(foreach corner,$(VIEW_CORNERS),--lib $(corner) $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib \
         --spef $(corner) $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(corner).spef)
-handoff-check-test: handoff
+handoff-check: handoff
+	$(MAKE) --no-print-directory handoff-check-views
+	$(MAKE) --no-print-directory handoff-check-views $(REVB_HANDOFF)
+
+handoff-check-test: handoff-views
 	python3 tests/make_bad_lef.py --lef $(HANDOFF_LEF) --pin rng_strobe --out $(HANDOFF_DIR)/work/missing_pin.lef
 	! python3 scripts/handoff_check.py $(HANDOFF_CHECK_ARGS) --lef $(HANDOFF_DIR)/work/missing_pin.lef \
 	    > $(HANDOFF_DIR)/work/missing_pin.log 2>&1
 	grep -q '^ERROR: netlist port rng_strobe has no pin in the LEF' $(HANDOFF_DIR)/work/missing_pin.log
 	@echo "handoff check test: abstract without rng_strobe refused"
 
-handoff-check: handoff-check-test
+handoff-check-views: handoff-check-test
 	python3 scripts/handoff_check.py $(HANDOFF_CHECK_ARGS) --lef $(HANDOFF_LEF)
