@@ -6,7 +6,7 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 SIGNOFF_RUNS ?= build/signoff-runs
 
-.PHONY: all ci model-check signoff-function signoff help
+.PHONY: all ci model-check signoff-function signoff release help
 
 all: gds
 
@@ -36,6 +36,17 @@ signoff: gds
 	$(MAKE) --no-print-directory revb-signoff || { echo "rev B failed"; status=1; }; \
 	exit $$status
 
+# A release: the whole sign-off of both revisions with the project's own checks, the hand-off views
+# held together, and the sign-off command's release bars on both configurations, under which
+# nothing may be open. Every step runs, and the target fails if any of them fails.
+release: gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff || { echo "release: signoff failed"; status=1; }; \
+	$(MAKE) --no-print-directory handoff-check || { echo "release: handoff-check failed"; status=1; }; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_RUNS)/release || status=1; \
+	$(SIGNOFF) run $(REVB_CONFIG) --release -j 8 --out $(SIGNOFF_RUNS)/release_revb || status=1; \
+	exit $$status
+
 help:
 	@echo "make ci            model checks, function sign-off, flow through global placement, equivalence, early sign-off, floorplan check"
 	@echo "make place         the flow through detailed placement"
@@ -44,3 +55,4 @@ help:
 	@echo "make handoff       views of both revisions (GDS, database, DEF, LEF, Liberty and SPEF by corner,"
 	@echo "                   netlist, SDC, pin table) into build/handoff/reva and build/handoff/revb"
 	@echo "make handoff-check the views against each other, after refusing a bad LEF"
+	@echo "make release       signoff, handoff-check and the release bars of both configurations"
