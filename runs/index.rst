@@ -110,6 +110,24 @@ built. A dash is a figure that the run did not produce.
      - 42 (23 over capacity), cleared by detailed routing
      - 0 (sign-off DRC and router checker)
      - die 4,026,761 um2, cells 251,212 um2, utilization 31.6%
+   * - clean-signoff-a6da2d1
+     - a6da2d1
+     - make signoff from a clean checkout, 1,294 s
+     - +1.27
+     - 0
+     - +0.046
+     - 42 (23 over capacity)
+     - 0
+     - rev A SIGNOFF OPEN (outline goal); rev B SIGNOFF FAIL on ir, whose committed feed points were the first field's (fixed in 93fbb68); own checks pass
+   * - release-93fbb68
+     - 93fbb68
+     - make release from a clean checkout, 2,102 s
+     - +1.27
+     - 0
+     - +0.046
+     - 42 (23 over capacity)
+     - 0
+     - both revisions SIGNOFF OPEN (outline goal); own checks, pin comparison, rev B scan shift and hand-off checks pass; release bars FAIL on the outline goal
 
 Records
 -------
@@ -128,3 +146,4 @@ Records
 * *Single-port field: floorplan trials at global routing*: the outline model
   on the revised field, the trials that led to the kept layout, and its
   sign-off figures.
+* *Release 1.0*: the release run and its verdicts.
