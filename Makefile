@@ -1,6 +1,7 @@
 # anhinga_sdi: model checks, sign-off runs and the physical flow
 
 include flow/flow.mk
+include eco/eco.mk
 include tools/tools.mk
 
 SIGNOFF ?= signoff

@@ -81,7 +81,7 @@ an AXI reset alone changes no register.
 ======  ======================  ======  ===========  =================================================
 Offset  Name                    Access  Reset        Fields
 ======  ======================  ======  ===========  =================================================
-0x000   ID                      RO      0x53444901   Block identifier and version
+0x000   ID                      RO      0x53444902   [31:8] 0x534449 (block), [7:0] VERSION
 0x004   CTRL                    RW      0x00000001   [0] ENABLE: the lock machine searches
 0x008   FRAME                   RW      0x00000800   [15:4] CODEWORD_LENGTH / 16 (bits 3:0 read 0)
 0x00C   DETECT_THRESHOLD        RW      8 x T        [8:0] score that makes a candidate
@@ -97,6 +97,7 @@ Offset  Name                    Access  Reset        Fields
 0x040   OVERFLOW_COUNT          RO, WC  0            [15:0] detections lost to a full candidate list, saturates
 0x044   ERASURE_COUNT           RO, WC  0            [15:0] cycles with ``slot_valid`` low, saturates
 0x048   PARAMS                  RO      T            [5:0] MARKER_TAPS
+0x04C   MARKER_SCORE            RO      0            [8:0] SCORE, [16] HIT, [31] VALID
 ======  ======================  ======  ===========  =================================================
 
 ``T`` is MARKER_TAPS. RW1C bits are cleared by writing 1. WC counters are cleared
@@ -123,6 +124,21 @@ by any write with a strobe set. Unused bits read 0.
   adjacent cycles and in either phase of ``axi_clk`` are all counted.
 * ERASURE_COUNT counts cycles with ``slot_valid`` low while the core is out of
   reset, locked or not.
+* ID.VERSION is 0x01 in release 1.0 and 0x02 from release 1.1, which added
+  MARKER_SCORE.
+* MARKER_SCORE holds the lock machine's most recent marker decision in lock:
+  SCORE is the score at the lock offset that the decision compared with
+  VERIFY_THRESHOLD, HIT is 1 for a hit and 0 for a miss, and VALID is 1 once a
+  decision has been recorded. Every decision that MARKER_COUNT or MISS_COUNT
+  counts is recorded, in the same core cycle as the count, so a read returns
+  the decision that those counters last counted. The hit that acquires lock is
+  the first such decision (MARKER_COUNT counts it too). Flywheel misses are
+  recorded like any other decision, and a loss of lock leaves the register as
+  it is, so after a loss it shows the miss that ended the lock.
+* MARKER_SCORE reads 0 after a core reset and after a restart (any CTRL or
+  FRAME write). A restart takes precedence over a decision counted in the same
+  core cycle, so the register reads 0 after the restart even where that last
+  decision was counted.
 
 Decoder port
 ------------
