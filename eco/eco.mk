@@ -20,3 +20,43 @@ $(ECO_DESIGN): design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.v)
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' design.json > $@.new
 	mv $@.new $@
+
+# Synthesis of the patched RTL with 1.0's script and settings: the netlist that equivalence
+# holds the ECO's layout to, and where the new registers' names come from
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+$(ECO_DIR)/synth.inputs: $(ECO_DESIGN) $(SRAM_LIB) FORCE
+	@python3 flow/stamp.py $@ tools/synth.tcl $(ECO_RTL_FILES) $(FUNC_SDC) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF)
+
+# The ECO's stages on 1.0's routed database. The SRAM's estimated view, with its rising-edge arc,
+# is read by every session of the ECO in place of 1.0's.
+ECO_SRAM_LIB := $(ECO_DIR)/views/$(SRAM).lib
+ECO_STAGES := 1_change 2_hold 3_route
+ECO_COMMON_INPUTS := flow/common.tcl $(FLOW_SDC) $(FUNC_SDC) $(OUTLINE_TCL) $(ECO_SRAM_LIB) $(CELL_LIB) $(FAST_CELL_LIB) -- \
+                     '$(PLATFORM_DIR)' '$(RESET_PORTS)'
+
+.PHONY: eco eco-route
+eco: $(ECO_DIR)/$(DESIGN_TOP).gds
+eco-route: $(ECO_DIR)/3_route.odb
+
+$(ECO_DIR)/1_change.inputs: $(FLOW_DIR)/14_finish.odb $(ECO_SRAM_LIB) FORCE
+	@mkdir -p $(ECO_DIR)
+	@python3 flow/stamp.py $@ eco/1_change.tcl $< $(FLOW_DIR)/scan_chains.txt $(ECO_COMMON_INPUTS)
+$(ECO_DIR)/2_hold.inputs: $(ECO_DIR)/1_change.odb FORCE
+	@python3 flow/stamp.py $@ eco/2_hold.tcl $< $(ECO_COMMON_INPUTS)
+$(ECO_DIR)/3_route.inputs: $(ECO_DIR)/2_hold.odb $(ECO_DIR)/base_connections.txt FORCE
+	@python3 flow/stamp.py $@ eco/3_route.tcl $(ECO_DIR)/2_hold.odb $(ECO_DIR)/base_connections.txt $(ECO_COMMON_INPUTS)
+
+# 1.0's connections and places, which the routing stage compares the changed layout with
+$(ECO_DIR)/base_connections.txt: $(FLOW_DIR)/14_finish.odb scripts/def_connections.py
+	@mkdir -p $(@D)
+	python3 scripts/def_connections.py --def $(FLOW_DIR)/$(DESIGN_TOP).routed.def --out $@
+
+$(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/3_route.odb flow/gds.py
+	python3 flow/gds.py --def $(ECO_DIR)/$(DESIGN_TOP).routed.def --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
+	    --top $(DESIGN_TOP) --out $@

@@ -121,6 +121,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list written by the scan stitch stage")
     parser.add_argument("--reset-ports", nargs="+", required=True)
     parser.add_argument("--header", required=True, help="SystemVerilog include to write")
+    parser.add_argument("--spares", help="spare cell list of an ECO: its flops stand on no chain")
     args = parser.parse_args()
 
     cells, drivers, aliases = read_netlist(args.netlist)
@@ -165,9 +166,25 @@ def main():
                           f"({len(order)} traced, {len(chain['members'])} listed)")
         print(f"{label}: {len(order)} flops traced, {chain['length']} listed")
 
+    # Spare flops, tied off and on no chain, are named by the ECO that placed them
+    spares = set()
+    if args.spares:
+        for number, line in enumerate(Path(args.spares).read_text().splitlines(), 1):
+            fields = line.split()
+            if len(fields) != 3:
+                sys.exit(f"{args.spares}:{number}: unparsed line: {line!r}")
+            if FLOP.match(fields[2]):
+                spares.add(fields[1].replace("\\", ""))
+        for name in sorted(spares):
+            if name not in flops:
+                errors.append(f"spare flop {name} is not in the netlist")
+        print(f"{len(spares)} spare flops listed")
+
     # Every scan flop on exactly one chain
     on_chains = [name for order in traced.values() for name in order]
-    scan_flops = {name for name, flop in flops.items() if flop["scan"]}
+    for name in sorted(spares & set(on_chains)):
+        errors.append(f"spare flop {name} stands on a chain")
+    scan_flops = {name for name, flop in flops.items() if flop["scan"]} - spares
     missing = scan_flops - set(on_chains)
     if missing:
         errors.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
@@ -175,7 +192,7 @@ def main():
     # Synchronizer stages: a plain flop sampling a reset port, and the scan flop behind it
     synchronizers = []
     for name, flop in flops.items():
-        if flop["scan"]:
+        if flop["scan"] or name in spares:
             continue
         source = flop["pins"].get("D")
         for _ in range(8):
