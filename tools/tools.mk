@@ -56,14 +56,26 @@ XPROP_DIR := $(SCAN_CHECK_DIR)/xprop
 # The chains are simulated in the routed netlist, with the tree, repair and hold buffers in them
 SHIFT_NETLIST ?= $(FLOW_DIR)/$(DESIGN_TOP).routed.v
 
-$(SHIFT_DIR)/scan_chains.svh: $(SHIFT_NETLIST) scripts/scan_chains.py
-	@mkdir -p $(SHIFT_DIR)
-	python3 scripts/scan_chains.py --netlist $(SHIFT_NETLIST) --chains $(FLOW_DIR)/scan_chains.txt \
-	    --reset-ports $(RESET_PORTS) --header $@
+# An ECO's layout brings its own chain list and a list of spare flops that stand on no chain.
+SCAN_CHAIN_LIST ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_SPARES ?=
+SPARE_ARGS = $(if $(SCAN_SPARES),--spares $(SCAN_SPARES))
+SPARE_REFUSED := ^ERROR: 1 scan flops on no chain, such as spare_
 
-# Refused: chain 3 cut at its 300th flop, and a shift with the reset synchronizers left in the path
+$(SHIFT_DIR)/scan_chains.svh: $(SHIFT_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_SPARES) scripts/scan_chains.py
+	@mkdir -p $(SHIFT_DIR)
+	python3 scripts/scan_chains.py --netlist $(SHIFT_NETLIST) --chains $(SCAN_CHAIN_LIST) \
+	    --reset-ports $(RESET_PORTS) $(SPARE_ARGS) --header $@
+
+# Refused: chain 3 cut at its 300th flop, a shift with the reset synchronizers left in the path,
+# and, with spares, a spare list that leaves one spare flop out
 scan-shift-test: $(SHIFT_DIR)/scan_chains.svh
-	python3 scripts/cut_scan_chain.py --netlist $(SHIFT_NETLIST) --chains $(FLOW_DIR)/scan_chains.txt \
+	$(if $(SCAN_SPARES),awk '!done && $$3 ~ /df/ { done = 1; next } 1' $(SCAN_SPARES) > $(SHIFT_DIR)/spares_short.txt)
+	$(if $(SCAN_SPARES),! python3 scripts/scan_chains.py --netlist $(SHIFT_NETLIST) --chains $(SCAN_CHAIN_LIST) \
+	    --reset-ports $(RESET_PORTS) --spares $(SHIFT_DIR)/spares_short.txt --header $(SHIFT_DIR)/short.svh \
+	    > $(SHIFT_DIR)/spares_short.log 2>&1)
+	$(if $(SCAN_SPARES),grep -q '$(SPARE_REFUSED)' $(SHIFT_DIR)/spares_short.log)
+	python3 scripts/cut_scan_chain.py --netlist $(SHIFT_NETLIST) --chains $(SCAN_CHAIN_LIST) \
 	    --chain 3 --position 300 --out $(SHIFT_DIR)/cut.v
 	printf '%s\n' $(SIM_MODELS) -nospecify +incdir+$(SHIFT_DIR) $(SHIFT_DIR)/cut.v tests/scan_shift_tb.sv > $(SHIFT_DIR)/cut.f
 	! $(POPPY_RUN) -f $(SHIFT_DIR)/cut.f --top scan_shift_tb --seed 1 > $(SHIFT_DIR)/cut.log 2>&1
@@ -157,3 +169,17 @@ $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef:
 $(REVB_DIR)/revb.odb: $(FLOW_DIR)/14_finish.odb eco/revb.tcl flow/common.tcl $(OUTLINE_TCL)
 	@mkdir -p $(REVB_DIR)/logs
 	$(LAYPNR) -exit eco/revb.tcl > $(REVB_DIR)/logs/revb.log 2>&1 || (tail -30 $(REVB_DIR)/logs/revb.log; exit 1)
+
+# ---------------------------------------------------------------------------------------------
+# Release 1.1: synthesis of the patched RTL, and the ECO's stages on 1.0's routed database
+
+$(ECO_NETLIST): $(ECO_DIR)/synth.inputs
+	@mkdir -p $(ECO_SYNTH_DIR)
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	    $(GATESYN) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	@cat $(ECO_SYNTH_DIR)/cell_count.txt
+
+$(addprefix $(ECO_DIR)/,$(addsuffix .odb,$(ECO_STAGES))): $(ECO_DIR)/%.odb: $(ECO_DIR)/%.inputs
+	@mkdir -p $(ECO_DIR)/logs
+	SRAM_LIB=$(ECO_SRAM_LIB) $(LAYPNR) -exit eco/$*.tcl > $(ECO_DIR)/logs/$*.log 2>&1 \
+	    || (tail -30 $(ECO_DIR)/logs/$*.log; exit 1)
