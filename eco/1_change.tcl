@@ -54,7 +54,9 @@ proc wire {inst pin net} {
     $iterm connect $net
 }
 
+# New nets of the patch are named apart from its cells, which the netlist reader needs.
 proc new_net {name} {
+    regsub {^eco_} $name eco_net_ name
     set net [odb::dbNet_create $::block $name]
     if {$net eq "NULL"} {
         error "cannot create net $name"
@@ -85,6 +87,28 @@ proc register_inst {register} {
     error "no register $register"
 }
 
+# A 1.0 net that the patch reads is tapped by a buffer beside its driver, so that the new loads and
+# their wire hang on the buffer and the 1.0 net gains one pin.
+proc tap {net name} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq {}} {
+        error "[$net getName] has no driving cell"
+    }
+    set buffer [cell eco_tap_$name buf_2]
+    set tapped [new_net eco_tap_$name]
+    wire $buffer A $net
+    wire $buffer X $tapped
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return $tapped
+}
+
 # Supplies
 set power [$block findNet vccd1]
 set ground [$block findNet vssd1]
@@ -105,9 +129,9 @@ remove_fillers
 # -------------------------------------------------------------------------------------------------
 # Decision score, registered with the lock machine's events
 set core_reset [pin_net [[register_inst {u_lock_fsm.event_marker_hit}] getName] RESET_B]
-set event_hit [register_q {u_lock_fsm.event_marker_hit}]
-set event_missed [register_q {u_lock_fsm.event_marker_missed}]
-set restart [register_q {u_core_regs.restart}]
+set event_hit [tap [register_q {u_lock_fsm.event_marker_hit}] event_marker_hit]
+set event_missed [tap [register_q {u_lock_fsm.event_marker_missed}] event_marker_missed]
+set restart [tap [register_q {u_core_regs.restart}] restart]
 
 set new_flops {}
 set event_score {}
@@ -166,7 +190,7 @@ set marker_valid [score_bit marker_score_valid $one]
 # read data flops' D pins. The 1.0 read mux stays and drives the old D nets.
 set index {}
 for {set bit 0} {$bit < 10} {incr bit} {
-    lappend index [register_q "u_axi_regs.read_index\\\[$bit\\\]"]
+    lappend index [tap [register_q "u_axi_regs.read_index\\\[$bit\\\]"] read_index_$bit]
 }
 proc gate {name master pins} {
     set inst [cell $name $master]
@@ -226,20 +250,22 @@ set functional_cells [llength $added]
 puts "functional cells added: $functional_cells ([llength $new_flops] flops)"
 
 # -------------------------------------------------------------------------------------------------
-# Placement of the new logic: each cell starts at the mean place of the 1.0 cells on its nets, and
-# is then legalized with every 1.0 instance locked.
+# Placement of the new logic: each cell moves to the mean place of the cells on its data nets, a
+# few times over, and is then legalized with every 1.0 instance locked.
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set new_names [lmap inst $added { $inst getName }]
-foreach pass {1 2 3} {
+foreach pass {1 2 3 4 5 6} {
     foreach inst $added {
+        if {[string match eco_tap_* [$inst getName]]} continue
         set xs {}
         set ys {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE}} continue
             if {[llength [$net getITerms]] > 40} continue
             foreach other [$net getITerms] {
                 set owner [$other getInst]
@@ -389,6 +415,16 @@ foreach flop $new_flops {
     set neighbour [nearest $flop $core_flops]
     wire $flop CLK [[$neighbour findITerm CLK] getNet]
     wire $flop SCE [[$neighbour findITerm SCE] getNet]
+}
+
+# Spare flops are clocked like their neighbours, so that a later change needs no clock wire and
+# every register stays timed; their data and scan inputs stay tied.
+foreach inst $spares {
+    if {![string match *flop* [$inst getName]]} continue
+    set neighbour [nearest $inst $core_flops]
+    $inst setDoNotTouch 0
+    wire $inst CLK [[$neighbour findITerm CLK] getNet]
+    $inst setDoNotTouch 1
 }
 
 # Chain list of 1.0, and the cheapest link to open

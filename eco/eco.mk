@@ -60,3 +60,49 @@ $(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/3_route.odb flow/gds.py
 	python3 flow/gds.py --def $(ECO_DIR)/$(DESIGN_TOP).routed.def --tech $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
 	    --top $(DESIGN_TOP) --out $@
+
+# Rev B of release 1.1: 1.0's strip script run on the ECO's routed layout, in a folder of its own
+REVB11_DIR := build/revb_1_1
+REVB11_DEF := $(REVB11_DIR)/$(DESIGN_TOP).routed.def
+
+.PHONY: revb-1-1
+revb-1-1: $(REVB11_DIR)/$(DESIGN_TOP).gds
+$(REVB11_DIR)/$(DESIGN_TOP).gds: $(REVB11_DIR)/revb.odb flow/gds.py
+	python3 flow/gds.py --def $(REVB11_DEF) --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
+	    --top $(DESIGN_TOP) --out $@
+
+# Sign-off of release 1.1: both revisions, each with the project's own checks on its layout
+ECO_CONFIG := signoff/anhinga_sdi_1_1.toml
+REVB11_CONFIG := signoff/anhinga_sdi_revb_1_1.toml
+ECO_SCAN = SCAN_CHAIN_LIST=$(ECO_DIR)/scan_chains.txt SCAN_SPARES=$(ECO_DIR)/spare_cells.txt
+
+.PHONY: signoff-1-1 revb-1-1-signoff compare-pins-1-1 eco-own-checks
+
+eco-own-checks: $(ECO_DIR)/$(DESIGN_TOP).gds
+	@status=0; \
+	$(MAKE) --no-print-directory scan-shift $(ECO_SCAN) SHIFT_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).routed.v \
+	    SCAN_CHECK_DIR=$(ECO_DIR)/scancheck || { echo "own check failed: 1.1 scan shift"; status=1; }; \
+	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(ECO_DIR)/3_route.odb CLOCK_DIR=$(ECO_DIR)/clockcheck \
+	    SRAM_LIB=$(ECO_SRAM_LIB) || { echo "own check failed: 1.1 clock check"; status=1; }; \
+	$(MAKE) --no-print-directory xprop RTL_FILES="$(ECO_RTL_FILES)" SCAN_CHECK_DIR=$(ECO_DIR)/scancheck \
+	    || { echo "own check failed: 1.1 four-state run"; status=1; }; \
+	exit $$status
+
+signoff-1-1: $(ECO_DIR)/$(DESIGN_TOP).gds
+	@status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j 8 --out $(SIGNOFF_RUNS)/eco || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+compare-pins-1-1: $(REVB11_DIR)/revb.odb
+	python3 scripts/compare_pins.py --before $(ECO_DIR)/$(DESIGN_TOP).routed.def --after $(REVB11_DEF) \
+	    --strip-um $(REVB_STRIP)
+
+revb-1-1-signoff: revb-1-1
+	@status=0; \
+	$(SIGNOFF) run $(REVB11_CONFIG) -j 8 --out $(SIGNOFF_RUNS)/revb_1_1 || status=1; \
+	$(MAKE) --no-print-directory compare-pins-1-1 || { echo "own check failed: 1.1 rev B pin comparison"; status=1; }; \
+	$(MAKE) --no-print-directory scan-shift $(ECO_SCAN) SHIFT_NETLIST=$(REVB11_DIR)/$(DESIGN_TOP).routed.v \
+	    SCAN_CHECK_DIR=$(REVB11_DIR)/scancheck || { echo "own check failed: 1.1 rev B scan shift"; status=1; }; \
+	exit $$status
