@@ -183,3 +183,8 @@ $(addprefix $(ECO_DIR)/,$(addsuffix .odb,$(ECO_STAGES))): $(ECO_DIR)/%.odb: $(EC
 	@mkdir -p $(ECO_DIR)/logs
 	SRAM_LIB=$(ECO_SRAM_LIB) $(LAYPNR) -exit eco/$*.tcl > $(ECO_DIR)/logs/$*.log 2>&1 \
 	    || (tail -30 $(ECO_DIR)/logs/$*.log; exit 1)
+
+$(REVB11_DIR)/revb.odb: $(ECO_DIR)/3_route.odb eco/revb.tcl flow/common.tcl $(OUTLINE_TCL)
+	@mkdir -p $(REVB11_DIR)/logs
+	FLOW_DIR=$(ECO_DIR) REVB_DIR=$(REVB11_DIR) SRAM_LIB=$(ECO_SRAM_LIB) \
+	    $(LAYPNR) -exit eco/revb.tcl > $(REVB11_DIR)/logs/revb.log 2>&1 || (tail -30 $(REVB11_DIR)/logs/revb.log; exit 1)
