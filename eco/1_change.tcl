@@ -89,7 +89,7 @@ proc register_inst {register} {
 
 # A 1.0 net that the patch reads is tapped by a buffer beside its driver, so that the new loads and
 # their wire hang on the buffer and the 1.0 net gains one pin.
-proc tap {net name} {
+proc tap {net name {master buf_2}} {
     set driver {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -99,7 +99,7 @@ proc tap {net name} {
     if {$driver eq {}} {
         error "[$net getName] has no driving cell"
     }
-    set buffer [cell eco_tap_$name buf_2]
+    set buffer [cell eco_tap_$name $master]
     set tapped [new_net eco_tap_$name]
     wire $buffer A $net
     wire $buffer X $tapped
@@ -128,7 +128,7 @@ remove_fillers
 
 # -------------------------------------------------------------------------------------------------
 # Decision score, registered with the lock machine's events
-set core_reset [pin_net [[register_inst {u_lock_fsm.event_marker_hit}] getName] RESET_B]
+set core_reset [tap [pin_net [[register_inst {u_lock_fsm.event_marker_hit}] getName] RESET_B] lock_reset buf_8]
 set event_hit [tap [register_q {u_lock_fsm.event_marker_hit}] event_marker_hit]
 set event_missed [tap [register_q {u_lock_fsm.event_marker_missed}] event_marker_missed]
 set restart [tap [register_q {u_core_regs.restart}] restart]
@@ -136,7 +136,7 @@ set restart [tap [register_q {u_core_regs.restart}] restart]
 set new_flops {}
 set event_score {}
 for {set bit 0} {$bit < 9} {incr bit} {
-    set flop [cell "u_lock_fsm.event_score\\\[$bit\\\]\$_DFF_PP0_" sdfrtp_1]
+    set flop [cell "u_lock_fsm.event_score\\\[$bit\\\]\$_DFF_PP0_" sdfrtp_2]
     set q [new_net "u_lock_fsm.event_score\\\[$bit\\\]"]
     wire $flop D [register_q "u_peak_select.probe_score\\\[$bit\\\]"]
     wire $flop RESET_B $core_reset
@@ -147,14 +147,14 @@ for {set bit 0} {$bit < 9} {incr bit} {
 
 # MARKER_SCORE: a restart clears it, else a counted decision loads it
 set decision [new_net eco_marker_decision]
-set gate [cell eco_marker_decision_or or2_1]
+set gate [cell eco_marker_decision_or or2_4]
 wire $gate A $event_hit
 wire $gate B $event_missed
 wire $gate X $decision
 
-set regs_reset [pin_net [[register_inst {u_core_regs.marker_count\[0\]}] getName] RESET_B]
+set regs_reset [tap [pin_net [[register_inst {u_core_regs.marker_count\[0\]}] getName] RESET_B] regs_reset buf_8]
 proc score_bit {register load_net} {
-    set flop [cell "u_core_regs.$register\$_DFFE_PP0P_" sdfrtp_1]
+    set flop [cell "u_core_regs.$register\$_DFFE_PP0P_" sdfrtp_2]
     set q [new_net "u_core_regs.$register"]
     set held [new_net "eco_${register}_held"]
     set next [new_net "eco_${register}_next"]
@@ -164,7 +164,7 @@ proc score_bit {register load_net} {
     wire $mux A1 $load_net
     wire $mux S $::decision
     wire $mux X $held
-    set clear [cell eco_${label}_clear and2b_1]
+    set clear [cell eco_${label}_clear and2b_2]
     wire $clear A_N $::restart
     wire $clear B $held
     wire $clear X $next
@@ -199,21 +199,34 @@ proc gate {name master pins} {
     }
     return $inst
 }
-set high_zero [new_net eco_index_high_zero]
-set middle_zero [new_net eco_index_middle_zero]
+# Or gates, whose output stage drives the select nets' wire, rather than four-high nor stacks
+set high_any [new_net eco_index_high_any]
+set middle_any [new_net eco_index_middle_any]
+set upper_any [new_net eco_index_upper_any]
 set low_ones [new_net eco_index_low_ones]
-set low_zero [new_net eco_index_low_zero]
+set low_any [new_net eco_index_low_any]
 set select_score [new_net eco_select_marker_score]
 set select_id [new_net eco_select_id]
-gate eco_index_high nor4_1 [list A [lindex $index 5] B [lindex $index 6] C [lindex $index 7] D [lindex $index 8] Y $high_zero]
-gate eco_index_middle nor3_1 [list A [lindex $index 9] B [lindex $index 2] C [lindex $index 3] Y $middle_zero]
-gate eco_index_low nor3_1 [list A [lindex $index 0] B [lindex $index 1] C [lindex $index 4] Y $low_zero]
-gate eco_index_ones and3_1 [list A [lindex $index 0] B [lindex $index 1] C [lindex $index 4] X $low_ones]
-gate eco_select_score and3_1 [list A $high_zero B $middle_zero C $low_ones X $select_score]
-gate eco_select_id and3_1 [list A $high_zero B $middle_zero C $low_zero X $select_id]
+gate eco_index_high or4_2 [list A [lindex $index 5] B [lindex $index 6] C [lindex $index 7] D [lindex $index 8] X $high_any]
+gate eco_index_middle or3_2 [list A [lindex $index 9] B [lindex $index 2] C [lindex $index 3] X $middle_any]
+gate eco_index_upper or2_2 [list A $high_any B $middle_any X $upper_any]
+gate eco_index_ones and3_2 [list A [lindex $index 0] B [lindex $index 1] C [lindex $index 4] X $low_ones]
+gate eco_index_low or3_2 [list A [lindex $index 0] B [lindex $index 1] C [lindex $index 4] X $low_any]
+gate eco_select_score and2b_4 [list A_N $upper_any B $low_ones X $select_score]
+gate eco_select_id nor2_4 [list A $upper_any B $low_any Y $select_id]
 
 proc rdata_flop {bit} {
     return [register_inst "u_axi_regs.s_axi_rdata\\\[$bit\\\]"]
+}
+
+# Each patch gate stands beside its read data flop, where the 1.0 read mux drove the D pin, so the
+# 1.0 gate's load stays short.
+set beside_flops {}
+proc beside {inst flop} {
+    set box [$flop getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    lappend ::beside_flops $inst
 }
 
 # Bits 2 to 8, 16 and 31 OR in the score, hit and valid bits
@@ -226,7 +239,7 @@ foreach {bit field} $fields {
     set flop [rdata_flop $bit]
     set old [[$flop findITerm D] getNet]
     set patched [new_net eco_rdata_${bit}_d]
-    gate eco_rdata_$bit a21o_1 [list A1 $select_score A2 $field B1 $old X $patched]
+    beside [gate eco_rdata_$bit a21o_2 [list A1 $select_score A2 $field B1 $old X $patched]] $flop
     wire $flop D $patched
 }
 
@@ -234,7 +247,7 @@ foreach {bit field} $fields {
 set flop [rdata_flop 1]
 set old [[$flop findITerm D] getNet]
 set patched [new_net eco_rdata_1_d]
-gate eco_rdata_1 a211o_1 [list A1 $select_score A2 [lindex $marker_score 1] B1 $old C1 $select_id X $patched]
+beside [gate eco_rdata_1 a211o_2 [list A1 $select_score A2 [lindex $marker_score 1] B1 $old C1 $select_id X $patched]] $flop
 wire $flop D $patched
 
 # Bit 0: version bit cleared, and score bit 0
@@ -242,8 +255,8 @@ set flop [rdata_flop 0]
 set old [[$flop findITerm D] getNet]
 set kept [new_net eco_rdata_0_kept]
 set patched [new_net eco_rdata_0_d]
-gate eco_rdata_0_version and2b_1 [list A_N $select_id B $old X $kept]
-gate eco_rdata_0 a21o_1 [list A1 $select_score A2 [lindex $marker_score 0] B1 $kept X $patched]
+beside [gate eco_rdata_0_version and2b_2 [list A_N $select_id B $old X $kept]] $flop
+beside [gate eco_rdata_0 a21o_2 [list A1 $select_score A2 [lindex $marker_score 0] B1 $kept X $patched]] $flop
 wire $flop D $patched
 
 set functional_cells [llength $added]
@@ -259,7 +272,7 @@ proc centre {inst} {
 set new_names [lmap inst $added { $inst getName }]
 foreach pass {1 2 3 4 5 6} {
     foreach inst $added {
-        if {[string match eco_tap_* [$inst getName]]} continue
+        if {[string match eco_tap_* [$inst getName]] || $inst in $beside_flops} continue
         set xs {}
         set ys {}
         foreach iterm [$inst getITerms] {
@@ -377,7 +390,29 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+
+# The taps and the read data patch are legalized first, so that the free sites next to the 1.0
+# cells that they load go to them.
+set first {}
+foreach inst $added {
+    if {[string match eco_tap_* [$inst getName]] || $inst in $beside_flops} {
+        lappend first $inst
+    } else {
+        $inst setPlacementStatus NONE
+    }
+}
 detailed_placement
+foreach inst $added {
+    if {$inst in $first} {
+        $inst setPlacementStatus LOCKED
+    } else {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+foreach inst $first {
+    $inst setPlacementStatus PLACED
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $statuses $name] && [dict get $statuses $name] eq "PLACED"} {
