@@ -133,20 +133,30 @@ signoff-early: $(FLOW_DIR)/8_scan_stitch.odb
 signoff-grid:
 	signoff run $(SIGNOFF_CONFIG) -D stage=floorplan --only grid,macros --out build/signoff-runs/grid
 
-# GDS of the finished block, merged with the kit's cells and the SRAM's layout
+# Sign-off's supply feed points, where the top level's met5 straps would cross a routed layout's met4
+# straps. Each routed layout writes its own into its build folder, and sign-off's rebuilt check holds
+# the committed copy, which the configuration includes, to them. supply-feeds renews the committed
+# copy after the straps move. $(call feed_points,FEEDS,DATABASE,DEF) makes the rule of one layout.
+define feed_points
+$(1): $(2) scripts/supply_feeds.py
+	python3 scripts/supply_feeds.py --def $(3) --out $$@
+endef
+
+FEEDS := $(FLOW_DIR)/$(DESIGN_TOP).feeds.toml
+$(eval $(call feed_points,$(FEEDS),$(FLOW_DIR)/14_finish.odb,$(FLOW_DIR)/$(DESIGN_TOP).routed.def))
+
+supply-feeds: $(FEEDS)
+	cp $< signoff/$(DESIGN_TOP).feeds.toml
+
+# GDS of the finished block, merged with the kit's cells and the SRAM's layout, and its feed points
 KLAYOUT_TECH ?= $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS ?= $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(KIT_SRAM)/gds/$(SRAM).gds
-gds: $(FLOW_DIR)/$(DESIGN_TOP).gds
+gds: $(FLOW_DIR)/$(DESIGN_TOP).gds $(FEEDS)
 $(FLOW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/14_finish.odb flow/gds.py
 	python3 flow/gds.py --def $(FLOW_DIR)/$(DESIGN_TOP).routed.def --tech $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
 	    --top $(DESIGN_TOP) --out $@
-
-# Sign-off's supply feed points, where the top level's met5 straps would cross the routed met4 straps;
-# written again whenever the straps move
-supply-feeds: $(FLOW_DIR)/14_finish.odb scripts/supply_feeds.py
-	python3 scripts/supply_feeds.py --def $(FLOW_DIR)/$(DESIGN_TOP).routed.def --out signoff/$(DESIGN_TOP).feeds.toml
 
 # Picture of the block: the routed layout once it exists, else the placed one, with the regions
 PICTURE_DEF = $(firstword $(wildcard $(FLOW_DIR)/$(DESIGN_TOP).routed.def) $(FLOW_DIR)/$(DESIGN_TOP).placed.def)
@@ -169,14 +179,17 @@ export REVB_DIR
 
 .PHONY: revb revb-signoff revb-supply-feeds compare-pins compare-pins-test
 
-revb: $(REVB_DIR)/$(DESIGN_TOP).gds
+REVB_FEEDS := $(REVB_DIR)/$(DESIGN_TOP)_revb.feeds.toml
+$(eval $(call feed_points,$(REVB_FEEDS),$(REVB_DIR)/revb.odb,$(REVB_DEF)))
+
+revb: $(REVB_DIR)/$(DESIGN_TOP).gds $(REVB_FEEDS)
 $(REVB_DIR)/$(DESIGN_TOP).gds: $(REVB_DIR)/revb.odb flow/gds.py
 	python3 flow/gds.py --def $(REVB_DEF) --tech $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
 	    --top $(DESIGN_TOP) --out $@
 
-revb-supply-feeds: $(REVB_DIR)/revb.odb scripts/supply_feeds.py
-	python3 scripts/supply_feeds.py --def $(REVB_DEF) --out signoff/$(DESIGN_TOP)_revb.feeds.toml
+revb-supply-feeds: $(REVB_FEEDS)
+	cp $< signoff/$(DESIGN_TOP)_revb.feeds.toml
 
 # The comparison must refuse rev B's pins with one north pin moved by a track.
 compare-pins-test: $(REVB_DIR)/revb.odb

@@ -43,6 +43,11 @@ gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1
 lib = { slow = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib", typical = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib", fast = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
 model = ["tb/sram_model.v"]
 
+# The committed feed points against those that make revb writes from the layout that is signed off
+[[rebuilt]]
+committed = "signoff/anhinga_sdi_revb.feeds.toml"
+built = "build/revb/anhinga_sdi_revb.feeds.toml"
+
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
 reason = "the SRAM's Liberty limits these pins to 0.04 ns, below what any cell of the kit drives; the SDC's 0.75 ns bound holds them instead"
