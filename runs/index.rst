@@ -128,6 +128,15 @@ built. A dash is a figure that the run did not produce.
      - 42 (23 over capacity)
      - 0
      - both revisions SIGNOFF OPEN (outline goal); own checks, pin comparison, rev B scan shift and hand-off checks pass; release bars FAIL on the outline goal
+   * - feed-points
+     - 4df7d45
+     - sign-off's rebuilt check on release 1.0's layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - committed feed points equal the built ones on both revisions; a point moved by 10 um fails
 
 Records
 -------
@@ -147,3 +156,5 @@ Records
   on the revised field, the trials that led to the kept layout, and its
   sign-off figures.
 * *Release 1.0*: the release run and its verdicts.
+* *Supply feed points held to the routed layouts*: the built feed points
+  and sign-off's rebuilt check of the committed ones.
