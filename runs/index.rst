@@ -137,6 +137,15 @@ built. A dash is a figure that the run did not produce.
      - -
      - -
      - committed feed points equal the built ones on both revisions; a point moved by 10 um fails
+   * - timing-paths
+     - 86c0a7f
+     - sign-off's timing checks on release 1.0's layout
+     - +1.91 func, +1.27 shift
+     - 0
+     - +0.046
+     - -
+     - -
+     - worst paths by mode and corner in ``paths_anhinga_sdi.txt``; setup and hold reports identical to an earlier whole run on the same routed DEF
 
 Records
 -------
@@ -158,3 +167,5 @@ Records
 * *Release 1.0*: the release run and its verdicts.
 * *Supply feed points held to the routed layouts*: the built feed points
   and sign-off's rebuilt check of the committed ones.
+* ``paths_anhinga_sdi.txt``: the worst setup and hold path of each mode and
+  corner in the timing-paths run, written by ``scripts/path_excerpt.py``.
