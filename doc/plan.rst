@@ -505,6 +505,18 @@ and 31.6% on the routed layout. The utilization target stays open with that
 figure. The plan's 42% assumed 0.45 mm2 of standard cells, where the same
 channels are a far smaller share.
 
+The 65% is the outline model's input, not a bound that routing has shown. In
+the arm study no density from 45% to 90% routed the arm without global-route
+overflow (*West-arm density, with and without a placement plan*, section
+Results), so the arm has no routable density in that sense. Its budget is what
+detailed routing has finished with no violation: the arm at 65.1% in the
+layout of df91827, which is release 1.0's (*Single-port field: floorplan
+trials at global routing*, section Result). ``scripts/west_arm.py`` fails a
+placed arm denser than that. A denser arm is not known to fail. The first
+field's arm went through detailed routing at 65.7%, with only two router
+markers on the ``rng_*`` pin shapes, which sign-off's own check did not count
+(*Rev A to GDS and the whole sign-off run*, section Routing).
+
 =================================  ===============================
 Rev A figure                       Value
 =================================  ===============================

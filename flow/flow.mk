@@ -53,7 +53,7 @@ STAGES := 1_floorplan 2_macros 3_taps 4_pins 5_grid 6_scan_swap 7_global_place 8
 COMMON_INPUTS := flow/common.tcl $(FLOW_SDC) $(FUNC_SDC) $(OUTLINE_TCL) $(SRAM_LIB) $(CELL_LIB) -- \
                  '$(PLATFORM_DIR)' '$(MACRO_BANK_PATTERN)' '$(MACRO_HIGH_PATTERN)' '$(RESET_PORTS)' '$(PLACE_DENSITY)'
 
-.PHONY: views synth floorplan place-global place clock-tree route-global route finish gds supply-feeds congestion equivalence signoff-early signoff-grid floorplan-check floorplan-check-test flow-checks picture FORCE
+.PHONY: views synth floorplan place-global place clock-tree route-global route finish gds supply-feeds congestion equivalence signoff-early signoff-grid floorplan-check floorplan-check-test flow-checks west-arm-test picture FORCE
 FORCE:
 
 # Stage targets
@@ -121,10 +121,20 @@ floorplan-check: $(FLOW_DIR)/10_detail_place.odb floorplan-check-test
 floorplan-check-test: $(OUTLINE_TCL) $(SRAM_LEF)
 	python3 tests/floorplan_check_test.py $(FLOORPLAN_CHECK_ARGS)
 
-flow-checks: $(FLOW_DIR)/10_detail_place.odb $(FLOW_DIR)/reports/congestion.rpt
+WEST_ARM_ARGS = --outline $(OUTLINE_TCL) --lef $(CELL_LEF) --lef $(SRAM_LEF)
+flow-checks: $(FLOW_DIR)/10_detail_place.odb $(FLOW_DIR)/reports/congestion.rpt west-arm-test
 	python3 scripts/utilization.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def --lef $(CELL_LEF) --lef $(SRAM_LEF)
-	python3 scripts/west_arm.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def --outline $(OUTLINE_TCL) \
-	    --lef $(CELL_LEF) --lef $(SRAM_LEF) --congestion $(FLOW_DIR)/reports/congestion.rpt
+	python3 scripts/west_arm.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def $(WEST_ARM_ARGS) \
+	    --congestion $(FLOW_DIR)/reports/congestion.rpt
+
+# The arm check must refuse the placed layout with 6,000 um2 of the field's cells moved into the arm.
+west-arm-test: $(FLOW_DIR)/10_detail_place.odb
+	python3 tests/make_dense_arm.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def $(WEST_ARM_ARGS) --area-um2 6000 \
+	    --out $(FLOW_DIR)/dense_arm.def
+	! python3 scripts/west_arm.py --def $(FLOW_DIR)/dense_arm.def $(WEST_ARM_ARGS) --pending /dev/null \
+	    > $(FLOW_DIR)/dense_arm.log 2>&1
+	grep -q '^FAIL     west-arm-density' $(FLOW_DIR)/dense_arm.log
+	@echo "west arm test: a denser arm refused"
 
 # Sign-off's early check on the DEF of the flow through global placement, and its grid and macro checks
 signoff-early: $(FLOW_DIR)/8_scan_stitch.odb

@@ -15,6 +15,13 @@ SRAM_HEIGHT = 416.54
 VERTICAL_TRACKS_PER_UM = 1 / 0.46 + 1 / 0.92
 HORIZONTAL_TRACKS_PER_UM = (1 / 0.34) * (1 - 0.48 / 2.72) + 1 / 0.68
 
+# No arm density has routed without global-route overflow (*West-arm density, with and without a
+# placement plan*, section Results). The bound is therefore the density at which this floorplan's
+# arm went through detailed routing with no violation, 65.1% in the layout of df91827, which is
+# release 1.0's (*Single-port field: floorplan trials at global routing*, section Result). It is
+# compared at the 0.1 point to which that run gave it.
+ROUTED_ARM_DENSITY = 65.1
+
 
 def net_boxes(layout, places):
     """Bounding box of each signal net's pins, cells by their origin and ports by their shape."""
@@ -62,10 +69,9 @@ def main():
     arm_area = (right - left) * (top - bottom)
     density = 100 * cell_area / arm_area
     print(f"west arm {right - left:.1f} x {top - bottom:.1f} um, cells {cell_area:.0f} um2, density {density:.1f} %")
-    # The outline sizes the arm for the density that routes, so a denser arm is a fault.
-    limit = 100 * outline["arm_density"]
-    if density > limit:
-        faults["west-arm-density"].append(f"west arm density {density:.1f} %, above {limit:.0f} %")
+    if round(density, 1) > ROUTED_ARM_DENSITY:
+        faults["west-arm-density"].append(f"west arm density {density:.1f} %, above the {ROUTED_ARM_DENSITY} % "
+                                          "that has routed")
 
     # Vertical channels: nets that cross the middle of each SRAM row must pass between the macros.
     boxes = net_boxes(layout, places)
