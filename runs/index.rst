@@ -128,6 +128,24 @@ built. A dash is a figure that the run did not produce.
      - 42 (23 over capacity)
      - 0
      - both revisions SIGNOFF OPEN (outline goal); own checks, pin comparison, rev B scan shift and hand-off checks pass; release bars FAIL on the outline goal
+   * - feed-points
+     - 4df7d45
+     - sign-off's rebuilt check on release 1.0's layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - committed feed points equal the built ones on both revisions; a point moved by 10 um fails
+   * - timing-paths
+     - 86c0a7f
+     - sign-off's timing checks on release 1.0's layout
+     - +1.91 func, +1.27 shift
+     - 0
+     - +0.046
+     - -
+     - -
+     - worst paths by mode and corner in ``paths_anhinga_sdi.txt``; setup and hold reports identical to an earlier whole run on the same routed DEF
 
 Records
 -------
@@ -147,3 +165,7 @@ Records
   on the revised field, the trials that led to the kept layout, and its
   sign-off figures.
 * *Release 1.0*: the release run and its verdicts.
+* *Supply feed points held to the routed layouts*: the built feed points
+  and sign-off's rebuilt check of the committed ones.
+* ``paths_anhinga_sdi.txt``: the worst setup and hold path of each mode and
+  corner in the timing-paths run, written by ``scripts/path_excerpt.py``.
