@@ -157,3 +157,48 @@ $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef:
 $(REVB_DIR)/revb.odb: $(FLOW_DIR)/14_finish.odb eco/revb.tcl flow/common.tcl $(OUTLINE_TCL)
 	@mkdir -p $(REVB_DIR)/logs
 	$(LAYPNR) -exit eco/revb.tcl > $(REVB_DIR)/logs/revb.log 2>&1 || (tail -30 $(REVB_DIR)/logs/revb.log; exit 1)
+
+# ---------------------------------------------------------------------------------------------
+# Read-capture hold against the SRAM's rising edge, one corner and mode a session; eco/eco.mk names
+# the reports. Each report is made again on every call, so that a failed one never stands as done.
+
+capture_hold = CAPTURE_CORNER=$(1) CAPTURE_MODE=$(2) FLOW_SDC=constraints/$(2).sdc \
+    CAPTURE_CELL_LIB=$(VIEW_LIB_DIR)/sky130_fd_sc_hd__$(1).lib CAPTURE_RC_RULES=$(RC_RULES_$(1)) \
+    CAPTURE_SPEF=$(CAPTURE_SPEF_$(1)) CAPTURE_DB=$(CAPTURE_DB) $(LAYPNR) -exit eco/capture_hold.tcl
+capture_stem = $(basename $(notdir $(1)))
+capture_report = rm -f $(1); test -f "$(RC_RULES_$(basename $(call capture_stem,$(1))))" && \
+    CAPTURE_SRAM_LIB=$(ECO_SRAM_LIB) CAPTURE_REPORT=$(1) \
+    $(call capture_hold,$(basename $(call capture_stem,$(1))),$(subst .,,$(suffix $(call capture_stem,$(1))))) \
+    > $(basename $(1)).log 2>&1
+
+$(CAPTURE_DIR)/%.rpt: $(CAPTURE_DB) $(ECO_SRAM_LIB) eco/capture_hold.tcl eco/parasitics.tcl FORCE
+	@mkdir -p $(@D)
+	$(call capture_report,$@) || (tail -3 $(basename $@).log; exit 1)
+
+# Refused: 1.0's view, which has no rising-edge arc
+capture-hold-test: $(CAPTURE_DB)
+	@mkdir -p $(CAPTURE_DIR)/test
+	! CAPTURE_SRAM_LIB=$(SRAM_LIB) CAPTURE_REPORT=$(CAPTURE_DIR)/test/no_arc.rpt \
+	    $(call capture_hold,ss_100C_1v60,func) > $(CAPTURE_DIR)/test/no_arc.log 2>&1
+	grep -q 'has no rising-edge arc from clk0 to dout0' $(CAPTURE_DIR)/test/no_arc.log
+	@echo "capture hold test: the view without a rising-edge arc refused"
+
+# Every corner and mode runs; the target fails if any report fails or is missing.
+capture-hold: capture-hold-test $(CAPTURE_DB) $(ECO_SRAM_LIB)
+	@status=0; \
+	$(foreach report,$(CAPTURE_REPORTS),echo $(report); $(call capture_report,$(report)) || status=1;) \
+	for report in $(CAPTURE_REPORTS); do \
+	    printf '%-50s %s\n' $$report "$$(grep -h '^hold worst' $$report 2>/dev/null || echo 'no report')"; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------------------------
+# Release 1.1, ECO stage 2: delay cells in front of the read capture flops, on the functional
+# change's layout (ECO_HOLD_INPUT), with both corners' extraction rules
+
+$(ECO_DIR)/2_hold.odb: $(ECO_HOLD_INPUT) $(ECO_SRAM_LIB) eco/2_hold.tcl eco/parasitics.tcl flow/common.tcl \
+        $(FLOW_SDC) $(FUNC_SDC)
+	@mkdir -p $(ECO_DIR)/logs
+	RC_RULES_SLOW=$(RC_RULES_ss_100C_1v60) RC_RULES_FAST=$(RC_RULES_ff_n40C_1v95) \
+	    $(LAYPNR) -exit eco/2_hold.tcl > $(ECO_DIR)/logs/2_hold.log 2>&1 || (tail -30 $(ECO_DIR)/logs/2_hold.log; exit 1)
+	@grep -E '^(before|after|design hold|cells added)' $(ECO_DIR)/logs/2_hold.log
