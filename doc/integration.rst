@@ -190,6 +190,11 @@ Note that the setup and hold checks of the models already contain the block's
 derates, while the clock-to-output arcs come out the same either way.
 The SRAM arcs at every corner come from the kit's typical-only view, so they
 are estimates.
+From release 1.1 on, the views also rest on an estimated arc that the kit's
+view lacks: the SRAM's read word is taken to change at the rising edge of its
+clock, with zero delay, so that the read capture's hold is timed against that
+edge. The hold figures of 1.1 and its delay cells at the read capture depend on
+this estimate (*Read capture against the SRAM's rising edge*).
 
 The LEF is closed on every layer up to met4 over the L-shaped outline. The
 notch and met5 are left open, and so is a met3 corridor from each ``rng_*``

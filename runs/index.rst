@@ -128,6 +128,15 @@ built. A dash is a figure that the run did not produce.
      - 42 (23 over capacity)
      - 0
      - both revisions SIGNOFF OPEN (outline goal); own checks, pin comparison, rev B scan shift and hand-off checks pass; release bars FAIL on the outline goal
+   * - capture-hold-dr20
+     - ca88235
+     - Read-capture hold on 1.0's routed layout with the estimated SRAM arc; ECO stage 2 on a copy of it, global routing of its nets
+     - +1.17 (flow constraints), unchanged
+     - 0
+     - capture paths -0.011 at ff (126 failing), +0.089 after
+     - no new overflow on 314 nets
+     - not routed
+     - 157 delay cells (1,375 um2) added, 0 cells moved
 
 Records
 -------
@@ -147,3 +156,5 @@ Records
   on the revised field, the trials that led to the kept layout, and its
   sign-off figures.
 * *Release 1.0*: the release run and its verdicts.
+* *Read capture against the SRAM's rising edge*: the estimated arc, the hold
+  that it shows on 1.0, and the ECO stage that repairs it.
