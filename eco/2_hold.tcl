@@ -150,8 +150,12 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental -congestion_report_file $reports/2_hold_congestion.rpt
-set new_nets [lmap inst $added { [$inst findITerm X] getNet }]
-set unrouted [lmap net [concat [dict values $touched] $new_nets] { expr {[llength [$net getGuides]] ? [continue] : [$net getName]} }]
+set unrouted {}
+foreach net [concat [dict values $touched] [lmap inst $added { [$inst findITerm X] getNet }]] {
+    if {![llength [$net getGuides]]} {
+        lappend unrouted [$net getName]
+    }
+}
 if {[llength $unrouted]} {
     error "no global route for [llength $unrouted] nets of the change: [lrange $unrouted 0 9]"
 }
