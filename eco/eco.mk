@@ -32,10 +32,59 @@ eco-synth: $(ECO_NETLIST)
 $(ECO_DIR)/synth.inputs: $(ECO_DESIGN) $(SRAM_LIB) FORCE
 	@python3 flow/stamp.py $@ tools/synth.tcl $(ECO_RTL_FILES) $(FUNC_SDC) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF)
 
+# ---------------------------------------------------------------------------------------------
+# Estimated SRAM view
+# The ECO's sessions and 1.1's sign-off read a copy of the flow's run-time view with a rising-edge
+# arc to dout0 and dout1. It is written here, never over the flow's view, whose digest every stage
+# of 1.0 and its synthesis depend on. The LEF is the flow's, copied so that the folder holds both.
+
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_SRAM_LIB := $(ECO_VIEWS)/$(SRAM).lib
+ECO_SRAM_LEF := $(ECO_VIEWS)/$(SRAM).lef
+export ECO_SRAM_LIB
+
+ifeq ($(abspath $(ECO_VIEWS)),$(abspath $(dir $(SRAM_LIB))))
+$(error the ECO's views must not be written into the flow's folder $(dir $(SRAM_LIB)))
+endif
+
+.PHONY: eco-views
+
+eco-views: $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
+$(ECO_SRAM_LIB): $(SRAM_LIB) eco/estimated_sram_view.py
+	python3 eco/estimated_sram_view.py --lib $(SRAM_LIB) --out $@
+$(ECO_SRAM_LEF): $(SRAM_LEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ---------------------------------------------------------------------------------------------
+# Read-capture hold
+# Hold of the capture flops against the SRAM's rising edge at every corner in both modes, on 1.0's
+# routed layout unless CAPTURE_DB names another. Each corner is extracted with its rules unless
+# CAPTURE_SPEF_<corner> names a SPEF. The recipes are in tools/tools.mk.
+
+CAPTURE_DB ?= $(FLOW_DIR)/14_finish.odb
+CAPTURE_DIR ?= build/capture_hold
+CAPTURE_MODES := func shift
+CAPTURE_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(CAPTURE_MODES),$(CAPTURE_DIR)/$(corner).$(mode).rpt))
+
+.PHONY: capture-hold capture-hold-test
+
+# ---------------------------------------------------------------------------------------------
+# Hold stage
+# Delay cells in front of the capture flops whose hold against the SRAM's rising edge is short, on
+# the functional change's layout. ECO_HOLD_INPUT can name another database to try the stage on.
+
+ECO_HOLD_INPUT ?= $(ECO_DIR)/1_change.odb
+export ECO_HOLD_INPUT
+
+.PHONY: eco-hold
+
+eco-hold: $(ECO_DIR)/2_hold.odb
+
+# ---------------------------------------------------------------------------------------------
 # The ECO's stages on 1.0's routed database. The SRAM's estimated view, with its rising-edge arc,
-# is read by every session of the ECO in place of 1.0's.
-ECO_SRAM_LIB := $(ECO_DIR)/views/$(SRAM).lib
-ECO_STAGES := 1_change 2_hold 3_route
+# is read by every session of the ECO in place of 1.0's. Stage 2 has its own recipe.
+ECO_STAGES := 1_change 3_route
 ECO_COMMON_INPUTS := flow/common.tcl $(FLOW_SDC) $(FUNC_SDC) $(OUTLINE_TCL) $(ECO_SRAM_LIB) $(CELL_LIB) $(FAST_CELL_LIB) -- \
                      '$(PLATFORM_DIR)' '$(RESET_PORTS)'
 
@@ -46,8 +95,8 @@ eco-route: $(ECO_DIR)/3_route.odb
 $(ECO_DIR)/1_change.inputs: $(FLOW_DIR)/14_finish.odb $(ECO_SRAM_LIB) FORCE
 	@mkdir -p $(ECO_DIR)
 	@python3 flow/stamp.py $@ eco/1_change.tcl $< $(FLOW_DIR)/scan_chains.txt $(ECO_COMMON_INPUTS)
-$(ECO_DIR)/2_hold.inputs: $(ECO_DIR)/1_change.odb FORCE
-	@python3 flow/stamp.py $@ eco/2_hold.tcl $< $(ECO_COMMON_INPUTS)
+$(ECO_DIR)/2_hold.inputs: $(ECO_HOLD_INPUT) FORCE
+	@python3 flow/stamp.py $@ eco/2_hold.tcl eco/parasitics.tcl $< $(ECO_COMMON_INPUTS)
 $(ECO_DIR)/3_route.inputs: $(ECO_DIR)/2_hold.odb $(ECO_DIR)/base_connections.txt FORCE
 	@python3 flow/stamp.py $@ eco/3_route.tcl $(ECO_DIR)/2_hold.odb $(ECO_DIR)/base_connections.txt $(ECO_COMMON_INPUTS)
 

@@ -146,6 +146,15 @@ built. A dash is a figure that the run did not produce.
      - -
      - -
      - worst paths by mode and corner in ``paths_anhinga_sdi.txt``; setup and hold reports identical to an earlier whole run on the same routed DEF
+   * - capture-hold-dr20
+     - ca88235
+     - Read-capture hold on 1.0's routed layout with the estimated SRAM arc; ECO stage 2 on a copy of it, global routing of its nets
+     - +1.17 (flow constraints), unchanged
+     - 0
+     - capture paths -0.011 at ff (126 failing), +0.089 after
+     - no new overflow on 314 nets
+     - not routed
+     - 157 delay cells (1,375 um2) added, 0 cells moved
 
 Records
 -------
@@ -169,3 +178,5 @@ Records
   and sign-off's rebuilt check of the committed ones.
 * ``paths_anhinga_sdi.txt``: the worst setup and hold path of each mode and
   corner in the timing-paths run, written by ``scripts/path_excerpt.py``.
+* *Read capture against the SRAM's rising edge*: the estimated arc, the hold
+  that it shows on 1.0, and the ECO stage that repairs it.
