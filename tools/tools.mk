@@ -225,8 +225,7 @@ capture-hold: capture-hold-test $(CAPTURE_DB) $(ECO_SRAM_LIB)
 # Release 1.1, ECO stage 2: delay cells in front of the read capture flops, on the functional
 # change's layout (ECO_HOLD_INPUT), with both corners' extraction rules
 
-$(ECO_DIR)/2_hold.odb: $(ECO_HOLD_INPUT) $(ECO_SRAM_LIB) eco/2_hold.tcl eco/parasitics.tcl flow/common.tcl \
-        $(FLOW_SDC) $(FUNC_SDC)
+$(ECO_DIR)/2_hold.odb: $(ECO_DIR)/2_hold.inputs
 	@mkdir -p $(ECO_DIR)/logs
 	RC_RULES_SLOW=$(RC_RULES_ss_100C_1v60) RC_RULES_FAST=$(RC_RULES_ff_n40C_1v95) \
 	    $(LAYPNR) -exit eco/2_hold.tcl > $(ECO_DIR)/logs/2_hold.log 2>&1 || (tail -30 $(ECO_DIR)/logs/2_hold.log; exit 1)
