@@ -219,11 +219,20 @@ proc rdata_flop {bit} {
     return [register_inst "u_axi_regs.s_axi_rdata\\\[$bit\\\]"]
 }
 
-# Each patch gate stands beside its read data flop, where the 1.0 read mux drove the D pin, so the
-# 1.0 gate's load stays short.
+# Each patch gate stands beside the 1.0 gate that drove the read data flop's D pin, so that this
+# gate's load stays short and the patch gate drives the wire to the flop.
 set beside_flops {}
-proc beside {inst flop} {
-    set box [$flop getBBox]
+proc beside {inst flop old} {
+    set driver {}
+    foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq {}} {
+        set driver $flop
+    }
+    set box [$driver getBBox]
     $inst setLocation [$box xMin] [$box yMin]
     $inst setPlacementStatus PLACED
     lappend ::beside_flops $inst
@@ -239,7 +248,7 @@ foreach {bit field} $fields {
     set flop [rdata_flop $bit]
     set old [[$flop findITerm D] getNet]
     set patched [new_net eco_rdata_${bit}_d]
-    beside [gate eco_rdata_$bit a21o_2 [list A1 $select_score A2 $field B1 $old X $patched]] $flop
+    beside [gate eco_rdata_$bit a21o_2 [list A1 $select_score A2 $field B1 $old X $patched]] $flop $old
     wire $flop D $patched
 }
 
@@ -247,7 +256,7 @@ foreach {bit field} $fields {
 set flop [rdata_flop 1]
 set old [[$flop findITerm D] getNet]
 set patched [new_net eco_rdata_1_d]
-beside [gate eco_rdata_1 a211o_2 [list A1 $select_score A2 [lindex $marker_score 1] B1 $old C1 $select_id X $patched]] $flop
+beside [gate eco_rdata_1 a211o_2 [list A1 $select_score A2 [lindex $marker_score 1] B1 $old C1 $select_id X $patched]] $flop $old
 wire $flop D $patched
 
 # Bit 0: version bit cleared, and score bit 0
@@ -255,8 +264,8 @@ set flop [rdata_flop 0]
 set old [[$flop findITerm D] getNet]
 set kept [new_net eco_rdata_0_kept]
 set patched [new_net eco_rdata_0_d]
-beside [gate eco_rdata_0_version and2b_2 [list A_N $select_id B $old X $kept]] $flop
-beside [gate eco_rdata_0 a21o_2 [list A1 $select_score A2 [lindex $marker_score 0] B1 $kept X $patched]] $flop
+beside [gate eco_rdata_0_version and2b_2 [list A_N $select_id B $old X $kept]] $flop $old
+beside [gate eco_rdata_0 a21o_2 [list A1 $select_score A2 [lindex $marker_score 0] B1 $kept X $patched]] $flop $old
 wire $flop D $patched
 
 set functional_cells [llength $added]

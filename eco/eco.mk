@@ -89,7 +89,8 @@ ECO_COMMON_INPUTS := flow/common.tcl $(FLOW_SDC) $(FUNC_SDC) $(OUTLINE_TCL) $(EC
                      '$(PLATFORM_DIR)' '$(RESET_PORTS)'
 
 .PHONY: eco eco-route
-eco: $(ECO_DIR)/$(DESIGN_TOP).gds
+ECO_FEEDS := $(ECO_DIR)/$(DESIGN_TOP).feeds.toml
+eco: $(ECO_DIR)/$(DESIGN_TOP).gds $(ECO_FEEDS)
 eco-route: $(ECO_DIR)/3_route.odb
 
 $(ECO_DIR)/1_change.inputs: $(FLOW_DIR)/14_finish.odb $(ECO_SRAM_LIB) FORCE
@@ -105,6 +106,9 @@ $(ECO_DIR)/base_connections.txt: $(FLOW_DIR)/14_finish.odb scripts/def_connectio
 	@mkdir -p $(@D)
 	python3 scripts/def_connections.py --def $(FLOW_DIR)/$(DESIGN_TOP).routed.def --out $@
 
+# The ECO leaves the grid as it was, so its feed points must equal the committed ones of 1.0.
+$(eval $(call feed_points,$(ECO_FEEDS),$(ECO_DIR)/3_route.odb,$(ECO_DIR)/$(DESIGN_TOP).routed.def))
+
 $(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/3_route.odb flow/gds.py
 	python3 flow/gds.py --def $(ECO_DIR)/$(DESIGN_TOP).routed.def --tech $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
@@ -115,7 +119,9 @@ REVB11_DIR := build/revb_1_1
 REVB11_DEF := $(REVB11_DIR)/$(DESIGN_TOP).routed.def
 
 .PHONY: revb-1-1
-revb-1-1: $(REVB11_DIR)/$(DESIGN_TOP).gds
+REVB11_FEEDS := $(REVB11_DIR)/$(DESIGN_TOP)_revb.feeds.toml
+revb-1-1: $(REVB11_DIR)/$(DESIGN_TOP).gds $(REVB11_FEEDS)
+$(eval $(call feed_points,$(REVB11_FEEDS),$(REVB11_DIR)/revb.odb,$(REVB11_DEF)))
 $(REVB11_DIR)/$(DESIGN_TOP).gds: $(REVB11_DIR)/revb.odb flow/gds.py
 	python3 flow/gds.py --def $(REVB11_DEF) --tech $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
@@ -128,7 +134,7 @@ ECO_SCAN = SCAN_CHAIN_LIST=$(ECO_DIR)/scan_chains.txt SCAN_SPARES=$(ECO_DIR)/spa
 
 .PHONY: signoff-1-1 revb-1-1-signoff compare-pins-1-1 eco-own-checks
 
-eco-own-checks: $(ECO_DIR)/$(DESIGN_TOP).gds
+eco-own-checks: eco
 	@status=0; \
 	$(MAKE) --no-print-directory scan-shift $(ECO_SCAN) SHIFT_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).routed.v \
 	    SCAN_CHECK_DIR=$(ECO_DIR)/scancheck || { echo "own check failed: 1.1 scan shift"; status=1; }; \
@@ -138,7 +144,7 @@ eco-own-checks: $(ECO_DIR)/$(DESIGN_TOP).gds
 	    || { echo "own check failed: 1.1 four-state run"; status=1; }; \
 	exit $$status
 
-signoff-1-1: $(ECO_DIR)/$(DESIGN_TOP).gds
+signoff-1-1: eco
 	@status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j 8 --out $(SIGNOFF_RUNS)/eco || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \

@@ -14,6 +14,11 @@ synth = "build/eco/synth/anhinga_sdi.v"
 def = "build/eco/anhinga_sdi.routed.def"
 gds = "build/eco/anhinga_sdi.gds"
 
+# The committed feed points against those written from this layout
+[[rebuilt]]
+committed = "signoff/anhinga_sdi.feeds.toml"
+built = "build/eco/anhinga_sdi.feeds.toml"
+
 # Against release 1.0's routed layout: every 1.0 instance stays where it was, and the pins and
 # outline are unchanged.
 [frozen]

@@ -14,6 +14,11 @@ synth = "build/eco/synth/anhinga_sdi.v"
 def = "build/revb_1_1/anhinga_sdi.routed.def"
 gds = "build/revb_1_1/anhinga_sdi.gds"
 
+# The committed feed points against those written from this layout
+[[rebuilt]]
+committed = "signoff/anhinga_sdi_revb.feeds.toml"
+built = "build/revb_1_1/anhinga_sdi_revb.feeds.toml"
+
 # Against release 1.1's rev A routed layout. The south pins (dec_*) keep their x and order but move north with
 # the edge, so their shapes differ; pin_order and make compare-pins judge them.
 [frozen]
