@@ -24,62 +24,52 @@ signoff-function:
 # What every landing runs
 ci: model-check signoff-function place-global equivalence signoff-early floorplan-check
 
-# The whole sign-off of rev A and the project's own checks on it, then rev B's change on rev A's
-# routed layout with its own sign-off and the pin comparison; every one runs, and the target fails
-# if any of them fails
-OWN_CHECKS := floorplan-check flow-checks clock-check scan-shift xprop
-signoff: gds
-	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
-	for check in $(OWN_CHECKS); do \
+# The whole sign-off of release 1.1: rev A, the ECO on 1.0's routed layout, and rev B, the strip
+# cut off it, each with the project's own checks on its layout; and the sign-off of the 1.0 base that
+# the ECO starts from, whose figures must equal the recorded ones, with the floorplan checks that 1.1
+# inherits. The three sign-off runs go side by side. Every step runs, and the target fails if any of
+# them fails.
+BASE_CHECKS := floorplan-check flow-checks
+SIGNOFF_JOBS ?= 5
+signoff: gds eco revb-1-1
+	@status=0; mkdir -p $(SIGNOFF_RUNS); \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(SIGNOFF_RUNS)/base.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/eco > $(SIGNOFF_RUNS)/eco.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run $(REVB11_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/revb_1_1 \
+	    > $(SIGNOFF_RUNS)/revb_1_1.log 2>&1 & revb=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$revb || status=1; \
+	for run in base eco revb_1_1; do echo "== sign-off: $$run"; cat $(SIGNOFF_RUNS)/$$run.log; done; \
+	for check in $(BASE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory revb-signoff || { echo "rev B failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco-own-checks || { echo "own checks of 1.1 rev A failed"; status=1; }; \
+	$(MAKE) --no-print-directory revb-1-1-checks || { echo "own checks of 1.1 rev B failed"; status=1; }; \
 	exit $$status
 
-# A release: the whole sign-off of both revisions with the project's own checks, the hand-off views
-# held together, and the sign-off command's release bars on both configurations, under which
+# A release: the whole sign-off with the project's own checks, the hand-off views of both revisions
+# held together, and the sign-off command's release bars on both 1.1 configurations, under which
 # nothing may be open. Every step runs, and the target fails if any of them fails.
-release: gds
+release: gds eco revb-1-1
 	@status=0; \
 	$(MAKE) --no-print-directory signoff || { echo "release: signoff failed"; status=1; }; \
 	$(MAKE) --no-print-directory handoff-check || { echo "release: handoff-check failed"; status=1; }; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_RUNS)/release || status=1; \
-	$(SIGNOFF) run $(REVB_CONFIG) --release -j 8 --out $(SIGNOFF_RUNS)/release_revb || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) --release -j 7 --out $(SIGNOFF_RUNS)/release > $(SIGNOFF_RUNS)/release.log 2>&1 & reva=$$!; \
+	$(SIGNOFF) run $(REVB11_CONFIG) --release -j 7 --out $(SIGNOFF_RUNS)/release_revb \
+	    > $(SIGNOFF_RUNS)/release_revb.log 2>&1 & revb=$$!; \
+	wait $$reva || status=1; wait $$revb || status=1; \
+	for run in release release_revb; do echo "== release bars: $$run"; cat $(SIGNOFF_RUNS)/$$run.log; done; \
 	exit $$status
-
-# Worst setup and hold path of every mode and corner of a sign-off run, for runs/. PATHS_RUN is the
-# run's folder and PATHS_COMMIT the commit that it ran at, which its report does not hold.
-PATHS_RUN ?= build/signoff/$(DESIGN_TOP)
-PATHS_OUT ?= runs/paths_$(basename $(notdir $(SIGNOFF_CONFIG))).txt
-PATHS_TEST_DIR := build/paths-test
-
-# Refused: a setup report cut off inside its first path, and a run without one hold report
-path-excerpt-test:
-	rm -rf $(PATHS_TEST_DIR) && mkdir -p $(PATHS_TEST_DIR)
-	cd $(PATHS_RUN) && cp --parents report.json timing/*/*/setup.rpt timing/*/*/hold.rpt $(abspath $(PATHS_TEST_DIR))
-	head -n 40 $(PATHS_RUN)/timing/func/ss_100C_1v60/setup.rpt > $(PATHS_TEST_DIR)/timing/func/ss_100C_1v60/setup.rpt
-	! python3 scripts/path_excerpt.py --run $(PATHS_TEST_DIR) --commit test --out $(PATHS_TEST_DIR)/paths.txt \
-	    > $(PATHS_TEST_DIR)/truncated.log 2>&1
-	grep -q '^ERROR: .*/setup.rpt: the path at line 1 has no slack' $(PATHS_TEST_DIR)/truncated.log
-	cp $(PATHS_RUN)/timing/func/ss_100C_1v60/setup.rpt $(PATHS_TEST_DIR)/timing/func/ss_100C_1v60/
-	rm $(PATHS_TEST_DIR)/timing/shift/ss_100C_1v60/hold.rpt
-	! python3 scripts/path_excerpt.py --run $(PATHS_TEST_DIR) --commit test --out $(PATHS_TEST_DIR)/paths.txt \
-	    > $(PATHS_TEST_DIR)/missing.log 2>&1
-	grep -q '^ERROR: .*/shift/ss_100C_1v60/hold.rpt: missing' $(PATHS_TEST_DIR)/missing.log
-	@echo "path excerpt test: truncated and missing reports refused"
-
-path-excerpt: path-excerpt-test
-	@test -n "$(PATHS_COMMIT)" || { echo "PATHS_COMMIT: give the commit that $(PATHS_RUN) ran at"; exit 1; }
-	python3 scripts/path_excerpt.py --run $(PATHS_RUN) --commit $(PATHS_COMMIT) --out $(PATHS_OUT)
 
 help:
 	@echo "make ci            model checks, function sign-off, flow through global placement, equivalence, early sign-off, floorplan check"
 	@echo "make place         the flow through detailed placement"
-	@echo "make signoff       rev A to GDS, its whole sign-off and own checks, then rev B and its sign-off"
-	@echo "make revb          rev B: the decoder's strip cut off rev A's routed layout, to GDS"
-	@echo "make handoff       views of both revisions (GDS, database, DEF, LEF, Liberty and SPEF by corner,"
-	@echo "                   netlist, SDC, pin table) into build/handoff/reva and build/handoff/revb"
+	@echo "make gds           release 1.0's rev A, RTL to GDS (the base of release 1.1)"
+	@echo "make eco           release 1.1's rev A: the ECO on 1.0's routed layout, to GDS"
+	@echo "make revb-1-1      release 1.1's rev B: the decoder's strip cut off 1.1's rev A, to GDS"
+	@echo "make signoff       sign-off of 1.1 rev A and rev B and of the 1.0 base, with the own checks"
+	@echo "make handoff       views of both 1.1 revisions (GDS, database, DEF, LEF, Liberty and SPEF by"
+	@echo "                   corner, netlist, SDC, pin table) into build/handoff/reva and build/handoff/revb"
 	@echo "make handoff-check the views against each other, after refusing a bad LEF"
-	@echo "make release       signoff, handoff-check and the release bars of both configurations"
+	@echo "make release       signoff, handoff-check and the release bars of both 1.1 configurations"
+	@echo "make revb revb-signoff   release 1.0's rev B and its sign-off"
 	@echo "make path-excerpt  worst paths of a sign-off run (PATHS_RUN, PATHS_COMMIT) into runs/paths_NAME.txt"

@@ -3,7 +3,6 @@
 # build folder, and the layout change is a script on 1.0's routed database. The recipes that run
 # the synthesis and layout tools are in tools/tools.mk.
 
-ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_DESIGN := $(ECO_SRC)/design.json
@@ -115,7 +114,6 @@ $(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/3_route.odb flow/gds.py
 	    --top $(DESIGN_TOP) --out $@
 
 # Rev B of release 1.1: 1.0's strip script run on the ECO's routed layout, in a folder of its own
-REVB11_DIR := build/revb_1_1
 REVB11_DEF := $(REVB11_DIR)/$(DESIGN_TOP).routed.def
 
 .PHONY: revb-1-1
@@ -154,10 +152,16 @@ compare-pins-1-1: $(REVB11_DIR)/revb.odb
 	python3 scripts/compare_pins.py --before $(ECO_DIR)/$(DESIGN_TOP).routed.def --after $(REVB11_DEF) \
 	    --strip-um $(REVB_STRIP)
 
-revb-1-1-signoff: revb-1-1
+.PHONY: revb-1-1-checks
+revb-1-1-checks: revb-1-1
 	@status=0; \
-	$(SIGNOFF) run $(REVB11_CONFIG) -j 8 --out $(SIGNOFF_RUNS)/revb_1_1 || status=1; \
 	$(MAKE) --no-print-directory compare-pins-1-1 || { echo "own check failed: 1.1 rev B pin comparison"; status=1; }; \
 	$(MAKE) --no-print-directory scan-shift $(ECO_SCAN) SHIFT_NETLIST=$(REVB11_DIR)/$(DESIGN_TOP).routed.v \
 	    SCAN_CHECK_DIR=$(REVB11_DIR)/scancheck || { echo "own check failed: 1.1 rev B scan shift"; status=1; }; \
+	exit $$status
+
+revb-1-1-signoff: revb-1-1
+	@status=0; \
+	$(SIGNOFF) run $(REVB11_CONFIG) -j 8 --out $(SIGNOFF_RUNS)/revb_1_1 || status=1; \
+	$(MAKE) --no-print-directory revb-1-1-checks || status=1; \
 	exit $$status
