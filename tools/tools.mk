@@ -157,7 +157,7 @@ $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef:
 	@mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/logs
 	test -n "$(RC_RULES_$*)" -a -f "$(RC_RULES_$*)"
 	rm -f $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$*.lib $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$*.spef
-	FLOW_SDC=$(VIEWS_SDC) VIEW_CORNER=$* VIEW_CELL_LIB=$(VIEW_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
+	FLOW_SDC=$(VIEWS_SDC) SRAM_LIB=$(HANDOFF_SRAM_LIB) VIEW_CORNER=$* VIEW_CELL_LIB=$(VIEW_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
 	    VIEW_RC_RULES=$(RC_RULES_$*) VIEW_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$*.spef \
 	    VIEW_LIB=$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$*.lib \
 	    $(LAYPNR) -exit flow/15_timing_views.tcl > $(HANDOFF_DIR)/logs/views_$*.log 2>&1 \
