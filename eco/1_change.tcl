@@ -431,14 +431,16 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # -------------------------------------------------------------------------------------------------
-# Clocks and scan. Each new flop takes the core_clk leaf net of its nearest ungated 1.0 flop, and
-# the new flops join the core_clk chain whose link passes nearest, in their placed order.
+# Clocks and scan. Each new flop takes the core_clk leaf net of its nearest 1.0 flop (never a clock
+# gate's, whose clock net lies higher in the tree), and the new flops join the core_clk chain whose
+# link passes nearest, in their placed order.
 set core_flops {}
 foreach inst [$block getInsts] {
     if {$inst in $added} continue
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
     if {![string match {clknet_leaf_*_core_clk} [[$clock getNet] getName]]} continue
+    if {![regexp {__s?df} [[$inst getMaster] getName]]} continue
     lappend core_flops $inst
 }
 proc nearest {inst candidates} {

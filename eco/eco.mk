@@ -137,7 +137,7 @@ eco-own-checks: eco
 	$(MAKE) --no-print-directory scan-shift $(ECO_SCAN) SHIFT_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).routed.v \
 	    SCAN_CHECK_DIR=$(ECO_DIR)/scancheck || { echo "own check failed: 1.1 scan shift"; status=1; }; \
 	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(ECO_DIR)/3_route.odb CLOCK_DIR=$(ECO_DIR)/clockcheck \
-	    SRAM_LIB=$(ECO_SRAM_LIB) || { echo "own check failed: 1.1 clock check"; status=1; }; \
+	    CLOCK_SRAM_LIB=$(ECO_SRAM_LIB) || { echo "own check failed: 1.1 clock check"; status=1; }; \
 	$(MAKE) --no-print-directory xprop RTL_FILES="$(ECO_RTL_FILES)" SCAN_CHECK_DIR=$(ECO_DIR)/scancheck \
 	    || { echo "own check failed: 1.1 four-state run"; status=1; }; \
 	exit $$status
