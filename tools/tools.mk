@@ -119,6 +119,7 @@ $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/10_detail_place.odb flow/global_
 CLOCK_DB ?= $(FLOW_DIR)/14_finish.odb
 CLOCK_SPEF ?=
 CLOCK_DIR ?= build/clockcheck
+CLOCK_SRAM_LIB ?= $(SRAM_LIB)
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/clock_$(corner).rpt)
 CLOCK_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -128,7 +129,7 @@ CLOCK_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 $(CLOCK_DIR)/clock_%.rpt: $(CLOCK_DB) scripts/clock_report.tcl $(FUNC_SDC) FORCE
 	@mkdir -p $(CLOCK_DIR)
 	rm -f $@
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$* CLOCK_REPORT=$@ \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$* CLOCK_REPORT=$@ SRAM_LIB=$(CLOCK_SRAM_LIB) \
 	    CLOCK_CELL_LIB=$(CLOCK_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
 	    $(LAYPNR) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/clock_$*.log 2>&1 \
 	    || (tail -20 $(CLOCK_DIR)/clock_$*.log; exit 1)
