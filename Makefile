@@ -7,7 +7,7 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 SIGNOFF_RUNS ?= build/signoff-runs
 
-.PHONY: all ci model-check signoff-function signoff release path-excerpt path-excerpt-test help
+.PHONY: all ci model-check signoff-function signoff-function-1-1 signoff release path-excerpt path-excerpt-test help
 
 all: gds
 
@@ -21,8 +21,12 @@ model-check:
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/function
 
+# The same for release 1.1's patched copy, under its own configuration
+signoff-function-1-1: eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/function_1_1
+
 # What every landing runs
-ci: model-check signoff-function place-global equivalence signoff-early floorplan-check
+ci: model-check signoff-function signoff-function-1-1 place-global equivalence signoff-early floorplan-check
 
 # The whole sign-off of release 1.1: rev A, the ECO on 1.0's routed layout, and rev B, the strip
 # cut off it, each with the project's own checks on its layout; and the sign-off of the 1.0 base that
