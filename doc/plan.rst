@@ -136,6 +136,16 @@ the state is FLYWHEEL, and the frame timing goes on unchanged. When the miss
 count reaches MISS_LIMIT the lock is lost (LOCK_LOST_COUNT, LOCK_LOST) and the
 machine returns to search with an empty list.
 
+From release 1.1, MARKER_SCORE keeps the last of these decisions: the probe
+score at the lock offset, whether it was a hit, and a valid bit. The lock
+machine registers the probe score with its events in cycle ``t + 6``, and the
+register block loads it in ``t + 7``, the cycle in which MARKER_COUNT or
+MISS_COUNT counts the decision, so a read always finds the register and the
+counters telling of the same decision. The hit that acquires lock is the first
+decision kept, because MARKER_COUNT counts it as well. A restart or a core reset
+clears the register, and a loss of lock leaves it showing the miss that ended
+the lock.
+
 The STATUS register shows SEARCH (empty list), VERIFY (one or more candidates),
 LOCKED or FLYWHEEL. A write to CTRL or FRAME restarts the machine in search with
 an empty list and drops any lock without counting it as lost. With
@@ -411,6 +421,11 @@ placement. In scan mode each reset port bypasses its synchronizer and drives
 the domain's resets directly, so shifting through the synchronizer resets
 nothing, and the SRAMs are deselected.
 
+Release 1.1 adds 20 scan flops (the MARKER_SCORE path) to chain 5, which
+grows from 658 to 678 flops, and 24 spare flops that stand on no chain, with
+their data and scan inputs tied low. The chain list and the spare list are
+written by the ECO, and the scan shift test reads both.
+
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``, with
 ``scan_en`` on the test enable) sit on each SRAM bank and its read capture
 (the bank's own access), the candidate list, and the register groups that have a write
@@ -535,3 +550,38 @@ The RTL is frozen at the commit that the README names for it, and the outline
 above is derived from its placed netlist. From here on, an RTL change needs a
 reason from a report, a review or a failing test, and each one is recorded in
 the run records.
+
+Release 1.1
+-----------
+
+Release 1.1 adds MARKER_SCORE, moves the ID register's version to 0x02 and adds
+spare cells, as an ECO on release 1.0's routed layout. The 1.0 RTL, bench and
+flow stay as they are and still rebuild 1.0's database. The change to the RTL
+and to the bench is a pair of patches in ``eco/`` that make applies to a copy
+in the ECO's build folder, and synthesis of that copy gives the netlist that
+equivalence holds the ECO's layout to.
+
+The ECO is a script in three stages on 1.0's routed database:
+
+1. The new logic. Twenty flops and about sixty gates are added in front of the
+   D pins that change: the read data flops take the old read mux's output
+   through one gate each, so no 1.0 cell is removed. The read index, the lock
+   machine's events, restart and the resets reach the new logic through a
+   buffer beside their 1.0 driver, so that each of those nets gains one short
+   load. Twelve spare clusters
+   are placed in the register block, the lock machine, the deinterleaver's
+   control and the output stage. The new cells are legalized with every 1.0
+   instance locked in place.
+2. The read capture's hold against the SRAM's rising edge (DR-20), timed with
+   an estimated SRAM view that adds a zero-delay rising-edge arc to ``dout0``.
+   A delay cell goes in front of every capture flop whose hold is short at the
+   slow or fast corner.
+3. Routing of every net whose pins differ from 1.0's, antenna repair, fill and
+   the files that sign-off reads.
+
+Rev B of 1.1 is 1.0's strip script run on the ECO's routed layout. Each 1.1
+revision has its own sign-off configuration, with the same limits as 1.0 and a
+frozen table against its starting layout: the ECO against 1.0's rev A
+(placement, pins, pin order and outline, with no cell moved or removed) and rev
+B against 1.1's rev A (logic, pins and pin order).
+
