@@ -100,14 +100,14 @@ Outline and pins
 The outline is an L whose notch at the northeast corner holds the ranging
 unit. Pins are placed by interface:
 
-==============================================  ====================================
-Interface                                       Edge
-==============================================  ====================================
-``slot_metric``, ``slot_valid``                 West
-AXI4-Lite, ``irq``, clocks, resets, scan        North edge of the west arm
-``rng_strobe``, ``rng_lock``                    West-facing edge of the notch
-``dec_symbol``, ``dec_valid``, ``dec_cw_start`` South
-==============================================  ====================================
+================================================  ====================================
+Interface                                         Edge
+================================================  ====================================
+``slot_metric``, ``slot_valid``                   West
+AXI4-Lite, ``irq``, clocks, resets, scan          North edge of the west arm
+``rng_strobe``, ``rng_lock``                      West-facing edge of the notch
+``dec_symbol``, ``dec_valid``, ``dec_cw_start``   South
+================================================  ====================================
 
 Every pin's edge, layer and centre is listed in the pin table of each
 revision's views (``pins/anhinga_sdi_pins.csv``): 81 pins on the west edge, 135
@@ -140,13 +140,73 @@ Ports                  Clock     Budget outside
 ``dec_*``              core_clk  output 5.3 ns
 =====================  ========  ======================
 
+Spare cells
+-----------
+
+Release 1.1 carries twelve spare clusters for later changes in the metal
+layers alone. Each holds two scan flops of the design's own type, a nand2, a
+nor2, an AND-OR (a21oi), an OR-AND (o21ai), a mux2, an xor2, two inverters and
+a buffer, 144 cells in all with the clusters' tie cells, or about 1% of the
+block's logic cells. Every data and scan input is tied low by the cluster's own
+tie cell, and the flops are clocked from the ``core_clk`` leaf of their nearest
+flop so that a change needs no clock wire. They stand on no scan chain. The
+clusters stand in threes where changes are likely: the register block, the
+lock machine, the deinterleaver's control and the output stage. The table is
+written by ``scripts/spare_table.py`` from the ECO's spare list and routed
+layout; rev B's strip moves none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Cells
+     - Place (um, x by y, lower left corners)
+   * - spare_registers_0
+     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
+     - 376.3 to 411.7 by 1343.7 to 1403.5
+   * - spare_registers_1
+     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
+     - 327.5 to 356.5 by 1354.6 to 1368.2
+   * - spare_registers_2
+     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
+     - 399.3 to 440.7 by 1368.2 to 1403.5
+   * - spare_lock_0
+     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
+     - 476.6 to 561.7 by 1033.6 to 1060.8
+   * - spare_lock_1
+     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
+     - 486.2 to 506.9 by 992.8 to 1030.9
+   * - spare_lock_2
+     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
+     - 531.3 to 596.6 by 1049.9 to 1112.5
+   * - spare_deinterleaver_control_0
+     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
+     - 2557.1 to 2582.9 by 484.2 to 497.8
+   * - spare_deinterleaver_control_1
+     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
+     - 2539.2 to 2545.6 by 465.1 to 476.0
+   * - spare_deinterleaver_control_2
+     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
+     - 2598.1 to 2609.6 by 505.9 to 516.8
+   * - spare_output_0
+     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
+     - 1428.3 to 1441.2 by 473.3 to 497.8
+   * - spare_output_1
+     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
+     - 1386.9 to 1410.8 by 459.7 to 478.7
+   * - spare_output_2
+     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
+     - 1455.0 to 1473.4 by 492.3 to 497.8
+
 Views
 -----
 
-``make handoff`` writes the views of both routed revisions into
-``build/handoff/reva/`` and ``build/handoff/revb/``, one folder per kind. Rev
-A's come from the flow's finished layout database, rev B's from the database
-of the script that cuts rev B from it.
+``make handoff`` writes the views of both revisions of the current release,
+1.1, into ``build/handoff/reva/`` and ``build/handoff/revb/``, one folder per
+kind. Rev A's come from the database of the ECO on 1.0's routed layout, rev B's
+from the database of the script that cuts rev B from it. Release 1.0's views
+can still be made from its own databases by naming them to ``make
+handoff-views``.
 
 ================  ==============================================  ==========================================
 Folder            File                                            Contents

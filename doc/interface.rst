@@ -23,7 +23,7 @@ Port                     Dir  Width  Clock     Function
 ``dec_symbol``           out  64     core_clk  Deinterleaved symbol vector, signal slot ``s`` in bits ``4s+3:4s``; zero when ``dec_valid`` is low
 ``dec_valid``            out  1      core_clk  ``dec_symbol`` carries a symbol
 ``dec_cw_start``         out  1      core_clk  First symbol of a codeword (only with ``dec_valid``)
-``s_axi_*``              both        axi_clk   AXI4-Lite slave, 12-bit address, 32-bit data (names in the table below)
+``s_axi_*``              i/o         axi_clk   AXI4-Lite slave, 12-bit address, 32-bit data (names in the table below)
 ``irq``                  out  1      axi_clk   Interrupt, high while any enabled cause is set
 ``scan_mode``            in   1      static    Test mode: reset synchronizers bypassed, SRAMs deselected
 ``scan_en``              in   1      both      Scan shift enable, also the clock gates' test enable
