@@ -315,3 +315,86 @@ new deinterleaver. Nothing was run on the layout for either.
        stand in those rows, above the strip.
      - Rev B's layout on the single-port field: no tie cell lies in the strip,
        and its sign-off checks placement, routing, DRC and LVS.
+
+Release 1.1
+-----------
+
+The job of release 1.1, a functional change made as an ECO on 1.0's routed
+layout with the read capture's hold timed, was read before work began, by a
+reader given the requirements, the job and the project as released. Nothing
+was run for the review. The reader found the rising-edge arc itself sound: a
+zero-delay arc from the rising edge to ``dout0`` gives the shortest path that
+the capture flop's hold check at that edge times, and its longest path is
+always beaten by the falling-edge arc, so setup is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1-1
+     - After the scan swap every flop but the two reset first stages is a
+       scan flop, and the chain tracer refuses a scan flop on no chain and a
+       plain flop that is no first stage. New MARKER_SCORE flops taken from
+       synthesis are plain flops, spare flops stand on no chain, and 1.0's
+       chain list is fixed, so the scan shift test and ``make signoff`` fail on
+       both revisions.
+     - High
+     - The ECO makes its new flops scan flops and links them into a
+       ``core_clk`` chain (chain 5, 678 flops), and writes its own chain list.
+       It also writes a spare list, whose flops the tracer passes over. A spare
+       list that leaves one spare flop out is refused, which the scan shift
+       test shows before each run.
+     - The scan shift simulation of both 1.1 revisions, with the refused
+       spare list first. RUNREF
+   * - E1-2
+     - Copying the changed registers' cones from the new netlist and sweeping
+       the gates left dead removes 1.0's read mux cells, and the frozen
+       placement check allows no start cell moved or removed. New flops also
+       add sinks to the clock tree.
+     - Medium
+     - The change is added in front of the D pins that change: each read data
+       flop takes the old read mux's output through one new gate, so no 1.0
+       cell is removed. The frozen table keeps placement, pins, pin order and
+       outline, with goals of no cell moved and none removed. The clock tree
+       is not kept, because the new and spare flops hang on its leaves.
+     - The 1.1 rev A configuration's frozen check and goals. RUNREF
+   * - E1-3
+     - The strip script reads the flow folder's routed DEF, and rev B's
+       configuration names 1.0's netlist, design and start, so rev B 1.1
+       would be 1.0's rev B and pass. Writing the ECO back into the flow folder
+       would make the ECO's frozen start its own output.
+     - High
+     - The ECO writes its own build folder, and rev B 1.1 runs the strip
+       script on it into a folder of its own, with its own configuration
+       (resynthesized netlist, 1.1 rev A as start, patched design description,
+       the ECO's chain list and SRAM view). Release and hand-off name the 1.1
+       configurations.
+     - Rev B 1.1's sign-off, whose equivalence and frozen checks compare with
+       1.1 rev A, and its gate-level bench, which reads MARKER_SCORE. RUNREF
+   * - E1-4
+     - Editing the view generator in place changes the view's digest, so
+       synthesis and every stage of 1.0 run again. A view written elsewhere
+       that only the sign-off configuration reads leaves every layout session
+       on 1.0's view, so the ECO's hold repair never sees the arc.
+     - High
+     - A separate target writes the estimated view into the ECO's folder. The
+       ECO's stages, rev B 1.1's session, the clock check and hand-off views of
+       1.1, and both 1.1 configurations read it. 1.0's view is left as it is.
+     - 1.0's sign-off in the same run, whose figures must lie within the
+       recorded ones, and hold at every corner in both modes on both 1.1
+       revisions with the arc. RUNREF
+   * - E1-5
+     - The design description already has twelve runs, the sign-off command's
+       maximum, and trials in an extra bench count for coverage and mutants
+       but not at a release.
+     - Medium
+     - The MARKER_SCORE trials join the existing lock and register runs, and
+       0x04C leaves the bench's list of unmapped addresses.
+     - The bench, coverage and mutants of the 1.1 configuration, and its
+       release bars. RUNREF
+

@@ -400,8 +400,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The taps and the read data patch are legalized first, so that the free sites next to the 1.0
-# cells that they load go to them.
+# The taps and the read data patch are legalized while the other new cells are still unplaced,
+# so that the free sites next to the 1.0 cells they load go to them; the rest follow. In one pass
+# the legalizer moved 59 cells more than 12 rows, a marker_score flop 219 um, against 8 and 66 um.
 set first {}
 foreach inst $added {
     if {[string match eco_tap_* [$inst getName]] || $inst in $beside_flops} {
