@@ -41,8 +41,10 @@ FALSE_CANDIDATE_COUNT = 0x03C
 OVERFLOW_COUNT = 0x040
 ERASURE_COUNT = 0x044
 PARAMS = 0x048
+MARKER_SCORE = 0x04C
 
-ID_VALUE = 0x53444901
+# VERSION 0x02 is release 1.1, which added MARKER_SCORE
+ID_VALUE = 0x53444902
 COUNTERS = (MISS_COUNT, LOCK_LOST_COUNT, FALSE_CANDIDATE_COUNT,
             OVERFLOW_COUNT, ERASURE_COUNT)
 
@@ -285,7 +287,11 @@ class AnhingaModel:
         self.lock_due = None
         self.frame_marker = None
         self.miss = 0
+        self.marker_score = 0
         self.deinterleaver.restart()
+
+    def record(self, score, hit):
+        self.marker_score = 1 << 31 | int(hit) << 16 | score
 
     @property
     def frame_spacing(self):
@@ -319,6 +325,8 @@ class AnhingaModel:
             return self.counters[address]
         if address == PARAMS:
             return self.marker_taps
+        if address == MARKER_SCORE:
+            return self.marker_score
         return 0
 
     def write(self, address, data, strobes=0xF):
@@ -371,6 +379,7 @@ class AnhingaModel:
                 candidate.hits += 1
                 if candidate.hits >= max(self.verify_count, 1):
                     self.lock(t, candidate.offset)
+                    self.record(int(row[candidate.offset]), True)
                     return True, "lock"
                 candidate.due += self.frame_spacing
                 return False, "hit"
@@ -423,6 +432,8 @@ class AnhingaModel:
             return False, None
 
         self.lock_due += self.frame_spacing
+        score = int(row[self.lock_offset])
+        self.record(score, score >= self.verify_threshold)
         if row[self.lock_offset] >= self.verify_threshold:
             self.miss = 0
             self.state = LOCKED

@@ -13,9 +13,9 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from anhinga_model import (AnhingaModel, BankConflict, BankedDeinterleaver, Deinterleaver,
-                           DETECT_THRESHOLD, FRAME, PRIMING_VISITS, VERIFY_THRESHOLD, bank_regions,
-                           scores)
+from anhinga_model import (AnhingaModel, BankConflict, BankedDeinterleaver, COUNTS, CTRL,
+                           Deinterleaver, DETECT_THRESHOLD, FRAME, ID, ID_VALUE, MARKER_COUNT,
+                           MARKER_SCORE, PRIMING_VISITS, VERIFY_THRESHOLD, bank_regions, scores)
 from marker import MARKER, SIDELOBE_LIMIT, sidelobe
 from transmitter import Channel, Stream, Transmitter, clean_vector
 
@@ -210,6 +210,61 @@ class YoungCandidateTest(unittest.TestCase):
         stream, result = self.straddle(young_rule=False)
         markers = stream.detection_cycles()
         self.assertEqual(result.locks, [(markers[2] - 1, 0)])
+
+
+class MarkerScoreTest(unittest.TestCase):
+    """Frames of 48 at offset 0, one metric on every pulse of each marker."""
+
+    FRAME_CYCLES = 48
+    LEAD = 8
+
+    def run_frames(self, metrics_by_frame, counts=0x0201, writes=()):
+        cycles = self.LEAD + len(metrics_by_frame) * self.FRAME_CYCLES + 8
+        metrics = np.zeros((cycles, 20), dtype=np.int32)
+        for frame, metric in enumerate(metrics_by_frame):
+            first = self.LEAD + frame * self.FRAME_CYCLES
+            for k, pulse in enumerate(MARKER):
+                metrics[first + k, pulse] = metric
+        model = AnhingaModel(TAPS)
+        model.write(FRAME, 16)
+        model.write(COUNTS, counts)
+        model.write(DETECT_THRESHOLD, 15 * TAPS)
+        model.write(VERIFY_THRESHOLD, 10 * TAPS)
+        model.run(np.ones(cycles, dtype=np.int32), metrics)
+        for address, data in writes:
+            model.write(address, data)
+        return model
+
+    @staticmethod
+    def record(metric, hit):
+        return 1 << 31 | hit << 16 | metric * TAPS
+
+    def test_each_decision_in_lock(self):
+        frames = [15, 14, 12, 8, 13, 5, 4, 0]
+        expected = [0, self.record(14, 1), self.record(12, 1), self.record(8, 0),
+                    self.record(13, 1), self.record(5, 0), self.record(4, 0), self.record(4, 0)]
+        for length in range(1, len(frames) + 1):
+            with self.subTest(frames=length):
+                model = self.run_frames(frames[:length])
+                self.assertEqual(model.read(MARKER_SCORE), expected[length - 1])
+
+    def test_hit_in_verify_is_not_recorded(self):
+        model = self.run_frames([15, 14], counts=0x0202)
+        self.assertEqual(model.read(MARKER_COUNT), 0)
+        self.assertEqual(model.read(MARKER_SCORE), 0)
+        model = self.run_frames([15, 14, 13], counts=0x0202)
+        self.assertEqual(model.read(MARKER_SCORE), self.record(13, 1))
+
+    def test_restart_and_reset_clear_it(self):
+        for address, data in ((CTRL, 1), (FRAME, 16)):
+            with self.subTest(address=address):
+                model = self.run_frames([15, 14, 12], writes=[(address, data)])
+                self.assertEqual(model.read(MARKER_SCORE), 0)
+        model = self.run_frames([15, 14, 12])
+        model.reset()
+        self.assertEqual(model.read(MARKER_SCORE), 0)
+        self.assertEqual(model.read(ID), ID_VALUE)
+        self.assertEqual(ID_VALUE, 0x53444902)
 
 
 if __name__ == "__main__":
