@@ -176,6 +176,81 @@ requires:
   most one bank writing and one bank reading at any edge. This is checked
   again at the end of the test.
 
+MARKER_SCORE
+~~~~~~~~~~~~
+
+Release 1.1 adds MARKER_SCORE at 0x04C and ID.VERSION 0x02. Its bench is this
+one with ``eco/bench.patch``, which ``make eco-source`` applies to the copy in
+``build/eco/src``, so ``tb/`` stays the bench of release 1.0. The patched bench
+expects the new ID, takes 0x04C out of the unmapped addresses and reads
+MARKER_SCORE as 0 after every reset. Its trials are in runs 9 and 11, because
+the design description already has the twelve runs that sign-off allows.
+
+Every trial (runs 9, 10 and 12) now also reads MARKER_SCORE after its STATUS
+read and compares it with the last decision that the bench's lock rules made
+in lock, with the score that ``S(t, o)`` gives at the lock offset. The
+contests at complementary levels thus give every bit of SCORE both values. The
+trials written for the register are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 78
+
+   * - Trial
+     - Run
+     - What it checks
+   * - Lock rules
+     - 9
+     - At the STATUS reads of the lock test and after its FRAME and CTRL
+       writes, against the bench's own lock machine: 0 after hits in verify,
+       a miss in flywheel, a hit, the miss that lost the lock still read after
+       the loss, a clean marker missed under a raised threshold (SCORE
+       15 x MARKER_TAPS, HIT 0), and 0 after each restart until the next lock
+   * - Read sweep
+     - 9
+     - Two locks, one in each phase of ``axi_clk``, in which hits and misses
+       alternate. MARKER_SCORE is read at every edge from ``t - 3`` to
+       ``t + 14`` of a decision with detection cycle ``t``, and its counter
+       (MARKER_COUNT or MISS_COUNT) six edges before and after. The counter
+       reads alone give the edge ``c`` at which the decision is counted, and
+       MARKER_SCORE must change at exactly that edge (below)
+   * - Restart at the count
+     - 9
+     - A CTRL write and a FRAME write applied at each edge from ``c - 2`` to
+       ``c + 2`` of a hit and of a miss, 20 trials. MARKER_SCORE reads 0 after
+       each and through the next detection, and the lock after that is
+       recorded again. The counter must count the decision when the restart
+       applies after ``c``
+   * - Read beside a restart
+     - 9
+     - A read taken one ``axi_clk`` edge before a CTRL or FRAME write returns
+       the record, one edge after it 0
+   * - Lock story
+     - 9
+     - Hits, misses in flywheel and three misses that lose the lock at offset
+       6, a false candidate, a detection, a hit in verify and a lock at offset
+       17, with MARKER_SCORE, MARKER_COUNT and MISS_COUNT read in every frame.
+       In two frames a clean marker at another offset outscores the lock
+       offset, so a record of the best score is seen
+   * - Register
+     - 11
+     - A lock lost at its first miss, whose record is read back after writes
+       of ones and zeros, through address 0x04F and after CTRL and FRAME
+       writes with every strobe low, then a core reset alone, after which the
+       read held across it returns 0
+
+Hits score 14 a tap and misses 8, each less a step that differs from marker
+to marker, against a verify threshold of 10 and a detect threshold of 15 a
+tap. Two decisions in a row therefore never read alike, and a restart just
+before a decision leaves no candidate.
+
+A read taken at edge ``r`` is answered from the core flops as they stand after
+edge ``r + 1``, because the read data register loads at the next ``axi_clk``
+edge. MARKER_SCORE is recorded at the edge ``c`` at which the counter counts
+the decision, so a read taken in the decision's own core cycle (``r = c``) or
+one edge before it must return the new decision, and one taken at ``c - 2``
+the one before. Both hits and misses are counted and recorded at ``t + 7``.
+
 Runs
 ----
 
@@ -224,7 +299,7 @@ checkout, with ``+period_ns=13.333`` added last.
      - Output framing; Deinterleaver; DR-1; DR-3; DR-5
    * - 9
      - ``+test=lock,scores``
-     - Frame spacing 48: VERIFY_COUNT lowered during verify, MISS_LIMIT lowered in flywheel, an erased marker, misses in both phases of ``axi_clk`` (a one-cycle slip between two locks), VERIFY_THRESHOLD raised in lock, FRAME written in lock, CTRL.ENABLE low, one false candidate. Every strobe and lock level by cycle, every counter and IRQ_STATUS exactly. Then 224 trials: at every offset a marker with 15 on every pulse locks with both thresholds at exactly 15 x MARKER_TAPS, and four markers with one bit out of every tap do not detect at one above their score; contests of two offsets, tied and one apart at two levels with complementary bits, for every pair inside each group of five and six pairs across groups (LOCK_OFFSET and the strobe cycle show the winner)
+     - Frame spacing 48: VERIFY_COUNT lowered during verify, MISS_LIMIT lowered in flywheel, an erased marker, misses in both phases of ``axi_clk`` (a one-cycle slip between two locks), VERIFY_THRESHOLD raised in lock, FRAME written in lock, CTRL.ENABLE low, one false candidate. Every strobe and lock level by cycle, every counter and IRQ_STATUS exactly. Then 224 trials: at every offset a marker with 15 on every pulse locks with both thresholds at exactly 15 x MARKER_TAPS, and four markers with one bit out of every tap do not detect at one above their score; contests of two offsets, tied and one apart at two levels with complementary bits, for every pair inside each group of five and six pairs across groups (LOCK_OFFSET and the strobe cycle show the winner). In release 1.1, MARKER_SCORE after every trial and the MARKER_SCORE trials (see MARKER_SCORE)
      - Lock machine; Registers; Correlator and peak select; DR-4
    * - 10
      - ``+test=overflow,candidates``
@@ -232,7 +307,7 @@ checkout, with ``+period_ns=13.333`` added last.
      - Registers (IRQ_STATUS, counters); Search and verify; DR-4; DR-13
    * - 11
      - ``+test=registers``
-     - Reset values, unused bits, read-only registers, unmapped and aliased addresses, address bits 1:0, byte strobes on RW, RW1C and WC registers, a read and a write of one register at one edge, a read one edge before a write and one after, address and data apart in both orders, late ``bready`` and ``rready``
+     - Reset values, unused bits, read-only registers, unmapped and aliased addresses, address bits 1:0, byte strobes on RW, RW1C and WC registers, a read and a write of one register at one edge, a read one edge before a write and one after, address and data apart in both orders, late ``bready`` and ``rready``. In release 1.1, MARKER_SCORE holding a miss, read-only and cleared by a core reset alone
      - AXI4-Lite slave; Registers
    * - 12
      - ``+test=resets,scan +verilator+rand+reset+2 +verilator+seed+7``
@@ -279,6 +354,13 @@ Where the specification leaves a choice
 * A write taken at the edge where the AXI reset request rises is not applied,
   because the core's copy of the write toggle follows the toggle while the AXI
   domain is in reset.
+* The specification fixes the edge at which a CTRL or FRAME write applies,
+  but not the edge at which the restart reaches the lock machine and
+  MARKER_SCORE. The RTL clears MARKER_SCORE one core edge after the write
+  applies, so a read taken at the same ``axi_clk`` edge as the write returns
+  the record from before the restart. The bench takes either value there. A
+  decision counted one edge after the write applies is counted but not
+  recorded, which is where the RTL's restart takes precedence over a count.
 * Whether the visits in flight when a restart applies still reach ``dec_*`` is
   not specified. The bank test restarts in the middle of a payload only in
   locks younger than 3,840 visits, where the output is idle either way, and
@@ -404,6 +486,53 @@ Bank 1 filled in the order 9, 1, 3              288 words outside their branch's
                                                 both macros of bank 1
 ==============================================  ==================================================
 
+Release 1.1
+~~~~~~~~~~~
+
+On the patched copy of the RTL and bench (``make eco-source`` with the bench
+patch of commit ``fd3da1f``) every run passes under the release 1.1
+configuration's sign-off (``--only design,bench,coverage,mutants -j 4``, in
+``build/signoff-runs/bench11_cov``), where all twelve took 5.3 s. All twelve
+also pass under the four-state simulator with the same cycle counts, and the
+1.0 bench still passes on the 1.0 RTL (``signoff/anhinga_sdi.toml``, ``--only
+design,bench``). Only the runs with new reads changed length:
+
+====  ====================  ====================  =============
+Run   Core cycles (1.0)     Core cycles (1.1)     Verilator (s)
+====  ====================  ====================  =============
+7     6,251                 6,257                 0.05
+8     56,803                56,809                0.35
+9     37,139                48,503                3.69
+10    72,799                72,907                0.85
+11    821                   1,263                 0.02
+12    7,075                 7,093                 0.05
+====  ====================  ====================  =============
+
+The read sweep gives ``marker score: misses counted and recorded at edge t + 7``
+and the same for hits. Of the 20 restarts at the count, the 16 from ``c - 1``
+on were counted, and the read taken with the restarting write returned the
+record from before it. Coverage reaches 100% of lines (545) and 240 of 241
+branches, where the branch missed is the same empty else as in 1.0. The mutant
+draws catch 28 of 30 and 19 of 20, with the survivors 3, 17 and 100 and the
+set-aside 93 and 99 of 1.0 (see Mutant check). No mutant of either draw falls
+in the new logic, so the faults below were put by hand into copies of the
+patched RTL, and each fails the bench. The 1.0 bench on the patched RTL fails
+every run on the ID alone.
+
+=================================================  =====================
+Fault                                              Runs that fail
+=================================================  =====================
+Decision recorded over a restart in its own cycle  9
+Restart does not clear the record                  9, 10
+Record taken one edge after the count              9
+Best score recorded instead of the lock offset's   9
+Loss clears the record                             9, 10, 11
+False candidate recorded                           9, 10
+Record without core reset                          7, 8, 11, 12
+ID.VERSION left at 0x01                            1 to 12
+Bit 4 of SCORE stuck at 1                          9, 10, 12
+=================================================  =====================
+
 Mutant check
 ------------
 
@@ -480,8 +609,8 @@ What is not covered
   MISS_COUNT, LOCK_LOST_COUNT and FALSE_CANDIDATE_COUNT need at least a frame
   of 48 cycles for each event, so about 3 million cycles or more, and the wrap
   of MARKER_COUNT needs 2^32 strobes.
-* A CTRL or FRAME write with every byte strobe low is not checked for the
-  absence of a restart.
+* A CTRL or FRAME write with every byte strobe low is checked for the absence
+  of a restart only in release 1.1, where MARKER_SCORE shows it (run 11).
 * The exact cycle in which a threshold or count write takes effect is not
   probed: every such write lands at least 20 cycles from a decision.
 * ``irq`` is checked at quiet moments and through the overflow cause only.
