@@ -136,9 +136,12 @@ by any write with a strobe set. Unused bits read 0.
   recorded like any other decision, and a loss of lock leaves the register as
   it is, so after a loss it shows the miss that ended the lock.
 * MARKER_SCORE reads 0 after a core reset and after a restart (any CTRL or
-  FRAME write). A restart takes precedence over a decision counted in the same
-  core cycle, so the register reads 0 after the restart even where that last
-  decision was counted.
+  FRAME write). The restart reaches the lock machine, STATUS and MARKER_SCORE
+  one core cycle after the write is applied. A read accepted at the same
+  ``axi_clk`` edge as the restarting write may therefore still return the
+  record from before the restart, and every later read returns 0 until the
+  next decision. A decision counted in the cycle in which the restart arrives
+  is counted but not recorded, because the restart takes precedence.
 
 Decoder port
 ------------

@@ -354,13 +354,13 @@ Where the specification leaves a choice
 * A write taken at the edge where the AXI reset request rises is not applied,
   because the core's copy of the write toggle follows the toggle while the AXI
   domain is in reset.
-* The specification fixes the edge at which a CTRL or FRAME write applies,
-  but not the edge at which the restart reaches the lock machine and
-  MARKER_SCORE. The RTL clears MARKER_SCORE one core edge after the write
-  applies, so a read taken at the same ``axi_clk`` edge as the write returns
-  the record from before the restart. The bench takes either value there. A
-  decision counted one edge after the write applies is counted but not
-  recorded, which is where the RTL's restart takes precedence over a count.
+* The interface states that the restart reaches the lock machine and
+  MARKER_SCORE one core cycle after the write applies, so a read taken at the
+  same ``axi_clk`` edge as the write may return the record from before the
+  restart. The RTL returns that old record there, and the bench takes either
+  value at that one edge. A decision counted one edge after the write applies
+  is counted but not recorded, which is where the restart takes precedence
+  over a count.
 * Whether the visits in flight when a restart applies still reach ``dec_*`` is
   not specified. The bank test restarts in the middle of a payload only in
   locks younger than 3,840 visits, where the output is idle either way, and
