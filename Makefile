@@ -64,6 +64,31 @@ release: gds eco revb-1-1
 	for run in release release_revb; do echo "== release bars: $$run"; cat $(SIGNOFF_RUNS)/$$run.log; done; \
 	exit $$status
 
+# Worst setup and hold path of every mode and corner of a sign-off run, for runs/. PATHS_RUN is the
+# run's folder and PATHS_COMMIT the commit that it ran at, which its report does not hold.
+PATHS_RUN ?= build/signoff/$(DESIGN_TOP)
+PATHS_OUT ?= runs/paths_$(basename $(notdir $(SIGNOFF_CONFIG))).txt
+PATHS_TEST_DIR := build/paths-test
+
+# Refused: a setup report cut off inside its first path, and a run without one hold report
+path-excerpt-test:
+	rm -rf $(PATHS_TEST_DIR) && mkdir -p $(PATHS_TEST_DIR)
+	cd $(PATHS_RUN) && cp --parents report.json timing/*/*/setup.rpt timing/*/*/hold.rpt $(abspath $(PATHS_TEST_DIR))
+	head -n 40 $(PATHS_RUN)/timing/func/ss_100C_1v60/setup.rpt > $(PATHS_TEST_DIR)/timing/func/ss_100C_1v60/setup.rpt
+	! python3 scripts/path_excerpt.py --run $(PATHS_TEST_DIR) --commit test --out $(PATHS_TEST_DIR)/paths.txt \
+	    > $(PATHS_TEST_DIR)/truncated.log 2>&1
+	grep -q '^ERROR: .*/setup.rpt: the path at line 1 has no slack' $(PATHS_TEST_DIR)/truncated.log
+	cp $(PATHS_RUN)/timing/func/ss_100C_1v60/setup.rpt $(PATHS_TEST_DIR)/timing/func/ss_100C_1v60/
+	rm $(PATHS_TEST_DIR)/timing/shift/ss_100C_1v60/hold.rpt
+	! python3 scripts/path_excerpt.py --run $(PATHS_TEST_DIR) --commit test --out $(PATHS_TEST_DIR)/paths.txt \
+	    > $(PATHS_TEST_DIR)/missing.log 2>&1
+	grep -q '^ERROR: .*/shift/ss_100C_1v60/hold.rpt: missing' $(PATHS_TEST_DIR)/missing.log
+	@echo "path excerpt test: truncated and missing reports refused"
+
+path-excerpt: path-excerpt-test
+	@test -n "$(PATHS_COMMIT)" || { echo "PATHS_COMMIT: give the commit that $(PATHS_RUN) ran at"; exit 1; }
+	python3 scripts/path_excerpt.py --run $(PATHS_RUN) --commit $(PATHS_COMMIT) --out $(PATHS_OUT)
+
 help:
 	@echo "make ci            model checks, function sign-off, flow through global placement, equivalence, early sign-off, floorplan check"
 	@echo "make place         the flow through detailed placement"

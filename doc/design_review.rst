@@ -265,11 +265,20 @@ new deinterleaver. Nothing was run on the layout for either.
        clock that arrives late takes a precharged or written value. All 15
        branches now depend on this window, where 8 did before.
      - Medium
-     - The specification states the window. The bank and capture clock gates
-       are to be driven from one clock buffer, and the run-time timing view is
-       to carry a minimum rising-edge arc to ``dout0``, marked as an estimate.
-       Neither flow change has been made yet.
-     - Hold at the fast corner with the added arc. Not run yet.
+     - The specification states the window. Release 1.1 times it: the ECO's
+       SRAM view adds a rising-edge arc of zero delay to ``dout0``, marked as
+       an estimate because the kit gives no figure. With it, 126 capture paths
+       of banks 1 and 2 missed hold at ff by up to 11 ps on 1.0's layout,
+       because the tree brings the SRAM pin and its capture flops to the same
+       edge and nothing covers the hold uncertainty. The ECO puts a delay cell
+       in front of each capture flop whose hold is under 50 ps at the slow or
+       fast corner (157 cells). Driving both gates from one clock buffer, as
+       first planned, would not have helped, since the two edges already meet
+       within 4 ps. Release 1.0 stays untimed against this edge.
+     - Hold at every corner in both modes with the arc, in the sign-off of
+       both 1.1 revisions (RUNREF), and ``make capture-hold`` on 1.1's routed
+       rev A: capture paths +0.089 ns at ff, +0.182 ns at tt, +0.400 ns at
+       ss (*Read capture against the SRAM's rising edge*). Closed for 1.1.
    * - DR-21
      - In every payload cycle bank(j) writes at branch j's pointer and
        bank(j + 1) reads at branch j + 1's. A single address bus, with each
