@@ -15,6 +15,22 @@ anhinga_sdi,setup_slack_ns,1.27338
 anhinga_sdi,synth_cells,12410
 anhinga_sdi,timed_endpoints,25727
 anhinga_sdi,wire_length_um,1.32775e+06
+anhinga_sdi_1_1,bench_marker_latency_cycles,7
+anhinga_sdi_1_1,bench_symbols_per_cycle,1
+anhinga_sdi_1_1,cell_area_um2,244339
+anhinga_sdi_1_1,core_area_um2,4.00348e+06
+anhinga_sdi_1_1,die_area_um2,4.02676e+06
+anhinga_sdi_1_1,excepted_endpoints,1874
+anhinga_sdi_1_1,exceptions,11
+anhinga_sdi_1_1,hold_slack_ns,0.047671
+anhinga_sdi_1_1,marker_latency_spread_cycles,0
+anhinga_sdi_1_1,max_delays_ns,6
+anhinga_sdi_1_1,period_ns,13.333
+anhinga_sdi_1_1,power_mw,65.5978
+anhinga_sdi_1_1,setup_slack_ns,1.27042
+anhinga_sdi_1_1,synth_cells,12463
+anhinga_sdi_1_1,timed_endpoints,25867
+anhinga_sdi_1_1,wire_length_um,1.34205e+06
 anhinga_sdi_revb,bench_marker_latency_cycles,7
 anhinga_sdi_revb,bench_symbols_per_cycle,1
 anhinga_sdi_revb,cell_area_um2,240544
@@ -31,3 +47,19 @@ anhinga_sdi_revb,setup_slack_ns,1.27312
 anhinga_sdi_revb,synth_cells,12410
 anhinga_sdi_revb,timed_endpoints,25727
 anhinga_sdi_revb,wire_length_um,1.32579e+06
+anhinga_sdi_revb_1_1,bench_marker_latency_cycles,7
+anhinga_sdi_revb_1_1,bench_symbols_per_cycle,1
+anhinga_sdi_revb_1_1,cell_area_um2,244339
+anhinga_sdi_revb_1_1,core_area_um2,3.92604e+06
+anhinga_sdi_revb_1_1,die_area_um2,3.94917e+06
+anhinga_sdi_revb_1_1,excepted_endpoints,1874
+anhinga_sdi_revb_1_1,exceptions,11
+anhinga_sdi_revb_1_1,hold_slack_ns,0.047708
+anhinga_sdi_revb_1_1,marker_latency_spread_cycles,0
+anhinga_sdi_revb_1_1,max_delays_ns,6
+anhinga_sdi_revb_1_1,period_ns,13.333
+anhinga_sdi_revb_1_1,power_mw,65.5941
+anhinga_sdi_revb_1_1,setup_slack_ns,1.27019
+anhinga_sdi_revb_1_1,synth_cells,12463
+anhinga_sdi_revb_1_1,timed_endpoints,25867
+anhinga_sdi_revb_1_1,wire_length_um,1.33997e+06
