@@ -532,7 +532,7 @@ foreach flop $order {
     set scan_data [[$flop findITerm Q] getNet]
 }
 wire $after SCD $scan_data
-puts "new flops join chain $chain_number after [$before getName] ([expr {$best_cost / double($micron)}] um longer)"
+puts "new flops join chain $chain_number after [$before getName]"
 
 set members [linsert $members [expr {$position + 1}] {*}[lmap flop $order { $flop getName }]]
 dict set chains $chain_number members $members
