@@ -155,6 +155,24 @@ built. A dash is a figure that the run did not produce.
      - no new overflow on 314 nets
      - not routed
      - 157 delay cells (1,375 um2) added, 0 cells moved
+   * - eco-trials-1-1
+     - 6d3d2b3 to 96c680c
+     - Release 1.1's ECO to GDS on 1.0's routed layout, sign-off with ``--only`` on the failing checks, the own clock check
+     - +1.27 shift, +1.90 func
+     - 0
+     - +0.047
+     - 17 gcell edges in the incremental route, all with free tracks
+     - 0
+     - 57 slew misses, 24 unclocked spare flops and a core_clk skew of 1.03 ns found and fixed; 383 cells added, 0 moved, 0 removed
+   * - record-1-1
+     - b98e2d0
+     - whole sign-off of both 1.1 configurations with ``--record``
+     - +1.27 shift, +1.90 func
+     - 0
+     - +0.048
+     - -
+     - 0
+     - both SIGNOFF OPEN (outline goal); cell area 244,339 um2, utilization 32.2% routed (35.4% rev B)
 
 Records
 -------
@@ -180,3 +198,5 @@ Records
   corner in the timing-paths run, written by ``scripts/path_excerpt.py``.
 * *Read capture against the SRAM's rising edge*: the estimated arc, the hold
   that it shows on 1.0, and the ECO stage that repairs it.
+* *Release 1.1: the ECO on 1.0's routed layout*: the ECO's stages, the faults
+  its first trials found, and the kept layout's figures.
