@@ -89,7 +89,7 @@ ECO_COMMON_INPUTS := flow/common.tcl $(FLOW_SDC) $(FUNC_SDC) $(OUTLINE_TCL) $(EC
 
 .PHONY: eco eco-route
 ECO_FEEDS := $(ECO_DIR)/$(DESIGN_TOP).feeds.toml
-eco: $(ECO_DIR)/$(DESIGN_TOP).gds $(ECO_FEEDS)
+eco: $(ECO_DIR)/$(DESIGN_TOP).gds $(ECO_FEEDS) $(ECO_NETLIST)
 eco-route: $(ECO_DIR)/3_route.odb
 
 $(ECO_DIR)/1_change.inputs: $(FLOW_DIR)/14_finish.odb $(ECO_SRAM_LIB) FORCE
@@ -160,7 +160,7 @@ revb-1-1-checks: revb-1-1
 	    SCAN_CHECK_DIR=$(REVB11_DIR)/scancheck || { echo "own check failed: 1.1 rev B scan shift"; status=1; }; \
 	exit $$status
 
-revb-1-1-signoff: revb-1-1
+revb-1-1-signoff: eco revb-1-1
 	@status=0; \
 	$(SIGNOFF) run $(REVB11_CONFIG) -j 8 --out $(SIGNOFF_RUNS)/revb_1_1 || status=1; \
 	$(MAKE) --no-print-directory revb-1-1-checks || status=1; \
