@@ -276,9 +276,11 @@ new deinterleaver. Nothing was run on the layout for either.
        first planned, would not have helped, since the two edges already meet
        within 4 ps. Release 1.0 stays untimed against this edge.
      - Hold at every corner in both modes with the arc, in the sign-off of
-       both 1.1 revisions (the release 1.1 run, *Release 1.1* in ``runs/``), and ``make capture-hold`` on 1.1's routed
-       rev A: capture paths +0.089 ns at ff, +0.182 ns at tt, +0.400 ns at
-       ss (*Read capture against the SRAM's rising edge*). Closed for 1.1.
+       both 1.1 revisions in the release 1.1 run (*Release 1.1* in
+       ``runs/``): +0.048 ns over the block. ``make capture-hold`` on 1.1's
+       routed rev A: capture paths +0.089 ns at ff, +0.182 ns at tt and
+       +0.400 ns at ss (*Read capture against the SRAM's rising edge*).
+       Closed for 1.1.
    * - DR-21
      - In every payload cycle bank(j) writes at branch j's pointer and
        bank(j + 1) reads at branch j + 1's. A single address bus, with each
@@ -359,8 +361,8 @@ always beaten by the falling-edge arc, so setup is unchanged.
        list that leaves one spare flop out is refused, which the scan shift
        test shows before each run.
      - The scan shift simulation of both 1.1 revisions, with the refused
-       spare list first.
-       Run in the release 1.1 run (*Release 1.1* in ``runs/``).
+       spare list first. Both pass in the release 1.1 run (*Release 1.1* in
+       ``runs/``).
    * - E1-2
      - Copying the changed registers' cones from the new netlist and sweeping
        the gates left dead removes 1.0's read mux cells, and the frozen
@@ -372,8 +374,9 @@ always beaten by the falling-edge arc, so setup is unchanged.
        cell is removed. The frozen table keeps placement, pins, pin order and
        outline, with goals of no cell moved and none removed. The clock tree
        is not kept, because the new and spare flops hang on its leaves.
-     - The 1.1 rev A configuration's frozen check and goals.
-       Run in the release 1.1 run (*Release 1.1* in ``runs/``).
+     - The 1.1 rev A configuration's frozen check and goals. In the release
+       1.1 run the frozen check passes, with 383 cells added, 0 moved and 0
+       removed.
    * - E1-3
      - The strip script reads the flow folder's routed DEF, and rev B's
        configuration names 1.0's netlist, design and start, so rev B 1.1
@@ -386,8 +389,8 @@ always beaten by the falling-edge arc, so setup is unchanged.
        the ECO's chain list and SRAM view). Release and hand-off name the 1.1
        configurations.
      - Rev B 1.1's sign-off, whose equivalence and frozen checks compare with
-       1.1 rev A, and its gate-level bench, which reads MARKER_SCORE.
-       Run in the release 1.1 run (*Release 1.1* in ``runs/``).
+       1.1 rev A, and its gate-level bench, which reads MARKER_SCORE. All
+       pass in the release 1.1 run.
    * - E1-4
      - Editing the view generator in place changes the view's digest, so
        synthesis and every stage of 1.0 run again. A view written elsewhere
@@ -399,8 +402,9 @@ always beaten by the falling-edge arc, so setup is unchanged.
        1.1, and both 1.1 configurations read it. 1.0's view is left as it is.
      - 1.0's sign-off in the same run, whose figures must lie within the
        recorded ones, and hold at every corner in both modes on both 1.1
-       revisions with the arc.
-       Run in the release 1.1 run (*Release 1.1* in ``runs/``).
+       revisions with the arc. In the release 1.1 run 1.0's sign-off passes
+       its record check, and both 1.1 revisions hold +0.048 ns at every
+       corner in both modes.
    * - E1-5
      - The design description already has twelve runs, the sign-off command's
        maximum, and trials in an extra bench count for coverage and mutants
@@ -409,6 +413,7 @@ always beaten by the falling-edge arc, so setup is unchanged.
      - The MARKER_SCORE trials join the existing lock and register runs, and
        0x04C leaves the bench's list of unmapped addresses.
      - The bench, coverage and mutants of the 1.1 configuration, and its
-       release bars.
-       Run in the release 1.1 run (*Release 1.1* in ``runs/``).
+       release bars. In the release 1.1 run the bench, coverage and mutants
+       pass (28 of 30 and 19 of 20 caught), and the release bars fail on the
+       outline goal alone.
 

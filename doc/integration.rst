@@ -26,14 +26,17 @@ allows, and the block's timing against it is only valid for that phase. In
 scan shift both clocks run at 40 ns.
 
 The mean arrival of each clock at the block's registers, which the top balances
-its own trees against, is the same in both revisions to within 1 ps (sign-off
-runs on the layouts of df91827 and of rev B on it):
+its own trees against, is the same in both revisions of release 1.1 to within
+1 ps (sign-off runs of both 1.1 configurations in the release run of 1.1, on
+commit 2578248). Release 1.0's were up to 8 ps earlier (3.719, 2.103 and
+1.405 ns for ``core_clk``), because the ECO loads the tree's leaves with its
+new and spare flops and routes nets again beside the clock wires.
 
 ===============  ========  ========  ========
 Clock            ss        tt        ff
 ===============  ========  ========  ========
-``core_clk``     3.719 ns  2.103 ns  1.405 ns
-``axi_clk``      3.763 ns  2.020 ns  1.326 ns
+``core_clk``     3.727 ns  2.107 ns  1.407 ns
+``axi_clk``      3.769 ns  2.023 ns  1.327 ns
 ===============  ========  ========  ========
 
 The SRAMs are clocked from the same tree, so these arrivals rest in part on the
@@ -89,8 +92,10 @@ west arm. The central strip's rails are fed only from the west and east
 pairs, so the worst drop lies in the middle of the strip: 1.38% (24.8 mV) on
 ``vccd1`` and 1.33% (23.9 mV) on ``vssd1`` in the sign-off run on the layout of
 df91827, and 1.38% (24.8 mV) and 1.32% (23.8 mV) in rev B, fed at its own 24
-points (``signoff/anhinga_sdi_revb.feeds.toml``). Both figures count each SRAM
-at the assumed 4 mW, so they are estimates. If the top's met5 pitch is wider, the block's drop must be analysed
+points (``signoff/anhinga_sdi_revb.feeds.toml``). Release 1.1 leaves the grid
+as it is and adds about 3,800 um2 of cells: its worst drop is 1.40% (25.2 mV)
+in rev A and 1.41% (25.4 mV) in rev B, in the release run of 1.1. These
+figures count each SRAM at the assumed 4 mW, so they are estimates. If the top's met5 pitch is wider, the block's drop must be analysed
 again. The block takes the whole 3% limit of each rail. A top level that adds
 its own drop must share that limit with the block.
 

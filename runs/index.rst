@@ -173,6 +173,15 @@ built. A dash is a figure that the run did not produce.
      - -
      - 0
      - both SIGNOFF OPEN (outline goal); cell area 244,339 um2, utilization 32.2% routed (35.4% rev B)
+   * - release-1-1-2578248
+     - 2578248
+     - make release from a clean checkout, 1,881 s
+     - +1.27 shift, +1.90 func
+     - 0
+     - +0.048
+     - -
+     - 0
+     - 1.0 base and both 1.1 revisions SIGNOFF OPEN (outline goal); own checks, pin comparison, scan shift of both 1.1 revisions and hand-off checks pass; release bars FAIL on the outline goal; a first run on 4cd8a5f stopped on the missing design description of 1.1
 
 Records
 -------
@@ -200,3 +209,6 @@ Records
   that it shows on 1.0, and the ECO stage that repairs it.
 * *Release 1.1: the ECO on 1.0's routed layout*: the ECO's stages, the faults
   its first trials found, and the kept layout's figures.
+* *Release 1.1*: the release run and its verdicts.
+* ``paths_anhinga_sdi_1_1.txt``: the worst setup and hold path of each mode and
+  corner of 1.1 rev A in the release 1.1 run.
