@@ -6,6 +6,12 @@ and what it can rely on at the boundary of ``anhinga_sdi``. Port functions and
 registers are in the *Anhinga-SDI interface*, and the behaviour behind them in
 the *Anhinga-SDI specification*.
 
+Release 1.1 changes no port, pin or timing budget. It adds the read-only
+MARKER_SCORE register at 0x04C and moves the ID register's version field to
+0x02, so software can tell the releases apart by reading ID. It also carries
+spare cells and a delay cell in front of each read capture flop, which the
+sections below describe.
+
 Clocks
 ------
 

@@ -3,8 +3,9 @@ Release 1.1: the ECO on 1.0's routed layout
 
 Release 1.1 adds MARKER_SCORE, moves ID.VERSION to 0x02 and adds twelve spare
 clusters, on release 1.0's routed database (layout of df91827, rebuilt bit for
-bit by make). The RTL change is ``eco/rtl.patch``; synthesis of the patched copy
-gives 12,463 cells against 1.0's 12,418, with the new registers named
+bit by make). The RTL change is ``eco/rtl.patch``, added in commit 0ee91d8 and
+unchanged since, and the bench change is ``eco/bench.patch``, added in commit
+fd3da1f. Synthesis of the patched copy gives 12,463 cells against 1.0's 12,418, with the new registers named
 ``u_lock_fsm.event_score[*]`` and ``u_core_regs.marker_score*``. The ECO's stages
 are ``eco/1_change.tcl`` (new logic and spares), ``eco/2_hold.tcl`` (read
 capture hold, *Read capture against the SRAM's rising edge*) and
