@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/eco_1_2.mk
 include tools/tools.mk
 
 SIGNOFF ?= signoff

@@ -81,15 +81,15 @@ an AXI reset alone changes no register.
 ======  ======================  ======  ===========  =================================================
 Offset  Name                    Access  Reset        Fields
 ======  ======================  ======  ===========  =================================================
-0x000   ID                      RO      0x53444902   [31:8] 0x534449 (block), [7:0] VERSION
+0x000   ID                      RO      0x53444903   [31:8] 0x534449 (block), [7:0] VERSION
 0x004   CTRL                    RW      0x00000001   [0] ENABLE: the lock machine searches
 0x008   FRAME                   RW      0x00000800   [15:4] CODEWORD_LENGTH / 16 (bits 3:0 read 0)
 0x00C   DETECT_THRESHOLD        RW      8 x T        [8:0] score that makes a candidate
 0x010   VERIFY_THRESHOLD        RW      6 x T        [8:0] score that verifies a candidate or keeps lock
 0x014   COUNTS                  RW      0x00000302   [3:0] VERIFY_COUNT, [11:8] MISS_LIMIT
 0x020   STATUS                  RO      0            [1:0] STATE, [2] LOCKED, [12:8] LOCK_OFFSET, [18:16] CANDIDATES
-0x024   IRQ_STATUS              RW1C    0            [0] LOCK_ACQUIRED, [1] LOCK_LOST, [2] MARKER_MISSED, [3] CANDIDATE_OVERFLOW
-0x028   IRQ_ENABLE              RW      0            [3:0] one bit for each cause
+0x024   IRQ_STATUS              RW1C    0            [0] LOCK_ACQUIRED, [1] LOCK_LOST, [2] MARKER_MISSED, [3] CANDIDATE_OVERFLOW, [4] ERASURE
+0x028   IRQ_ENABLE              RW      0            [4:0] one bit for each cause
 0x030   MARKER_COUNT            RO, WC  0            [31:0] markers hit in lock (strobes), wraps
 0x034   MISS_COUNT              RO, WC  0            [15:0] markers missed in lock, saturates
 0x038   LOCK_LOST_COUNT         RO, WC  0            [15:0] locks lost by misses, saturates
@@ -117,15 +117,21 @@ by any write with a strobe set. Unused bits read 0.
   current lock (held after a loss). CANDIDATES is the number in the list.
 * IRQ_STATUS: a cause set by an event in the same core cycle as a write that
   clears it stays set (set wins). ``irq`` is an ``axi_clk`` flop that follows
-  the OR of IRQ_STATUS and IRQ_ENABLE, so it rises within two core cycles of
-  the cause.
+  the OR over the five causes of IRQ_STATUS and IRQ_ENABLE, so it rises within
+  two core cycles of the cause and falls within two core cycles of the write
+  that clears the last enabled cause or disables it.
+* IRQ_STATUS.ERASURE is set in every core cycle in which ERASURE_COUNT counts,
+  that is each cycle with ``slot_valid`` low while the core is out of reset,
+  also when the counter is saturated. Release 1.2 added it and IRQ_ENABLE bit 4.
+  Both read 0 after a core reset. In releases 1.0 and 1.1 bit 4 of both
+  registers reads 0 and the cause does not exist.
 * Counters: an event in the same core cycle as a clear is counted after the
   clear (the counter reads 1). Events are counted on ``core_clk``, so events in
   adjacent cycles and in either phase of ``axi_clk`` are all counted.
 * ERASURE_COUNT counts cycles with ``slot_valid`` low while the core is out of
   reset, locked or not.
-* ID.VERSION is 0x01 in release 1.0 and 0x02 from release 1.1, which added
-  MARKER_SCORE.
+* ID.VERSION is 0x01 in release 1.0, 0x02 in release 1.1, which added
+  MARKER_SCORE, and 0x03 in release 1.2, which added the ERASURE cause.
 * MARKER_SCORE holds the lock machine's most recent marker decision in lock:
   SCORE is the score at the lock offset that the decision compared with
   VERIFY_THRESHOLD, HIT is 1 for a hit and 0 for a miss, and VALID is 1 once a
