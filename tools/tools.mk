@@ -180,6 +180,24 @@ $(ECO_NETLIST): $(ECO_DIR)/synth.inputs
 	    $(GATESYN) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
 	@cat $(ECO_SYNTH_DIR)/cell_count.txt
 
+# Release 1.2: synthesis of the 1.2 RTL
+$(ECO12_NETLIST): $(ECO12_DIR)/synth.inputs
+	@mkdir -p $(ECO12_SYNTH_DIR)
+	RTL_FILES="$(ECO12_RTL_FILES)" SYNTH_DIR=$(ECO12_SYNTH_DIR) \
+	    $(GATESYN) tools/synth.tcl > $(ECO12_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO12_SYNTH_DIR)/synth.log; exit 1)
+	@cat $(ECO12_SYNTH_DIR)/cell_count.txt
+
+# Release 1.2: the ECO's stages of each revision, on its 1.1 database
+define eco12_stages
+$(addprefix $(1)/,$(addsuffix .odb,$(ECO12_STAGES))): $(1)/%.odb: $(1)/%.inputs
+	@mkdir -p $(1)/logs
+	ECO12_DIR=$(1) ECO12_START=$(2) SRAM_LIB=$(ECO_SRAM_LIB) \
+	    RC_RULES_SLOW=$(RC_RULES_ss_100C_1v60) RC_RULES_FAST=$(RC_RULES_ff_n40C_1v95) \
+	    $(LAYPNR) -exit eco/release_1_2/$$*.tcl > $(1)/logs/$$*.log 2>&1 || (tail -30 $(1)/logs/$$*.log; exit 1)
+endef
+$(eval $(call eco12_stages,$(ECO12_DIR),$(ECO_DIR)/3_route.odb))
+$(eval $(call eco12_stages,$(REVB12_DIR),$(REVB11_DIR)/revb.odb))
+
 $(addprefix $(ECO_DIR)/,$(addsuffix .odb,$(ECO_STAGES))): $(ECO_DIR)/%.odb: $(ECO_DIR)/%.inputs
 	@mkdir -p $(ECO_DIR)/logs
 	SRAM_LIB=$(ECO_SRAM_LIB) $(LAYPNR) -exit eco/$*.tcl > $(ECO_DIR)/logs/$*.log 2>&1 \
