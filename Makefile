@@ -8,7 +8,7 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 SIGNOFF_RUNS ?= build/signoff-runs
 
-.PHONY: all ci model-check signoff-function signoff-function-1-1 signoff release path-excerpt path-excerpt-test help
+.PHONY: all ci model-check signoff-function signoff-function-1-1 signoff-function-1-2 signoff release path-excerpt path-excerpt-test help
 
 all: gds
 
@@ -26,40 +26,50 @@ signoff-function:
 signoff-function-1-1: eco-source
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/function_1_1
 
-# What every landing runs
-ci: model-check signoff-function signoff-function-1-1 place-global equivalence signoff-early floorplan-check
+# And for release 1.2's copy
+signoff-function-1-2: eco-1-2-source
+	$(SIGNOFF) run $(ECO12_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/function_1_2
 
-# The whole sign-off of release 1.1: rev A, the ECO on 1.0's routed layout, and rev B, the strip
-# cut off it, each with the project's own checks on its layout; and the sign-off of the 1.0 base that
-# the ECO starts from, whose figures must equal the recorded ones, with the floorplan checks that 1.1
-# inherits. The three sign-off runs go side by side. Every step runs, and the target fails if any of
-# them fails.
+# What every landing runs
+ci: model-check signoff-function signoff-function-1-1 signoff-function-1-2 place-global equivalence signoff-early floorplan-check
+
+# The whole sign-off of release 1.2 and of the layouts it stands on: release 1.2's two revisions,
+# the metal change on each of 1.1's; release 1.1's rev A, the ECO on 1.0's routed layout, and rev B,
+# the strip cut off it; and the 1.0 base. The record checks of 1.0 and 1.1 hold their rebuilt
+# layouts to the released figures. Each layout gets the project's own checks, and the floorplan
+# checks of the 1.0 base. The five sign-off runs go side by side. Every step runs, and the target
+# fails if any of them fails.
 BASE_CHECKS := floorplan-check flow-checks
-SIGNOFF_JOBS ?= 5
-signoff: gds eco revb-1-1
-	@status=0; mkdir -p $(SIGNOFF_RUNS); \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(SIGNOFF_RUNS)/base.log 2>&1 & base=$$!; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/eco > $(SIGNOFF_RUNS)/eco.log 2>&1 & eco=$$!; \
-	$(SIGNOFF) run $(REVB11_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/revb_1_1 \
-	    > $(SIGNOFF_RUNS)/revb_1_1.log 2>&1 & revb=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; wait $$revb || status=1; \
-	for run in base eco revb_1_1; do echo "== sign-off: $$run"; cat $(SIGNOFF_RUNS)/$$run.log; done; \
+SIGNOFF_JOBS ?= 3
+SIGNOFF_SET := base:$(SIGNOFF_CONFIG) eco:$(ECO_CONFIG) revb_1_1:$(REVB11_CONFIG) eco_1_2:$(ECO12_CONFIG) \
+               revb_1_2:$(REVB12_CONFIG)
+signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2
+	@status=0; mkdir -p $(SIGNOFF_RUNS); pids=""; \
+	for entry in $(SIGNOFF_SET); do run=$${entry%%:*}; config=$${entry#*:}; \
+	    $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$$run > $(SIGNOFF_RUNS)/$$run.log 2>&1 & \
+	    pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for entry in $(SIGNOFF_SET); do run=$${entry%%:*}; echo "== sign-off: $$run"; cat $(SIGNOFF_RUNS)/$$run.log; done; \
 	for check in $(BASE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory eco-own-checks || { echo "own checks of 1.1 rev A failed"; status=1; }; \
 	$(MAKE) --no-print-directory revb-1-1-checks || { echo "own checks of 1.1 rev B failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco-1-2-own-checks || { echo "own checks of 1.2 rev A failed"; status=1; }; \
+	$(MAKE) --no-print-directory revb-1-2-checks || { echo "own checks of 1.2 rev B failed"; status=1; }; \
+	$(MAKE) --no-print-directory sram-ties || { echo "own check failed: SRAM port-1 ties"; status=1; }; \
+	$(MAKE) --no-print-directory mask-list-1-2 || { echo "own check failed: 1.2 mask lists"; status=1; }; \
 	exit $$status
 
 # A release: the whole sign-off with the project's own checks, the hand-off views of both revisions
-# held together, and the sign-off command's release bars on both 1.1 configurations, under which
+# held together, and the sign-off command's release bars on both 1.2 configurations, under which
 # nothing may be open. Every step runs, and the target fails if any of them fails.
-release: gds eco revb-1-1
+release: gds revb eco revb-1-1 eco-1-2 revb-1-2
 	@status=0; \
 	$(MAKE) --no-print-directory signoff || { echo "release: signoff failed"; status=1; }; \
 	$(MAKE) --no-print-directory handoff-check || { echo "release: handoff-check failed"; status=1; }; \
-	$(SIGNOFF) run $(ECO_CONFIG) --release -j 7 --out $(SIGNOFF_RUNS)/release > $(SIGNOFF_RUNS)/release.log 2>&1 & reva=$$!; \
-	$(SIGNOFF) run $(REVB11_CONFIG) --release -j 7 --out $(SIGNOFF_RUNS)/release_revb \
+	$(SIGNOFF) run $(ECO12_CONFIG) --release -j 7 --out $(SIGNOFF_RUNS)/release > $(SIGNOFF_RUNS)/release.log 2>&1 & reva=$$!; \
+	$(SIGNOFF) run $(REVB12_CONFIG) --release -j 7 --out $(SIGNOFF_RUNS)/release_revb \
 	    > $(SIGNOFF_RUNS)/release_revb.log 2>&1 & revb=$$!; \
 	wait $$reva || status=1; wait $$revb || status=1; \
 	for run in release release_revb; do echo "== release bars: $$run"; cat $(SIGNOFF_RUNS)/$$run.log; done; \

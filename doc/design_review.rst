@@ -254,9 +254,11 @@ new deinterleaver. Nothing was run on the layout for either.
        sense enables off whatever the register holds (read from the kit's
        netlist). ``addr1`` stays low and ``dout1`` open. The specification
        says why ``clk1`` must not be tied low.
-     - Not covered by a run. A netlist check that every macro's ``clk1`` and
-       ``csb1`` sit on tie-high nets is wanted in the floorplan check, and a
-       circuit simulation of the port's control block has not been made.
+     - ``make sram-ties`` reads the routed netlist of every released layout
+       and requires each macro's ``clk1`` and ``csb1`` to be driven by a tie
+       cell's high output alone and every ``addr1`` bit by a low output. It is
+       seen to refuse a copy with one ``clk1`` on a tie-low net. A circuit
+       simulation of the port's control block has not been made.
    * - DR-20
      - The kit's timing view gives ``dout0`` only a falling-edge arc, so timing
        analysis takes the read word as stable until the next falling edge. The

@@ -67,3 +67,98 @@ $(eval $(call eco12_layout,$(REVB12_DIR),$(REVB11_DIR)/revb.odb,$(REVB11_DEF),$(
 .PHONY: eco-1-2 revb-1-2
 eco-1-2: $(ECO12_DIR)/$(DESIGN_TOP).gds $(ECO12_FEEDS) $(ECO12_NETLIST)
 revb-1-2: $(REVB12_DIR)/$(DESIGN_TOP).gds $(REVB12_FEEDS) $(ECO12_NETLIST)
+
+# Sign-off of release 1.2: both revisions, each with the project's own checks on its layout
+ECO12_CONFIG := signoff/anhinga_sdi_1_2.toml
+REVB12_CONFIG := signoff/anhinga_sdi_revb_1_2.toml
+ECO12_SCAN = SCAN_CHAIN_LIST=$(ECO12_DIR)/scan_chains.txt SCAN_SPARES=$(ECO12_DIR)/spare_cells.txt
+REVB12_SCAN = SCAN_CHAIN_LIST=$(REVB12_DIR)/scan_chains.txt SCAN_SPARES=$(REVB12_DIR)/spare_cells.txt
+
+.PHONY: eco-1-2-own-checks revb-1-2-checks compare-pins-1-2 signoff-1-2 revb-1-2-signoff
+
+eco-1-2-own-checks: eco-1-2
+	@status=0; \
+	$(MAKE) --no-print-directory scan-shift $(ECO12_SCAN) SHIFT_NETLIST=$(ECO12_DIR)/$(DESIGN_TOP).routed.v \
+	    SCAN_CHECK_DIR=$(ECO12_DIR)/scancheck || { echo "own check failed: 1.2 scan shift"; status=1; }; \
+	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(ECO12_DIR)/2_route.odb CLOCK_DIR=$(ECO12_DIR)/clockcheck \
+	    CLOCK_SRAM_LIB=$(ECO_SRAM_LIB) || { echo "own check failed: 1.2 clock check"; status=1; }; \
+	$(MAKE) --no-print-directory xprop-1-2 || { echo "own check failed: 1.2 four-state run"; status=1; }; \
+	exit $$status
+
+# Rev B's pins against rev A's, both of release 1.2
+compare-pins-1-2: eco-1-2 revb-1-2
+	python3 scripts/compare_pins.py --before $(ECO12_DIR)/$(DESIGN_TOP).routed.def \
+	    --after $(REVB12_DIR)/$(DESIGN_TOP).routed.def --strip-um $(REVB_STRIP)
+
+revb-1-2-checks: revb-1-2
+	@status=0; \
+	$(MAKE) --no-print-directory compare-pins-1-2 || { echo "own check failed: 1.2 rev B pin comparison"; status=1; }; \
+	$(MAKE) --no-print-directory scan-shift $(REVB12_SCAN) SHIFT_NETLIST=$(REVB12_DIR)/$(DESIGN_TOP).routed.v \
+	    SCAN_CHECK_DIR=$(REVB12_DIR)/scancheck || { echo "own check failed: 1.2 rev B scan shift"; status=1; }; \
+	exit $$status
+
+signoff-1-2: eco-1-2
+	@status=0; \
+	$(SIGNOFF) run $(ECO12_CONFIG) -j 8 --out $(SIGNOFF_RUNS)/eco_1_2 || status=1; \
+	$(MAKE) --no-print-directory eco-1-2-own-checks || status=1; \
+	exit $$status
+
+revb-1-2-signoff: revb-1-2
+	@status=0; \
+	$(SIGNOFF) run $(REVB12_CONFIG) -j 8 --out $(SIGNOFF_RUNS)/revb_1_2 || status=1; \
+	$(MAKE) --no-print-directory revb-1-2-checks || status=1; \
+	exit $$status
+
+# Layout checks of release 1.2
+
+.PHONY: sram-ties sram-ties-test mask-list-test mask-list-1-2
+
+# Port-1 ties of every SRAM (DR-19), on the netlist of every released layout. A netlist that is
+# missing fails the check, so the list names 1.2's layouts before they are built.
+SRAM_TIE_LEFS := --lef $(CELL_LEF) --lef $(KIT_SRAM)/lef/$(SRAM).lef
+SRAM_TIE_NETLISTS ?= $(FLOW_DIR)/$(DESIGN_TOP).routed.v $(REVB_DIR)/$(DESIGN_TOP).routed.v \
+                     $(ECO_DIR)/$(DESIGN_TOP).routed.v $(REVB11_DIR)/$(DESIGN_TOP).routed.v \
+                     $(ECO12_DIR)/$(DESIGN_TOP).routed.v $(REVB12_DIR)/$(DESIGN_TOP).routed.v
+SRAM_TIES_TEST_NETLIST ?= $(ECO_DIR)/$(DESIGN_TOP).routed.v
+SRAM_TIES_TEST_DIR := build/sram-ties-test
+
+# Refused: one SRAM's clk1 moved onto a tie-low net
+sram-ties-test:
+	rm -rf $(SRAM_TIES_TEST_DIR) && mkdir -p $(SRAM_TIES_TEST_DIR)
+	python3 tests/make_bad_ties.py --netlist $(SRAM_TIES_TEST_NETLIST) --out $(SRAM_TIES_TEST_DIR)/bad_ties.v
+	! python3 scripts/sram_ties.py $(SRAM_TIE_LEFS) $(SRAM_TIES_TEST_DIR)/bad_ties.v \
+	    > $(SRAM_TIES_TEST_DIR)/bad_ties.log 2>&1
+	grep -q '^FAIL: .* clk1: net .* is a tie-low net' $(SRAM_TIES_TEST_DIR)/bad_ties.log
+	@echo "SRAM tie test: clk1 on a tie-low net refused"
+
+sram-ties: sram-ties-test
+	python3 scripts/sram_ties.py $(SRAM_TIE_LEFS) $(SRAM_TIE_NETLISTS)
+
+# Mask list of each revision, with the GDS layers that 1.2 changes against 1.1. A change in any
+# layer below li1 fails it.
+MASK_LIST_PROPERTIES ?= $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+# The GDS writer puts the DEF's placement blockages on 14/0, under the DEF reader's own name. The
+# kit names no layer 14/0, and no mask is made from it.
+MASK_LIST := python3 scripts/mask_list.py --top $(DESIGN_TOP) --layer-properties $(MASK_LIST_PROPERTIES) \
+             --layer-name PLACEMENT_BLK=14/0 --metal-only
+MASK_BEFORE_REVA ?= $(ECO_DIR)/$(DESIGN_TOP).gds
+MASK_AFTER_REVA ?= $(ECO12_DIR)/$(DESIGN_TOP).gds
+MASK_BEFORE_REVB ?= $(REVB11_DIR)/$(DESIGN_TOP).gds
+MASK_AFTER_REVB ?= $(REVB12_DIR)/$(DESIGN_TOP).gds
+MASK_LIST_REVA ?= runs/masks_1_2_reva.rst
+MASK_LIST_REVB ?= runs/masks_1_2_revb.rst
+MASK_TEST_DIR := build/mask-list-test
+
+# Refused: 1.1 against 1.0, since 1.1 added cells
+mask-list-test:
+	rm -rf $(MASK_TEST_DIR) && mkdir -p $(MASK_TEST_DIR)
+	! $(MASK_LIST) --before $(FLOW_DIR)/$(DESIGN_TOP).gds --after $(ECO_DIR)/$(DESIGN_TOP).gds \
+	    --out $(MASK_TEST_DIR)/masks_1_1.rst > $(MASK_TEST_DIR)/masks_1_1.log 2>&1
+	grep -q '^FAIL: base layer diff.drawing (65/20) differs' $(MASK_TEST_DIR)/masks_1_1.log
+	@echo "mask list test: 1.1 against 1.0 refused as a metal-only change"
+
+mask-list-1-2: mask-list-test
+	@status=0; \
+	$(MASK_LIST) --before $(MASK_BEFORE_REVA) --after $(MASK_AFTER_REVA) --out $(MASK_LIST_REVA) || status=1; \
+	$(MASK_LIST) --before $(MASK_BEFORE_REVB) --after $(MASK_AFTER_REVB) --out $(MASK_LIST_REVB) || status=1; \
+	exit $$status

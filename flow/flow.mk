@@ -223,21 +223,24 @@ revb-signoff: revb
 
 # Hand-off views of the routed block for the top level, one folder per kind and one tree per
 # revision. The recipes that run the place-and-route tool are in tools/tools.mk. 'handoff' makes both
-# revisions of the current release, 1.1, by calling make again with the revision's sources; 1.1's
-# layouts are the ECO's (eco/eco.mk), and their timing views read the ECO's estimated SRAM view.
+# revisions of the current release, 1.2, by calling make again with the revision's sources; 1.2's
+# layouts are the metal change on 1.1's (eco/eco_1_2.mk), and their timing views read 1.1's
+# estimated SRAM view.
 ECO_DIR ?= build/eco
 REVB11_DIR ?= build/revb_1_1
+ECO12_DIR ?= build/eco_1_2
+REVB12_DIR ?= build/revb_1_2
 HANDOFF_ROOT := build/handoff
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/reva
-HANDOFF_DB ?= $(ECO_DIR)/3_route.odb
-HANDOFF_SOURCE_DEF ?= $(ECO_DIR)/$(DESIGN_TOP).routed.def
-HANDOFF_SOURCE_GDS ?= $(ECO_DIR)/$(DESIGN_TOP).gds
-HANDOFF_SOURCE_NETLIST ?= $(ECO_DIR)/$(DESIGN_TOP).routed.v
+HANDOFF_DB ?= $(ECO12_DIR)/2_route.odb
+HANDOFF_SOURCE_DEF ?= $(ECO12_DIR)/$(DESIGN_TOP).routed.def
+HANDOFF_SOURCE_GDS ?= $(ECO12_DIR)/$(DESIGN_TOP).gds
+HANDOFF_SOURCE_NETLIST ?= $(ECO12_DIR)/$(DESIGN_TOP).routed.v
 HANDOFF_SRAM_LIB ?= $(ECO_DIR)/views/$(SRAM).lib
 export HANDOFF_DB
-REVB_HANDOFF = HANDOFF_DIR=$(HANDOFF_ROOT)/revb HANDOFF_DB=$(REVB11_DIR)/revb.odb \
-    HANDOFF_SOURCE_DEF=$(REVB11_DIR)/$(DESIGN_TOP).routed.def HANDOFF_SOURCE_GDS=$(REVB11_DIR)/$(DESIGN_TOP).gds \
-    HANDOFF_SOURCE_NETLIST=$(REVB11_DIR)/$(DESIGN_TOP).routed.v
+REVB_HANDOFF = HANDOFF_DIR=$(HANDOFF_ROOT)/revb HANDOFF_DB=$(REVB12_DIR)/2_route.odb \
+    HANDOFF_SOURCE_DEF=$(REVB12_DIR)/$(DESIGN_TOP).routed.def HANDOFF_SOURCE_GDS=$(REVB12_DIR)/$(DESIGN_TOP).gds \
+    HANDOFF_SOURCE_NETLIST=$(REVB12_DIR)/$(DESIGN_TOP).routed.v
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
@@ -264,7 +267,7 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_DIR)/def/$(DESI
 
 .PHONY: handoff handoff-views handoff-check handoff-check-views handoff-check-test
 
-handoff: eco revb-1-1
+handoff: eco-1-2 revb-1-2
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-views $(REVB_HANDOFF)
 
