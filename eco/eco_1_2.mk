@@ -5,7 +5,7 @@
 ECO12_DIR ?= build/eco_1_2
 REVB12_DIR ?= build/revb_1_2
 ECO12_SRC := $(ECO12_DIR)/src
-ECO12_PATCHES := eco/rtl_1_2.patch $(wildcard eco/bench_1_2.patch)
+ECO12_PATCHES := eco/rtl_1_2.patch eco/bench_1_2.patch eco/xprop_1_2.patch
 ECO12_DESIGN := $(ECO12_SRC)/design.json
 export ECO12_DIR REVB12_DIR
 
@@ -108,6 +108,33 @@ revb-1-2-signoff: revb-1-2
 	$(SIGNOFF) run $(REVB12_CONFIG) -j 8 --out $(SIGNOFF_RUNS)/revb_1_2 || status=1; \
 	$(MAKE) --no-print-directory revb-1-2-checks || status=1; \
 	exit $$status
+
+
+# Function of release 1.2
+
+.PHONY: xprop-1-2 xprop-1-2-test
+
+# Four-state reset run of the 1.2 copy, with all five causes enabled and unknown read data refused
+ECO12_XPROP_TB := $(ECO12_SRC)/tests/xprop_tb.sv
+xprop-1-2: eco-1-2-source xprop-1-2-test
+	$(MAKE) --no-print-directory xprop RTL_FILES="$(ECO12_RTL_FILES)" XPROP_TB=$(ECO12_XPROP_TB) \
+	    SCAN_CHECK_DIR=$(ECO12_DIR)/scancheck
+
+# Refused: the copy without the erasure cause's clear during reset, whose first IRQ_STATUS read
+# returns an unknown bit 4
+XPROP12_NO_CLEAR := $(ECO12_DIR)/xprop_no_clear
+XPROP12_NO_CLEAR_FILES = $(patsubst $(ECO12_SRC)/%,$(XPROP12_NO_CLEAR)/%,$(ECO12_RTL_FILES))
+
+$(XPROP12_NO_CLEAR)/rtl/core_regs.sv: $(ECO12_DESIGN) tests/cases/xprop_1_2_no_clear.patch
+	rm -rf $(XPROP12_NO_CLEAR)
+	mkdir -p $(XPROP12_NO_CLEAR)
+	cp -r $(ECO12_SRC)/rtl $(XPROP12_NO_CLEAR)/
+	patch -d $(XPROP12_NO_CLEAR) -p1 --no-backup-if-mismatch < tests/cases/xprop_1_2_no_clear.patch
+
+xprop-1-2-test: $(XPROP12_NO_CLEAR)/rtl/core_regs.sv
+	$(MAKE) --no-print-directory xprop-refused RTL_FILES="$(XPROP12_NO_CLEAR_FILES)" XPROP_TB=$(ECO12_XPROP_TB) \
+	    XPROP_REFUSED_DIR=$(XPROP12_NO_CLEAR) XPROP_REFUSED_MESSAGE='^ERROR: s_axi_rdata unknown with s_axi_rvalid high'
+	@echo "xprop 1.2 test: the copy without the erasure cause's clear during reset refused"
 
 # Layout checks of release 1.2
 

@@ -43,8 +43,11 @@ ERASURE_COUNT = 0x044
 PARAMS = 0x048
 MARKER_SCORE = 0x04C
 
-# VERSION 0x02 is release 1.1, which added MARKER_SCORE
-ID_VALUE = 0x53444902
+# ID.VERSION by release: 1.1 added MARKER_SCORE and 1.2 the ERASURE cause. The model is 1.1's
+# unless it is made for 1.2.
+BLOCK_ID = 0x534449 << 8
+VERSIONS = {"1.1": 0x02, "1.2": 0x03}
+ID_VALUE = BLOCK_ID | VERSIONS["1.1"]
 COUNTERS = (MISS_COUNT, LOCK_LOST_COUNT, FALSE_CANDIDATE_COUNT,
             OVERFLOW_COUNT, ERASURE_COUNT)
 
@@ -53,6 +56,7 @@ LOCK_ACQUIRED = 1 << 0
 LOCK_LOST = 1 << 1
 MARKER_MISSED = 1 << 2
 CANDIDATE_OVERFLOW = 1 << 3
+ERASURE = 1 << 4
 
 
 def merge(old, data, strobes):
@@ -257,11 +261,17 @@ class BankedDeinterleaver:
 
 class AnhingaModel:
 
-    def __init__(self, marker_taps=32, young_rule=True):
+    def __init__(self, marker_taps=32, young_rule=True, release="1.1"):
         if not 16 <= marker_taps <= 32:
             raise ValueError("MARKER_TAPS must be 16 to 32")
+        if release not in VERSIONS:
+            raise ValueError(f"no release {release}")
         self.marker_taps = marker_taps
         self.young_rule = young_rule
+        self.release = release
+        self.id_value = BLOCK_ID | VERSIONS[release]
+        self.erasure_cause = release == "1.2"
+        self.cause_mask = 0x1F if self.erasure_cause else 0xF
         self.reset()
 
     # Registers
@@ -294,13 +304,17 @@ class AnhingaModel:
         self.marker_score = 1 << 31 | int(hit) << 16 | score
 
     @property
+    def irq(self):
+        return int(self.irq_status & self.irq_enable != 0)
+
+    @property
     def frame_spacing(self):
         return MARKER_LENGTH + self.codeword_length
 
     def read(self, address):
         address &= 0xFFC
         if address == ID:
-            return ID_VALUE
+            return self.id_value
         if address == CTRL:
             return self.enable
         if address == FRAME:
@@ -351,9 +365,9 @@ class AnhingaModel:
             self.miss_limit = value >> 8 & 0xF
         elif address == IRQ_STATUS:
             if strobes & 1:
-                self.irq_status &= ~data & 0xF
+                self.irq_status &= ~data & self.cause_mask
         elif address == IRQ_ENABLE:
-            self.irq_enable = merge(self.irq_enable, data, strobes) & 0xF
+            self.irq_enable = merge(self.irq_enable, data, strobes) & self.cause_mask
         elif address == MARKER_COUNT:
             self.marker_count = 0
         elif address in self.counters:
@@ -488,6 +502,8 @@ class AnhingaModel:
         for t in range(cycles):
             if not valid[t]:
                 self.count(ERASURE_COUNT)
+                if self.erasure_cause:
+                    self.irq_status |= ERASURE
 
             strobe, event = self.decide(t, int(best[t]), int(best_offset[t]), table[t])
             if event:

@@ -14,8 +14,9 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from anhinga_model import (AnhingaModel, BankConflict, BankedDeinterleaver, COUNTS, CTRL,
-                           Deinterleaver, DETECT_THRESHOLD, FRAME, ID, ID_VALUE, MARKER_COUNT,
-                           MARKER_SCORE, PRIMING_VISITS, VERIFY_THRESHOLD, bank_regions, scores)
+                           Deinterleaver, DETECT_THRESHOLD, ERASURE, ERASURE_COUNT, FRAME, ID,
+                           ID_VALUE, IRQ_ENABLE, IRQ_STATUS, MARKER_COUNT, MARKER_SCORE,
+                           PRIMING_VISITS, VERIFY_THRESHOLD, bank_regions, scores)
 from marker import MARKER, SIDELOBE_LIMIT, sidelobe
 from transmitter import Channel, Stream, Transmitter, clean_vector
 
@@ -265,6 +266,67 @@ class MarkerScoreTest(unittest.TestCase):
         self.assertEqual(model.read(MARKER_SCORE), 0)
         self.assertEqual(model.read(ID), ID_VALUE)
         self.assertEqual(ID_VALUE, 0x53444902)
+
+
+class ErasureCauseTest(unittest.TestCase):
+    """Release 1.2's ERASURE cause, bit 4 of IRQ_STATUS and IRQ_ENABLE, on an idle stream."""
+
+    CYCLES = 64
+
+    def run_model(self, erased, release="1.2", enable=0x1F, erasures_before=0):
+        valid = np.ones(self.CYCLES, dtype=np.int32)
+        valid[list(erased)] = 0
+        model = AnhingaModel(TAPS, release=release)
+        model.write(IRQ_ENABLE, enable)
+        model.counters[ERASURE_COUNT] = erasures_before
+        model.run(valid, np.zeros((self.CYCLES, 20), dtype=np.int32))
+        return model
+
+    def test_every_erasure_sets_the_cause(self):
+        for erased in ([0], [17], [self.CYCLES - 1], range(5, 45)):
+            with self.subTest(erased=erased):
+                model = self.run_model(erased)
+                self.assertEqual(model.read(IRQ_STATUS), ERASURE)
+                self.assertEqual(model.irq, 1)
+        model = self.run_model([])
+        self.assertEqual(model.read(IRQ_STATUS), 0)
+        self.assertEqual(model.irq, 0)
+
+    def test_set_with_the_counter_saturated(self):
+        model = self.run_model([9], erasures_before=0xFFFF)
+        self.assertEqual(model.read(ERASURE_COUNT), 0xFFFF)
+        self.assertEqual(model.read(IRQ_STATUS), ERASURE)
+
+    def test_cleared_by_writing_one_to_bit_4(self):
+        model = self.run_model([3])
+        model.write(IRQ_STATUS, 0xF)
+        model.write(IRQ_STATUS, ERASURE, strobes=0xE)
+        self.assertEqual(model.read(IRQ_STATUS), ERASURE)
+        model.write(IRQ_STATUS, ERASURE)
+        self.assertEqual(model.read(IRQ_STATUS), 0)
+        self.assertEqual(model.irq, 0)
+
+    def test_enable_bit_4_gates_irq(self):
+        model = self.run_model([3], enable=0xF)
+        self.assertEqual(model.read(IRQ_ENABLE), 0xF)
+        self.assertEqual(model.irq, 0)
+        model.write(IRQ_ENABLE, 0xFFFF_FFFF)
+        self.assertEqual(model.read(IRQ_ENABLE), 0x1F)
+        self.assertEqual(model.irq, 1)
+
+    def test_reset_and_id(self):
+        model = self.run_model([3])
+        model.reset()
+        self.assertEqual(model.read(IRQ_STATUS), 0)
+        self.assertEqual(model.read(IRQ_ENABLE), 0)
+        self.assertEqual(model.read(ID), 0x53444903)
+
+    def test_release_1_1_has_no_bit_4(self):
+        model = self.run_model(range(5, 45), release="1.1")
+        self.assertEqual(model.read(ERASURE_COUNT), 40)
+        self.assertEqual(model.read(IRQ_STATUS), 0)
+        self.assertEqual(model.read(IRQ_ENABLE), 0xF)
+        self.assertEqual(model.read(ID), ID_VALUE)
 
 
 if __name__ == "__main__":
