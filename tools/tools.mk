@@ -91,15 +91,30 @@ scan-shift: scan-shift-test
 	    status=$$?; grep -E '^(chain|synchronizer|scan shift|ERROR|FATAL)' $(SHIFT_DIR)/shift.log; \
 	    test $$status -eq 0 && grep -q '^scan shift: PASS' $(SHIFT_DIR)/shift.log
 
-$(XPROP_DIR)/files.f: design.json
+# The four-state testbench; a release's copy brings its own
+XPROP_TB ?= tests/xprop_tb.sv
+
+$(XPROP_DIR)/files.f: design.json $(XPROP_TB)
 	@mkdir -p $(XPROP_DIR)
-	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) tests/xprop_tb.sv > $@
+	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(XPROP_TB) > $@
 
 # Refused: checks from the first cycle of reset
 xprop-test: $(XPROP_DIR)/files.f
 	! $(POPPY_RUN) -f $< --top xprop_tb --seed 1 +check_from_reset > $(XPROP_DIR)/from_reset.log 2>&1
 	grep -q '^ERROR: .* unknown in core cycle' $(XPROP_DIR)/from_reset.log
 	@echo "xprop test: checks from reset refused"
+
+# A faulty copy of the RTL (RTL_FILES), on which the four-state run must fail with
+# XPROP_REFUSED_MESSAGE
+XPROP_REFUSED_DIR ?= $(XPROP_DIR)/refused
+
+.PHONY: xprop-refused
+xprop-refused:
+	@mkdir -p $(XPROP_REFUSED_DIR)
+	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(XPROP_TB) > $(XPROP_REFUSED_DIR)/files.f
+	! $(POPPY_RUN) -f $(XPROP_REFUSED_DIR)/files.f --top xprop_tb --seed 1 > $(XPROP_REFUSED_DIR)/run.log 2>&1
+	grep -E '^(ERROR|xprop)' $(XPROP_REFUSED_DIR)/run.log | head -5
+	grep -q '$(XPROP_REFUSED_MESSAGE)' $(XPROP_REFUSED_DIR)/run.log
 
 # AXI reset released before the core reset (its minimum length), then after it
 xprop: xprop-test
