@@ -63,3 +63,35 @@ anhinga_sdi_revb_1_1,setup_slack_ns,1.27019
 anhinga_sdi_revb_1_1,synth_cells,12463
 anhinga_sdi_revb_1_1,timed_endpoints,25867
 anhinga_sdi_revb_1_1,wire_length_um,1.33997e+06
+anhinga_sdi_1_2,bench_marker_latency_cycles,7
+anhinga_sdi_1_2,bench_symbols_per_cycle,1
+anhinga_sdi_1_2,cell_area_um2,244339
+anhinga_sdi_1_2,core_area_um2,4.00348e+06
+anhinga_sdi_1_2,die_area_um2,4.02676e+06
+anhinga_sdi_1_2,excepted_endpoints,1882
+anhinga_sdi_1_2,exceptions,11
+anhinga_sdi_1_2,hold_slack_ns,0.047784
+anhinga_sdi_1_2,marker_latency_spread_cycles,0
+anhinga_sdi_1_2,max_delays_ns,6
+anhinga_sdi_1_2,period_ns,13.333
+anhinga_sdi_1_2,power_mw,65.6002
+anhinga_sdi_1_2,setup_slack_ns,0.86775
+anhinga_sdi_1_2,synth_cells,12481
+anhinga_sdi_1_2,timed_endpoints,25877
+anhinga_sdi_1_2,wire_length_um,1.34376e+06
+anhinga_sdi_revb_1_2,bench_marker_latency_cycles,7
+anhinga_sdi_revb_1_2,bench_symbols_per_cycle,1
+anhinga_sdi_revb_1_2,cell_area_um2,244339
+anhinga_sdi_revb_1_2,core_area_um2,3.92604e+06
+anhinga_sdi_revb_1_2,die_area_um2,3.94917e+06
+anhinga_sdi_revb_1_2,excepted_endpoints,1882
+anhinga_sdi_revb_1_2,exceptions,11
+anhinga_sdi_revb_1_2,hold_slack_ns,0.047822
+anhinga_sdi_revb_1_2,marker_latency_spread_cycles,0
+anhinga_sdi_revb_1_2,max_delays_ns,6
+anhinga_sdi_revb_1_2,period_ns,13.333
+anhinga_sdi_revb_1_2,power_mw,65.5971
+anhinga_sdi_revb_1_2,setup_slack_ns,0.880052
+anhinga_sdi_revb_1_2,synth_cells,12481
+anhinga_sdi_revb_1_2,timed_endpoints,25877
+anhinga_sdi_revb_1_2,wire_length_um,1.3417e+06
