@@ -73,6 +73,14 @@ Register writes go through ``write(address, data, strobes)`` with the effects
 of the *Anhinga-SDI interface* register table, and ``read()`` returns the
 registers. The cases write only before cycle 0.
 
+The model is that of release 1.1 unless it is made with ``release="1.2"``.
+Release 1.2 adds the ERASURE cause, which every cycle with ``slot_valid`` low
+sets in IRQ_STATUS bit 4 (also with ERASURE_COUNT saturated), IRQ_ENABLE bit 4,
+and ID.VERSION 0x03. The property ``irq`` gives the OR over the enabled causes.
+The cases and their register values are written with release 1.1, so they are
+the same for both releases. Note that the testbench holds ``slot_valid`` low
+before cycle 0, so in release 1.2 it expects bit 4 set after every case.
+
 Where the specification is silent
 ---------------------------------
 
@@ -130,6 +138,13 @@ Test                                                    What it shows
 ``test_locks_at_offset_1``                              The straddle stream locks at offset 1
 ``test_without_the_rule_locks_at_offset_0``             With the young-candidate rule switched off the same stream locks at offset 0, one cycle earlier
 ======================================================  ==============================================================
+
+``ErasureCauseTest`` holds release 1.2's cause to the interface on an idle
+stream: set by one erased cycle anywhere and by a run of them, and not without
+one, set with the counter saturated, cleared only by a 1 in bit 4 with byte 0
+strobed, gating ``irq`` by IRQ_ENABLE bit 4, cleared with the enable by a reset,
+and absent in release 1.1. With the line that sets the cause taken out of a copy
+of the model, four of its six tests fail.
 
 The switch ``young_rule=False`` exists only for the last test, and
 ``branch_banks`` and ``capture_on_write`` of ``BankedDeinterleaver`` only for

@@ -251,6 +251,72 @@ the decision, so a read taken in the decision's own core cycle (``r = c``) or
 one edge before it must return the new decision, and one taken at ``c - 2``
 the one before. Both hits and misses are counted and recorded at ``t + 7``.
 
+ERASURE cause
+~~~~~~~~~~~~~
+
+Release 1.2 adds the ERASURE cause, bit 4 of IRQ_STATUS and IRQ_ENABLE, and
+ID.VERSION 0x03. Its bench is the 1.1 bench with ``eco/bench_1_2.patch`` on
+top, which ``make eco-1-2-source`` applies to the copy in
+``build/eco_1_2/src``. Every run expects the new ID and five bits in
+IRQ_ENABLE. The bench's own lock machine sets the cause for every erased cycle
+of its streams, and after a model case the bench expects bit 4 set, because it
+holds ``slot_valid`` low between the resets and the case. The trials are in run
+11, after those of MARKER_SCORE, with one check in run 10.
+
+The cause is set at the edge at which ERASURE_COUNT counts the erased cycle.
+That edge is not a port property, so run 11 finds it first: with
+``slot_valid`` low in every cycle from ``e`` on, a read taken at edge ``r``
+returns ``r + 2 - e - L`` for a count at edge ``e + L``, whatever ``L`` is.
+With the erasure of cycle ``e`` counted at ``c = e + L``, a clear applied at
+``w`` and ``irq`` as an ``axi_clk`` flop, the trials are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 72
+
+   * - Trial
+     - Run
+     - What it checks
+   * - Counting edge
+     - 11
+     - One read of ERASURE_COUNT inside a run of 24 erasures gives ``L``
+       (2 now). Then ERASURE_COUNT reads 24 and IRQ_STATUS 0x10, with ``irq``
+       low under IRQ_ENABLE 0xF
+   * - Set at the count
+     - 11
+     - Single erasures counted at an odd and at an even edge. A read whose
+       data is taken at ``c`` or ``c + 1`` sees the cause, one taken at
+       ``c - 1`` or ``c - 2`` does not
+   * - ``irq``
+     - 11
+     - Up within two core cycles of a write that enables bit 4 with the cause
+       set, and of an erasure counted in either phase of ``axi_clk``. Down
+       within two core cycles of a write that disables it or clears it. Low
+       with the cause set and IRQ_ENABLE 0xF
+   * - Strobes
+     - 11
+     - No clear by a write of 0x10 with byte 0 not strobed or by ones on every
+       other bit. Every clear uses byte 0 alone
+   * - Clear beside an erasure
+     - 11
+     - Clears applied at ``w`` with an erasure counted at ``w - 1``, ``w`` and
+       ``w + 1``, with bit 4 enabled and disabled. The bit reads 0, 1 and 1.
+       When enabled, ``irq`` falls, stays high, or falls for one ``axi_clk``
+       cycle and rises within two core cycles of ``w + 1``
+   * - Clear in a run
+     - 11
+     - A run of erasures across the clear and a read taken with the clearing
+       write. The read returns 0x10 whatever ``L`` is, and ``irq`` stays high
+   * - Core reset
+     - 11
+     - ``slot_valid`` low from the start of a core reset until its release,
+       with both bits set. The read held across it returns 0, then IRQ_ENABLE
+       and ERASURE_COUNT read 0 and ``irq`` is low
+   * - Saturated
+     - 10
+     - With ERASURE_COUNT at 65,535 and ``slot_valid`` still low, bit 4 is set
+       again after a clear
+
 Runs
 ----
 
@@ -533,6 +599,36 @@ ID.VERSION left at 0x01                            1 to 12
 Bit 4 of SCORE stuck at 1                          9, 10, 12
 =================================================  =====================
 
+Release 1.2
+~~~~~~~~~~~
+
+On the 1.2 copy (``make eco-1-2-source``) every run passes under the release
+1.2 configuration's sign-off (``--only lock,design,bench,coverage,mutants -j
+4``, in ``build/signoff-runs/function_1_2``), where all twelve took 3.3 s of
+simulation. Only runs 10 and 11 changed length, run 10 from 72,907 to 72,927
+core cycles and run 11 from 1,263 to 1,981. Run 11 prints ``erasures: counted
+2 edges after the erased cycle``. Coverage reaches 100% of lines (553) and 244
+of 245 branches, missing the same empty else as before. The mutant draws again
+catch 28 of 30 and 19 of 20, with the survivors 3, 17 and 100 and the
+set-aside 93 and 99 of 1.1. Two mutants now fall in the new logic and are
+caught: the hold term of the cause stuck at 0 (all modules, 26, by run 6's
+IRQ_STATUS after the case) and the reset value of the enable inverted (control,
+106, by run 11).
+
+The 1.1 RTL fails all twelve runs of this bench, every one on the ID and runs
+1 to 6 and 9 to 11 also on bit 4. The faults below were put by hand into copies
+of the 1.2 RTL, and each fails run 11 alone.
+
+=================================================  ==========================================================
+Fault                                              First error (run 11)
+=================================================  ==========================================================
+A clear wins over an erasure in its own cycle      ``erasure counted 0 edges from the clear``: IRQ_STATUS reads 0
+Bit 4 of IRQ_ENABLE does not gate ``irq``          ``irq high with the erasure cause set and no cause enabled``
+Clear taken from byte strobe 1                     IRQ_STATUS still 0x10 after a clear with byte 0 alone
+Cause set one edge after the count                 a read whose data is taken at ``c`` does not see it
+Enable not cleared by a core reset                 IRQ_ENABLE reads 0x10 after a core reset
+=================================================  ==========================================================
+
 Mutant check
 ------------
 
@@ -613,7 +709,8 @@ What is not covered
   of a restart only in release 1.1, where MARKER_SCORE shows it (run 11).
 * The exact cycle in which a threshold or count write takes effect is not
   probed: every such write lands at least 20 cycles from a decision.
-* ``irq`` is checked at quiet moments and through the overflow cause only.
+* ``irq`` is checked at quiet moments and through the overflow cause only,
+  and in release 1.2 also through the erasure cause.
 * The four-state runs use behavioural models of the two kit cells, so an
   unknown that only the netlist's cells would produce is left to sign-off's
   netlist runs.
@@ -645,6 +742,15 @@ resets are released, every control output is checked in every core cycle through
 lock and the first codewords. Unknown data outputs are reported only. One run
 releases the AXI reset first and one releases it after the core reset. A run
 that checks from the first cycle of reset must fail, and it does.
+
+In release 1.2, ``make xprop-1-2`` runs the 1.2 copy with its own four-state
+testbench (``eco/xprop_1_2.patch``). It reads IRQ_STATUS and IRQ_ENABLE before
+any write, enables all five causes, and fails on unknown read data while
+``s_axi_rvalid`` is high. It must first refuse a copy of the 1.2 RTL whose
+erasure cause is not cleared during reset, and it does: the first read returns
+0x000000X0. The 1.1 testbench passes on that copy, because it enables causes
+3:0 only and reports unknown read data without failing. Both runs of the 1.2
+copy pass, with no unknown read data.
 
 ==========  ============================================================
 Check       Result on the netlist through global placement

@@ -258,7 +258,7 @@
 +      write_register(ADDR_IRQ_ENABLE, enabled ? CAUSE_ERASURE : 32'hF);
 +      for (int delta = -1; delta <= 1; delta++) begin
 +        string what = $sformatf("erasure counted %0d edges from the clear, ERASURE %s", delta,
-+                                enabled ? "enabled" : "disabled");
++                                enabled ? string'("enabled") : string'("disabled"));
 +        erase_at(cycle + 1);
 +        wait_cycles(erasure_latency + 6);
 +        from = cycle;

@@ -5,7 +5,7 @@ Release 1.2 adds the ERASURE interrupt cause (IRQ_STATUS[4] and IRQ_ENABLE[4])
 and moves ID.VERSION to 0x03, in the metal layers alone, on release 1.1's
 routed databases. The RTL change is ``eco/rtl_1_2.patch``, added in commit
 db9f8dd, and the bench change is ``eco/bench_1_2.patch`` with the four-state
-run's ``eco/xprop_1_2.patch``, added in commit BENCH_COMMIT. Both apply on top
+run's ``eco/xprop_1_2.patch``, added in commit 3426101. Both apply on top
 of 1.1's patched copy. Synthesis of the 1.2 copy gives 12,481 cells against
 1.1's 12,463.
 
@@ -125,7 +125,35 @@ Trials
 Figures
 -------
 
-FIGURES
+The figures are those of whole sign-off runs of both 1.2 configurations on
+commit 295a6a2, against 1.1's in a sign-off run of 1.1 rev A at the same time.
+Both 1.2 runs passed every check but the outline goal, which is listed, and
+the record check, which had no row for the new configurations until these runs
+gave them.
+
+======================================  ==============  ==============  ==============
+Figure (sign-off)                       1.1 rev A       1.2 rev A       1.2 rev B
+======================================  ==============  ==============  ==============
+Setup, func, ss                         +1.902 ns       +1.902 ns       +1.902 ns
+Setup, shift, ss                        +1.270 ns       +0.868 ns       +0.880 ns
+Hold, worst over modes and corners      +0.048 ns       +0.048 ns       +0.048 ns
+Clock skew (sign-off's figure)          0.338 ns        0.340 ns        0.341 ns
+IR drop, worst rail                     1.40%           1.40%           1.41%
+Power, workload at tt                   65.6 mW         65.6 mW         65.6 mW
+Cells added / removed / moved / resized  -              0 / 0 / 0 / 0   0 / 0 / 0 / 0
+Nets rerouted                           789 (vs 1.0)    220             271
+Frozen base layers, pins, outline       -               pass            pass
+DRC, LVS, antennas                      clean           clean           clean
+======================================  ==============  ==============  ==============
+
+The shift mode's worst path is now ``axi_rst_n`` through the write decode and
+the two muxes into the IRQ_ENABLE[4] flop, against the reset port's 6 ns input
+bound. In scan mode the reset port bypasses its synchronizer, so the reset
+that feeds the new clear gates is timed from the port there. Our own routing
+stage routes 31 nets again in each revision. Sign-off counts 220 and 271,
+because the router also moves neighbouring wires to make way. The worst
+touched net is 0.694 ns in rev A and 0.721 ns in rev B (``touched_slews.txt``).
+
 
 Cells moved by 1.1's legalizer
 ------------------------------
@@ -144,4 +172,15 @@ on a touched net. Nothing in 1.2 moves a cell.
 What was not done
 -----------------
 
-NOTDONE
+* No metal mask is kept, because the router moves neighbouring wires on every
+  metal layer. Holding whole layers by turning the other nets' wiring into
+  fixed special wiring was not tried.
+* Three assignments of the a21oi gates were routed. Other placements of the
+  two flops were not tried, so the flops' outputs stay the worst touched nets
+  (0.694 and 0.684 ns on rev A, 0.721 ns on rev B).
+* The register block has no a21oi and one nand2, one nor2 and one mux2 left,
+  so a later change there has fewer gates to work with.
+* No circuit simulation of the spare flops' power-up state was made. The RTL
+  clears them on the clock during a reset, the four-state run and the
+  gate-level bench from all ones show them cleared, and equivalence does not
+  judge the power-up state.
