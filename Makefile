@@ -77,7 +77,7 @@ release: gds revb eco revb-1-1 eco-1-2 revb-1-2
 
 # Worst setup and hold path of every mode and corner of a sign-off run, for runs/. PATHS_RUN is the
 # run's folder and PATHS_COMMIT the commit that it ran at, which its report does not hold.
-PATHS_RUN ?= build/signoff/$(DESIGN_TOP)
+PATHS_RUN ?= $(SIGNOFF_RUNS)/base
 PATHS_OUT ?= runs/paths_$(basename $(notdir $(SIGNOFF_CONFIG))).txt
 PATHS_TEST_DIR := build/paths-test
 

@@ -419,3 +419,102 @@ always beaten by the falling-edge arc, so setup is unchanged.
        pass (28 of 30 and 19 of 20 caught), and the release bars fail on the
        outline goal alone.
 
+
+Release 1.2
+-----------
+
+The job of release 1.2, the ERASURE interrupt cause and ID version 0x03 made in
+the metal layers alone on 1.1's spare cells, was read before work began, against
+the requirements and the project as released at 6c55d62, with a clean build of
+it for reading the netlist. Nothing was run for the review. The reading found
+that the change fits the register block's three spare clusters only if it
+reads 1.0 nets that already decode the two registers, and that the version
+field is one rewired input of 1.1's read patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2-1
+     - The frozen check holds unchanged what its ``layers`` key names. A
+       configuration that listed the routing and via layers that the change
+       rewires would fail on the first net routed again.
+     - High
+     - Both 1.2 configurations keep ``base_layers``, pins, pin order and
+       outline, and name no layer. The router moves wires on every metal
+       layer, and the one layer that the GDS keeps (li1) carries the pads of
+       the new mcon vias, which the check counts (*Release 1.2: the
+       metal-only ECO on 1.1's spare cells* in ``runs/``). The mask list names the layers made again.
+     - The frozen check of both 1.2 configurations. In the release 1.2 run the frozen check passes on both revisions.
+   * - E2-2
+     - 1.1's routing stage removes fill, inserts diodes in up to three rounds
+       and fills again. The spare table has no diode, and the erasure net
+       runs some 300 um from the window to the register block onto small
+       spare inputs. Any diode or refill breaks ``base_layers`` and the zero
+       goals.
+     - High
+     - The 1.2 stages run no filler removal, placement, buffering or diode
+       insertion. The router cures antennas with metal bridges alone, and each
+       stage stops if any instance differs from 1.1's.
+     - The frozen check and goals (no cell added, removed, moved or resized)
+       and the antenna check of both 1.2 revisions. In the release 1.2 run both revisions add, remove, move and resize no cell, and their antenna checks pass.
+   * - E2-3
+     - In 1.1, loading 1.0 nets put 57 pins over the 0.75 ns slew limit, and
+       buffers fixed them. 1.2 may add none. The IRQ_ENABLE read select is a
+       nor2_1 already near the limit at ss with four loads, and a branch of
+       25 to 90 um to a far cluster breaks it.
+     - Medium
+     - The rewiring stage logs each tapped net's load and slew before and
+       after at ss, weak drivers take their loads from the nearest cluster,
+       and the routing stage logs the slew of every touched net and stops
+       over 0.75 ns. The read select, which reached 0.797 ns with a fifth
+       load, is copied by a spare nor2 from its two inputs instead.
+     - Sign-off's electrical check of both 1.2 revisions, and the stage logs
+       (worst touched net 0.694 ns on rev A, 0.721 ns on rev B). Both pass in the release 1.2 run.
+   * - E2-4
+     - The four-state run is on the RTL only, enables causes 3:0, so ``irq``
+       is known even with IRQ_STATUS[4] unknown, and reports only unknown read
+       data. The ECO copy takes ``rtl/`` and ``tb/``, so a patch never reaches
+       it. Equivalence does not judge the power-up state of spare flops with
+       no reset pin.
+     - Medium
+     - The 1.2 copy also holds the four-state bench, patched to enable all
+       five causes, read IRQ_STATUS and IRQ_ENABLE before any write, and fail
+       on unknown read data while ``rvalid`` is high. It is seen failing on a
+       copy without bit 4's clear during reset. The gate-level bench keeps its
+       reset-value reads of both registers from its all-ones start.
+     - ``make xprop-1-2`` and the gate-level bench of both 1.2 revisions.
+       Both pass in the release 1.2 run, the four-state run after refusing the faulty copy.
+   * - E2-5
+     - Rev B is cut again by the strip script, which removes fill, moves the
+       strip's cells, legalizes and fills. Only rev A would have a
+       ``base_layers`` check and a mask list, so nothing would show that 1.2
+       rev B keeps 1.1 rev B's masks.
+     - Medium
+     - The metal change is made on 1.1 rev B's routed database by the same two
+       stages, and rev B 1.2's configuration is frozen on ``base_layers``
+       against 1.1 rev B with the same zero goals. Rev B has its own mask
+       list.
+     - Rev B 1.2's frozen check and mask list. Both pass in the release 1.2 run, with the same eight metal and via layers changed as in rev A and no base layer.
+   * - F2-1
+     - Nothing checked that every SRAM's ``clk1`` and ``csb1`` sit on
+       tie-high nets and ``addr1`` on tie-low (DR-19), so a netlist edit or
+       an ECO that swapped a tie could turn port 1's wordline on against
+       port-0 writes unseen.
+     - High
+     - ``make sram-ties`` checks the routed netlist of every released layout,
+       and is seen to refuse a copy with one ``clk1`` on a tie-low net.
+     - ``make sram-ties`` in ``make signoff``. In the release 1.2 run all six layouts (1.0, 1.1 and 1.2, both revisions) pass, 8 SRAMs and 88 pins each.
+   * - F2-2
+     - 1.1's legalizer moved eight of its new cells more than 12 rows (up to
+       66 um), and only one placement was tried.
+     - Low
+     - Nothing in 1.2 moves a cell. None of the eight is on a path that 1.2
+       loads (*Release 1.2: the metal-only ECO on 1.1's spare cells* in
+       ``runs/``).
+     - The frozen check of both 1.2 revisions (no cell moved).

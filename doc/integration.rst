@@ -12,6 +12,12 @@ MARKER_SCORE register at 0x04C and moves the ID register's version field to
 spare cells and a delay cell in front of each read capture flop, which the
 sections below describe.
 
+Release 1.2 changes no port, pin, cell or timing budget either. It adds a fifth
+interrupt cause, ERASURE (IRQ_STATUS and IRQ_ENABLE bit 4), and moves the
+version field to 0x03. The change is made in the metal layers alone, on spare
+cells of release 1.1, so both revisions keep 1.1's base-layer masks and only
+the masks listed under *Masks of release 1.2* are made again.
+
 Clocks
 ------
 
@@ -32,17 +38,17 @@ allows, and the block's timing against it is only valid for that phase. In
 scan shift both clocks run at 40 ns.
 
 The mean arrival of each clock at the block's registers, which the top balances
-its own trees against, is the same in both revisions of release 1.1 to within
-1 ps (sign-off runs of both 1.1 configurations in the release run of 1.1, on
-commit 2578248). Release 1.0's were up to 8 ps earlier (3.719, 2.103 and
-1.405 ns for ``core_clk``), because the ECO loads the tree's leaves with its
-new and spare flops and routes nets again beside the clock wires.
+its own trees against, is the same in both revisions of release 1.2 to within
+2 ps (sign-off runs of both 1.2 configurations in the release run of 1.2, on
+commit d599abc). Release 1.1's were up to 2 ps earlier (3.727, 2.107 and
+1.407 ns for ``core_clk``), because 1.2's rerouted nets pass beside the clock
+wires, and release 1.0's up to 10 ps earlier (3.719, 2.103 and 1.405 ns).
 
 ===============  ========  ========  ========
 Clock            ss        tt        ff
 ===============  ========  ========  ========
-``core_clk``     3.727 ns  2.107 ns  1.407 ns
-``axi_clk``      3.769 ns  2.023 ns  1.327 ns
+``core_clk``     3.729 ns  2.108 ns  1.408 ns
+``axi_clk``      3.771 ns  2.024 ns  1.328 ns
 ===============  ========  ========  ========
 
 The SRAMs are clocked from the same tree, so these arrivals rest in part on the
@@ -100,7 +106,8 @@ pairs, so the worst drop lies in the middle of the strip: 1.38% (24.8 mV) on
 df91827, and 1.38% (24.8 mV) and 1.32% (23.8 mV) in rev B, fed at its own 24
 points (``signoff/anhinga_sdi_revb.feeds.toml``). Release 1.1 leaves the grid
 as it is and adds about 3,800 um2 of cells: its worst drop is 1.40% (25.2 mV)
-in rev A and 1.41% (25.4 mV) in rev B, in the release run of 1.1. These
+in rev A and 1.41% (25.4 mV) in rev B, in the release run of 1.1, and release
+1.2, which adds no cell, gives the same in the release run of 1.2. These
 figures count each SRAM at the assumed 4 mW, so they are estimates. If the top's met5 pitch is wider, the block's drop must be analysed
 again. The block takes the whole 3% limit of each rail. A top level that adds
 its own drop must share that limit with the block.
@@ -154,17 +161,24 @@ Ports                  Clock     Budget outside
 Spare cells
 -----------
 
-Release 1.1 carries twelve spare clusters for later changes in the metal
-layers alone. Each holds two scan flops of the design's own type, a nand2, a
-nor2, an AND-OR (a21oi), an OR-AND (o21ai), a mux2, an xor2, two inverters and
-a buffer, 144 cells in all with the clusters' tie cells, or about 1% of the
-block's logic cells. Every data and scan input is tied low by the cluster's own
-tie cell, and the flops are clocked from the ``core_clk`` leaf of their nearest
-flop so that a change needs no clock wire. They stand on no scan chain. The
-clusters stand in threes where changes are likely: the register block, the
-lock machine, the deinterleaver's control and the output stage. The table is
-written by ``scripts/spare_table.py`` from the ECO's spare list and routed
-layout; rev B's strip moves none of them.
+Release 1.1 placed twelve spare clusters for later changes in the metal layers
+alone. Each held two scan flops of the design's own type, a nand2, a nor2, an
+AND-OR (a21oi), an OR-AND (o21ai), a mux2, an xor2, two inverters and a buffer,
+144 cells in all with the clusters' tie cells, or about 1% of the block's logic
+cells. Every unused data and scan input is tied low by the cluster's own tie
+cell, and the flops are clocked from the ``core_clk`` leaf of their nearest flop
+so that a change needs no clock wire. Unused spare flops stand on no scan chain.
+The clusters stand in threes where changes are likely: the register block, the
+lock machine, the deinterleaver's control and the output stage.
+
+Release 1.2 used 14 cells of the register block's three clusters: two flops
+(IRQ_STATUS[4] and IRQ_ENABLE[4], now on scan chain 6) and twelve gates. The
+record of release 1.2 in ``runs/`` lists each with its function and the nets
+it drives. The table below lists what is left in both revisions. It is written
+by ``scripts/spare_table.py`` from the spare list and routed layout of release
+1.2, and rev B's strip moves none of the spares. The register block has one
+nand2, one nor2, no a21oi, two o21ai, one mux2, three xor2, four inverters and
+three buffers left, with four flops.
 
 .. list-table::
    :header-rows: 1
@@ -173,14 +187,14 @@ layout; rev B's strip moves none of them.
      - Cells
      - Place (um, x by y, lower left corners)
    * - spare_registers_0
-     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
-     - 376.3 to 411.7 by 1343.7 to 1403.5
+     - conb_1, sdfxtp_1, o21ai_0, xor2_1, 2 inv_1, buf_1
+     - 379.0 to 411.7 by 1343.7 to 1403.5
    * - spare_registers_1
-     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
-     - 327.5 to 356.5 by 1354.6 to 1368.2
+     - conb_1, sdfxtp_1, xor2_1, inv_1, buf_1
+     - 327.5 to 339.5 by 1354.6 to 1365.4
    * - spare_registers_2
-     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
-     - 399.3 to 440.7 by 1368.2 to 1403.5
+     - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, o21ai_0, mux2_1, xor2_1, inv_1, buf_1
+     - 406.6 to 440.7 by 1368.2 to 1403.5
    * - spare_lock_0
      - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
      - 476.6 to 561.7 by 1033.6 to 1060.8
@@ -209,15 +223,39 @@ layout; rev B's strip moves none of them.
      - conb_1, 2 sdfxtp_1, nand2_1, nor2_1, a21oi_1, o21ai_0, mux2_1, xor2_1, 2 inv_1, buf_1
      - 1455.0 to 1473.4 by 492.3 to 497.8
 
+Masks of release 1.2
+--------------------
+
+``make mask-list-1-2`` compares the GDS of each 1.2 revision with the same
+revision of 1.1, layer by layer, and fails if any base layer differs. Every
+base layer and li1 are unchanged in both revisions. The masks that release 1.2
+needs are those of the eight layers below, from mcon to met4. The router moved
+wires of neighbouring nets on every metal layer, so no metal mask could be
+kept (*Release 1.2: the metal-only ECO on 1.1's spare cells* in
+``runs/``). The full lists are
+``runs/masks_1_2_reva.rst`` and ``runs/masks_1_2_revb.rst``.
+
+================  =========  ================  ================
+Layer             GDS layer  Rev A XOR (um2)   Rev B XOR (um2)
+================  =========  ================  ================
+mcon.drawing      67/44      4.160             4.901
+met1.drawing      68/20      221.047           293.673
+via.drawing       68/44      17.122            22.046
+met2.drawing      69/20      329.618           425.836
+via2.drawing      69/44      13.400            17.840
+met3.drawing      70/20      346.917           421.675
+via3.drawing      70/44      11.040            14.040
+met4.drawing      71/20      352.381           572.351
+================  =========  ================  ================
+
 Views
 -----
 
 ``make handoff`` writes the views of both revisions of the current release,
-1.1, into ``build/handoff/reva/`` and ``build/handoff/revb/``, one folder per
-kind. Rev A's come from the database of the ECO on 1.0's routed layout, rev B's
-from the database of the script that cuts rev B from it. Release 1.0's views
-can still be made from its own databases by naming them to ``make
-handoff-views``.
+1.2, into ``build/handoff/reva/`` and ``build/handoff/revb/``, one folder per
+kind. Each comes from the database of the 1.2 metal change on that revision's
+1.1 layout. The views of releases 1.0 and 1.1 can still be made from their own
+databases by naming them to ``make handoff-views``.
 
 ================  ==============================================  ==========================================
 Folder            File                                            Contents

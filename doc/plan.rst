@@ -423,8 +423,9 @@ nothing, and the SRAMs are deselected.
 
 Release 1.1 adds 20 scan flops (the MARKER_SCORE path) to chain 5, which
 grows from 658 to 678 flops, and 24 spare flops that stand on no chain, with
-their data and scan inputs tied low. The chain list and the spare list are
-written by the ECO, and the scan shift test reads both.
+their data and scan inputs tied low. Release 1.2 links two of those spare flops
+into chain 6 in metal (659 to 661 flops). The chain list and the spare list of
+each release are written by its ECO, and the scan shift test reads both.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``, with
 ``scan_en`` on the test enable) sit on each SRAM bank and its read capture
@@ -585,3 +586,33 @@ frozen table against its starting layout: the ECO against 1.0's rev A
 (placement, pins, pin order and outline, with no cell moved or removed) and rev
 B against 1.1's rev A (logic, pins and pin order).
 
+
+Release 1.2
+-----------
+
+Release 1.2 adds the ERASURE interrupt cause and moves the ID register's
+version to 0x03, in the metal layers alone, so that the base-layer masks of
+1.1 are kept. The RTL and bench changes are patches applied on top of 1.1's
+patched copy. The flops of the new cause and its enable are spare flops without
+a reset pin, so the RTL clears both on the clock while the core reset is held,
+which is what the spares build.
+
+The ECO is a script in two stages, run on 1.1 rev A's routed database for rev A
+and on 1.1 rev B's for rev B, so each revision keeps its own base layers:
+
+1. The rewiring. Fourteen spares of the register block's clusters are
+   connected to 1.0 nets that already decode the two registers (the clear
+   and write selects, the read selects, write data bit 4 behind its hold
+   cells, the erasure event and the core reset), and 1.1's bit-0 read patch
+   has its version input tied low. The two flops join chain 6. The stage
+   logs the load and slew of every tapped net and stops if any instance
+   differs from 1.1's.
+2. The routing of every net whose pins changed, with no filler removal,
+   placement, buffering or diode. The router cures antennas with bridges of
+   metal. The stage logs the slew of every touched net, stops over the 0.75 ns
+   limit, and stops if any instance differs.
+
+Each 1.2 revision has its own sign-off configuration with the same limits,
+frozen against the same revision of 1.1 on base layers, pins, pin order and
+outline, with goals of no cell added, removed, moved or resized. A mask list
+of each revision names the GDS layers that differ from 1.1's.

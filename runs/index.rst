@@ -182,6 +182,33 @@ built. A dash is a figure that the run did not produce.
      - -
      - 0
      - 1.0 base and both 1.1 revisions SIGNOFF OPEN (outline goal); own checks, pin comparison, scan shift of both 1.1 revisions and hand-off checks pass; release bars FAIL on the outline goal; a first run on 4cd8a5f stopped on the missing design description of 1.1
+   * - eco-trials-1-2
+     - 4e785fa to d599abc
+     - Release 1.2's metal change on both 1.1 revisions to GDS, sign-off with ``--only`` on logic, layout and timing, then whole runs
+     - +0.868 shift, +1.90 func
+     - 0
+     - +0.048
+     - 2 antenna nets in the incremental route, cured by bridges
+     - 0
+     - IRQ_ENABLE read select at 0.797 ns with a fifth load, fixed by a spare copy of the select; two other gate assignments over the slew limit; 0 cells added, moved, removed or resized; li1 held by the GDS but not by the frozen check
+   * - record-1-2
+     - 295a6a2
+     - whole sign-off of both 1.2 configurations, rows added to ``signoff.csv``
+     - +0.868 shift, +1.90 func
+     - 0
+     - +0.048
+     - -
+     - 0
+     - both pass every check but the outline goal and the then missing record rows; frozen base layers pass; 220 and 271 nets rerouted
+   * - release-1-2-d599abc
+     - d599abc
+     - make release from a clean checkout, 2,684 s
+     - +0.868 shift, +1.90 func
+     - 0
+     - +0.048
+     - -
+     - 0
+     - 1.0 base, both 1.1 and both 1.2 revisions SIGNOFF OPEN (outline goal), record checks pass; own checks, SRAM ties on six layouts, mask lists, pin comparisons, scan shift and hand-off checks pass; release bars FAIL on the outline goal
 
 Records
 -------
@@ -212,3 +239,11 @@ Records
 * *Release 1.1*: the release run and its verdicts.
 * ``paths_anhinga_sdi_1_1.txt``: the worst setup and hold path of each mode and
   corner of 1.1 rev A in the release 1.1 run.
+* *Release 1.2: the metal-only ECO on 1.1's spare cells*: the spares used,
+  the tapped nets' slews, the trials, the figures of both revisions and the
+  cells that 1.1's legalizer moved.
+* ``masks_1_2_reva.rst`` and ``masks_1_2_revb.rst``: the GDS layers that 1.2
+  changes against 1.1 in each revision, written by ``scripts/mask_list.py``.
+* *Release 1.2*: the release run and its verdicts.
+* ``paths_anhinga_sdi_1_2.txt``: the worst setup and hold path of each mode and
+  corner of 1.2 rev A in the release 1.2 run.
