@@ -9,7 +9,9 @@ at 75 MHz (``core_clk``, 13.333 ns), one PPM symbol in and at most one symbol
 vector out every cycle, and never stalls. Registers are reached over AXI4-Lite
 on ``axi_clk`` (37.5 MHz), which is divided 2:1 from the source of ``core_clk``
 outside the block. The ports and registers are given in the *Anhinga-SDI
-interface* document, cited below as *Interface*.
+interface* document, cited below as *Interface*. Release 2.0 is the same
+function, cycle for cycle, at 100 MHz, and the last section gives what that
+grade changes.
 
 Stream and frame format
 -----------------------
@@ -327,7 +329,9 @@ reaches the output.
 Throughput: every cycle is one symbol period accounted for, either a payload
 symbol (delivered with a delay) or a marker symbol (removed), so the block
 accounts for one symbol per cycle at 75 MHz: 1.5 Gslot/s in and 300 Mb/s of
-coded symbols out (16 slots of 4 bits per payload symbol, less the markers).
+coded symbols out (4 bits for each symbol of 16 signal slots). The marker
+periods carry no payload, so the decoder receives ``CODEWORD_LENGTH / F`` of
+that rate.
 
 Clocks, resets and modes
 ------------------------
@@ -351,8 +355,8 @@ Configuration, status, counters and interrupt causes are ``core_clk`` flops in
 data and strobes, a write toggle and the read data register. A write accepted
 at an ``axi_clk`` edge flips the write toggle at that edge; ``core_regs``
 compares the toggle with its own copy at each ``core_clk`` edge and applies the
-write at the first edge that sees them differ, 13.333 ns after the accepting
-edge, exactly once. A read accepted at an ``axi_clk`` edge loads the read data
+write at the first edge that sees them differ, one core period after the
+accepting edge, exactly once. A read accepted at an ``axi_clk`` edge loads the read data
 register at the next ``axi_clk`` edge from the core flops. A read accepted in
 the same cycle as a write, or later, therefore returns the value after the
 write. While either domain is in reset, the core's copy follows the toggle, so
@@ -616,3 +620,175 @@ Each 1.2 revision has its own sign-off configuration with the same limits,
 frozen against the same revision of 1.1 on base layers, pins, pin order and
 outline, with goals of no cell added, removed, moved or resized. A mask list
 of each revision names the GDS layers that differ from 1.1's.
+
+
+100 MHz grade
+-------------
+
+Release 2.0 is a 100 MHz speed grade of release 1.2. It takes 2.0 Gslot/s
+where the 75 MHz grade takes 1.5 Gslot/s, and it does what 1.2 does, cycle for
+cycle: every port sees the same values in the same cycles, the registers read
+the same, and ID reads 0x53444903. The grades are told apart by the part
+number, not by a register. The grade is laid out anew from synthesis in rev
+A's outline, with rev A's pins and pin order, so the top level takes it in
+place of rev A. It is signed off as ``anhinga_sdi_100mhz``
+(``signoff/anhinga_sdi_100mhz.toml``) with its own locked limits, and released
+as 2.0. There is no rev B of the grade. Releases 1.0, 1.1 and 1.2 are left as
+they are and still rebuild as released.
+
+Clocks
+~~~~~~
+
+===============================  ============  =============
+Clock                            75 MHz grade  100 MHz grade
+===============================  ============  =============
+``core_clk``                     13.333 ns     10.0 ns
+``axi_clk`` (2:1, in phase)      26.666 ns     20.0 ns
+Both clocks in the shift mode    40 ns         40 ns
+===============================  ============  =============
+
+The setup and hold uncertainties (0.4 and 0.05 ns) and the derates (5% on cells
+and wires, 10% on the SRAM's typical-only arcs) are unchanged. ``axi_clk``
+keeps its rising edges on every second rising edge of ``core_clk``, so a path
+between the two clocks is still timed in one core period, now 10.0 ns. The
+scan shift stays at 25 MHz.
+
+Port budgets
+~~~~~~~~~~~~
+
+We kept each external delay at its share of its clock's period. The period
+shrinks by a quarter, so every delay is scaled by 0.75 and rounded up to the
+next 0.1 ns, which never leaves the top level less than its share:
+
+===================================  =======  =========  ========  =============
+Ports                                75 MHz   Share      Scaled    100 MHz limit
+===================================  =======  =========  ========  =============
+``slot_*`` input                     6.0 ns   45%        4.5 ns    4.5 ns
+``s_axi_*`` input and output         12.0 ns  45%        9.0 ns    9.0 ns
+``irq`` output                       12.0 ns  45%        9.0 ns    9.0 ns
+``dec_*`` output                     5.3 ns   39.75%     3.975 ns  4.0 ns
+``rng_*`` output                     4.7 ns   35.25%     3.525 ns  3.6 ns
+===================================  =======  =========  ========  =============
+
+The test ports keep their rule of 40% of their clock's period, which gives
+4.0 ns on ``core_clk`` and 8.0 ns on ``axi_clk`` in the functional mode and
+16.0 ns in the shift mode, as before. The interface gives the timing of every
+port in both grades (*Interface*, Port timing).
+
+Budgets at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ==============================  =======  =======
+Path                                Derivation at 100 MHz           100 MHz  75 MHz
+==================================  ==============================  =======  =======
+Register to register                (10.0 - 0.4) / 1.05             9.1 ns   12.3 ns
+SRAM ``dout0`` to its capture flop  5.0 - 0.58 - 0.4                4.0 ns   5.7 ns
+``slot_*`` to window word 0         10.0 - 4.5 - 0.4                5.1 ns   6.9 ns
+Flop to ``dec_*``                   10.0 - 4.0 - 0.4                5.6 ns   7.6 ns
+Flop to ``rng_*``                   10.0 - 3.6 - 0.4                6.0 ns   8.2 ns
+AXI port to flop, flop to AXI port  20.0 - 9.0 - 0.4                10.6 ns  14.3 ns
+Cells of one correlator stage       10.0 - 0.4 - 0.8 - 0.5 - 0.3    8.0 ns
+==================================  ==============================  =======  =======
+
+A register-to-register path has the period less the setup uncertainty, and the
+5% late derate takes its share of what is left, about 9.1 ns for logic, wire
+and clock-to-output. The SRAM's read data comes after the falling edge, so it
+has half a cycle less 0.58 ns from clock to ``dout0`` (the 10% derate
+included) and the uncertainty. The port paths have the period less the
+external delay and the uncertainty. For a correlator stage we also take off
+0.8 ns of clock-to-output, 0.5 ns of setup and 0.3 ns of skew, which leaves
+about 8.0 ns of cells.
+
+The two correlator stages (window words to segment sums, segment sums to
+scores) are the paths that do not fit as they stand. In the 1.0 base's
+sign-off at ss each is a chain of eight ripple full adders of about 1 ns each,
+with almost no wire: ``window[520]`` to ``segment[446]`` takes 8.81 ns of cells
+and ``segment[533]`` to ``score[178]`` 8.42 ns, which would miss 10 ns by
+1.25 ns and 1.42 ns. Buffering and placement cannot recover that, so the
+grade is synthesized to a target period tighter than the clock, under which
+synthesis builds carry-lookahead final adders in place of the ripple chains.
+The adders change between the same registers, and no register moves to another
+cycle. The other paths that would be short at 10 ns (inside the lock machine,
+from the core registers into it, and ``align_valid`` into the deinterleaver's
+block counter) are fan-out, and registers are duplicated where they need it.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure in cycles is the same in both grades, and only the time per cycle
+changes:
+
+========================================  ==================  ==================
+Figure                                    75 MHz grade        100 MHz grade
+========================================  ==================  ==================
+Symbol periods accounted for              1 per cycle         1 per cycle
+Slot metrics in                           1.5 Gslot/s         2.0 Gslot/s
+Coded bits out (4 for each symbol)        300 Mb/s            400 Mb/s
+Marker strobe after the detection cycle   7 cycles, 93.3 ns   7 cycles, 70 ns
+Bound on the marker latency               9 cycles, 120 ns    9 cycles, 90 ns
+``dec_*`` after its symbol's last slot    12 cycles, 160 ns   12 cycles, 120 ns
+Minimum ``core_rst_n`` low time           48 cycles, 640 ns   48 cycles, 480 ns
+========================================  ==================  ==================
+
+Note that the ranging unit subtracts the strobe latency in cycles. A unit that
+subtracts it as a time must use 70 ns with this grade.
+
+Power, grid and layers
+~~~~~~~~~~~~~~~~~~~~~~
+
+For static IR drop each SRAM is modelled at 5.4 mW, the 75 MHz grade's 4 mW
+scaled with the clock (5.33 mW) and rounded up. The eight take 43.2 mW. The
+limit stays 3% of the supply on each rail, with the supplies fed at
+the same assumed met5 crossings. The 1.2 layouts drop 1.40% at 65.6 mW. Scaled
+with the clock, the power comes to about 88 mW and the drop to about 1.9%,
+which is an estimate until the grade's own run. The block's metal still stops
+at met4, and the met4 straps remain its supply pins.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps 1.2 rev A's outline (2,852.46 x 1,411.68 um, 4,026,761 um2),
+its pins and its pin order. The grade's sign-off holds them with a frozen
+table against 1.2 rev A's routed layout. The limits keep the outline goal of
+3,870,000 um2, and the grade carries it open as rev A does, with the same
+cause: the outline is sized for the west arm at 65%, because the SRAM field
+needs 0.50 mm2 free of macros to route (Floorplan). The 42% utilization stays
+open for the same reason. The grade's routed layout measures
+@@FIG grade_utilization@@ by the project's script.
+
+What the grade may change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Logic between the existing registers, with every register kept in its
+  cycle. Adders and other logic may be restructured, and registers duplicated
+  for fan-out.
+* Inside rev A's outline, the west arm's placement plan, the macro field and
+  its channels, the power grid and the clock tree.
+* Synthesis and repair settings.
+
+Nothing may move a register to another cycle. That would change what the
+testbench sees at the ports and leave equivalence nothing to match the
+register against.
+
+What the grade keeps
+~~~~~~~~~~~~~~~~~~~~
+
+* The function, latencies and throughput in cycles, and MARKER_TAPS 32.
+* The eight SRAMs on port 0, with port 1 tied off as in every release, and
+  the deinterleaver's bank assignment.
+* Full scan, with the chains stitched again for the new placement, and the
+  clock gating.
+* The read capture's hold against the SRAM's rising edge, timed with the
+  estimated arc of release 1.1 from placement on.
+* Twelve spare clusters, as in release 1.1.
+* The outline, pins and pin order of 1.2 rev A.
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade is judged by exactly the testbench that 1.2 passed, run at 10 ns.
+Its design description is derived from the locked one by ``make grade-design``,
+which changes only the RTL files, the clock periods and ``+period_ns=10.0`` on
+every run. The power figure therefore comes from the workload at 100 MHz. The
+derivation fails if the run list differs from 1.2's in anything else, so the
+grade cannot drop a run that 1.2 passed.
