@@ -6,14 +6,20 @@ the datapath (marker strobe latency, output framing) and the lock rules are
 given in the specification (*Anhinga-SDI specification*); the numbers needed to
 verify the ports are repeated here only where they belong to a port.
 
+The block comes in two speed grades: 75 MHz (releases 1.0 to 1.2) and 100 MHz
+(release 2.0). Both have the same ports, register map and behaviour, cycle for
+cycle, and ID reads the same. Only the clock periods and the port budgets
+differ (Port timing). Where this document gives a time for the 75 MHz grade,
+the 100 MHz grade takes the same number of cycles.
+
 Ports
 -----
 
 =======================  ===  =====  ========  ==========================================================
 Port                     Dir  Width  Clock     Function
 =======================  ===  =====  ========  ==========================================================
-``core_clk``             in   1                Core clock, 13.333 ns
-``axi_clk``              in   1                AXI clock, 26.666 ns, rising edges on every second core edge
+``core_clk``             in   1                Core clock, period by grade (Port timing)
+``axi_clk``              in   1                AXI clock, twice the core period, rising edges on every second core edge
 ``core_rst_n``           in   1      async     Core domain reset, active low, at least 48 core_clk cycles
 ``axi_rst_n``            in   1      async     AXI domain reset, active low, at least 4 axi_clk cycles
 ``slot_metric``          in   80     core_clk  One word of 20 slots, slot ``s`` in bits ``4s+3:4s``
@@ -41,6 +47,44 @@ Every output is driven from a flop. After both resets have been released every
 control output (``rng_*``, ``dec_valid``, ``dec_cw_start``, ``irq``, the AXI
 ready, valid and response signals, ``scan_out``) is 0 or 1, never unknown.
 
+Port timing
+-----------
+
+=========================  ========================  ==============  ===============
+Clock                      Relation                  75 MHz grade    100 MHz grade
+=========================  ========================  ==============  ===============
+``core_clk``                                         13.333 ns       10.0 ns
+``axi_clk``                2:1 from core_clk's       26.666 ns       20.0 ns
+                           source, in phase
+Both, in the shift mode                              40 ns           40 ns
+=========================  ========================  ==============  ===============
+
+The budgets below are the delays that each port leaves outside the block. In
+the functional mode the test ports get 40% of their clock's period, and in the
+shift mode every port but the resets gets 40% of 40 ns.
+
+================================================  ========  ======  ======  =========  ==========
+Ports                                             Clock     Mode    Delay   75 MHz     100 MHz
+================================================  ========  ======  ======  =========  ==========
+``slot_metric``, ``slot_valid``                   core_clk  func    input   6.0 ns     4.5 ns
+``s_axi_*`` inputs                                axi_clk   func    input   12.0 ns    9.0 ns
+``s_axi_*`` outputs, ``irq``                      axi_clk   func    output  12.0 ns    9.0 ns
+``rng_strobe``, ``rng_lock``                      core_clk  func    output  4.7 ns     3.6 ns
+``dec_symbol``, ``dec_valid``, ``dec_cw_start``   core_clk  func    output  5.3 ns     4.0 ns
+``scan_in[6:0]``                                  core_clk  func    input   5.333 ns   4.0 ns
+``scan_out[6:0]``                                 core_clk  func    output  5.333 ns   4.0 ns
+``scan_in[7]``                                    axi_clk   func    input   10.666 ns  8.0 ns
+``scan_out[7]``                                   axi_clk   func    output  10.666 ns  8.0 ns
+Every input and output but the resets             its own   shift   both    16.0 ns    16.0 ns
+================================================  ========  ======  ======  =========  ==========
+
+Every budget is held against the mean arrival of its clock at the block's
+registers, with a minimum delay of 0 on every input and output. Inputs are
+driven by ``sky130_fd_sc_hd__buf_4``, and every port, the clocks included,
+loads 15 fF. ``scan_mode`` and ``scan_en`` are held at 0 in the functional
+mode. In the shift mode they are timed as inputs of ``core_clk``, although they
+reach flops of both clocks. The resets are asynchronous and have no budget.
+
 AXI4-Lite slave
 ---------------
 
@@ -62,10 +106,10 @@ AXI4-Lite slave
   written. A write with every strobe low changes nothing, and a counter is
   cleared only if some strobe is high.
 * A write is applied in the core exactly once, on the first ``core_clk`` edge
-  after the edge that completes it (13.333 ns later). A read accepted in the
-  same cycle as a write, or later, returns the value after the write. Between
-  a write and a read that are accepted together the order is therefore write
-  first.
+  after the edge that completes it (one core period later). A read accepted in
+  the same cycle as a write, or later, returns the value after the write.
+  Between a write and a read that are accepted together the order is therefore
+  write first.
 * No handshake completes while either domain is in reset: every ready signal is
   low from the first ``axi_clk`` edge at which the core's reset request or the
   AXI reset is seen until the first edge after both are released (see the
@@ -132,6 +176,8 @@ by any write with a strobe set. Unused bits read 0.
   reset, locked or not.
 * ID.VERSION is 0x01 in release 1.0, 0x02 in release 1.1, which added
   MARKER_SCORE, and 0x03 in release 1.2, which added the ERASURE cause.
+  Release 2.0, the 100 MHz grade of 1.2, also reads 0x53444903. Software
+  tells the grades apart by the part number.
 * MARKER_SCORE holds the lock machine's most recent marker decision in lock:
   SCORE is the score at the lock offset that the decision compared with
   VERIFY_THRESHOLD, HIT is 1 for a hit and 0 for a miss, and VALID is 1 once a
