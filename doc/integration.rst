@@ -18,6 +18,11 @@ version field to 0x03. The change is made in the metal layers alone, on spare
 cells of release 1.1, so both revisions keep 1.1's base-layer masks and only
 the masks listed under *Masks of release 1.2* are made again.
 
+Release 2.0 is a 100 MHz grade of release 1.2 with the same function, cycle
+for cycle, laid out anew in rev A's outline with rev A's pins. It takes rev
+A's place with new clock periods and port budgets and nothing else, as the
+last section describes.
+
 Clocks
 ------
 
@@ -70,7 +75,7 @@ Marker strobe and latency
 cycle in which the last slot of a marker was on ``slot_metric``, at every slot
 offset and for every marker. The ranging unit subtracts these 7 cycles from its
 time tags. ``rng_lock`` is high while the block is locked. Both are driven from
-flops next to their pins on the notch edge, with an output budget of 4.7 ns.
+flops next to their pins on the notch edge.
 Their met3 pin shapes (1.0 x 0.3 um) stand 0.5 um inside the notch edge,
 because the router treats the notch as an obstruction, so the ranging unit's
 wires reach 0.5 um into the block's outline to meet them.
@@ -80,12 +85,11 @@ Decoder port
 
 ``dec_symbol[63:0]``, ``dec_valid`` and ``dec_cw_start`` leave on met2 pins at
 a 0.92 um pitch on the south edge, 1,413 to 1,474 um from the west edge, at the
-mouth of the channel that brings them down from the output registers (output
-budget 5.3 ns). There is no ready, because the decoder
-buffers whole codewords. After each new lock, ``dec_valid`` stays low for the
-first 3,840 payload symbols, then marks every payload symbol, and
-``dec_cw_start`` marks the first symbol of each codeword of ``CODEWORD_LENGTH``
-symbols. ``dec_valid`` is low in the 32 marker cycles of every frame, and
+mouth of the channel that brings them down from the output registers. There
+is no ready, because the decoder buffers whole codewords. After each new lock,
+``dec_valid`` stays low for the first 3,840 payload symbols, then marks every
+payload symbol, and ``dec_cw_start`` marks the first symbol of each codeword
+of ``CODEWORD_LENGTH`` symbols. ``dec_valid`` is low in the 32 marker cycles of every frame, and
 ``dec_symbol`` is zero whenever ``dec_valid`` is low. A symbol leaves 12
 cycles after the last slot of the payload symbol that made its visit arrived,
 so the decoder sees a fixed pipeline with gaps at the markers.
@@ -143,20 +147,11 @@ The outline's dimensions are given in the specification (Floorplan).
 Timing budgets at the boundary
 ------------------------------
 
-Every budget is held against the mean clock arrival at the block's registers,
-with a hold (minimum) delay of 0 on every input and output. Inputs are
-characterised as driven by ``sky130_fd_sc_hd__buf_4`` and outputs as loaded
-with 15 fF.
-
-=====================  ========  ======================
-Ports                  Clock     Budget outside
-=====================  ========  ======================
-``slot_*``             core_clk  input 6.0 ns
-``s_axi_*``            axi_clk   input and output 12 ns
-``irq``                axi_clk   output 12 ns
-``rng_*``              core_clk  output 4.7 ns
-``dec_*``              core_clk  output 5.3 ns
-=====================  ========  ======================
+The port budgets of both grades, with the drivers and loads that they assume,
+are given in the interface (*Anhinga-SDI interface*, Port timing). Each is held
+against the mean arrival of its clock at the block's registers (Clocks,
+above), with a minimum delay of 0, so the top times its own side of every port
+to that arrival.
 
 Spare cells
 -----------
@@ -327,3 +322,73 @@ describes what a top without that file must replace.
 * every SPEF has parasitics for each net of the netlist that has routed wire.
 
 Before that, it must refuse a copy of the LEF without ``rng_strobe``.
+
+100 MHz grade
+-------------
+
+Release 2.0 is the 100 MHz grade of release 1.2 and takes the place of 1.2 rev
+A at the top level. Every port carries the same values in the same cycles as in
+1.2, the registers read the same, and ID reads 0x53444903, so software and the
+units around the block see no difference but the clock. The grade is told
+apart from 1.2 by its part number alone.
+
+Drop-in for rev A
+~~~~~~~~~~~~~~~~~
+
+The grade has rev A's outline, the same L of 2,852.46 x 1,411.68 um with the
+notch in the same place, and every pin on the same edge and layer, at the same
+centre and in the same order. Two checks hold this. The grade's sign-off
+configuration has a frozen table against 1.2 rev A's routed layout that keeps
+the pins, the pin order and the outline, and ``make grade-compare-pins``
+compares every pin of the grade with 1.2 rev A's and fails on any difference.
+Inside the outline the layout is new from synthesis, so cells, macros, grid
+straps and clock tree may stand elsewhere than in rev A. The module keeps its
+name, ``anhinga_sdi``.
+
+What the top changes
+~~~~~~~~~~~~~~~~~~~~
+
+The top changes its clock periods and its own side of the port budgets, and
+nothing else. ``core_clk`` becomes 10.0 ns and ``axi_clk`` 20.0 ns, still
+divided 2:1 from the same source with their rising edges together, and the
+shift mode stays at 40 ns. Each external delay shrinks with the period
+(*Anhinga-SDI interface*, Port timing). For example, the decoder now has
+4.0 ns from the ``dec_*`` pins to its own flops, where it had 5.3 ns.
+
+Whatever is counted in cycles stays as it is: the marker strobe 7 cycles after
+the marker (70 ns), each symbol at the decoder 12 cycles after its last slot
+(120 ns), and the minimum reset lengths of 48 ``core_clk`` and 4 ``axi_clk``
+cycles. The ranging unit, which subtracts 7 cycles from its time tags, needs no
+change. A unit that subtracts the latency as a time must use 70 ns. Note that
+the decoder receives up to one symbol per 10 ns cycle, a third more than from
+the 75 MHz grade.
+
+Clocks, power and supplies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's clock trees are built anew, so the mean arrivals at its registers
+are its own: @@FIG grade_clock_arrival@@. The top balances its trees against
+these, as it does against rev A's, and the grade's timing models carry them.
+
+In the testbench's workload at 100 MHz the grade draws @@FIG grade_power_mw@@
+at tt_025C_1v80, with each SRAM at 5.4 mW. Scaling 1.2's 65.6 mW with the clock
+gives about 88 mW, so the block needs about a third more power than rev A.
+
+The supply pins are still the vertical met4 straps, and the top's met5 grid
+drops its vias where it crosses them. The grade's grid can be drawn differently
+from rev A's, so the vias go where the grade's abstract puts its straps. The
+grade's IR-drop analysis assumes the same met5 straps every 180 um and each
+SRAM at 5.4 mW, and its worst drop is @@FIG grade_ir_drop@@ against the 3%
+limit. As for rev A, the power and drop rest on the assumed SRAM power and the
+clock arrivals on the kit's typical-only SRAM view, so they are estimates.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+``make handoff-grade`` writes the grade's views into ``build/handoff/grade/``,
+in the same folders as rev A's: the merged GDS, the routed database and DEF,
+the LEF abstract, the Liberty model and SPEF of each corner, the routed
+netlist, the SDC of each mode and the pin table. They are written in the same
+way as rev A's (Views, above), from the grade's routed database and its
+constraints at 10.0 and 20.0 ns. The LEF has rev A's size and signal pins, so
+the top's floorplan takes it unchanged.
