@@ -518,3 +518,82 @@ field is one rewired input of 1.1's read patch.
        loads (*Release 1.2: the metal-only ECO on 1.1's spare cells* in
        ``runs/``).
      - The frozen check of both 1.2 revisions (no cell moved).
+
+100 MHz grade
+-------------
+
+The plan for release 2.0, the 100 MHz grade, and the grade's limits were read
+against the requirements, the 75 MHz constraints and testbench, and the timing
+reports of the 1.0 base's sign-off at ss in a clean build of 6e8b6d1. The
+budgets were recomputed by hand, and nothing was run for the review. The
+reading found that the port budgets, the SRAM's half-cycle read (+3.1 ns
+projected at 10 ns), the crossing between ``core_clk`` and ``axi_clk``
+(+4.2 ns), the scan shift, which stays at 40 ns, and the static IR drop (about
+1.9% at about 88 mW) hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The plan counted about 300 endpoints short at 10 ns and treated them as
+       placement and replication. In the 1.0 base's sign-off at ss, 242 setup
+       endpoints have less than 3.33 ns of slack, and 179 of them are the
+       correlator's two stages, which are adder depth and not wire.
+       ``segment[533]`` to ``score[178]`` is 0.69 ns of clock-to-output,
+       0.95 ns of buffers, eight ``fa_1`` full adders and a ``nor2b``
+       (8.42 ns) and a 0.36 ns buffer, -1.42 ns at 10 ns, and still short
+       with every buffer removed. ``window[520]`` to ``segment[446]`` is an
+       ``and2`` and eight full adders (8.81 ns) with under 5 ps of wire,
+       -1.25 ns at 10 ns.
+     - High
+     - The adders are restructured first, between the same registers, by
+       synthesis settings: a target period tighter than the clock, under
+       which synthesis builds carry-lookahead final adders in place of the
+       ripple chains. Each stage has about 8.0 ns of cells (specification,
+       100 MHz grade), judged on the synthesized netlist at 10 ns before any
+       floorplan work. Duplicated registers serve the fan-out paths
+       (``align_valid`` and the lock machine's inputs). No register moves to
+       another cycle. The plan's counts are corrected.
+     - The grade's synthesized timing at 10 ns, with the worst slack of each
+       path group before and after in the grade's synthesis record in
+       ``runs/``, and the setup check of the grade's sign-off at
+       ss_100C_1v60: @@FIG grade_setup_slack@@.
+   * - G-2
+     - Rev A's outline is 2,852.46 x 1,411.68 um, 4,026,761 um2, against the
+       outline goal of 3,870,000 um2, so the grade fails that goal in every
+       run. The goal was also the grade's only outline item, so a grade with
+       pins moved or reordered, or in a smaller outline, would still pass it,
+       though the plan promises a drop-in for rev A.
+     - High
+     - The specification carries the outline goal open for the grade, as
+       for rev A and with the same cause, and the limits' comment on the goal
+       says so. The grade's configuration has a frozen table against 1.2 rev
+       A's routed layout that keeps ``pins``, ``pin_order`` and ``outline``.
+       ``make grade-compare-pins`` compares every pin of the grade with 1.2
+       rev A's.
+     - The grade's frozen check, its pending row for the outline goal
+       (``anhinga_sdi_100mhz:goals:die_area_um2``) and ``make
+       grade-compare-pins``: @@FIG grade_pins_result@@.
+   * - G-3
+     - The twelve runs of the testbench and their register settings are the
+       plusargs of the design description, which the lock left out, and the
+       grade needs a description of its own for its clocks. A grade
+       description with only the workload and register runs passes the
+       testbench check (2 of 2), keeps the throughput and latency figures and
+       passes the lock, yet drops the only run that tests the resets at their
+       minimum length and the scan test.
+     - High
+     - The design description (``design.json``) is locked with the
+       testbench. ``make grade-design`` derives the grade's description from
+       it, changing only the RTL files, the clock periods and
+       ``+period_ns=10.0`` on every run, and fails if the run list differs
+       from 1.2's in anything else.
+     - Sign-off's lock check, which fails on any change to the description,
+       and ``make grade-design``, which ``make grade-design-test`` shows
+       refusing a description with a shortened run list.
