@@ -31,7 +31,12 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # The RTL's clock gates stay, also one whose enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 
-synthesize -stages $out/stages
+# A target period tighter than the clock, where the build gives one, is one period for every clock.
+set target {}
+if {$::env(SYNTH_PERIOD) ne ""} {
+    set target [list -period $::env(SYNTH_PERIOD)]
+}
+synthesize {*}$target -stages $out/stages
 report_results
 report_results > $out/results.txt
 report_checks -path_count 10 > $out/paths.txt
