@@ -77,7 +77,11 @@ repair_tie_fanout -separation 1
 
 source flow/regions.tcl
 set_placement_padding -instances $strip_cells -left 4 -right 4
-global_placement -density $::env(PLACE_DENSITY) -random_seed 1
+set place_options {}
+if {$::env(PLACE_ROUTABILITY)} {
+    lappend place_options -routability_driven
+}
+global_placement -density $::env(PLACE_DENSITY) -random_seed 1 {*}$place_options
 
 # Every endpoint constrained, no loop
 with_output_to_variable setup_report {

@@ -7,6 +7,11 @@ set block [ord::get_db_block]
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+# Spare clusters, where the build asks for them
+if {$::env(SPARE_CLUSTERS)} {
+    source flow/spares.tcl
+}
+
 # Every port that switches gets a buffer of its own.
 buffer_ports
 

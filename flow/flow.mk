@@ -35,6 +35,10 @@ OUTLINE_WEST_AREA ?= 195000
 # The west arm's density, which sizes the arm; the SRAM field is sized from its wire counts
 OUTLINE_ARM_DENSITY ?= 0.65
 OUTLINE_STRIP_USE ?= 0.45
+# Grid steps by which a layout without rev B moves its SRAM rows south: the lower row into rev B's
+# strip, the upper row by as much or less, for a taller strip and north margin in the same outline
+OUTLINE_LOWER_ROW_DROP ?= 0
+OUTLINE_UPPER_ROW_DROP ?= 0
 MACRO_BANK_PATTERN ?= g_bank\D*(\d+)
 MACRO_HIGH_PATTERN ?= u_high
 RESET_PORTS ?= core_rst_n axi_rst_n
@@ -42,15 +46,27 @@ RESET_PORTS ?= core_rst_n axi_rst_n
 # Placement settings
 PLACE_DENSITY ?= 0.7
 
+# Global placement that spreads cells from congested tiles (1), or by density alone (0)
+PLACE_ROUTABILITY ?= 0
+
+# Synthesis target period, where one tighter than the clock is wanted (empty: the constraints' clocks)
+SYNTH_PERIOD ?=
+
+# Spare clusters placed by the flow (1), or none (0)
+SPARE_CLUSTERS ?= 0
+
+# The SRAM view that the layout stages time with: the flow's own, or a copy with more arcs
+STAGE_SRAM_LIB ?= $(SRAM_LIB)
+
 export DESIGN_TOP FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIB FAST_CELL_LIB SRAM_LEF SRAM_LIB RTL_FILES
-export FLOW_SDC NETLIST MACRO_BANK_PATTERN MACRO_HIGH_PATTERN RESET_PORTS PLACE_DENSITY
+export FLOW_SDC NETLIST MACRO_BANK_PATTERN MACRO_HIGH_PATTERN RESET_PORTS PLACE_DENSITY PLACE_ROUTABILITY SYNTH_PERIOD SPARE_CLUSTERS
 export OUTLINE_TCL := $(FLOW_DIR)/outline.tcl
 export SDC_FILE := $(FUNC_SDC)
 export SYNTH_DIR := $(FLOW_DIR)/synth
 
 STAGES := 1_floorplan 2_macros 3_taps 4_pins 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_repair 10_detail_place \
           11_clock_tree 12_global_route 13_detail_route 14_finish
-COMMON_INPUTS := flow/common.tcl $(FLOW_SDC) $(FUNC_SDC) $(OUTLINE_TCL) $(SRAM_LIB) $(CELL_LIB) -- \
+COMMON_INPUTS := flow/common.tcl $(FLOW_SDC) $(FUNC_SDC) $(OUTLINE_TCL) $(STAGE_SRAM_LIB) $(CELL_LIB) -- \
                  '$(PLATFORM_DIR)' '$(MACRO_BANK_PATTERN)' '$(MACRO_HIGH_PATTERN)' '$(RESET_PORTS)' '$(PLACE_DENSITY)'
 
 .PHONY: views synth floorplan place-global place clock-tree route-global route finish gds supply-feeds congestion equivalence signoff-early signoff-grid floorplan-check floorplan-check-test flow-checks west-arm-test picture FORCE
@@ -75,11 +91,13 @@ $(OUTLINE_TCL): flow/outline.py FORCE
 	@mkdir -p $(FLOW_DIR)
 	python3 flow/outline.py --cell-area-um2 $(OUTLINE_CELL_AREA) --allowance-um2 $(OUTLINE_ALLOWANCE) \
 	    --west-cell-area-um2 $(OUTLINE_WEST_AREA) --arm-density $(OUTLINE_ARM_DENSITY) \
-	    --strip-use $(OUTLINE_STRIP_USE) --tcl $@.new > $(FLOW_DIR)/outline.txt
+	    --strip-use $(OUTLINE_STRIP_USE) --lower-row-drop $(OUTLINE_LOWER_ROW_DROP) \
+	    --upper-row-drop $(OUTLINE_UPPER_ROW_DROP) --tcl $@.new > $(FLOW_DIR)/outline.txt
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_DIR)/synth.inputs: $(SRAM_LIB) FORCE
-	@python3 flow/stamp.py $@ tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF)
+	@python3 flow/stamp.py $@ tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF) \
+	    $(if $(SYNTH_PERIOD),-- 'period $(SYNTH_PERIOD)')
 
 # Each stage reads the previous stage's database.
 $(FLOW_DIR)/1_floorplan.inputs: $(NETLIST) $(OUTLINE_TCL) FORCE
@@ -95,11 +113,13 @@ $(FLOW_DIR)/5_grid.inputs: $(FLOW_DIR)/4_pins.odb FORCE
 $(FLOW_DIR)/6_scan_swap.inputs: $(FLOW_DIR)/5_grid.odb FORCE
 	@python3 flow/stamp.py $@ flow/6_scan_swap.tcl $< $(COMMON_INPUTS)
 $(FLOW_DIR)/7_global_place.inputs: $(FLOW_DIR)/6_scan_swap.odb FORCE
-	@python3 flow/stamp.py $@ flow/7_global_place.tcl flow/regions.tcl $< $(COMMON_INPUTS)
+	@python3 flow/stamp.py $@ flow/7_global_place.tcl flow/regions.tcl $< $(COMMON_INPUTS) \
+	    $(if $(filter 1,$(PLACE_ROUTABILITY)),'routability-driven')
 $(FLOW_DIR)/8_scan_stitch.inputs: $(FLOW_DIR)/7_global_place.odb FORCE
 	@python3 flow/stamp.py $@ flow/8_scan_stitch.tcl $< $(COMMON_INPUTS)
 $(FLOW_DIR)/9_repair.inputs: $(FLOW_DIR)/8_scan_stitch.odb FORCE
-	@python3 flow/stamp.py $@ flow/9_repair.tcl $< $(COMMON_INPUTS)
+	@python3 flow/stamp.py $@ flow/9_repair.tcl $(if $(filter 1,$(SPARE_CLUSTERS)),flow/spares.tcl) $< $(COMMON_INPUTS) \
+	    $(if $(filter 1,$(SPARE_CLUSTERS)),'spare clusters')
 $(FLOW_DIR)/10_detail_place.inputs: $(FLOW_DIR)/9_repair.odb FORCE
 	@python3 flow/stamp.py $@ flow/10_detail_place.tcl $< $(COMMON_INPUTS)
 $(FLOW_DIR)/11_clock_tree.inputs: $(FLOW_DIR)/10_detail_place.odb FORCE
@@ -169,11 +189,12 @@ $(FLOW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/14_finish.odb flow/gds.py
 	    --top $(DESIGN_TOP) --out $@
 
 # Picture of the block: the routed layout once it exists, else the placed one, with the regions
+PICTURE_OUT ?= doc/$(DESIGN_TOP)_layout.png
 PICTURE_DEF = $(firstword $(wildcard $(FLOW_DIR)/$(DESIGN_TOP).routed.def) $(FLOW_DIR)/$(DESIGN_TOP).placed.def)
 picture: $(FLOW_DIR)/10_detail_place.odb flow/picture.py
 	python3 flow/picture.py --def $(PICTURE_DEF) --regions-def $(FLOW_DIR)/$(DESIGN_TOP).global.def \
 	    --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --top $(DESIGN_TOP) \
-	    --out doc/$(DESIGN_TOP)_layout.png
+	    --out $(PICTURE_OUT)
 
 # Global routing of the placed design with its congestion report, no detailed routing
 congestion: $(FLOW_DIR)/reports/congestion.rpt

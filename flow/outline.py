@@ -2,6 +2,7 @@
 """Sizes the L-shaped outline of anhinga_sdi from the cell area and the deinterleaver's wire counts."""
 import argparse
 import math
+import sys
 
 SRAM_WIDTH = 683.1
 SRAM_HEIGHT = 416.54
@@ -172,10 +173,29 @@ def main():
     parser.add_argument("--strip-use", type=float, default=HORIZONTAL_USE,
                         help="share of the strip's horizontal tracks that its through wires may take")
     parser.add_argument("--revb-utilization", type=float, default=0.48)
+    parser.add_argument("--lower-row-drop", type=int, default=0,
+                        help="grid steps by which the lower row moves south into rev B's strip, for a layout "
+                             "that has no rev B; the outline stays")
+    parser.add_argument("--upper-row-drop", type=int, default=0,
+                        help="grid steps by which the upper row moves south, widening the north margin; "
+                             "at most the lower row's drop")
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
     cell_area = args.cell_area_um2 + args.allowance_um2
     size = outline(cell_area, args.west_cell_area_um2, args.arm_density, args.strip_use, args.revb_utilization)
+    if args.upper_row_drop > args.lower_row_drop:
+        sys.exit("outline: the upper row can drop no further than the lower row")
+    if args.lower_row_drop:
+        lower_drop = args.lower_row_drop * SRAM_FACE_GRID
+        upper_drop = args.upper_row_drop * SRAM_FACE_GRID
+        if size["lower_y"] - lower_drop < DIE_MARGIN_Y + HALO + MARGIN_ROWS * ROW_HEIGHT:
+            sys.exit(f"outline: a drop of {lower_drop:.1f} um leaves the lower row no south margin")
+        size["lower_y"] = round(size["lower_y"] - lower_drop, 3)
+        size["upper_y"] = round(size["upper_y"] - upper_drop, 3)
+        wires, from_wires, placed = size["strip"]
+        size["strip"] = (wires, from_wires, placed + lower_drop - upper_drop)
+        size["south_margin"] -= lower_drop
+        size["north_margin"] += upper_drop
 
     print(f"cells {args.cell_area_um2:.0f} um2 placed + {args.allowance_um2:.0f} um2 tree and hold = {cell_area:.0f} um2")
     print("channel  wires  width um")
