@@ -145,7 +145,7 @@ CLOCK_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 $(CLOCK_DIR)/clock_%.rpt: $(CLOCK_DB) scripts/clock_report.tcl $(FUNC_SDC) FORCE
 	@mkdir -p $(CLOCK_DIR)
 	rm -f $@
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$* CLOCK_REPORT=$@ SRAM_LIB=$(CLOCK_SRAM_LIB) \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$* CLOCK_REPORT=$@ SRAM_LIB=$(CLOCK_SRAM_LIB) CLOCK_SDC=$(FUNC_SDC) \
 	    CLOCK_CELL_LIB=$(CLOCK_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
 	    $(LAYPNR) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/clock_$*.log 2>&1 \
 	    || (tail -20 $(CLOCK_DIR)/clock_$*.log; exit 1)
