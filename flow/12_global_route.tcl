@@ -3,7 +3,7 @@ read_stage 11_clock_tree both built
 
 # Capacity held back for detailed routing, and the pin access of the cells on met1 and met2
 set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met2 $::env(ROUTE_MET2_ADJUSTMENT)
 set_global_routing_layer_adjustment met3-met4 0.1
 
 set reports $flow_dir/reports
@@ -41,6 +41,12 @@ global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+
+# A layout can route every net once more after the last repairs, because their incremental routes
+# keep the overflow around the buffers that they add.
+if {$::env(ROUTE_FINAL_FULL)} {
+    global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion
+}
 
 # Antennas on the final routes, with a margin because the SRAM inputs' gate area is an estimate of the
 # run-time view

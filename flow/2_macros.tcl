@@ -104,9 +104,12 @@ set arm_east [expr {round(($notch_x - $margin_x + 10.0) * $micron)}]
 set blockage [odb::dbBlockage_create $block $arm_east $margin_bottom [$core xMax] [expr {round(($notch_y - $margin_y) * $micron)}]]
 $blockage setSoft
 
-# Rev B's strip stays clear in global placement, so that its cut moves as few cells as possible.
-set revb_top [expr {round(($margin_y + $revb_strip) * $micron)}]
-set blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $revb_top]
-$blockage setSoft
+# Rev B's strip stays clear in global placement, so that its cut moves as few cells as possible. A
+# layout whose lower row stands in the strip has no rev B, and the tie cells below that row need it.
+if {$lower_row_y >= $margin_y + $revb_strip} {
+    set revb_top [expr {round(($margin_y + $revb_strip) * $micron)}]
+    set blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $revb_top]
+    $blockage setSoft
+}
 
 write_stage 2_macros

@@ -114,9 +114,15 @@ puts "arm straps trimmed to the arm: $trimmed shapes"
 
 # The shared channel's pair stops at the strip. The read words of both halves and the write word cross
 # it there, and the pair's via stacks to every rail took enough met3 tracks to overflow global routing
-# along it. The strip's rails are fed by the west and east pairs alone.
-set strip_bottom [expr {round(($lower_row_y + 416.54) * $micron)}]
-set strip_top [expr {round($upper_row_y * $micron)}]
+# along it. The strip's rails are fed by the west and east pairs alone. The cut is that of the rows as
+# planned, so that a layout whose rows move south keeps rev A's supply pins.
+if {![info exists grid_strip]} {
+    set grid_strip [list [expr {$lower_row_y + 416.54}] $upper_row_y]
+}
+set strip_bottom [expr {round([lindex $grid_strip 0] * $micron)}]
+set strip_top [expr {round([lindex $grid_strip 1] * $micron)}]
+# The upper row's supply stubs need the pair down to the row's own edge, below the pin's end.
+set wire_top [expr {min($strip_top, round($upper_row_y * $micron))}]
 set shared_strap [expr {round([lindex $channel_x 1] * $micron)}]
 set cut 0
 foreach net_name {vccd1 vssd1} {
@@ -125,14 +131,14 @@ foreach net_name {vccd1 vssd1} {
         foreach box [$swire getWires] {
             set middle [expr {([$box xMin] + [$box xMax]) / 2}]
             if {abs($middle - $shared_strap) > 5 * $micron} continue
-            if {[$box yMax] <= $strip_bottom || [$box yMin] >= $strip_top} continue
+            if {[$box yMax] <= $strip_bottom || [$box yMin] >= $wire_top} continue
             if {[$box isVia] || ([$box getTechLayer] ne $met4 && [$box getDX] < 10 * $micron)} {
                 odb::dbSBox_destroy $box
                 incr cut
                 continue
             }
             if {[$box getTechLayer] ne $met4} continue
-            set pieces [list [list [$box yMin] $strip_bottom] [list $strip_top [$box yMax]]]
+            set pieces [list [list [$box yMin] $strip_bottom] [list $wire_top [$box yMax]]]
             set left [$box xMin]
             set right [$box xMax]
             odb::dbSBox_destroy $box

@@ -81,7 +81,23 @@ set place_options {}
 if {$::env(PLACE_ROUTABILITY)} {
     lappend place_options -routability_driven
 }
+
+# Routability-driven placement pushes the SRAM ties out of the margins' soft blockages, as far as the
+# die's other edge, so they are held where they stand and legalized later.
+set held {}
+if {$::env(PLACE_ROUTABILITY)} {
+    foreach inst [$block getInsts] {
+        if {[regexp {_tie\d+(_(hi|lo)_diode)?$} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    puts "SRAM ties held in global placement: [llength $held]"
+}
 global_placement -density $::env(PLACE_DENSITY) -random_seed 1 {*}$place_options
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 # Every endpoint constrained, no loop
 with_output_to_variable setup_report {

@@ -49,6 +49,12 @@ PLACE_DENSITY ?= 0.7
 # Global placement that spreads cells from congested tiles (1), or by density alone (0)
 PLACE_ROUTABILITY ?= 0
 
+# Share of met2 that global routing holds back for the cells' pin access
+ROUTE_MET2_ADJUSTMENT ?= 0.35
+
+# A full global route after the last repairs (1), or their incremental routes alone (0)
+ROUTE_FINAL_FULL ?= 0
+
 # Synthesis target period, where one tighter than the clock is wanted (empty: the constraints' clocks)
 SYNTH_PERIOD ?=
 
@@ -59,7 +65,7 @@ SPARE_CLUSTERS ?= 0
 STAGE_SRAM_LIB ?= $(SRAM_LIB)
 
 export DESIGN_TOP FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIB FAST_CELL_LIB SRAM_LEF SRAM_LIB RTL_FILES
-export FLOW_SDC NETLIST MACRO_BANK_PATTERN MACRO_HIGH_PATTERN RESET_PORTS PLACE_DENSITY PLACE_ROUTABILITY SYNTH_PERIOD SPARE_CLUSTERS
+export FLOW_SDC NETLIST MACRO_BANK_PATTERN MACRO_HIGH_PATTERN RESET_PORTS PLACE_DENSITY PLACE_ROUTABILITY SYNTH_PERIOD SPARE_CLUSTERS ROUTE_MET2_ADJUSTMENT ROUTE_FINAL_FULL
 export OUTLINE_TCL := $(FLOW_DIR)/outline.tcl
 export SDC_FILE := $(FUNC_SDC)
 export SYNTH_DIR := $(FLOW_DIR)/synth
@@ -125,7 +131,8 @@ $(FLOW_DIR)/10_detail_place.inputs: $(FLOW_DIR)/9_repair.odb FORCE
 $(FLOW_DIR)/11_clock_tree.inputs: $(FLOW_DIR)/10_detail_place.odb FORCE
 	@python3 flow/stamp.py $@ flow/11_clock_tree.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS)
 $(FLOW_DIR)/12_global_route.inputs: $(FLOW_DIR)/11_clock_tree.odb FORCE
-	@python3 flow/stamp.py $@ flow/12_global_route.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS)
+	@python3 flow/stamp.py $@ flow/12_global_route.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS) \
+	    'met2 held back $(ROUTE_MET2_ADJUSTMENT)' $(if $(filter 1,$(ROUTE_FINAL_FULL)),'final full route')
 $(FLOW_DIR)/13_detail_route.inputs: $(FLOW_DIR)/12_global_route.odb FORCE
 	@python3 flow/stamp.py $@ flow/13_detail_route.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS)
 $(FLOW_DIR)/14_finish.inputs: $(FLOW_DIR)/13_detail_route.odb FORCE
@@ -133,7 +140,8 @@ $(FLOW_DIR)/14_finish.inputs: $(FLOW_DIR)/13_detail_route.odb FORCE
 
 # Checks of the placed design against the floorplan and scan targets
 FLOORPLAN_CHECK_ARGS = --outline $(OUTLINE_TCL) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
-    --chains $(FLOW_DIR)/scan_chains.txt --flow-settings flow/common.tcl flow/4_pins.tcl flow/5_grid.tcl
+    --chains $(FLOW_DIR)/scan_chains.txt --flow-settings flow/common.tcl flow/4_pins.tcl flow/5_grid.tcl \
+    $(if $(filter 1,$(SPARE_CLUSTERS)),--spares $(FLOW_DIR)/spare_cells.txt)
 floorplan-check: $(FLOW_DIR)/10_detail_place.odb floorplan-check-test
 	python3 scripts/floorplan_check.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def --before-tree $(FLOORPLAN_CHECK_ARGS)
 
@@ -141,7 +149,9 @@ floorplan-check: $(FLOW_DIR)/10_detail_place.odb floorplan-check-test
 floorplan-check-test: $(OUTLINE_TCL) $(SRAM_LEF)
 	python3 tests/floorplan_check_test.py $(FLOORPLAN_CHECK_ARGS)
 
-WEST_ARM_ARGS = --outline $(OUTLINE_TCL) --lef $(CELL_LEF) --lef $(SRAM_LEF)
+# Arm density, in percent, at which this layout's arm has routed with no violation
+WEST_ARM_ROUTED_DENSITY ?= 65.1
+WEST_ARM_ARGS = --outline $(OUTLINE_TCL) --lef $(CELL_LEF) --lef $(SRAM_LEF) --routed-density $(WEST_ARM_ROUTED_DENSITY)
 flow-checks: $(FLOW_DIR)/10_detail_place.odb $(FLOW_DIR)/reports/congestion.rpt west-arm-test
 	python3 scripts/utilization.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def --lef $(CELL_LEF) --lef $(SRAM_LEF)
 	python3 scripts/west_arm.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def $(WEST_ARM_ARGS) \
@@ -313,6 +323,9 @@ $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v: $(HANDOFF_DB)
 $(HANDOFF_PINS): $(HANDOFF_DIR)/def/$(DESIGN_TOP).def scripts/pin_table.py scripts/compare_pins.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_table.py --def $< --out $@
+$(HANDOFF_DIR)/sdc/func.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
 $(HANDOFF_DIR)/sdc/%: constraints/%
 	@mkdir -p $(@D)
 	cp $< $@

@@ -3,7 +3,7 @@ read_stage 10_detail_place
 
 # Capacity held back for detailed routing, and the pin access of the cells on met1 and met2
 set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met2 $::env(ROUTE_MET2_ADJUSTMENT)
 set_global_routing_layer_adjustment met3-met4 0.1
 
 set reports $flow_dir/reports

@@ -183,6 +183,8 @@ def main():
     args = parser.parse_args()
     cell_area = args.cell_area_um2 + args.allowance_um2
     size = outline(cell_area, args.west_cell_area_um2, args.arm_density, args.strip_use, args.revb_utilization)
+    # The supply pins stay those of the rows as planned, wherever the rows move.
+    grid_strip = (round(size["lower_y"] + SRAM_HEIGHT, 3), size["upper_y"])
     if args.upper_row_drop > args.lower_row_drop:
         sys.exit("outline: the upper row can drop no further than the lower row")
     if args.lower_row_drop:
@@ -234,6 +236,8 @@ def main():
         f"set allowance {args.allowance_um2:.0f}",
         "array set channel_width {" + " ".join(f"{k} {v[1]}" for k, v in size["channels"].items()) + "}",
     ]
+    if args.lower_row_drop:
+        lines.append(f"set grid_strip {{{grid_strip[0]} {grid_strip[1]}}}")
     open(args.tcl, "w").write("\n".join(lines) + "\n")
 
 

@@ -11,7 +11,7 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Functional constraints with the built tree
 set clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics, read after the SDC because its port loads change the clock nets
