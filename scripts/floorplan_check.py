@@ -149,7 +149,7 @@ def reaches_port(layout, net, port, pin_net, masters):
     return False
 
 
-def check_chains(layout):
+def check_chains(layout, spares=frozenset()):
     faults = []
     pin_net = {}
     for net, (connections, _) in layout.nets.items():
@@ -181,10 +181,20 @@ def check_chains(layout):
             net = pin_net.get((loads[0], "Q"))
         if net is None or length == 0:
             faults.append(f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
-    missing = scan_flops - seen
+    unknown = spares - scan_flops
+    if unknown:
+        faults.append(f"{len(unknown)} spare flops not in the layout, such as {sorted(unknown)[0]}")
+    missing = scan_flops - seen - spares
     if missing:
         faults.append(f"{len(missing)} scan flops in no chain, such as {sorted(missing)[0]}")
     return faults
+
+
+def spare_flops(path):
+    if not path:
+        return frozenset()
+    rows = [line.split() for line in Path(path).read_text().splitlines() if line.strip()]
+    return frozenset(name for _, name, master in rows if re.search(r"__s(e)?df", master))
 
 
 def check_chain_clocks(record):
@@ -218,6 +228,7 @@ def main():
     parser.add_argument("--flow-settings", nargs="+", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--before-tree", action="store_true", help="a placed layout, without its clock tree and hold buffers")
+    parser.add_argument("--spares", help="spare cell list (cluster, instance, master); its flops stand on no chain")
     args = parser.parse_args()
     layout = Def(args.def_file)
     sizes = read_lef_sizes(args.lef)
@@ -228,7 +239,7 @@ def main():
         "floorplan-keepouts": lambda: check_keepouts(layout, sizes, outline),
         "floorplan-pins": lambda: check_pins(layout, outline),
         "floorplan-macros": lambda: check_macros(layout, sizes, outline),
-        "floorplan-chains": lambda: check_chains(layout) + check_chain_clocks(args.chains),
+        "floorplan-chains": lambda: check_chains(layout, spare_flops(args.spares)) + check_chain_clocks(args.chains),
         "floorplan-layers": lambda: check_layers(layout, args.flow_settings),
     }
     pending = set()

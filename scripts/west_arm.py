@@ -19,7 +19,8 @@ HORIZONTAL_TRACKS_PER_UM = (1 / 0.34) * (1 - 0.48 / 2.72) + 1 / 0.68
 # placement plan*, section Results). The bound is therefore the density at which this floorplan's
 # arm went through detailed routing with no violation, 65.1% in the layout of df91827, which is
 # release 1.0's (*Single-port field: floorplan trials at global routing*, section Result). It is
-# compared at the 0.1 point to which that run gave it.
+# compared at the 0.1 point to which that run gave it. Another layout of the arm can name the density
+# at which its own arm routed.
 ROUTED_ARM_DENSITY = 65.1
 
 
@@ -48,6 +49,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--congestion", help="congestion report of global routing")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--routed-density", type=float, default=ROUTED_ARM_DENSITY,
+                        help="arm density in percent at which the layout's arm has routed with no violation")
     args = parser.parse_args()
     faults = {"west-arm-density": [], "channel-wires": [], "global-route-overflow": []}
     layout = Def(args.def_file)
@@ -69,8 +72,8 @@ def main():
     arm_area = (right - left) * (top - bottom)
     density = 100 * cell_area / arm_area
     print(f"west arm {right - left:.1f} x {top - bottom:.1f} um, cells {cell_area:.0f} um2, density {density:.1f} %")
-    if round(density, 1) > ROUTED_ARM_DENSITY:
-        faults["west-arm-density"].append(f"west arm density {density:.1f} %, above the {ROUTED_ARM_DENSITY} % "
+    if round(density, 1) > args.routed_density:
+        faults["west-arm-density"].append(f"west arm density {density:.1f} %, above the {args.routed_density} % "
                                           "that has routed")
 
     # Vertical channels: nets that cross the middle of each SRAM row must pass between the macros.
