@@ -3,6 +3,7 @@
 include flow/flow.mk
 include eco/eco.mk
 include eco/eco_1_2.mk
+include grade/grade_function.mk
 include tools/tools.mk
 
 SIGNOFF ?= signoff
