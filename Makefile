@@ -117,3 +117,6 @@ help:
 	@echo "make release       signoff, handoff-check and the release bars of both 1.2 configurations"
 	@echo "make revb revb-signoff   release 1.0's rev B and its sign-off"
 	@echo "make path-excerpt  worst paths of a sign-off run (PATHS_RUN, PATHS_COMMIT) into runs/paths_NAME.txt"
+	@echo "make grade-design  the 100 MHz grade's copy (1.2's with grade/*.patch) and design description"
+	@echo "make signoff-function-2-0   lock, design, bench, coverage and mutants of the 100 MHz grade"
+	@echo "make grade-rtl-equivalence  the 100 MHz grade's RTL against 1.2's, register by register"
