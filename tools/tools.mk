@@ -264,3 +264,58 @@ $(ECO_DIR)/2_hold.odb: $(ECO_DIR)/2_hold.inputs
 	RC_RULES_SLOW=$(RC_RULES_ss_100C_1v60) RC_RULES_FAST=$(RC_RULES_ff_n40C_1v95) \
 	    $(LAYPNR) -exit eco/2_hold.tcl > $(ECO_DIR)/logs/2_hold.log 2>&1 || (tail -30 $(ECO_DIR)/logs/2_hold.log; exit 1)
 	@grep -E '^(before|after|design hold|cells added)' $(ECO_DIR)/logs/2_hold.log
+
+# ---------------------------------------------------------------------------------------------
+# Release 2.0, the 100 MHz grade: its RTL proved equal to release 1.2's
+# The checker compares a netlist with a reference of the RTL and refuses an RTL reference as the
+# candidate, so the grade's copy is synthesized with the project's script and the grade's constraints
+# into a scratch folder, and that netlist is proved against 1.2's RTL register by register from the
+# first clock. A paired job refuses a register with no partner, such as one that the grade copies
+# for fan-out in its RTL, and names it in the diagnosis. grade/grade_function.mk names the copy.
+
+GRADE_EQ_DIR := $(GRADE_DIR)/rtl_equivalence
+GRADE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
+
+# One run: GRADE_EQ_RTL synthesized into GRADE_EQ_RUN/synth and proved in GRADE_EQ_RUN/eqcheck,
+# which the checker needs as a real folder with its inputs one level down. The checker's exit
+# status is left in exit_status for the caller to judge.
+GRADE_EQ_RUN ?= $(GRADE_EQ_DIR)/grade
+GRADE_EQ_RTL ?= $(GRADE_RTL_FILES)
+
+.PHONY: grade-equivalence-run grade-rtl-equivalence grade-rtl-equivalence-test
+
+grade-equivalence-run: $(SRAM_LIB)
+	rm -rf $(GRADE_EQ_RUN) && mkdir -p $(GRADE_EQ_RUN)/synth $(GRADE_EQ_RUN)/eqcheck/in
+	RTL_FILES="$(GRADE_EQ_RTL)" SYNTH_DIR=$(GRADE_EQ_RUN)/synth SDC_FILE=$(GRADE_FUNC_SDC) \
+	    $(GATESYN) tools/synth.tcl > $(GRADE_EQ_RUN)/synth/synth.log 2>&1 \
+	    || (tail -20 $(GRADE_EQ_RUN)/synth/synth.log; exit 1)
+	@grep -h 'FLOW-040' $(GRADE_EQ_RUN)/synth/synth.log
+	$(GATESYN) ref --top $(DESIGN_TOP) --lib $(CELL_LIB) --lib $(SRAM_LIB) \
+	    -o $(GRADE_EQ_RUN)/eqcheck/in/ref.v $(ECO12_RTL_FILES) > $(GRADE_EQ_RUN)/eqcheck/ref.log 2>&1 \
+	    || (tail -20 $(GRADE_EQ_RUN)/eqcheck/ref.log; exit 1)
+	cp $(GRADE_EQ_RUN)/synth/$(DESIGN_TOP).v $(GRADE_EQ_RUN)/eqcheck/in/net.v
+	cp -r $(GRADE_EQ_RUN)/synth/stages $(GRADE_EQ_RUN)/eqcheck/in/stages
+	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e "s|@SRAM_LIB@|$$(realpath $(SRAM_LIB))|" \
+	    tools/grade_eqcheck.yaml > $(GRADE_EQ_RUN)/eqcheck/job.yaml
+	(cd "$$(realpath $(GRADE_EQ_RUN)/eqcheck)" && $(EQCHECK) --config job.yaml > run.log 2>&1); \
+	    echo $$? > $(GRADE_EQ_RUN)/eqcheck/exit_status
+	python3 tools/eq_summary.py --report $(GRADE_EQ_RUN)/eqcheck/report.json \
+	    --log $(GRADE_EQ_RUN)/eqcheck/run.log --ladder $(GRADE_EQ_RUN)/eqcheck/in/stages/ladder.txt
+	@echo "eqcheck exit $$(cat $(GRADE_EQ_RUN)/eqcheck/exit_status)"
+
+# Refused: the grade's copy with the miss limit's reset value changed
+GRADE_EQ_PLANTED := $(GRADE_EQ_DIR)/planted
+grade-rtl-equivalence-test: grade-design
+	rm -rf $(GRADE_EQ_PLANTED)_src && mkdir -p $(GRADE_EQ_PLANTED)_src
+	cp -r $(GRADE_SRC)/rtl $(GRADE_EQ_PLANTED)_src/
+	patch -d $(GRADE_EQ_PLANTED)_src -p1 --batch --forward --no-backup-if-mismatch \
+	    < tests/equivalence_reset_value.patch
+	$(MAKE) --no-print-directory grade-equivalence-run GRADE_EQ_RUN=$(GRADE_EQ_PLANTED) \
+	    GRADE_EQ_RTL="$(patsubst $(GRADE_SRC)/%,$(GRADE_EQ_PLANTED)_src/%,$(GRADE_RTL_FILES))"
+	test "$$(cat $(GRADE_EQ_PLANTED)/eqcheck/exit_status)" = 1
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(GRADE_EQ_PLANTED)/eqcheck/run.log
+	@echo "grade equivalence test: the copy with the miss limit reset to 4 refused"
+
+grade-rtl-equivalence: grade-rtl-equivalence-test
+	$(MAKE) --no-print-directory grade-equivalence-run GRADE_EQ_RUN=$(GRADE_EQ_DIR)/grade
+	test "$$(cat $(GRADE_EQ_DIR)/grade/eqcheck/exit_status)" = 0
