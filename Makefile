@@ -4,12 +4,13 @@ include flow/flow.mk
 include eco/eco.mk
 include eco/eco_1_2.mk
 include grade/grade_function.mk
+include grade/grade.mk
 include tools/tools.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_RUNS ?= build/signoff-runs
 
-.PHONY: all ci model-check signoff-function signoff-function-1-1 signoff-function-1-2 signoff release path-excerpt path-excerpt-test help
+.PHONY: all ci ci-grade model-check signoff-function signoff-function-1-1 signoff-function-1-2 signoff release path-excerpt path-excerpt-test help
 
 all: gds
 
@@ -31,20 +32,23 @@ signoff-function-1-1: eco-source
 signoff-function-1-2: eco-1-2-source
 	$(SIGNOFF) run $(ECO12_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/function_1_2
 
-# What every landing runs
-ci: model-check signoff-function signoff-function-1-1 signoff-function-1-2 place-global equivalence signoff-early floorplan-check
+# What every landing runs, and the 100 MHz grade's part of it: its function sign-off, and its flow
+# through global placement with the equivalence proof and the early sign-off
+ci: model-check signoff-function signoff-function-1-1 signoff-function-1-2 place-global equivalence signoff-early floorplan-check \
+    ci-grade
+ci-grade: signoff-function-2-0 grade-place-global grade-equivalence grade-signoff-early
 
-# The whole sign-off of release 1.2 and of the layouts it stands on: release 1.2's two revisions,
-# the metal change on each of 1.1's; release 1.1's rev A, the ECO on 1.0's routed layout, and rev B,
-# the strip cut off it; and the 1.0 base. The record checks of 1.0 and 1.1 hold their rebuilt
-# layouts to the released figures. Each layout gets the project's own checks, and the floorplan
-# checks of the 1.0 base. The five sign-off runs go side by side. Every step runs, and the target
-# fails if any of them fails.
+# The whole sign-off of release 2.0 and of the layouts that the earlier releases stand on: the
+# 100 MHz grade, laid out anew from synthesis; release 1.2's two revisions, the metal change on each
+# of 1.1's; release 1.1's rev A, the ECO on 1.0's routed layout, and rev B, the strip cut off it; and
+# the 1.0 base. The record checks hold every rebuilt layout to its released figures. Each layout
+# gets the project's own checks, and the floorplan checks of the 1.0 base. The six sign-off runs go
+# side by side. Every step runs, and the target fails if any of them fails.
 BASE_CHECKS := floorplan-check flow-checks
 SIGNOFF_JOBS ?= 3
 SIGNOFF_SET := base:$(SIGNOFF_CONFIG) eco:$(ECO_CONFIG) revb_1_1:$(REVB11_CONFIG) eco_1_2:$(ECO12_CONFIG) \
-               revb_1_2:$(REVB12_CONFIG)
-signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2
+               revb_1_2:$(REVB12_CONFIG) grade:$(GRADE_CONFIG)
+signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade
 	@status=0; mkdir -p $(SIGNOFF_RUNS); pids=""; \
 	for entry in $(SIGNOFF_SET); do run=$${entry%%:*}; config=$${entry#*:}; \
 	    $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$$run > $(SIGNOFF_RUNS)/$$run.log 2>&1 & \
@@ -58,22 +62,22 @@ signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2
 	$(MAKE) --no-print-directory revb-1-1-checks || { echo "own checks of 1.1 rev B failed"; status=1; }; \
 	$(MAKE) --no-print-directory eco-1-2-own-checks || { echo "own checks of 1.2 rev A failed"; status=1; }; \
 	$(MAKE) --no-print-directory revb-1-2-checks || { echo "own checks of 1.2 rev B failed"; status=1; }; \
+	$(MAKE) --no-print-directory grade-own-checks || { echo "own checks of the 100 MHz grade failed"; status=1; }; \
 	$(MAKE) --no-print-directory sram-ties || { echo "own check failed: SRAM port-1 ties"; status=1; }; \
 	$(MAKE) --no-print-directory mask-list-1-2 || { echo "own check failed: 1.2 mask lists"; status=1; }; \
 	exit $$status
 
-# A release: the whole sign-off with the project's own checks, the hand-off views of both revisions
-# held together, and the sign-off command's release bars on both 1.2 configurations, under which
-# nothing may be open. Every step runs, and the target fails if any of them fails.
-release: gds revb eco revb-1-1 eco-1-2 revb-1-2
+# A release: the whole sign-off with the project's own checks, the hand-off views of the grade and of
+# both 1.2 revisions held together, and the sign-off command's release bars on the grade's
+# configuration, under which nothing may be open. Every step runs, and the target fails if any of
+# them fails.
+release: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade
 	@status=0; \
 	$(MAKE) --no-print-directory signoff || { echo "release: signoff failed"; status=1; }; \
 	$(MAKE) --no-print-directory handoff-check || { echo "release: handoff-check failed"; status=1; }; \
-	$(SIGNOFF) run $(ECO12_CONFIG) --release -j 7 --out $(SIGNOFF_RUNS)/release > $(SIGNOFF_RUNS)/release.log 2>&1 & reva=$$!; \
-	$(SIGNOFF) run $(REVB12_CONFIG) --release -j 7 --out $(SIGNOFF_RUNS)/release_revb \
-	    > $(SIGNOFF_RUNS)/release_revb.log 2>&1 & revb=$$!; \
-	wait $$reva || status=1; wait $$revb || status=1; \
-	for run in release release_revb; do echo "== release bars: $$run"; cat $(SIGNOFF_RUNS)/$$run.log; done; \
+	$(SIGNOFF) run $(GRADE_CONFIG) --release -j 8 --out $(SIGNOFF_RUNS)/release > $(SIGNOFF_RUNS)/release.log 2>&1 \
+	    || status=1; \
+	echo "== release bars: grade"; cat $(SIGNOFF_RUNS)/release.log; \
 	exit $$status
 
 # Worst setup and hold path of every mode and corner of a sign-off run, for runs/. PATHS_RUN is the
@@ -102,21 +106,24 @@ path-excerpt: path-excerpt-test
 	python3 scripts/path_excerpt.py --run $(PATHS_RUN) --commit $(PATHS_COMMIT) --out $(PATHS_OUT)
 
 help:
-	@echo "make ci            model checks, function sign-off, flow through global placement, equivalence, early sign-off, floorplan check"
+	@echo "make ci            model checks, function sign-off of every release's copy, flows through global"
+	@echo "                   placement with equivalence and early sign-off, floorplan check"
+	@echo "make grade         release 2.0, the 100 MHz grade: RTL to GDS in build/grade (grade-place, grade-route ...)"
+	@echo "make grade-design  the 100 MHz grade's copy (1.2's with grade/*.patch) and design description"
+	@echo "make signoff-function-2-0   lock, design, bench, coverage and mutants of the 100 MHz grade"
+	@echo "make grade-rtl-equivalence  the 100 MHz grade's RTL against 1.2's, register by register"
+	@echo "make grade-signoff the grade's sign-off and own checks (pins, scan, four-state, clocks, floorplan)"
 	@echo "make place         the flow through detailed placement"
 	@echo "make gds           release 1.0's rev A, RTL to GDS (the base of release 1.1)"
 	@echo "make eco           release 1.1's rev A: the ECO on 1.0's routed layout, to GDS"
 	@echo "make revb-1-1      release 1.1's rev B: the decoder's strip cut off 1.1's rev A, to GDS"
 	@echo "make eco-1-2 revb-1-2   release 1.2's rev A and rev B: the metal change on each 1.1 revision"
-	@echo "make signoff       sign-off of both 1.2 and both 1.1 revisions and of the 1.0 base, with the own checks"
+	@echo "make signoff       sign-off of the grade, both 1.2 and both 1.1 revisions and the 1.0 base, with the own checks"
 	@echo "make sram-ties     the SRAMs' port-1 ties on every released layout"
 	@echo "make mask-list-1-2 the GDS layers that 1.2 changes against 1.1, into runs/masks_1_2_*.rst"
-	@echo "make handoff       views of both 1.2 revisions (GDS, database, DEF, LEF, Liberty and SPEF by"
-	@echo "                   corner, netlist, SDC, pin table) into build/handoff/reva and build/handoff/revb"
+	@echo "make handoff       views of the grade and both 1.2 revisions (GDS, database, DEF, LEF, Liberty and SPEF"
+	@echo "                   by corner, netlist, SDC, pin table) into build/handoff/grade, reva and revb"
 	@echo "make handoff-check the views against each other, after refusing a bad LEF"
-	@echo "make release       signoff, handoff-check and the release bars of both 1.2 configurations"
+	@echo "make release       signoff, handoff-check and the release bars of the grade's configuration"
 	@echo "make revb revb-signoff   release 1.0's rev B and its sign-off"
 	@echo "make path-excerpt  worst paths of a sign-off run (PATHS_RUN, PATHS_COMMIT) into runs/paths_NAME.txt"
-	@echo "make grade-design  the 100 MHz grade's copy (1.2's with grade/*.patch) and design description"
-	@echo "make signoff-function-2-0   lock, design, bench, coverage and mutants of the 100 MHz grade"
-	@echo "make grade-rtl-equivalence  the 100 MHz grade's RTL against 1.2's, register by register"

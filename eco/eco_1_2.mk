@@ -141,11 +141,12 @@ xprop-1-2-test: $(XPROP12_NO_CLEAR)/rtl/core_regs.sv
 .PHONY: sram-ties sram-ties-test mask-list-test mask-list-1-2
 
 # Port-1 ties of every SRAM (DR-19), on the netlist of every released layout. A netlist that is
-# missing fails the check, so the list names 1.2's layouts before they are built.
+# missing fails the check, so the list names every layout before it is built.
 SRAM_TIE_LEFS := --lef $(CELL_LEF) --lef $(KIT_SRAM)/lef/$(SRAM).lef
 SRAM_TIE_NETLISTS ?= $(FLOW_DIR)/$(DESIGN_TOP).routed.v $(REVB_DIR)/$(DESIGN_TOP).routed.v \
                      $(ECO_DIR)/$(DESIGN_TOP).routed.v $(REVB11_DIR)/$(DESIGN_TOP).routed.v \
-                     $(ECO12_DIR)/$(DESIGN_TOP).routed.v $(REVB12_DIR)/$(DESIGN_TOP).routed.v
+                     $(ECO12_DIR)/$(DESIGN_TOP).routed.v $(REVB12_DIR)/$(DESIGN_TOP).routed.v \
+                     $(GRADE_DIR)/$(DESIGN_TOP).routed.v
 SRAM_TIES_TEST_NETLIST ?= $(ECO_DIR)/$(DESIGN_TOP).routed.v
 SRAM_TIES_TEST_DIR := build/sram-ties-test
 

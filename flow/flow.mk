@@ -151,17 +151,18 @@ floorplan-check-test: $(OUTLINE_TCL) $(SRAM_LEF)
 
 # Arm density, in percent, at which this layout's arm has routed with no violation
 WEST_ARM_ROUTED_DENSITY ?= 65.1
-WEST_ARM_ARGS = --outline $(OUTLINE_TCL) --lef $(CELL_LEF) --lef $(SRAM_LEF) --routed-density $(WEST_ARM_ROUTED_DENSITY)
+WEST_ARM_ARGS = --outline $(OUTLINE_TCL) --lef $(CELL_LEF) --lef $(SRAM_LEF)
 flow-checks: $(FLOW_DIR)/10_detail_place.odb $(FLOW_DIR)/reports/congestion.rpt west-arm-test
 	python3 scripts/utilization.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def --lef $(CELL_LEF) --lef $(SRAM_LEF)
 	python3 scripts/west_arm.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def $(WEST_ARM_ARGS) \
-	    --congestion $(FLOW_DIR)/reports/congestion.rpt
+	    --routed-density $(WEST_ARM_ROUTED_DENSITY) --congestion $(FLOW_DIR)/reports/congestion.rpt
 
 # The arm check must refuse the placed layout with 6,000 um2 of the field's cells moved into the arm.
 west-arm-test: $(FLOW_DIR)/10_detail_place.odb
 	python3 tests/make_dense_arm.py --def $(FLOW_DIR)/$(DESIGN_TOP).placed.def $(WEST_ARM_ARGS) --area-um2 6000 \
 	    --out $(FLOW_DIR)/dense_arm.def
-	! python3 scripts/west_arm.py --def $(FLOW_DIR)/dense_arm.def $(WEST_ARM_ARGS) --pending /dev/null \
+	! python3 scripts/west_arm.py --def $(FLOW_DIR)/dense_arm.def $(WEST_ARM_ARGS) \
+	    --routed-density $(WEST_ARM_ROUTED_DENSITY) --pending /dev/null \
 	    > $(FLOW_DIR)/dense_arm.log 2>&1
 	grep -q '^FAIL     west-arm-density' $(FLOW_DIR)/dense_arm.log
 	@echo "west arm test: a denser arm refused"
@@ -201,7 +202,7 @@ $(FLOW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/14_finish.odb flow/gds.py
 # Picture of the block: the routed layout once it exists, else the placed one, with the regions
 PICTURE_OUT ?= doc/$(DESIGN_TOP)_layout.png
 PICTURE_DEF = $(firstword $(wildcard $(FLOW_DIR)/$(DESIGN_TOP).routed.def) $(FLOW_DIR)/$(DESIGN_TOP).placed.def)
-picture: $(FLOW_DIR)/10_detail_place.odb flow/picture.py
+picture: $(FLOW_DIR)/10_detail_place.odb $(FLOW_DIR)/$(DESIGN_TOP).global.def flow/picture.py
 	python3 flow/picture.py --def $(PICTURE_DEF) --regions-def $(FLOW_DIR)/$(DESIGN_TOP).global.def \
 	    --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --top $(DESIGN_TOP) \
 	    --out $(PICTURE_OUT)
@@ -253,10 +254,10 @@ revb-signoff: revb
 	exit $$status
 
 # Hand-off views of the routed block for the top level, one folder per kind and one tree per
-# revision. The recipes that run the place-and-route tool are in tools/tools.mk. 'handoff' makes both
-# revisions of the current release, 1.2, by calling make again with the revision's sources; 1.2's
-# layouts are the metal change on 1.1's (eco/eco_1_2.mk), and their timing views read 1.1's
-# estimated SRAM view.
+# revision. The recipes that run the place-and-route tool are in tools/tools.mk. 'handoff' makes the
+# 100 MHz grade's (grade/grade.mk) and both revisions of release 1.2, by calling make again with the
+# layout's sources; 1.2's layouts are the metal change on 1.1's (eco/eco_1_2.mk), and their timing
+# views read 1.1's estimated SRAM view, as the grade's do.
 ECO_DIR ?= build/eco
 REVB11_DIR ?= build/revb_1_1
 ECO12_DIR ?= build/eco_1_2
@@ -298,7 +299,7 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_DIR)/def/$(DESI
 
 .PHONY: handoff handoff-views handoff-check handoff-check-views handoff-check-test
 
-handoff: eco-1-2 revb-1-2
+handoff: eco-1-2 revb-1-2 handoff-grade
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-views $(REVB_HANDOFF)
 
@@ -346,7 +347,7 @@ HANDOFF_CHECK_ARGS = --top $(DESIGN_TOP) --netlist $(HANDOFF_DIR)/netlist/$(DESI
     --def $(HANDOFF_DIR)/def/$(DESIGN_TOP).def --clock core_clk --clock axi_clk \
     $(foreach corner,$(VIEW_CORNERS),--lib $(corner) $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib \
         --spef $(corner) $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(corner).spef)
-handoff-check: handoff
+handoff-check: handoff handoff-check-grade
 	$(MAKE) --no-print-directory handoff-check-views
 	$(MAKE) --no-print-directory handoff-check-views $(REVB_HANDOFF)
 
