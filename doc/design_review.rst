@@ -552,18 +552,21 @@ projected at 10 ns), the crossing between ``core_clk`` and ``axi_clk``
        ``and2`` and eight full adders (8.81 ns) with under 5 ps of wire,
        -1.25 ns at 10 ns.
      - High
-     - The adders are restructured first, between the same registers, by
-       synthesis settings: a target period tighter than the clock, under
-       which synthesis builds carry-lookahead final adders in place of the
-       ripple chains. Each stage has about 8.0 ns of cells (specification,
-       100 MHz grade), judged on the synthesized netlist at 10 ns before any
-       floorplan work. Duplicated registers serve the fan-out paths
-       (``align_valid`` and the lock machine's inputs). No register moves to
-       another cycle. The plan's counts are corrected.
+     - The adders are restructured first, between the same registers, by a
+       synthesis setting: a target period of 7.0 ns, under which synthesis
+       builds each stage from a lookahead on the low bits, larger full adders
+       and a select at the top. Each stage has about 6.6 ns of cells against
+       the 8.0 ns budget (specification, 100 MHz grade), judged on the
+       synthesized netlist at 10 ns before any floorplan work. The fan-out
+       paths meet that target without a register copy, and a copy of the
+       codeword-length register for the block counter, tried in layout, was
+       dropped. No register moves to another cycle. The plan's counts are
+       corrected.
      - The grade's synthesized timing at 10 ns, with the worst slack of each
-       path group before and after in the grade's synthesis record in
+       path group before and after in *100 MHz grade: synthesis at 10 ns* in
        ``runs/``, and the setup check of the grade's sign-off at
-       ss_100C_1v60: @@FIG grade_setup_slack@@.
+       ss_100C_1v60, +0.43 ns in the functional mode and +0.46 ns in the shift
+       mode (*Release 2.0* in ``runs/``).
    * - G-2
      - Rev A's outline is 2,852.46 x 1,411.68 um, 4,026,761 um2, against the
        outline goal of 3,870,000 um2, so the grade fails that goal in every
@@ -579,7 +582,8 @@ projected at 10 ns), the crossing between ``core_clk`` and ``axi_clk``
        rev A's.
      - The grade's frozen check, its pending row for the outline goal
        (``anhinga_sdi_100mhz:goals:die_area_um2``) and ``make
-       grade-compare-pins``: @@FIG grade_pins_result@@.
+       grade-compare-pins``, which finds every pin identical (135 north, 81
+       west, 66 south, 2 in the notch and both supply pins).
    * - G-3
      - The twelve runs of the testbench and their register settings are the
        plusargs of the design description, which the lock left out, and the

@@ -705,12 +705,15 @@ sign-off at ss each is a chain of eight ripple full adders of about 1 ns each,
 with almost no wire: ``window[520]`` to ``segment[446]`` takes 8.81 ns of cells
 and ``segment[533]`` to ``score[178]`` 8.42 ns, which would miss 10 ns by
 1.25 ns and 1.42 ns. Buffering and placement cannot recover that, so the
-grade is synthesized to a target period tighter than the clock, under which
-synthesis builds carry-lookahead final adders in place of the ripple chains.
-The adders change between the same registers, and no register moves to another
-cycle. The other paths that would be short at 10 ns (inside the lock machine,
-from the core registers into it, and ``align_valid`` into the deinterleaver's
-block counter) are fan-out, and registers are duplicated where they need it.
+grade is synthesized to a target period of 7.0 ns, tighter than the clock.
+Synthesis then builds each stage from a short lookahead on the low bits, five
+or six carries in the larger full adder and a select at the top, about 6.6 ns
+of cells in place of 8.7 ns. The adders change between the same registers, and
+no register moves to another cycle. The other paths that would be short at
+10 ns (inside the lock machine, from the core registers into it, and
+``align_valid`` into the deinterleaver's block counter) meet the target
+without a register copy. The synthesis record in ``runs/`` gives the slack of
+each path group before and after.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -740,8 +743,8 @@ For static IR drop each SRAM is modelled at 5.4 mW, the 75 MHz grade's 4 mW
 scaled with the clock (5.33 mW) and rounded up. The eight take 43.2 mW. The
 limit stays 3% of the supply on each rail, with the supplies fed at
 the same assumed met5 crossings. The 1.2 layouts drop 1.40% at 65.6 mW. Scaled
-with the clock, the power comes to about 88 mW and the drop to about 1.9%,
-which is an estimate until the grade's own run. The block's metal still stops
+with the clock, the power comes to about 88 mW and the drop to about 1.9%. The
+grade's sign-off measures 89.0 mW and 2.06%. The block's metal still stops
 at met4, and the met4 straps remain its supply pins.
 
 Outline and utilization
@@ -754,7 +757,8 @@ table against 1.2 rev A's routed layout. The limits keep the outline goal of
 cause: the outline is sized for the west arm at 65%, because the SRAM field
 needs 0.50 mm2 free of macros to route (Floorplan). The 42% utilization stays
 open for the same reason. The grade's routed layout measures
-@@FIG grade_utilization@@ by the project's script.
+33.1% routed and 31.6% placed by the project's script, against 31.7% for
+rev A, because synthesis at 7.0 ns gives 7% more cells.
 
 What the grade may change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -763,7 +767,12 @@ What the grade may change
   cycle. Adders and other logic may be restructured, and registers duplicated
   for fan-out.
 * Inside rev A's outline, the west arm's placement plan, the macro field and
-  its channels, the power grid and the clock tree.
+  its channels, the power grid and the clock tree. The grade has no rev B, so
+  its lower SRAM row stands 13.8 um and its upper row 6.9 um further south, in
+  rev B's strip. The central strip grows by 6.9 um and the north margin, which
+  carries the wires from the arm to the field's east end, from 8.7 um to
+  15.6 um. The shared channel's supply pair is still cut where rev A's rows
+  stand, so the supply pins are rev A's.
 * Synthesis and repair settings.
 
 Nothing may move a register to another cycle. That would change what the
