@@ -629,6 +629,37 @@ Cause set one edge after the count                 a read whose data is taken at
 Enable not cleared by a core reset                 IRQ_ENABLE reads 0x10 after a core reset
 =================================================  ==========================================================
 
+The 100 MHz grade
+~~~~~~~~~~~~~~~~~
+
+The grade's RTL is the 1.2 copy unchanged, and the bench, its cases and the
+design description are locked, so the grade is judged by exactly the runs
+that 1.2 passed. ``make grade-design`` derives its description from the locked
+one with only the file paths, the clocks (10 ns and 20 ns) and ``+period_ns=10.0``
+on every run changed, and refuses a description whose run list is one run
+short of 1.2's (``make grade-design-test``). Under the grade's configuration
+(``make signoff-function-2-0``) all twelve runs pass at 10 ns with one symbol
+per cycle and a marker latency of 7 cycles, coverage reaches 553 of 553 lines
+and 244 of 245 branches, and the mutant draws catch 28 of 30 and 19 of 20 with
+the same survivors 3, 17 and 100, so ``tb/pending`` lists nothing. In the
+grade's whole sign-off the same runs pass on its synthesized and routed
+netlists (gatesim).
+
+``make grade-rtl-equivalence`` proves the grade's RTL equal to 1.2's, register
+by register: it synthesizes the grade's copy with the grade's constraints and
+proves that netlist against 1.2's RTL, after refusing a copy whose miss limit
+resets to 4. 4,728 registers pair, and the 52 that do not are unread bits that
+synthesis drops (``u_axi_regs.write_data[31:16]`` and
+``u_window.window[2595:2560]``). The checker pairs no copied register, so a
+grade that duplicates a register in its RTL would end this proof as
+undecided, which counts as a failure. The grade has no such copy.
+
+The grade's own checks run on its routed netlist: the scan shift through all
+eight chains with the flow's chain and spare lists (661 or 662 flops on each
+core_clk chain, 84 on the axi_clk chain), the four-state reset run of the 1.2
+copy's testbench with all five causes, the clock check at three corners, the
+SRAM port-1 ties, and the pin comparison with 1.2 rev A.
+
 Mutant check
 ------------
 
