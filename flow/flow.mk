@@ -49,6 +49,11 @@ PLACE_DENSITY ?= 0.7
 # Global placement that spreads cells from congested tiles (1), or by density alone (0)
 PLACE_ROUTABILITY ?= 0
 
+# Placement plan of the west arm: the flow's regions (empty), or a column for each window quarter with
+# the peak select and scores under them (quarters), the scores anywhere in the arm (quarters-open) or
+# the scores in a column of their own (quarters-column)
+ARM_PLAN ?=
+
 # Share of met2 that global routing holds back for the cells' pin access
 ROUTE_MET2_ADJUSTMENT ?= 0.35
 
@@ -65,7 +70,7 @@ SPARE_CLUSTERS ?= 0
 STAGE_SRAM_LIB ?= $(SRAM_LIB)
 
 export DESIGN_TOP FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIB FAST_CELL_LIB SRAM_LEF SRAM_LIB RTL_FILES
-export FLOW_SDC NETLIST MACRO_BANK_PATTERN MACRO_HIGH_PATTERN RESET_PORTS PLACE_DENSITY PLACE_ROUTABILITY SYNTH_PERIOD SPARE_CLUSTERS ROUTE_MET2_ADJUSTMENT ROUTE_FINAL_FULL
+export FLOW_SDC NETLIST MACRO_BANK_PATTERN MACRO_HIGH_PATTERN RESET_PORTS PLACE_DENSITY PLACE_ROUTABILITY ARM_PLAN SYNTH_PERIOD SPARE_CLUSTERS ROUTE_MET2_ADJUSTMENT ROUTE_FINAL_FULL
 export OUTLINE_TCL := $(FLOW_DIR)/outline.tcl
 export SDC_FILE := $(FUNC_SDC)
 export SYNTH_DIR := $(FLOW_DIR)/synth
@@ -120,7 +125,7 @@ $(FLOW_DIR)/6_scan_swap.inputs: $(FLOW_DIR)/5_grid.odb FORCE
 	@python3 flow/stamp.py $@ flow/6_scan_swap.tcl $< $(COMMON_INPUTS)
 $(FLOW_DIR)/7_global_place.inputs: $(FLOW_DIR)/6_scan_swap.odb FORCE
 	@python3 flow/stamp.py $@ flow/7_global_place.tcl flow/regions.tcl $< $(COMMON_INPUTS) \
-	    $(if $(filter 1,$(PLACE_ROUTABILITY)),'routability-driven')
+	    $(if $(filter 1,$(PLACE_ROUTABILITY)),'routability-driven') $(if $(ARM_PLAN),'arm plan $(ARM_PLAN)')
 $(FLOW_DIR)/8_scan_stitch.inputs: $(FLOW_DIR)/7_global_place.odb FORCE
 	@python3 flow/stamp.py $@ flow/8_scan_stitch.tcl $< $(COMMON_INPUTS)
 $(FLOW_DIR)/9_repair.inputs: $(FLOW_DIR)/8_scan_stitch.odb FORCE

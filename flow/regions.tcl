@@ -147,6 +147,34 @@ foreach inst [$block getInsts] {
     assign $inst select
 }
 
+# Arm plan, off by default. Each window quarter gets a column of the arm with its words and the
+# segment sums that read them, so that the long wires carry 7-bit partial sums, and 'quarters-column'
+# gives the scores and their adders a column between quarters 2 and 1. None of the three routed the
+# grade better than the regions above (runs/grade_layout.rst).
+set arm_plan $::env(ARM_PLAN)
+if {$arm_plan ni {"" quarters quarters-open quarters-column}} {
+    error "unknown arm plan '$arm_plan' (ARM_PLAN)"
+}
+set plan_groups {}
+if {$arm_plan in {quarters quarters-open}} {
+    set plan_groups {quarter_3 quarter_2 quarter_1 quarter_0}
+} elseif {$arm_plan eq "quarters-column"} {
+    set plan_groups {quarter_3 quarter_2 scores quarter_1 quarter_0}
+}
+
+# Quarter 3 holds words 0 to 7 at the slot pins and quarter 0 the oldest, words 24 to 32. Words 8, 16
+# and 24 are read by two quarters and go with the older one. A window flop's bit gives its word (80
+# bits a word), a segment flop's bit its quarter (20 offsets of 4 quarters of 7 bits).
+proc quarter_of {name} {
+    if {[regexp {^u_window\.window\\?\[(\d+)\\?\]} $name -> bit]} {
+        return quarter_[expr {3 - min(3, $bit / 80 / 8)}]
+    }
+    if {[regexp {^u_correlator\.segment\\?\[(\d+)\\?\]} $name -> bit]} {
+        return quarter_[expr {$bit % 28 / 7}]
+    }
+    return ""
+}
+
 # The rest by module: the deinterleaver's write register at the strip's west end, where the west
 # channel brings the write word down from the arm, and its pointers, addresses and bank selects beside
 # it, from where the address trunk runs along the strip; its later pipeline stages, the branch 15
@@ -169,6 +197,10 @@ foreach inst [$block getInsts] {
         assign $inst notch
     } elseif {[regexp {^(u_core_regs|u_axi_regs|u_core_reset_sync|u_axi_reset_sync|core_reset_delay)} $name]} {
         assign $inst registers
+    } elseif {[llength $plan_groups] && [quarter_of $name] ne ""} {
+        assign $inst [quarter_of $name]
+    } elseif {"scores" in $plan_groups && [string match u_correlator.score* $name]} {
+        assign $inst scores
     } elseif {[string match u_window.* $name] || [string match u_correlator.* $name] || [string match u_peak_select.* $name]} {
         assign $inst arm
     }
@@ -176,11 +208,11 @@ foreach inst [$block getInsts] {
 
 # Logic in front of the arm's flops never goes to the strip, even where synthesis shares it with the
 # deinterleaver: a path from the registers to the lock machine would cross the SRAM row twice.
-set arm_groups {arm foot notch registers arm_glue}
+set arm_groups [concat {arm foot notch registers arm_glue} $plan_groups]
 set arm_cone [dict create]
 set nets {}
 foreach inst [$block getInsts] {
-    if {[dict exists $members $inst] && [dict get $members $inst] in {arm foot notch registers}} {
+    if {[dict exists $members $inst] && [dict get $members $inst] in [concat {arm foot notch registers} $plan_groups]} {
         lappend nets [[$inst findITerm D] getNet]
     }
 }
@@ -196,6 +228,15 @@ while {[llength $nets]} {
         foreach input [$driver getITerms] {
             if {[$input isInputSignal]} { lappend nets [$input getNet] }
         }
+    }
+}
+
+# The tree sums' adders read the segment sums of all four quarters and would become glue, so they are
+# held with the scores in their column.
+foreach {inst group} $members {
+    if {$group ne "scores"} continue
+    foreach cell [data_cone $inst] {
+        if {![is_flop $cell] && ![[$cell getMaster] isBlock]} { assign $cell scores }
     }
 }
 
@@ -323,6 +364,34 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     if {$y > [lindex $strip_y 0] * $micron - 5 * $micron && $y < [lindex $strip_y 1] * $micron} {
         dict set members $inst strip_glue
+    }
+}
+
+# Plan columns across the arm under the registers, in chain order from the slot pins, each as wide
+# as its cells need at a common fill. The peak select, with the scores where they have no column,
+# keeps the arm's two lower boxes between the foot and the notch, or the whole arm under
+# 'quarters-open'.
+if {[llength $plan_groups]} {
+    set column_area [dict create]
+    foreach group $plan_groups {
+        dict set column_area $group 0.0
+    }
+    foreach {inst group} $members {
+        if {$group ni $plan_groups} continue
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+        dict set column_area $group [expr {[dict get $column_area $group] + $area}]
+    }
+    lassign [lindex [dict get $boxes arm] 0] column_left column_bottom column_right column_top
+    set column_total [tcl::mathop::+ {*}[dict values $column_area]]
+    set x $column_left
+    foreach group $plan_groups {
+        set width [expr {($column_right - $column_left) * [dict get $column_area $group] / $column_total}]
+        dict set boxes $group [list [list $x $column_bottom [expr {$x + $width}] $column_top]]
+        set x [expr {$x + $width}]
+    }
+    if {$arm_plan ne "quarters-open"} {
+        dict set boxes arm [lrange [dict get $boxes arm] 1 end]
     }
 }
 
