@@ -123,3 +123,73 @@ between x = 317 and 380 um, where the window and correlator nets meet at 66.7% d
 check's trial route on the placed design finds 3. The specification asks for none before detailed
 routing, so the item stays open in the pending list with this cause. Only one arm plan, rev A's,
 was routed in these trials.
+
+Arm plan by window quarter
+--------------------------
+
+The arm's remaining overflow lies where the segment sums of all four quarters meet the tree sums, so
+we tried placing the arm by the correlator's structure. Each window quarter gets a group with its
+window words and the segment flops that read them, and the logic between them follows by the flow's
+usual rule. A window flop ``u_window.window[N]`` belongs to word N / 80, and a segment flop
+``u_correlator.segment[N]`` to quarter (N mod 28) / 7. The quarters stand in columns under the
+registers, in chain order from the slot pins on the west edge (quarter 3 with words 0 to 7, then
+quarter 2, quarter 1 and quarter 0 with words 24 to 32), each as wide as its cells need at a common
+fill. The plan is chosen by ``ARM_PLAN`` (``GRADE_ARM_PLAN`` for the grade) and is off by default.
+With it off, release 1.0's ``7_global_place.odb`` and the grade's ``7_global_place.odb`` and
+``12_global_route.odb`` have the same SHA-256 before and after the change.
+
+Each run went through stage 12 at eight threads on one machine, the baseline (trial 24) included.
+The arm's share counts the report's gcell edges with x below 700 um and y above 960 um.
+
+=================  ========  ======  =====  ======  =======
+Plan               Overflow  In arm  Edges  WNS ns  Hold ns
+=================  ========  ======  =====  ======  =======
+Trial 24           13        13      13     +0.31   +0.05
+quarters           63        48      59     +0.09   +0.01
+quarters-open      2,211     2,129   1,506  +0.20   +0.05
+quarters-column    284       284     247    +0.12   +0.05
+=================  ========  ======  =====  ======  =======
+
+Each plan is rebuilt by ``make grade-route-global GRADE_ARM_PLAN=quarters
+GRADE_DIR=build/grade_quarters``, and likewise for the other two with a folder of their own.
+
+In ``quarters`` the scores and the peak select keep the arm's two lower boxes beside the notch, on the
+way to the lock machine, and the quarters fill the band above at 64%::
+
+    region arm              269 flops,  911 other cells,  13385 um2,  41% of its boxes
+    region arm_glue           0 flops, 1476 other cells,  13948 um2,   5% of its boxes
+    region quarter_3        780 flops, 1091 other cells,  33411 um2,  64% of its boxes
+    region quarter_2        780 flops,  677 other cells,  31411 um2,  64% of its boxes
+    region quarter_1        780 flops,  659 other cells,  31291 um2,  64% of its boxes
+    region quarter_0        824 flops,  817 other cells,  33216 um2,  64% of its boxes
+
+The window was placed as planned, with words 8, 16 and 24 at x = 184, 357 and 522 um, each at the
+west edge of its column. The scores, however, spread along the lower boxes from x = 3 to 437 um
+(237 um on average), so the segment sums of quarters 1 and 0 run west across the arm. 41 of the arm's
+48 tracks lie between x = 297 and 352 um, on the edge between quarters 2 and 1, and 10 of them in
+the registers' band. The tree sums' adders read all four quarters, so they became glue (13,948 um2
+against 4,499 um2 in trial 24) and were placed wherever there was room. The worst setup path is
+still a reset path into the core registers, now at +0.09 ns. The 15 tracks outside the arm lie in
+the strip beside the select registers, which no plan touches, and we did not look into them.
+
+``quarters-open`` leaves the scores and the peak select free in the whole arm, as in trial 24. Their
+region then overlaps the quarter columns, which are already at 64%. The placer put the scores at
+x = 183 to 517 um and the peak select as high as y = 1314 um, inside the columns, and the middle
+of the arm overflowed by 2,129 tracks.
+
+``quarters-column`` gives the scores and their adders a column of their own between quarters 2 and 1
+(x = 305 to 391 um), and only the peak select stays in the lower boxes. The placed wire length fell
+slightly below trial 24's (1.155 m against 1.163 m). But every column came to 71% while the lower
+boxes stood at 10%, and all 560 segment-sum bits now end in one 86 um column. 219 of the 284
+tracks lie between x = 300 and 400 um, 51 of them on vertical edges.
+
+In trial 24 the placer forms the same west-to-east order by itself (word 8 at x = 131 um, word 24
+at 516 um), but it lets each quarter's segment sums drift toward the middle, where the scores lie
+from x = 293 to 408 um over the arm's full height. That spreads the meeting of the sums over some
+120 um and keeps the arm's fill even, which a fixed column cannot. No plan beat trial 24, which stays
+the grade's layout.
+
+No plan went past stage 12, and each ran with the flow's one placer seed. The correlator's two
+stages were not compared on their own, since the worst path of every run is a reset path. Quarters
+stacked partly in y, which spread the crossing over both directions in *West-arm density, with and
+without a placement plan*, were not tried.
