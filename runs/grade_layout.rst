@@ -12,41 +12,41 @@ ran at eight threads on 2026-12-26, and each stage's database was kept.
 Trials
 ------
 
-=====  ==========================================================  ========  =======
-Trial  Change                                                      Overflow  WNS ns
-=====  ==========================================================  ========  =======
-1      Release 1.0's floorplan and layout constraints at 10 ns     343       -0.00
-2      ``scan_mode`` timed from the clock edge in the layout's     129       -0.22
-       constraints
-3      A copy of the codeword-length register for the              66        +0.08
-       deinterleaver, placed with the registers
-4      As 3, routability-driven global placement                   52        +0.35
-5, 6   The copy placed with the deinterleaver's counters           681, 511  +0.34,
-       (routability on, off)                                                 +0.15
-7, 8   As 6 with the copy's input logic held in the arm, and 8     1,354,    -1.02,
-       with the lower SRAM row one grid step south                 1,067     -0.63
-9, 10  As 5 and 6 with the lower row two steps south and the       199, 108  -0.21,
-       upper row one (routability off, on)                                   +0.02
-11, 12 Rows moved, the copy with the registers (off, on)           33, 24    +0.15,
-                                                                             +0.33
-13, 14 Rows moved, the copy with the counters and its input        621, 429  +0.50,
-       logic in the arm (on, off)                                            -0.13
-15     Rows moved, no copy, routability on                         23        +0.40
-16     As 15 with met2 capacity given back in the shared channel   146       +0.51
-17     No row moved, no copy, routability on                       449       +0.81
-18     As 15 with the shared channel's supply pair cut where rev   32        +0.28
-       A's rows stand
-19     As 18 without rev B's soft blockage under the lower row     6         +0.68
-20     As 19 with the pair drawn down to the upper row, for its    135       +0.57
-       supply stubs
-21     As 20 with 30% of met2 held back at global routing, not     14        +0.78
-       35%
-22, 23 As 21 and 20 with a full global route after the last        1, 9      +0.78,
-       repairs                                                               +0.53
-24     As 22 with the SRAM ties held through global placement      13        +0.31
-       (chosen)
-25     As 24 with a target density of 0.68                         29        +0.11
-=====  ==========================================================  ========  =======
+======  ==========================================================  ========  =======
+Trial   Change                                                      Overflow  WNS ns
+======  ==========================================================  ========  =======
+1       Release 1.0's floorplan and layout constraints at 10 ns     343       -0.00
+2       ``scan_mode`` timed from the clock edge in the layout's     129       -0.22
+        constraints
+3       A copy of the codeword-length register for the              66        +0.08
+        deinterleaver, placed with the registers
+4       As 3, routability-driven global placement                   52        +0.35
+5, 6    The copy placed with the deinterleaver's counters           681, 511  +0.34,
+        (routability on, off)                                                 +0.15
+7, 8    As 6 with the copy's input logic held in the arm, and 8     1,354,    -1.02,
+        with the lower SRAM row one grid step south                 1,067     -0.63
+9, 10   As 5 and 6 with the lower row two steps south and the       199, 108  -0.21,
+        upper row one (routability off, on)                                   +0.02
+11, 12  Rows moved, the copy with the registers (off, on)           33, 24    +0.15,
+                                                                              +0.33
+13, 14  Rows moved, the copy with the counters and its input        621, 429  +0.50,
+        logic in the arm (on, off)                                            -0.13
+15      Rows moved, no copy, routability on                         23        +0.40
+16      As 15 with met2 capacity given back in the shared channel   146       +0.51
+17      No row moved, no copy, routability on                       449       +0.81
+18      As 15 with the shared channel's supply pair cut where rev   32        +0.28
+        A's rows stand
+19      As 18 without rev B's soft blockage under the lower row     6         +0.68
+20      As 19 with the pair drawn down to the upper row, for its    135       +0.57
+        supply stubs
+21      As 20 with 30% of met2 held back at global routing, not     14        +0.78
+        35%
+22, 23  As 21 and 20 with a full global route after the last        1, 9      +0.78,
+        repairs                                                               +0.53
+24      As 22 with the SRAM ties held through global placement      13        +0.31
+        (chosen)
+25      As 24 with a target density of 0.68                         29        +0.11
+======  ==========================================================  ========  =======
 
 Cause and fix
 -------------
