@@ -121,8 +121,8 @@ What is left
 Trial 24 leaves 13 tracks over capacity on 13 gcell edges, each by one track, all in the west arm
 between x = 317 and 380 um, where the window and correlator nets meet at 66.7% density. The flow
 check's trial route on the placed design finds 3. The specification asks for none before detailed
-routing, so the item stays open in the pending list with this cause. Only one arm plan, rev A's,
-was routed in these trials.
+routing, so the item stays open in the pending list with this cause. The arm keeps rev A's
+placement plan, since the three plans by window quarter below were worse at stage 12.
 
 Arm plan by window quarter
 --------------------------
