@@ -15,6 +15,22 @@ anhinga_sdi,setup_slack_ns,1.27338
 anhinga_sdi,synth_cells,12410
 anhinga_sdi,timed_endpoints,25727
 anhinga_sdi,wire_length_um,1.32775e+06
+anhinga_sdi_100mhz,bench_marker_latency_cycles,7
+anhinga_sdi_100mhz,bench_symbols_per_cycle,1
+anhinga_sdi_100mhz,cell_area_um2,251263
+anhinga_sdi_100mhz,core_area_um2,4.00348e+06
+anhinga_sdi_100mhz,die_area_um2,4.02676e+06
+anhinga_sdi_100mhz,excepted_endpoints,1882
+anhinga_sdi_100mhz,exceptions,11
+anhinga_sdi_100mhz,hold_slack_ns,0.048626
+anhinga_sdi_100mhz,marker_latency_spread_cycles,0
+anhinga_sdi_100mhz,max_delays_ns,6
+anhinga_sdi_100mhz,period_ns,10
+anhinga_sdi_100mhz,power_mw,89.0388
+anhinga_sdi_100mhz,setup_slack_ns,0.431491
+anhinga_sdi_100mhz,synth_cells,13438
+anhinga_sdi_100mhz,timed_endpoints,25877
+anhinga_sdi_100mhz,wire_length_um,1.43284e+06
 anhinga_sdi_1_1,bench_marker_latency_cycles,7
 anhinga_sdi_1_1,bench_symbols_per_cycle,1
 anhinga_sdi_1_1,cell_area_um2,244339
@@ -31,6 +47,22 @@ anhinga_sdi_1_1,setup_slack_ns,1.27042
 anhinga_sdi_1_1,synth_cells,12463
 anhinga_sdi_1_1,timed_endpoints,25867
 anhinga_sdi_1_1,wire_length_um,1.34205e+06
+anhinga_sdi_1_2,bench_marker_latency_cycles,7
+anhinga_sdi_1_2,bench_symbols_per_cycle,1
+anhinga_sdi_1_2,cell_area_um2,244339
+anhinga_sdi_1_2,core_area_um2,4.00348e+06
+anhinga_sdi_1_2,die_area_um2,4.02676e+06
+anhinga_sdi_1_2,excepted_endpoints,1882
+anhinga_sdi_1_2,exceptions,11
+anhinga_sdi_1_2,hold_slack_ns,0.047784
+anhinga_sdi_1_2,marker_latency_spread_cycles,0
+anhinga_sdi_1_2,max_delays_ns,6
+anhinga_sdi_1_2,period_ns,13.333
+anhinga_sdi_1_2,power_mw,65.6002
+anhinga_sdi_1_2,setup_slack_ns,0.86775
+anhinga_sdi_1_2,synth_cells,12481
+anhinga_sdi_1_2,timed_endpoints,25877
+anhinga_sdi_1_2,wire_length_um,1.34376e+06
 anhinga_sdi_revb,bench_marker_latency_cycles,7
 anhinga_sdi_revb,bench_symbols_per_cycle,1
 anhinga_sdi_revb,cell_area_um2,240544
@@ -63,22 +95,6 @@ anhinga_sdi_revb_1_1,setup_slack_ns,1.27019
 anhinga_sdi_revb_1_1,synth_cells,12463
 anhinga_sdi_revb_1_1,timed_endpoints,25867
 anhinga_sdi_revb_1_1,wire_length_um,1.33997e+06
-anhinga_sdi_1_2,bench_marker_latency_cycles,7
-anhinga_sdi_1_2,bench_symbols_per_cycle,1
-anhinga_sdi_1_2,cell_area_um2,244339
-anhinga_sdi_1_2,core_area_um2,4.00348e+06
-anhinga_sdi_1_2,die_area_um2,4.02676e+06
-anhinga_sdi_1_2,excepted_endpoints,1882
-anhinga_sdi_1_2,exceptions,11
-anhinga_sdi_1_2,hold_slack_ns,0.047784
-anhinga_sdi_1_2,marker_latency_spread_cycles,0
-anhinga_sdi_1_2,max_delays_ns,6
-anhinga_sdi_1_2,period_ns,13.333
-anhinga_sdi_1_2,power_mw,65.6002
-anhinga_sdi_1_2,setup_slack_ns,0.86775
-anhinga_sdi_1_2,synth_cells,12481
-anhinga_sdi_1_2,timed_endpoints,25877
-anhinga_sdi_1_2,wire_length_um,1.34376e+06
 anhinga_sdi_revb_1_2,bench_marker_latency_cycles,7
 anhinga_sdi_revb_1_2,bench_symbols_per_cycle,1
 anhinga_sdi_revb_1_2,cell_area_um2,244339
