@@ -341,9 +341,10 @@ centre and in the same order. Two checks hold this. The grade's sign-off
 configuration has a frozen table against 1.2 rev A's routed layout that keeps
 the pins, the pin order and the outline, and ``make grade-compare-pins``
 compares every pin of the grade with 1.2 rev A's and fails on any difference.
-Inside the outline the layout is new from synthesis, so cells, macros, grid
-straps and clock tree may stand elsewhere than in rev A. The module keeps its
-name, ``anhinga_sdi``.
+Inside the outline the layout is new from synthesis. Cells and clock trees
+stand elsewhere than in rev A, and the lower and upper SRAM rows stand 13.8 um
+and 6.9 um further south, in rev B's strip, which the grade does not have. The
+module keeps its name, ``anhinga_sdi``.
 
 What the top changes
 ~~~~~~~~~~~~~~~~~~~~
@@ -385,6 +386,27 @@ grade's IR-drop analysis assumes the same met5 straps every 180 um and each
 SRAM at 5.4 mW, and its worst drop is 2.06% (37.0 mV) against the 3%
 limit. As for rev A, the power and drop rest on the assumed SRAM power and the
 clock arrivals on the kit's typical-only SRAM view, so they are estimates.
+
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has release 1.1's twelve spare clusters, each of eleven cells and a tie
+cell, placed by the flow after global placement around the same four places,
+each the mean place of the registers it serves. The flops hang on core_clk's
+tree like every other register and stand on no scan chain. ``make grade``
+writes the list to ``build/grade/spare_cells.txt``.
+
+=======================  ======================  ==========================================
+Place                    Centre (um)             Registers it serves
+=======================  ======================  ==========================================
+registers                (345.7, 1390.1)         ``u_core_regs``, ``u_axi_regs``
+lock                     (552.9, 1026.1)         ``u_lock_fsm``
+deinterleaver_control    (2561.7, 491.7)         the deinterleaver's counters and addresses
+output                   (1440.7, 456.9)         the ``dec_*`` registers
+=======================  ======================  ==========================================
+
+Three clusters stand at each centre and 30 um west and 20 um south, and 30 um
+east and 20 um north of it, before legalization.
 
 Views of the grade
 ~~~~~~~~~~~~~~~~~~
