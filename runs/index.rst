@@ -209,6 +209,42 @@ built. A dash is a figure that the run did not produce.
      - -
      - 0
      - 1.0 base, both 1.1 and both 1.2 revisions SIGNOFF OPEN (outline goal), record checks pass; own checks, SRAM ties on six layouts, mask lists, pin comparisons, scan shift and hand-off checks pass; release bars FAIL on the outline goal
+   * - grade-synthesis
+     - aae5d84
+     - Synthesis of 1.2's RTL at 10 ns, before and after a 7.0 ns target (*100 MHz grade: synthesis at 10 ns*)
+     - -2.60 before, +0.41 after (synthesized netlist)
+     - -212 before, 0 after
+     - -
+     - -
+     - -
+     - 12,586 and 13,446 cells; correlator stages 9.35 and 9.26 ns to D before, 7.17 and 7.39 after
+   * - grade-layout-trials
+     - 3b16bfe to 0674680
+     - 25 trials of the grade through stage 12, the chosen one to GDS and sign-off (*100 MHz grade: placement and global-route trials*)
+     - +0.31 (chosen, global routes)
+     - 0
+     - +0.05
+     - 343 in the first trial, 13 in the chosen
+     - 0
+     - scan_mode chains, the block counter's compare and misplaced SRAM ties overflowed the north margin; rows moved south with rev A's supply pins; 33.1% routed
+   * - grade-arm-plans
+     - 6a602a6
+     - Three arm plans by window quarter through stage 12 (*Arm plan by window quarter*)
+     - +0.09, +0.20, +0.12
+     - -
+     - +0.01, +0.05, +0.05
+     - 63, 2,211, 284 against 13
+     - -
+     - every plan worse than the flow's own regions; not kept
+   * - record-2-0
+     - aee21f8
+     - whole sign-off of the grade, rows added to ``signoff.csv``
+     - +0.431 func, +0.456 shift
+     - 0
+     - +0.049
+     - -
+     - 0
+     - every check passes but the outline goal; frozen pins, pin order and outline pass; IR 2.06%; 89.0 mW
 
 Records
 -------
@@ -247,3 +283,7 @@ Records
 * *Release 1.2*: the release run and its verdicts.
 * ``paths_anhinga_sdi_1_2.txt``: the worst setup and hold path of each mode and
   corner of 1.2 rev A in the release 1.2 run.
+* *100 MHz grade: synthesis at 10 ns*: the correlator's adder depth and the
+  fan-out paths by path group, before and after the synthesis target period.
+* *100 MHz grade: placement and global-route trials*: the grade's layout
+  settings, the trials behind them, and the arm plans by window quarter.
