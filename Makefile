@@ -10,7 +10,7 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 SIGNOFF_RUNS ?= build/signoff-runs
 
-.PHONY: all ci ci-grade model-check signoff-function signoff-function-1-1 signoff-function-1-2 signoff release path-excerpt path-excerpt-test help
+.PHONY: all ci ci-function ci-grade model-check signoff-function signoff-function-1-1 signoff-function-1-2 signoff release path-excerpt path-excerpt-test help
 
 all: gds
 
@@ -20,23 +20,29 @@ model-check:
 	python3 -m unittest model/test_model.py
 	python3 model/make_cases.py --check
 
-# Specification lock, design description, testbench, coverage and mutants
+# Specification lock, design description, testbench, coverage and mutants. FUNCTION_JOBS bounds the
+# cores of each run, where several run side by side.
+FUNCTION_JOBS ?=
+FUNCTION_CORES = $(if $(FUNCTION_JOBS),-j $(FUNCTION_JOBS))
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/function
 
 # The same for release 1.1's patched copy, under its own configuration
 signoff-function-1-1: eco-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/function_1_1
+	$(SIGNOFF) run $(ECO_CONFIG) $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/function_1_1
 
 # And for release 1.2's copy
 signoff-function-1-2: eco-1-2-source
-	$(SIGNOFF) run $(ECO12_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/function_1_2
+	$(SIGNOFF) run $(ECO12_CONFIG) $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/function_1_2
 
-# What every landing runs, and the 100 MHz grade's part of it: its function sign-off, and its flow
-# through global placement with the equivalence proof and the early sign-off
-ci: model-check signoff-function signoff-function-1-1 signoff-function-1-2 place-global equivalence signoff-early floorplan-check \
-    ci-grade
-ci-grade: signoff-function-2-0 grade-place-global grade-equivalence grade-signoff-early
+# What every landing runs: the function sign-off of every release's copy, four runs side by side on
+# four cores each, then the flows of 1.0 and of the 100 MHz grade through global placement, each
+# with its equivalence proof and early sign-off
+CI_FUNCTION := signoff-function signoff-function-1-1 signoff-function-1-2 signoff-function-2-0
+ci: model-check ci-function place-global equivalence signoff-early floorplan-check ci-grade
+ci-function: eco-source eco-1-2-source grade-design
+	$(MAKE) --no-print-directory --output-sync=target -j 4 $(CI_FUNCTION) FUNCTION_JOBS=4
+ci-grade: grade-place-global grade-equivalence grade-signoff-early
 
 # The whole sign-off of release 2.0 and of the layouts that the earlier releases stand on: the
 # 100 MHz grade, laid out anew from synthesis; release 1.2's two revisions, the metal change on each
