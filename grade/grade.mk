@@ -101,8 +101,8 @@ grade-clock-check: grade-gds
 	    CLOCK_SRAM_LIB=$(ECO_SRAM_LIB) FUNC_SDC=$(GRADE_FUNC_SDC)
 
 # Every own check runs; the target fails if any of them fails.
-GRADE_CHECKS := grade-floorplan-spares-test grade-floorplan-check grade-flow-checks grade-scan-shift grade-xprop \
-                grade-clock-check grade-compare-pins
+GRADE_CHECKS := grade-rtl-equivalence grade-floorplan-spares-test grade-floorplan-check grade-flow-checks \
+                grade-scan-shift grade-xprop grade-clock-check grade-compare-pins
 grade-own-checks: grade-gds
 	@status=0; \
 	for check in $(GRADE_CHECKS); do \
