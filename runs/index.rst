@@ -245,6 +245,15 @@ built. A dash is a figure that the run did not produce.
      - -
      - 0
      - every check passes but the outline goal; frozen pins, pin order and outline pass; IR 2.06%; 89.0 mW
+   * - release-2-0-ccc650c
+     - ccc650c
+     - make release from a clean checkout, 3,204 s
+     - +0.431 func, +0.456 shift (grade)
+     - 0
+     - +0.049
+     - 13 (grade, stage 12)
+     - 0
+     - the grade, both 1.2, both 1.1 revisions and the 1.0 base SIGNOFF OPEN (outline goal), record checks pass; own checks, SRAM ties on seven layouts, mask lists, pin comparisons, scan shift and hand-off checks pass; release bars FAIL on the outline goal
 
 Records
 -------
@@ -287,3 +296,7 @@ Records
   fan-out paths by path group, before and after the synthesis target period.
 * *100 MHz grade: placement and global-route trials*: the grade's layout
   settings, the trials behind them, and the arm plans by window quarter.
+* *Release 2.0*: the release run and its verdicts.
+* ``paths_anhinga_sdi_100mhz.txt``: the worst setup and hold path of each mode
+  and corner of the grade in the release 2.0 run; ``paths_anhinga_sdi_1_2.txt``
+  is written again from the same run.
