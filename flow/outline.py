@@ -177,17 +177,14 @@ def main():
                         help="grid steps by which the lower row moves south into rev B's strip, for a layout "
                              "that has no rev B; the outline stays")
     parser.add_argument("--upper-row-drop", type=int, default=0,
-                        help="grid steps by which the upper row moves south, widening the north margin; "
-                             "at most the lower row's drop")
+                        help="grid steps by which the upper row moves south, widening the north margin")
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
     cell_area = args.cell_area_um2 + args.allowance_um2
     size = outline(cell_area, args.west_cell_area_um2, args.arm_density, args.strip_use, args.revb_utilization)
     # The supply pins stay those of the rows as planned, wherever the rows move.
     grid_strip = (round(size["lower_y"] + SRAM_HEIGHT, 3), size["upper_y"])
-    if args.upper_row_drop > args.lower_row_drop:
-        sys.exit("outline: the upper row can drop no further than the lower row")
-    if args.lower_row_drop:
+    if args.lower_row_drop or args.upper_row_drop:
         lower_drop = args.lower_row_drop * SRAM_FACE_GRID
         upper_drop = args.upper_row_drop * SRAM_FACE_GRID
         if size["lower_y"] - lower_drop < DIE_MARGIN_Y + HALO + MARGIN_ROWS * ROW_HEIGHT:
@@ -236,7 +233,7 @@ def main():
         f"set allowance {args.allowance_um2:.0f}",
         "array set channel_width {" + " ".join(f"{k} {v[1]}" for k, v in size["channels"].items()) + "}",
     ]
-    if args.lower_row_drop:
+    if args.lower_row_drop or args.upper_row_drop:
         lines.append(f"set grid_strip {{{grid_strip[0]} {grid_strip[1]}}}")
     open(args.tcl, "w").write("\n".join(lines) + "\n")
 
