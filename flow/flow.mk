@@ -120,7 +120,7 @@ $(FLOW_DIR)/3_taps.inputs: $(FLOW_DIR)/2_macros.odb FORCE
 $(FLOW_DIR)/4_pins.inputs: $(FLOW_DIR)/3_taps.odb FORCE
 	@python3 flow/stamp.py $@ flow/4_pins.tcl $< $(COMMON_INPUTS)
 $(FLOW_DIR)/5_grid.inputs: $(FLOW_DIR)/4_pins.odb FORCE
-	@python3 flow/stamp.py $@ flow/5_grid.tcl $< $(COMMON_INPUTS)
+	@python3 flow/stamp.py $@ flow/5_grid.tcl flow/sram_stubs.tcl $< $(COMMON_INPUTS)
 $(FLOW_DIR)/6_scan_swap.inputs: $(FLOW_DIR)/5_grid.odb FORCE
 	@python3 flow/stamp.py $@ flow/6_scan_swap.tcl $< $(COMMON_INPUTS)
 $(FLOW_DIR)/7_global_place.inputs: $(FLOW_DIR)/6_scan_swap.odb FORCE
