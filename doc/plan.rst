@@ -744,8 +744,11 @@ scaled with the clock (5.33 mW) and rounded up. The eight take 43.2 mW. The
 limit stays 3% of the supply on each rail, with the supplies fed at
 the same assumed met5 crossings. The 1.2 layouts drop 1.40% at 65.6 mW. Scaled
 with the clock, the power comes to about 88 mW and the drop to about 1.9%. The
-grade's sign-off measures 89.0 mW and 2.06%. The block's metal still stops
-at met4, and the met4 straps remain its supply pins.
+grade's sign-off measures 89.0 mW and 2.06% (release 2.0 run). Note that
+sign-off adds the model to the power that the kit's SRAM view gives each macro,
+so its SRAM figure is 51.6 mW for the grade (43.2 mW of model and 8.4 mW of
+view) and 38.3 mW for 1.2 (32.0 mW and 6.3 mW) in that run. The block's metal
+still stops at met4, and the met4 straps remain its supply pins.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
