@@ -752,6 +752,8 @@ What is not covered
 * The bank test checks how many macros are selected at each edge, not the
   cycle in which a given visit reads or writes, and it looks at the contents
   only once, after the fill.
+* The correlator's segment sums are not proved register by register in any
+  layout's netlist, and in the ECO layouts not at all (Equivalence, below).
 
 Scan shift and reset state
 --------------------------
@@ -807,3 +809,73 @@ mean. The limits come from sign-off's allowance for registers on port paths
 (300 ps from the mean, 500 ps beside macros). The check must first refuse a
 typed-in report with all three faults, and it does. It reads wire parasitics
 estimated from placement, not extracted ones.
+
+Equivalence
+-----------
+
+Three proofs hold the netlists to the RTL. Sign-off's rtl check compares each
+configuration's final netlist with its RTL register by register, and its equiv
+check compares the same netlist with the synthesized one. The flow's own proof
+(``make equivalence``, and the same target on the grade's flow, both in
+``make ci``) compares the netlist after scan stitching and global placement
+with the RTL. For the grade, ``make grade-rtl-equivalence`` also proves its
+copy of the RTL against 1.2's.
+
+The rtl check leaves part of the correlator's segment sums undecided in every
+configuration. There are 560 segment registers (``u_correlator.segment``, 20
+offsets by 4 quarters of 7 bits), and the check leaves part of them undecided,
+as it does for restructured arithmetic. Each undecided point
+rests on 64 random runs of 20,000 cycles, which found no difference, and the
+check's ``points.txt`` shows that every one of them is a segment register.
+Every other register, every output, clock, reset and SRAM input is proved. The
+counts are those of the release 2.0 run (``make release`` at ccc650c, each in
+``build/signoff-runs/`` under the folder named):
+
+============  ========  ======================  ===================  ==================
+Layout        Folder    Points on random        Registers proved     Segment registers
+                        cycles                                       proved
+============  ========  ======================  ===================  ==================
+1.0 base      base      401 of 14,656           4,313 of 4,714       159 of 560
+1.1 rev A     eco       403 of 14,716           4,331 of 4,734       157 of 560
+1.1 rev B     revb_1_1  403 of 14,716           4,331 of 4,734       157 of 560
+1.2 rev A     eco_1_2   400 of 14,722           4,336 of 4,736       160 of 560
+1.2 rev B     revb_1_2  400 of 14,722           4,336 of 4,736       160 of 560
+2.0 grade     grade     381 of 14,722           4,355 of 4,736       179 of 560
+============  ========  ======================  ===================  ==================
+
+Which proof covers the rest depends on how the layout's netlist was made:
+
+* 1.0 base and the grade. Their netlists come from synthesis, and the flow's
+  proof runs on them. In ``make ci`` at commit 4e6ee8a, ``build/flow/eqcheck``
+  and ``build/grade/eqcheck`` gave EQUIVALENT on netlists that are byte for
+  byte the ones that the release 2.0 run built (``8_scan_stitch.v``). That
+  proof holds ``scan_en`` low and leaves registers unpaired: it shows that
+  every power-up of the netlist acts as some power-up of the RTL at all 110
+  outputs and 472 SRAM input pins, in every cycle. Whatever a segment sum can
+  change at the boundary is therefore proved in full, but no segment register
+  is proved equal to its RTL register, and the proof is of the netlist before
+  repair, clock tree and routing. The final netlist is held to the synthesized
+  one by sign-off's equiv check (4,698 of 4,698 registers for 1.0, 4,720 of
+  4,720 for the grade, in the release run).
+* The grade's RTL. ``make grade-rtl-equivalence`` in the release 2.0 run
+  (``build/grade/rtl_equivalence/grade``) pairs all 4,728 registers of its
+  netlist with 1.2's RTL and proves each from the first clock, the 560
+  segment registers included. Its netlist is a separate synthesis of the
+  grade's copy at 10 ns without the 7.0 ns target (12,586 cells), not the
+  layout's (13,446 cells), so the adders that it proves are not the layout's.
+* 1.1 and 1.2, both revisions. Their netlists are 1.0's routed layout with
+  the ECOs' cells, not a synthesized netlist, and no proof of them against
+  the RTL has been run. Sign-off's equiv check holds each to its
+  resynthesized RTL (4,718 of 4,718 registers in 1.1, 4,720 of 4,720 in 1.2),
+  and nothing proves that netlist against the RTL either.
+
+What no proof covers:
+
+* The segment registers of the four ECO layouts (1.1 and 1.2, rev A and rev
+  B). They rest on the rtl check's random cycles and the testbench's netlist
+  runs alone. Rev B of the grade will be in the same position, because its
+  netlist is the grade's routed one with rev B's buffering and sizing.
+* The segment registers of the 1.0 base and the grade, one by one. Their
+  function at the outputs and SRAM pins is proved on the scan-stitched
+  netlist, and no run proves that netlist against the synthesized one, to
+  which equiv holds the final netlist.
