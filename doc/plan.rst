@@ -10,8 +10,8 @@ vector out every cycle, and never stalls. Registers are reached over AXI4-Lite
 on ``axi_clk`` (37.5 MHz), which is divided 2:1 from the source of ``core_clk``
 outside the block. The ports and registers are given in the *Anhinga-SDI
 interface* document, cited below as *Interface*. Release 2.0 is the same
-function, cycle for cycle, at 100 MHz, and the last section gives what that
-grade changes.
+function, cycle for cycle, at 100 MHz, and release 2.1 is its rev B. The last
+two sections give what that grade and its rev B change.
 
 Stream and frame format
 -----------------------
@@ -633,8 +633,8 @@ number, not by a register. The grade is laid out anew from synthesis in rev
 A's outline, with rev A's pins and pin order, so the top level takes it in
 place of rev A. It is signed off as ``anhinga_sdi_100mhz``
 (``signoff/anhinga_sdi_100mhz.toml``) with its own locked limits, and released
-as 2.0. There is no rev B of the grade. Releases 1.0, 1.1 and 1.2 are left as
-they are and still rebuild as released.
+as 2.0. Its rev B is release 2.1 (Rev B of the 100 MHz grade, below).
+Releases 1.0, 1.1 and 1.2 are left as they are and still rebuild as released.
 
 Clocks
 ~~~~~~
@@ -770,9 +770,10 @@ What the grade may change
   cycle. Adders and other logic may be restructured, and registers duplicated
   for fan-out.
 * Inside rev A's outline, the west arm's placement plan, the macro field and
-  its channels, the power grid and the clock tree. The grade has no rev B, so
-  its lower SRAM row stands 13.8 um and its upper row 6.9 um further south, in
-  rev B's strip. The central strip grows by 6.9 um and the north margin, which
+  its channels, the power grid and the clock tree. Rev A of the grade uses
+  part of rev B's strip: its lower SRAM row stands 13.8 um and its upper row
+  6.9 um further south than in 1.x. The central strip grows by 6.9 um and the
+  north margin, which
   carries the wires from the arm to the field's east end, from 8.7 um to
   15.6 um. The shared channel's supply pair is still cut where rev A's rows
   stand, so the supply pins are rev A's.
@@ -804,3 +805,127 @@ which changes only the RTL files, the clock periods and ``+period_ns=10.0`` on
 every run. The power figure therefore comes from the workload at 100 MHz. The
 derivation fails if the run list differs from 1.2's in anything else, so the
 grade cannot drop a run that 1.2 passed.
+
+
+Rev B of the 100 MHz grade
+--------------------------
+
+Release 2.1 is rev B of the grade. The top level takes every grade in both
+revisions, so that a grade can go into a stepping whose decoder has the larger
+iteration memory. Rev B is made as for 1.x: a script on the grade's rev A
+routed database (release 2.0, as ``make grade`` rebuilds it), under the
+grade's locked limits. The function, the testbench and the netlist's logic are
+2.0's, and 2.0 rev A stays as released. Rev B of the grade takes the place of
+1.2 rev B at the top level with the grade's clock periods and port budgets,
+as 2.0 takes the place of 1.2 rev A.
+
+Outline, pins and supplies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rev B of the grade has exactly 1.2 rev B's outline: 2.0 rev A's less the
+decoder's 27.2 um strip at the south edge, 2,852.46 x 1,384.48 um with the
+notch, or 3,949,174 um2 (4,026,761 um2 less 27.2 x 2,852.46 um). Its pins
+are exactly 1.2 rev B's. Against 2.0 rev A, every pin on the west, north and
+notch edges is identical, and every ``dec_*`` pin on the south edge keeps its
+x, layer, shape and order and moves north by 27.2 um. Its supply pins are
+1.2 rev B's met4 straps, because the grid is trimmed in the strip and the
+straps land on the new first rail, as in 1.x. The top level then has one rev
+B outline and pin placement for both grades.
+
+SRAM rows
+~~~~~~~~~
+
+In 1.x the strip was kept free of macros, so rev B only moved the cells that
+stood in it. Rev A of the grade uses the strip, and its lower row would be cut
+by it. After the cut the core starts at y = 29.92 um (the strip plus the
+2.72 um core margin), and a lower row needs 7.44 um below it for its tie
+cells, so its bottom must be at y = 37.36 um at least. On the 6.9 um grid of
+the SRAM faces that is 39.66 um, which is 1.x's place: the lower row moves
+north by two grid steps (13.8 um). The upper row stays at 544.3 um with its
+stubs, ties and 15.6 um north margin, because the north margin is the shortest
+way from the arm's registers to the field's east end. In the grade's trials at
+global routing, the 1.x margin of 8.7 um gave 449 tracks of overflow, nearly
+all in the margin, against 23 with the grade's 15.6 um (trials 17 and 15 of
+*100 MHz grade: placement and global-route trials*). The central strip is
+then 88.1 um high. Its 156 wires take 47% of its horizontal tracks, against
+the 45% that the strip was sized for.
+
+Every row stands at the columns' x (50.14, 738.76, 1,465.56 and 2,154.18 um),
+in the orientations of every release (upper row R0 and MY, lower row MX and
+R180). The table gives the y of each row's lower edge in rev A's coordinates,
+which every DEF and GDS of the block keeps (rev B's die starts at y = 27.2 um
+there), and in rev B's own, whose origin is its lower-left corner as in its
+LEF. Each macro is 416.54 um high.
+
+========================  ==========  ==========  ========  =======  ==========  ==========
+Layout                    Lower row   Upper row   Central   North    Core edge   Own
+                          (um)        (um)        strip     margin   to lower    coordinates
+                                                  (um)      (um)     row (um)    (um)
+========================  ==========  ==========  ========  =======  ==========  ==========
+1.x rev A                 39.66       551.20      95.0      8.7      36.94       the same
+1.x rev B                 39.66       551.20      95.0      8.7      9.74        12.46, 524.00
+2.0, grade rev A          25.86       544.30      101.9     15.6     23.14       the same
+2.1, grade rev B (plan)   39.66       544.30      88.1      15.6     9.74        12.46, 517.10
+========================  ==========  ==========  ========  =======  ==========  ==========
+
+The grade's rev B line is the plan of release 2.1, to be confirmed by its
+layout. Its first trial at global routing (stage 12, with the grade's
+settings) moves the lower row alone and is judged against the grade's rev A
+(trial 24) at the shared channel's mouth and in the arm. Both rows at 1.x's
+places (central strip 95.0 um, north margin 8.7 um) is the second trial.
+
+What rev B may change
+~~~~~~~~~~~~~~~~~~~~~
+
+The rules of rev B hold as in 1.x. The logic is frozen except for buffering,
+sizing and hold fixes. Scan chain membership is frozen, and rev B also keeps
+2.0's chain order, because a restitched flop is a new connection that the
+frozen logic check refuses, and at the 40 ns shift clock no cell moves far
+enough for the order to matter. The pins are frozen as above. Macros and cells
+may move, at most a third of the grade's placed instances (fill aside), and
+the clock tree may be rebuilt. After the lower row moves, the script:
+
+* rebuilds the south arm's rows and taps by the floorplan's rule for the new
+  macro places, because the grade has no row under the lower row's old place,
+  the cut removes every row below 29.92 um, and the rows that the raised row's
+  halo now covers must go;
+* places the moved row's tie cells again in its new south margin and at the
+  strip's edge, within 75 um of their pins, and legalizes the other displaced
+  cells with the rest locked;
+* removes every supply stub and via of the moved SRAMs and draws them again by
+  the grid stage's rule at the new place, since the old stubs end 13.8 um from
+  the rings or run into the macro, and runs sign-off's grid, macros and IR
+  checks at 5.4 mW on that database before any routing;
+* trims the power grid in the strip, lands its straps on the new first rail,
+  and routes the touched nets again.
+
+Timing is closed in the same stages with the estimated SRAM view, and any
+violation left is fixed by a scripted ECO step on the routed database. The
+read capture has 4.0 ns from ``dout0`` at 10 ns and the lower row moves by
+13.8 um, so its wires change little, and the ``dec_*`` pins come 27.2 um
+closer to the lower row. Hold at ff was +0.049 ns in 2.0 rev A and fell by
+0.042 ns in 1.0's rev B cut, so hold repair may be needed.
+
+Utilization and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rev B keeps the grade's cells in rev A's free area less the strip (27.2 x
+2,846.94 um of core, about 77,400 um2), so its utilization is bounded at about
+36.7% against the specification's 48%. It is reported against 48% with that
+bound and listed under ``revb-utilization``, as for 1.x. The outline goal of
+the locked limits (3,870,000 um2) stays open, as for 1.x rev B.
+
+Rev B is signed off as ``anhinga_sdi_revb_100mhz``, which includes the grade's
+locked limits and its own feed points. Its frozen table holds logic, pins and
+pin order against 2.0 rev A's routed layout, with the ``dec_*`` pin shapes
+excepted because they move north. Its own goals are a die area of at most
+3,949,174 um2 and at most a third of 2.0 rev A's placed instances moved, and
+it records the nets routed again.
+
+If rev B cannot be routed, three well-founded attempts of the script on 2.0's
+database come first, each with its cause from the congestion map and the
+paths. If all fail, the alternative is a new rev A of the grade laid out for
+its rev B, released as 2.1 rev A with its own sign-off under the same limits
+and pins, and rev B cut from it. If rev B still does not route, it is cut and
+routed as far as the best attempt goes and handed off with its database, GDS
+and pins, listed with its overflow or DRC count and cause, and not signed off.
