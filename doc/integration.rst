@@ -20,8 +20,9 @@ the masks listed under *Masks of release 1.2* are made again.
 
 Release 2.0 is a 100 MHz grade of release 1.2 with the same function, cycle
 for cycle, laid out anew in rev A's outline with rev A's pins. It takes rev
-A's place with new clock periods and port budgets and nothing else, as the
-last section describes.
+A's place with new clock periods and port budgets and nothing else. Release
+2.1 is the grade's rev B, which takes the place of 1.2 rev B in the same way.
+The last two sections describe both.
 
 Clocks
 ------
@@ -346,8 +347,9 @@ the pins, the pin order and the outline, and ``make grade-compare-pins``
 compares every pin of the grade with 1.2 rev A's and fails on any difference.
 Inside the outline the layout is new from synthesis. Cells and clock trees
 stand elsewhere than in rev A, and the lower and upper SRAM rows stand 13.8 um
-and 6.9 um further south, in rev B's strip, which the grade does not have. The
-module keeps its name, ``anhinga_sdi``.
+and 6.9 um further south (SRAM rows, under Rev B of the 100 MHz grade), the
+lower one partly in the strip that rev B cuts off. The module keeps its name,
+``anhinga_sdi``.
 
 What the top changes
 ~~~~~~~~~~~~~~~~~~~~
@@ -426,3 +428,69 @@ netlist, the SDC of each mode and the pin table. They are written in the same
 way as rev A's (Views, above), from the grade's routed database and its
 constraints at 10.0 and 20.0 ns. The LEF has rev A's size and signal pins, so
 the top's floorplan takes it unchanged.
+
+
+Rev B of the 100 MHz grade
+--------------------------
+
+Release 2.1 is rev B of the 100 MHz grade, cut from the grade's routed layout
+by the same kind of script as 1.x's rev B. It is a drop-in for 1.2 rev B: the
+top level has one rev B outline and pin placement for both grades, and
+changes only its clock periods and its side of the port budgets, exactly as
+for 2.0 (What the top changes, above). The function, registers, latencies in
+cycles and ID are 2.0's.
+
+Outline, pins and supplies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is 1.2 rev B's: 2,852.46 x 1,384.48 um with the notch,
+3,949,174 um2. The pins are exactly 1.2 rev B's, so the pin table of 1.2 rev B
+serves both. Against 2.0 rev A every pin on the west, north and notch edges is
+identical, and the 66 ``dec_*`` pins on the south edge keep their x, layer,
+shape and order and stand 27.2 um further north. As for 1.x rev B, the DEF and
+GDS keep rev A's coordinates, so the die starts at y = 27.2 um there, while
+the LEF's origin is rev B's own lower-left corner (Outline and pins, above).
+The supply pins are 1.2 rev B's met4 straps, with the grid trimmed in the
+strip.
+
+SRAM rows
+~~~~~~~~~
+
+The SRAM columns stand at the same x in every layout (50.14, 738.76,
+1,465.56 and 2,154.18 um from the west edge). The rows stand at these heights
+of their lower edges, in rev A's coordinates and, for rev B, also from rev B's
+own south edge:
+
+========================  =========  =========  ==================  ==================
+Layout                    Lower row  Upper row  Lower row, from     Upper row, from
+                          (um)       (um)       rev B's edge (um)   rev B's edge (um)
+========================  =========  =========  ==================  ==================
+1.x rev A                 39.66      551.20     -                   -
+1.x rev B                 39.66      551.20     12.46               524.00
+2.0, grade rev A          25.86      544.30     -                   -
+2.1, grade rev B (plan)   39.66      544.30     12.46               517.10
+========================  =========  =========  ==================  ==================
+
+In the grade's rev B the lower row moves 13.8 um north to 1.x's place, so that
+its tie cells stay inside the cut outline, and the upper row stays where 2.0
+has it. The grade's rev B line is the plan of release 2.1, to be confirmed by
+its layout. The specification derives these places (Rev B of the 100 MHz
+grade, SRAM rows).
+
+Utilization
+~~~~~~~~~~~
+
+Rev B carries the grade's cells in less area, so its utilization is bounded
+at about 36.7% against the specification's 48%, and the outline goal of
+3,870,000 um2 stays open, as for 1.x rev B. Both are listed among the open
+items.
+
+Views of rev B
+~~~~~~~~~~~~~~
+
+Rev B's views go into ``build/handoff/grade_revb/``, in the same folders and
+made in the same way as the other revisions' (Views, above): the merged GDS,
+the routed database and DEF, the LEF abstract, the Liberty model and SPEF of
+each corner, the routed netlist, the SDC of both modes and the pin table. The
+LEF has 1.2 rev B's size and signal pins. ``make handoff-check`` holds the
+views to each other as for the other revisions.

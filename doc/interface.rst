@@ -7,9 +7,9 @@ given in the specification (*Anhinga-SDI specification*); the numbers needed to
 verify the ports are repeated here only where they belong to a port.
 
 The block comes in two speed grades: 75 MHz (releases 1.0 to 1.2) and 100 MHz
-(release 2.0). Both have the same ports, register map and behaviour, cycle for
-cycle, and ID reads the same. Only the clock periods and the port budgets
-differ (Port timing). Where this document gives a time for the 75 MHz grade,
+(release 2.0, and its rev B, release 2.1). Both have the same ports, register
+map and behaviour in either revision, cycle for cycle, and ID reads the same.
+Only the clock periods and the port budgets differ (Port timing). Where this document gives a time for the 75 MHz grade,
 the 100 MHz grade takes the same number of cycles.
 
 Ports
@@ -176,8 +176,8 @@ by any write with a strobe set. Unused bits read 0.
   reset, locked or not.
 * ID.VERSION is 0x01 in release 1.0, 0x02 in release 1.1, which added
   MARKER_SCORE, and 0x03 in release 1.2, which added the ERASURE cause.
-  Release 2.0, the 100 MHz grade of 1.2, also reads 0x53444903. Software
-  tells the grades apart by the part number.
+  Releases 2.0 and 2.1, the 100 MHz grade of 1.2 in rev A and rev B, also
+  read 0x53444903. Software tells the grades apart by the part number.
 * MARKER_SCORE holds the lock machine's most recent marker decision in lock:
   SCORE is the score at the lock offset that the decision compared with
   VERIFY_THRESHOLD, HIT is 1 for a hit and 0 for a miss, and VALID is 1 once a
