@@ -601,3 +601,96 @@ projected at 10 ns), the crossing between ``core_clk`` and ``axi_clk``
      - Sign-off's lock check, which fails on any change to the description,
        and ``make grade-design``, which ``make grade-design-test`` shows
        refusing a description with a shortened run list.
+
+Rev B of the 100 MHz grade
+--------------------------
+
+The plan for release 2.1, rev B of the grade cut from its rev A, was read
+against the requirements, the grade's placement and global-route trials, 1.0's
+rev B record and strip script, the outline arithmetic and the sign-off
+configurations, with the row places and margins worked out again by hand.
+Nothing was run for the review. The rev B outline (2,852.46 x 1,384.48 um),
+the row places, the strip and margin heights and the 10 ns budgets of the read
+capture and the ports were found to hold. The runs in the last column belong
+to release 2.1, and none of them has been recorded yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GB-1
+     - The grid stage draws each SRAM's met3 stubs to its ring bars at the
+       place where the macro stood. Once the lower row is raised by 13.8 um,
+       its rings lie 13.8 um above every stub (``vccd1`` stubs at 31.49 and
+       436.77 um, rings at 45.29 and 450.57 um). The stub at 28.09 um goes with
+       the strip, and the rest end in the open or run into the macro's met3
+       wall. No ring is reached, so the SRAM supply pins fail the grid and
+       macros checks and IR drop has no path into them. The grade's trial 18
+       failed IR at 3.6% with four stubs missing.
+     - High
+     - After the rows move, the script deletes every stub and via of the
+       moved SRAMs and draws them again at the new place by the grid stage's
+       own rule. The grid, macros and IR checks, with each SRAM at 5.4 mW, run
+       on that database before anything is routed.
+     - Rev B's sign-off grid, macros and ir checks on the database after the
+       cut and before routing (``signoff -D stage=cut --only
+       grid,macros,ir``) and on the routed one, and the cut stage's log of the
+       stubs it draws.
+   * - GB-2
+     - Rows are cut 2 um around each macro, so the grade has no row under its
+       lower row's old place (23.86 to 444.4 um), and the cut removes every row
+       below 29.92 um. After the move the south arm has no row from 29.92 to
+       446.08 um. The lower row's south ties (near y = 19 um) can then only
+       legalize into the central strip about 420 um from their pins, with tie
+       slews of 0.9 to 1.9 ns as in the grade's trial 18, and the rows from
+       446.08 to 456.96 um lie under the raised row's halo.
+     - High
+     - The south arm's rows and taps are built again for the new macro places
+       before anything is legalized, and the moved row's tie cells are placed
+       again within 75 um of their pins.
+     - The SRAM tie check (``make sram-ties``) and the floorplan check on rev
+       B, and sign-off's placement check.
+   * - GB-3
+     - The draft put both rows back at 1.x's places. The grade's trials 15 and
+       17 differ only in that move and overflowed by 23 and 449 tracks, nearly
+       all of the 449 in the 8.7 um north margin, and the fixes that came later
+       act on the shared channel, met2 and the ties, not on the margin. The
+       draft turned down keeping the upper row because the strip would need
+       95.0 um for 145 wires, but the outline model counts 156 wires, which
+       need 92.3 um at 45% of the tracks, and 88.1 um gives 47%.
+     - High
+     - The first trial moves the lower row alone (central strip 88.1 um, north
+       margin 15.6 um) and is judged at stage 12 against the grade's trial 24,
+       at the shared channel's mouth and in the arm. Both rows moved is the
+       second trial.
+     - The stage-12 trial record of each split (``runs/grade_revb_layout.rst``).
+   * - GB-4
+     - The draft let the order within a scan chain change, while rev B's
+       configuration holds the logic frozen against 2.0 rev A. A displaced
+       capture flop restitched by place gives flop A's Q to flop C's scan
+       input, which is a new connection that the frozen check refuses, and the
+       scan shift check reads 2.0's chain list.
+     - Medium
+     - Rev B keeps 2.0's chain order as well as its chain membership.
+     - Rev B's frozen logic check and the scan shift run with 2.0's chain
+       list.
+   * - GB-5
+     - If no attempt routed, the draft listed rev B as open and delivered no
+       database, GDS or pins. The hand-over asks for both revisions, and the
+       sign-off rules carry a missed target on from the best routed database.
+     - Medium
+     - Rev B is then still cut and routed as far as the best attempt goes,
+       and handed off with its database, GDS and pins. It is listed with its
+       figure and cause, and the README says that it is not signed off.
+     - The hand-off check of rev B (``make handoff-check``) and the pending
+       list.
+
+Two figures of the draft were also corrected: rev B's utilization bound is
+about 36.7%, not 36%, and hold repair after the cut may be needed, not
+expected, since hold at ff was +0.049 ns in 2.0 rev A and fell by 0.042 ns in
+1.0's rev B cut.
