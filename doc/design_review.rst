@@ -690,7 +690,7 @@ to release 2.1, and none of them has been recorded yet.
      - The hand-off check of rev B (``make handoff-check``) and the pending
        list.
 
-Two figures of the draft were also corrected: rev B's utilization bound is
-about 36.7%, not 36%, and hold repair after the cut may be needed, not
+Two figures of the draft were also corrected. Rev B's utilization bound is
+about 36.7%, not 36%, and hold repair after the cut may be needed rather than
 expected, since hold at ff was +0.049 ns in 2.0 rev A and fell by 0.042 ns in
 1.0's rev B cut.

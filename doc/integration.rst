@@ -116,7 +116,7 @@ in rev A and 1.41% (25.4 mV) in rev B, in the release run of 1.1, and release
 figures count each SRAM at the assumed 4 mW, so they are estimates. Sign-off
 adds that model to the power that the kit's SRAM view gives each macro (0.64
 to 0.85 mW), so of release 1.2's 65.6 mW in the release 2.0 run, 38.3 mW is
-the SRAMs: 32.0 mW of model and 6.3 mW of view. If the top's met5 pitch is
+the SRAMs, 32.0 mW of model and 6.3 mW of view. If the top's met5 pitch is
 wider, the block's drop must be analysed again. The block takes the whole 3% limit of each rail. A top level that adds
 its own drop must share that limit with the block.
 
@@ -382,8 +382,8 @@ them.
 In the testbench's workload at 100 MHz the grade draws 89.0 mW at
 tt_025C_1v80 in its sign-off of the release 2.0 run. Of that, 51.6 mW is
 sign-off's figure for the eight SRAMs, which adds the 5.4 mW model to the power
-that the kit's SRAM view gives each macro: 43.2 mW of model and 8.4 mW of
-view (0.84 mW in each macro of bank 1 and 1.12 mW in the others). Each SRAM
+that the kit's SRAM view gives each macro, so it holds 43.2 mW of model and
+8.4 mW of view (0.84 mW in each macro of bank 1 and 1.12 mW in the others). Each SRAM
 therefore counts for 6.2 to 6.5 mW, more than the model alone. Scaling 1.2's
 65.6 mW with the clock gives about 88 mW, so the block needs about a third
 more power than rev A.

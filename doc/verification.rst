@@ -849,7 +849,7 @@ Which proof covers the rest depends on how the layout's netlist was made:
   proof runs on them. In ``make ci`` at commit 4e6ee8a, ``build/flow/eqcheck``
   and ``build/grade/eqcheck`` gave EQUIVALENT on netlists that are byte for
   byte the ones that the release 2.0 run built (``8_scan_stitch.v``). That
-  proof holds ``scan_en`` low and leaves registers unpaired: it shows that
+  proof holds ``scan_en`` low and leaves registers unpaired. It shows that
   every power-up of the netlist acts as some power-up of the RTL at all 110
   outputs and 472 SRAM input pins, in every cycle. Whatever a segment sum can
   change at the boundary is therefore proved in full, but no segment register
