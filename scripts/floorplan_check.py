@@ -30,13 +30,13 @@ def pin_edge(name):
     return "north"
 
 
-def check_utilization(layout, sizes, allowance):
+def check_utilization(layout, sizes, allowance, target):
     """Before the clock tree, the outline's allowance for the tree and hold buffers is counted in."""
     cells, macros, core = areas(layout, sizes)
     value = 100 * (cells + allowance) / (core - macros)
-    if abs(value - UTILIZATION) > UTILIZATION_TOLERANCE:
+    if abs(value - target) > UTILIZATION_TOLERANCE:
         counted = f" with the {allowance:.0f} um2 allowed for the tree and hold" if allowance else ""
-        return [f"utilization {value:.1f} %{counted}, target {UTILIZATION:.0f} %"]
+        return [f"utilization {value:.1f} %{counted}, target {target:.0f} %"]
     return []
 
 
@@ -63,8 +63,10 @@ def check_keepouts(layout, sizes, outline):
 
 
 def check_pins(layout, outline):
+    """A rev B layout keeps rev A's coordinates, so its south edge is read from the die, not taken as y = 0."""
     faults = []
     width, height = outline["die_width"], outline["die_height"]
+    south = min(y for _, y in layout.die)
     notch_x, notch_y = outline["notch_x"], outline["notch_y"]
     for name, shape in layout.pins.items():
         if shape is None:
@@ -78,7 +80,7 @@ def check_pins(layout, outline):
             "west": x0 <= 0.001 and y0 >= notch_y,
             "north": abs(y1 - height) <= 0.001 and x1 <= notch_x,
             "notch": notch_x - NOTCH_PIN_CLEARANCE - 0.001 <= x1 <= notch_x and y0 >= notch_y,
-            "south": y0 <= 0.001,
+            "south": abs(y0 - south) <= 0.001,
         }[edge]
         if not on_edge:
             faults.append(f"pin {name} is not on the {edge} edge")
@@ -229,13 +231,17 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--before-tree", action="store_true", help="a placed layout, without its clock tree and hold buffers")
     parser.add_argument("--spares", help="spare cell list (cluster, instance, master); its flops stand on no chain")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION, help="utilization target in percent")
+    parser.add_argument("--utilization-key", default="floorplan-utilization",
+                        help="name of the utilization check in the report and the pending list")
     args = parser.parse_args()
     layout = Def(args.def_file)
     sizes = read_lef_sizes(args.lef)
     outline = read_outline(args.outline)
 
     checks = {
-        "floorplan-utilization": lambda: check_utilization(layout, sizes, outline["allowance"] if args.before_tree else 0.0),
+        args.utilization_key: lambda: check_utilization(layout, sizes, outline["allowance"] if args.before_tree else 0.0,
+                                                        args.utilization),
         "floorplan-keepouts": lambda: check_keepouts(layout, sizes, outline),
         "floorplan-pins": lambda: check_pins(layout, outline),
         "floorplan-macros": lambda: check_macros(layout, sizes, outline),

@@ -102,10 +102,12 @@ def main():
         if worst[names[index]] > tracks:
             faults["channel-wires"].append(f"channel {names[index]}: {worst[names[index]]} wires on {tracks} tracks")
 
-    # Horizontal strips: nets that cross the middle of each SRAM column run along a strip.
+    # Horizontal strips: nets that cross the middle of each SRAM column run along a strip. A rev B
+    # layout keeps rev A's coordinates, so the south margin starts from the die's own south edge.
     lower_top = outline["lower_row_y"] + SRAM_HEIGHT
     upper_top = outline["upper_row_y"] + SRAM_HEIGHT
-    strips = {"south margin": (outline["margin_y"], outline["lower_row_y"]), "central": (lower_top, outline["upper_row_y"]),
+    south = min(y for _, y in layout.die) + outline["margin_y"]
+    strips = {"south margin": (south, outline["lower_row_y"]), "central": (lower_top, outline["upper_row_y"]),
               "north margin": (upper_top, outline["notch_y"] - outline["margin_y"])}
     print("strip        height um  wires  tracks  use   (worst column)")
     for name, (a, b) in strips.items():
@@ -119,8 +121,12 @@ def main():
         if most > tracks:
             faults["channel-wires"].append(f"strip {name}: {most} wires on {tracks} tracks")
 
-    # Global routing: every gcell edge over its capacity is one item of the report.
-    if args.congestion:
+    # Global routing: every gcell edge over its capacity is one item of the report. Without a report
+    # the overflow is not judged.
+    if not args.congestion:
+        del faults["global-route-overflow"]
+        print("global routing: no congestion report given, overflow not judged")
+    else:
         report = Path(args.congestion)
         if not report.exists():
             raise SystemExit(f"no congestion report at {report}")
