@@ -45,17 +45,18 @@ ci-function: eco-source eco-1-2-source grade-design
 	$(MAKE) --no-print-directory --output-sync=target -j 4 $(CI_FUNCTION) FUNCTION_JOBS=4
 ci-grade: grade-place-global grade-equivalence grade-signoff-early
 
-# The whole sign-off of release 2.0 and of the layouts that the earlier releases stand on: the
-# 100 MHz grade, laid out anew from synthesis; release 1.2's two revisions, the metal change on each
-# of 1.1's; release 1.1's rev A, the ECO on 1.0's routed layout, and rev B, the strip cut off it; and
-# the 1.0 base. The record checks hold every rebuilt layout to its released figures. Each layout
-# gets the project's own checks, and the floorplan checks of the 1.0 base. The six sign-off runs go
-# side by side. Every step runs, and the target fails if any of them fails.
+# The whole sign-off of release 2.1 and of the layouts that the earlier releases stand on: rev B of
+# the 100 MHz grade, the strip cut off the grade's routed layout; the grade (release 2.0), laid out
+# anew from synthesis; release 1.2's two revisions, the metal change on each of 1.1's; release 1.1's
+# rev A, the ECO on 1.0's routed layout, and rev B, the strip cut off it; and the 1.0 base. The
+# record checks hold every rebuilt layout to its released figures. Each layout gets the project's
+# own checks, and the floorplan checks of the 1.0 base. The seven sign-off runs go side by side.
+# Every step runs, and the target fails if any of them fails.
 BASE_CHECKS := floorplan-check flow-checks
 SIGNOFF_JOBS ?= 3
 SIGNOFF_SET := base:$(SIGNOFF_CONFIG) eco:$(ECO_CONFIG) revb_1_1:$(REVB11_CONFIG) eco_1_2:$(ECO12_CONFIG) \
-               revb_1_2:$(REVB12_CONFIG) grade:$(GRADE_CONFIG)
-signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade
+               revb_1_2:$(REVB12_CONFIG) grade:$(GRADE_CONFIG) grade_revb:$(GRADE_REVB_CONFIG)
+signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb
 	@status=0; mkdir -p $(SIGNOFF_RUNS); pids=""; \
 	for entry in $(SIGNOFF_SET); do run=$${entry%%:*}; config=$${entry#*:}; \
 	    $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$$run > $(SIGNOFF_RUNS)/$$run.log 2>&1 & \
@@ -70,15 +71,16 @@ signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade
 	$(MAKE) --no-print-directory eco-1-2-own-checks || { echo "own checks of 1.2 rev A failed"; status=1; }; \
 	$(MAKE) --no-print-directory revb-1-2-checks || { echo "own checks of 1.2 rev B failed"; status=1; }; \
 	$(MAKE) --no-print-directory grade-own-checks || { echo "own checks of the 100 MHz grade failed"; status=1; }; \
+	$(MAKE) --no-print-directory grade-revb-own-checks || { echo "own checks of the grade's rev B failed"; status=1; }; \
 	$(MAKE) --no-print-directory sram-ties || { echo "own check failed: SRAM port-1 ties"; status=1; }; \
 	$(MAKE) --no-print-directory mask-list-1-2 || { echo "own check failed: 1.2 mask lists"; status=1; }; \
 	exit $$status
 
-# A release: the whole sign-off with the project's own checks, the hand-off views of the grade and of
-# both 1.2 revisions held together, and the sign-off command's release bars on the grade's
-# configuration, under which nothing may be open. Every step runs, and the target fails if any of
-# them fails.
-release: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade
+# A release: the whole sign-off with the project's own checks, the hand-off views of both revisions
+# of the grade and of both 1.2 revisions held together, and the sign-off command's release bars on
+# the grade's configuration, under which nothing may be open. Every step runs, and the target fails
+# if any of them fails.
+release: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb
 	@status=0; \
 	$(MAKE) --no-print-directory signoff || { echo "release: signoff failed"; status=1; }; \
 	$(MAKE) --no-print-directory handoff-check || { echo "release: handoff-check failed"; status=1; }; \
@@ -120,16 +122,21 @@ help:
 	@echo "make signoff-function-2-0   lock, design, bench, coverage and mutants of the 100 MHz grade"
 	@echo "make grade-rtl-equivalence  the 100 MHz grade's RTL against 1.2's, register by register"
 	@echo "make grade-signoff the grade's sign-off and own checks (pins, scan, four-state, clocks, floorplan)"
+	@echo "make grade-revb    release 2.1, rev B of the 100 MHz grade: the strip cut off the grade's routed layout"
+	@echo "make grade-revb-signoff  its sign-off and own checks (pins against the grade and 1.2 rev B, scan,"
+	@echo "                   clocks, SRAM ties, floorplan, arm and channels)"
+	@echo "make grade-revb-supply-feeds  its feed points from its routed layout into signoff/"
 	@echo "make place         the flow through detailed placement"
 	@echo "make gds           release 1.0's rev A, RTL to GDS (the base of release 1.1)"
 	@echo "make eco           release 1.1's rev A: the ECO on 1.0's routed layout, to GDS"
 	@echo "make revb-1-1      release 1.1's rev B: the decoder's strip cut off 1.1's rev A, to GDS"
 	@echo "make eco-1-2 revb-1-2   release 1.2's rev A and rev B: the metal change on each 1.1 revision"
-	@echo "make signoff       sign-off of the grade, both 1.2 and both 1.1 revisions and the 1.0 base, with the own checks"
+	@echo "make signoff       sign-off of both revisions of the grade, both 1.2 and both 1.1 revisions and the 1.0 base,"
+	@echo "                   with the own checks"
 	@echo "make sram-ties     the SRAMs' port-1 ties on every released layout"
 	@echo "make mask-list-1-2 the GDS layers that 1.2 changes against 1.1, into runs/masks_1_2_*.rst"
-	@echo "make handoff       views of the grade and both 1.2 revisions (GDS, database, DEF, LEF, Liberty and SPEF"
-	@echo "                   by corner, netlist, SDC, pin table) into build/handoff/grade, reva and revb"
+	@echo "make handoff       views of both revisions of the grade and of 1.2 (GDS, database, DEF, LEF, Liberty and"
+	@echo "                   SPEF by corner, netlist, SDC, pin table) into build/handoff/grade, grade_revb, reva and revb"
 	@echo "make handoff-check the views against each other, after refusing a bad LEF"
 	@echo "make release       signoff, handoff-check and the release bars of the grade's configuration"
 	@echo "make revb revb-signoff   release 1.0's rev B and its sign-off"
