@@ -1,5 +1,4 @@
-# Release 2.1, rev B of the 100 MHz grade: its own checks, sign-off, feed points and hand-off views.
-# The cut itself is made by grade/grade_revb.mk.
+# Checks and hand-off of release 2.1, rev B of the 100 MHz grade, whose cut grade/grade_revb.mk makes
 
 GRADE_REVB_DIR ?= build/grade_revb
 GRADE_REVB_DB ?= $(GRADE_REVB_DIR)/4_finish.odb
