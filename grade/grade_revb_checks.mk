@@ -1,12 +1,5 @@
 # Checks and hand-off of release 2.1, rev B of the 100 MHz grade, whose cut grade/grade_revb.mk makes
 
-GRADE_REVB_DIR ?= build/grade_revb
-GRADE_REVB_DB ?= $(GRADE_REVB_DIR)/4_finish.odb
-GRADE_REVB_DEF ?= $(GRADE_REVB_DIR)/$(DESIGN_TOP).routed.def
-GRADE_REVB_NETLIST ?= $(GRADE_REVB_DIR)/$(DESIGN_TOP).routed.v
-GRADE_REVB_GDS ?= $(GRADE_REVB_DIR)/$(DESIGN_TOP).gds
-GRADE_REVB_FEEDS ?= $(GRADE_REVB_DIR)/$(DESIGN_TOP).feeds.toml
-GRADE_REVB_CONFIG ?= signoff/anhinga_sdi_revb_100mhz.toml
 GRADE_REVB_CHECK_DIR ?= $(GRADE_REVB_DIR)/checks
 
 # Rev B keeps the grade's chains in their order and its spares, so both lists are the grade's.
