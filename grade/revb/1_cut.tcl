@@ -496,6 +496,71 @@ foreach net_name {vccd1 vssd1} {
 }
 puts "grid shapes removed: $grid_removed, straps shortened: $straps_cut"
 
+# Shared channel pair
+# In 2.0 the pair's lower piece ended 13.8 um above the lower row, at rev A's row edge, and fed the
+# first rails of the central strip in its middle, where its worst drop lies. That piece grows with
+# the row, so that the strip's first rows keep that feed, with via stacks drawn as on the rails
+# below. Its pin keeps rev A's end.
+set shared_x [expr {round(([lindex $column_x 1] + 683.1 + [lindex $column_x 2]) / 2 * $micron)}]
+set pair_end [expr {round([lindex $grid_strip 0] * $micron)}]
+set pair_rise [dict get $rises [expr {round($lower_row_y * $micron)}]]
+set pair_shapes {}
+set stacks_added 0
+foreach net_name {vccd1 vssd1} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $met4 || [$box getDY] < [$box getDX]} continue
+            if {abs(([$box xMin] + [$box xMax]) / 2 - $shared_x) > 5 * $micron || [$box yMax] != $pair_end} continue
+            set left [$box xMin]
+            set right [$box xMax]
+            set shape [list $left [$box yMin] $right [expr {$pair_end + $pair_rise}]]
+            set wire_type [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $met4 {*}$shape $wire_type
+            lappend pair_shapes $shape
+            set templates [lsort -integer -decreasing [lmap y [dict keys $wanted_rails] {
+                if {$y >= $pair_end} continue
+                set y
+            }]]
+            dict for {y items} $rail_shapes {
+                if {![dict exists $wanted_rails $y]} continue
+                if {$y - $stack_half < $pair_end || $y + $stack_half > $pair_end + $pair_rise} continue
+                if {[[[lindex $items 0 0] getNet] getName] ne $net_name} continue
+                set template ""
+                foreach candidate $templates {
+                    set shapes [rail_stack $candidate $left $right]
+                    if {[llength $shapes] && [[[lindex $shapes 0 0] getNet] getName] eq $net_name} {
+                        set template $candidate
+                        break
+                    }
+                }
+                if {$template eq ""} {
+                    error "no via stack on the shared pair's $net_name strap to copy"
+                }
+                foreach item $shapes {
+                    lassign $item stack_wire stack_box
+                    if {[$stack_box isVia]} {
+                        lassign [$stack_box getViaXY] x via_y
+                        set via [$stack_box getTechVia]
+                        if {$via eq "NULL"} { set via [$stack_box getBlockVia] }
+                        odb::dbSBox_create $swire $via $x [expr {$via_y + $y - $template}] [$stack_box getWireShapeType]
+                    } else {
+                        odb::dbSBox_create $swire [$stack_box getTechLayer] [$stack_box xMin] \
+                            [expr {[$stack_box yMin] + $y - $template}] [$stack_box xMax] \
+                            [expr {[$stack_box yMax] + $y - $template}] [$stack_box getWireShapeType]
+                    }
+                }
+                lappend pair_shapes [list $left [expr {$y - $stack_half}] $right [expr {$y + $stack_half}]]
+                incr stacks_added
+            }
+        }
+    }
+}
+puts "shared channel pair: $stacks_added via stacks added, the lower piece up to [expr {($pair_end + $pair_rise) / double($micron)}] um"
+if {!$stacks_added} {
+    error "the shared channel pair reached no new rail"
+}
+
 # SRAM supply stubs at the new place
 set old_swires {}
 foreach net_name {vccd1 vssd1} {
@@ -644,13 +709,14 @@ puts "cells displaced and legalized: [llength $displaced]"
 
 # Nets to route again
 # Every net of a moved macro, cell or pin, and every net with a wire segment below the new core
-# edge, across a moved macro, a moved obstruction, a new rail or a new stub.
+# edge, across a moved macro, a moved obstruction, a new rail, stub or strap. They lose their wires
+# here, so that the database and its DEF hold no wire that the cut broke.
 set keep_outs [list [list $core_left -1000000 $core_right $core_bottom]]
 foreach macro $moved_macros {
     set box [$macro getBBox]
     lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-lappend keep_outs {*}$moved_obstructions {*}$stub_shapes
+lappend keep_outs {*}$moved_obstructions {*}$stub_shapes {*}$pair_shapes
 lappend keep_outs [list $core_left [expr {$core_bottom - $stack_half}] $core_right \
     [expr {$core_bottom + $rails_added * $row_height + $stack_half}]]
 set touched [dict create]
@@ -666,6 +732,11 @@ foreach bterm $moved_pins {
     dict set touched [[$bterm getNet] getName] [$bterm getNet]
 }
 set touched [dict merge $touched [nets_through $keep_outs $touched]]
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 set touched_file [open $reports/touched_nets.txt w]
 puts $touched_file [join [lsort -dictionary [dict keys $touched]] \n]
 close $touched_file

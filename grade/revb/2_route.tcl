@@ -31,11 +31,11 @@ foreach name $names {
 }
 puts "nets to route again: [llength $touched]"
 
-# The touched nets lose their wires and are routed globally with every other net's wires in place,
-# with as many rounds against overflow as the full route allows.
+# The touched nets, which stage 1 left without wires, are routed globally with every other net's
+# wires in place, with as many rounds against overflow as a full route allows.
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+        error "[$net getName] still has a wire"
     }
 }
 global_route -congestion_iterations 200 -allow_congestion -congestion_report_file $reports/route_congestion.rpt
