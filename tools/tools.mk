@@ -287,10 +287,14 @@ GRADE_EQ_RTL ?= $(GRADE_RTL_FILES)
 
 grade-equivalence-run: $(SRAM_LIB)
 	rm -rf $(GRADE_EQ_RUN) && mkdir -p $(GRADE_EQ_RUN)/synth $(GRADE_EQ_RUN)/eqcheck/in
+ifeq ($(GRADE_EQ_SYNTH_DIR),)
 	RTL_FILES="$(GRADE_EQ_RTL)" SYNTH_DIR=$(GRADE_EQ_RUN)/synth SDC_FILE=$(GRADE_FUNC_SDC) \
 	    $(GATESYN) tools/synth.tcl > $(GRADE_EQ_RUN)/synth/synth.log 2>&1 \
 	    || (tail -20 $(GRADE_EQ_RUN)/synth/synth.log; exit 1)
 	@grep -h 'FLOW-040' $(GRADE_EQ_RUN)/synth/synth.log
+else
+	cp -r $(GRADE_EQ_SYNTH_DIR)/$(DESIGN_TOP).v $(GRADE_EQ_SYNTH_DIR)/stages $(GRADE_EQ_RUN)/synth/
+endif
 	$(GATESYN) ref --top $(DESIGN_TOP) --lib $(CELL_LIB) --lib $(SRAM_LIB) \
 	    -o $(GRADE_EQ_RUN)/eqcheck/in/ref.v $(ECO12_RTL_FILES) > $(GRADE_EQ_RUN)/eqcheck/ref.log 2>&1 \
 	    || (tail -20 $(GRADE_EQ_RUN)/eqcheck/ref.log; exit 1)
@@ -320,6 +324,16 @@ grade-rtl-equivalence-test: grade-design
 grade-rtl-equivalence: grade-rtl-equivalence-test
 	$(MAKE) --no-print-directory grade-equivalence-run GRADE_EQ_RUN=$(GRADE_EQ_DIR)/grade
 	test "$$(cat $(GRADE_EQ_DIR)/grade/eqcheck/exit_status)" = 0
+
+# The layout's own netlist, synthesized at the grade's 7.0 ns target, against 1.2's RTL register by
+# register. Sign-off's rtl check leaves part of the correlator's segment sums to random cycles, and
+# its equiv check holds the routed netlists of both revisions to this one.
+GRADE_EQ_SYNTH_DIR ?=
+.PHONY: grade-netlist-equivalence
+grade-netlist-equivalence: grade-synth grade-rtl-equivalence-test
+	$(MAKE) --no-print-directory grade-equivalence-run GRADE_EQ_RUN=$(GRADE_EQ_DIR)/netlist \
+	    GRADE_EQ_SYNTH_DIR=$(GRADE_DIR)/synth
+	test "$$(cat $(GRADE_EQ_DIR)/netlist/eqcheck/exit_status)" = 0
 
 # ---------------------------------------------------------------------------------------------
 # Release 2.1: the stages of rev B of the 100 MHz grade, on the grade's routed database
