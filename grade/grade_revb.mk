@@ -31,6 +31,9 @@ grade-revb: grade-gds
 $(addprefix grade-revb-,$(GRADE_REVB_STAGES)): grade-revb-%: grade-gds
 	$(MAKE) --no-print-directory $(GRADE_REVB_DIR)/$*.odb $(GRADE_FLOW)
 
+# The stages exist only under the grade's settings, so that no other make can build them from
+# another layout.
+ifeq ($(FLOW_DIR),$(GRADE_DIR))
 grade-revb-layout: $(GRADE_REVB_GDS) $(GRADE_REVB_FEEDS)
 
 $(GRADE_REVB_DIR)/1_cut.inputs: $(FLOW_DIR)/14_finish.odb FORCE
@@ -49,6 +52,7 @@ $(GRADE_REVB_GDS): $(GRADE_REVB_DB) flow/gds.py
 	    --top $(DESIGN_TOP) --out $@
 
 $(eval $(call feed_points,$(GRADE_REVB_FEEDS),$(GRADE_REVB_DB),$(GRADE_REVB_DEF)))
+endif
 
 # Picture of rev B's layout, with the grade's regions
 .PHONY: grade-revb-picture
