@@ -338,8 +338,10 @@ grade-netlist-equivalence: grade-synth grade-rtl-equivalence-test
 # ---------------------------------------------------------------------------------------------
 # Release 2.1: the stages of rev B of the 100 MHz grade, on the grade's routed database
 
+ifeq ($(FLOW_DIR),$(GRADE_DIR))
 $(addprefix $(GRADE_REVB_DIR)/,$(addsuffix .odb,$(GRADE_REVB_STAGES))): $(GRADE_REVB_DIR)/%.odb: $(GRADE_REVB_DIR)/%.inputs
 	@mkdir -p $(GRADE_REVB_DIR)/logs
 	SRAM_LIB=$(STAGE_SRAM_LIB) RC_RULES_SLOW=$(RC_RULES_ss_100C_1v60) RC_RULES_FAST=$(RC_RULES_ff_n40C_1v95) \
 	    $(LAYPNR) -exit grade/revb/$*.tcl > $(GRADE_REVB_DIR)/logs/$*.log 2>&1 \
 	    || (tail -30 $(GRADE_REVB_DIR)/logs/$*.log; exit 1)
+endif
