@@ -752,8 +752,9 @@ What is not covered
 * The bank test checks how many macros are selected at each edge, not the
   cycle in which a given visit reads or writes, and it looks at the contents
   only once, after the fill.
-* The correlator's segment sums are not proved register by register in any
-  layout's netlist, and in the ECO layouts not at all (Equivalence, below).
+* The correlator's segment sums are proved register by register only in the
+  grade's netlist, which both revisions of the grade are held to, and in the
+  ECO layouts not at all (Equivalence, below).
 
 Scan shift and reset state
 --------------------------
@@ -819,7 +820,8 @@ check compares the same netlist with the synthesized one. The flow's own proof
 (``make equivalence``, and the same target on the grade's flow, both in
 ``make ci``) compares the netlist after scan stitching and global placement
 with the RTL. For the grade, ``make grade-rtl-equivalence`` also proves its
-copy of the RTL against 1.2's.
+copy of the RTL against 1.2's, and ``make grade-netlist-equivalence`` the
+grade's synthesized netlist against 1.2's RTL.
 
 The rtl check leaves part of the correlator's segment sums undecided in every
 configuration. There are 560 segment registers (``u_correlator.segment``, 20
@@ -863,6 +865,17 @@ Which proof covers the rest depends on how the layout's netlist was made:
   segment registers included. Its netlist is a separate synthesis of the
   grade's copy at 10 ns without the 7.0 ns target (12,586 cells), not the
   layout's (13,446 cells), so the adders that it proves are not the layout's.
+* The grade's layout netlist. ``make grade-netlist-equivalence`` proves the
+  netlist that the grade's flow synthesizes at its 7.0 ns target
+  (``build/grade/synth/anhinga_sdi.v``, 13,446 cells) against 1.2's RTL with
+  the same job, after the job's refusal of the planted copy above. In the
+  development run at commit 4ec70ab it paired all 4,728 registers, the 560
+  segment registers among them, and proved each from the first clock
+  (EQUIVALENT, ``build/grade/rtl_equivalence/netlist``). Sign-off's equiv
+  check holds the routed netlists of the grade and of its rev B to that
+  netlist, so for both the segment sums rest on a proof as well as on the rtl
+  check's random cycles. The target is one of the grade's own checks, which
+  ``make signoff`` and ``make release`` run.
 * 1.1 and 1.2, both revisions. Their netlists are 1.0's routed layout with
   the ECOs' cells, not a synthesized netlist, and no proof of them against
   the RTL has been run. Sign-off's equiv check holds each to its
@@ -873,9 +886,8 @@ What no proof covers:
 
 * The segment registers of the four ECO layouts (1.1 and 1.2, rev A and rev
   B). They rest on the rtl check's random cycles and the testbench's netlist
-  runs alone. Rev B of the grade will be in the same position, because its
-  netlist is the grade's routed one with rev B's buffering and sizing.
-* The segment registers of the 1.0 base and the grade, one by one. Their
-  function at the outputs and SRAM pins is proved on the scan-stitched
-  netlist, and no run proves that netlist against the synthesized one, to
-  which equiv holds the final netlist.
+  runs alone.
+* The segment registers of the 1.0 base, one by one. Their function at the
+  outputs and SRAM pins is proved on the scan-stitched netlist, and no run
+  proves that netlist against the synthesized one, to which equiv holds the
+  final netlist.

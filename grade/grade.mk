@@ -101,7 +101,7 @@ grade-clock-check: grade-gds
 	    CLOCK_SRAM_LIB=$(ECO_SRAM_LIB) FUNC_SDC=$(GRADE_FUNC_SDC)
 
 # Every own check runs; the target fails if any of them fails.
-GRADE_CHECKS := grade-rtl-equivalence grade-floorplan-spares-test grade-floorplan-check grade-flow-checks \
+GRADE_CHECKS := grade-rtl-equivalence grade-netlist-equivalence grade-floorplan-spares-test grade-floorplan-check grade-flow-checks \
                 grade-scan-shift grade-xprop grade-clock-check grade-compare-pins
 grade-own-checks: grade-gds
 	@status=0; \
