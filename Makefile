@@ -79,15 +79,19 @@ signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb
 
 # A release: the whole sign-off with the project's own checks, the hand-off views of both revisions
 # of the grade and of both 1.2 revisions held together, and the sign-off command's release bars on
-# the grade's configuration, under which nothing may be open. Every step runs, and the target fails
-# if any of them fails.
+# both revisions of the grade, under which nothing may be open, side by side. Every step runs, and the
+# target fails if any of them fails.
+RELEASE_SET := release:$(GRADE_CONFIG) release_revb:$(GRADE_REVB_CONFIG)
 release: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb
 	@status=0; \
 	$(MAKE) --no-print-directory signoff || { echo "release: signoff failed"; status=1; }; \
 	$(MAKE) --no-print-directory handoff-check || { echo "release: handoff-check failed"; status=1; }; \
-	$(SIGNOFF) run $(GRADE_CONFIG) --release -j 8 --out $(SIGNOFF_RUNS)/release > $(SIGNOFF_RUNS)/release.log 2>&1 \
-	    || status=1; \
-	echo "== release bars: grade"; cat $(SIGNOFF_RUNS)/release.log; \
+	pids=""; \
+	for entry in $(RELEASE_SET); do run=$${entry%%:*}; config=$${entry#*:}; \
+	    $(SIGNOFF) run $$config --release -j 6 --out $(SIGNOFF_RUNS)/$$run > $(SIGNOFF_RUNS)/$$run.log 2>&1 & \
+	    pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for entry in $(RELEASE_SET); do run=$${entry%%:*}; echo "== release bars: $$run"; cat $(SIGNOFF_RUNS)/$$run.log; done; \
 	exit $$status
 
 # Worst setup and hold path of every mode and corner of a sign-off run, for runs/. PATHS_RUN is the
@@ -139,6 +143,6 @@ help:
 	@echo "make handoff       views of both revisions of the grade and of 1.2 (GDS, database, DEF, LEF, Liberty and"
 	@echo "                   SPEF by corner, netlist, SDC, pin table) into build/handoff/grade, grade_revb, reva and revb"
 	@echo "make handoff-check the views against each other, after refusing a bad LEF"
-	@echo "make release       signoff, handoff-check and the release bars of the grade's configuration"
+	@echo "make release       signoff, handoff-check and the release bars of both revisions of the grade"
 	@echo "make revb revb-signoff   release 1.0's rev B and its sign-off"
 	@echo "make path-excerpt  worst paths of a sign-off run (PATHS_RUN, PATHS_COMMIT) into runs/paths_NAME.txt"
