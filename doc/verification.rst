@@ -869,7 +869,7 @@ Which proof covers the rest depends on how the layout's netlist was made:
   netlist that the grade's flow synthesizes at its 7.0 ns target
   (``build/grade/synth/anhinga_sdi.v``, 13,446 cells) against 1.2's RTL with
   the same job, after the job's refusal of the planted copy above. In the
-  development run at commit 4ec70ab it paired all 4,728 registers, the 560
+  development run at commit 178cad7 it paired all 4,728 registers, the 560
   segment registers among them, and proved each from the first clock
   (EQUIVALENT, ``build/grade/rtl_equivalence/netlist``). Sign-off's equiv
   check holds the routed netlists of the grade and of its rev B to that

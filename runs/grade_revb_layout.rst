@@ -126,8 +126,8 @@ vssd1 in the routed layout's sign-off, and global routing gave 9 tracks in place
 Result
 ------
 
-Sign-off of the chosen layout (commit 4ec70ab, ``make grade-revb-signoff``, build/signoff-runs/
-grade_revb) against 2.0 rev A in the release 2.0 run:
+Sign-off of the chosen layout (commit 178cad7, ``signoff run signoff/anhinga_sdi_revb_100mhz.toml --record``, build/signoff-runs/
+grade_revb_record) against 2.0 rev A in the release 2.0 run:
 
 ===========================  =====================  =====================
 Figure                       2.0 rev A              Rev B of the grade

@@ -254,6 +254,33 @@ built. A dash is a figure that the run did not produce.
      - 13 (grade, stage 12)
      - 0
      - the grade, both 1.2, both 1.1 revisions and the 1.0 base SIGNOFF OPEN (outline goal), record checks pass; own checks, SRAM ties on seven layouts, mask lists, pin comparisons, scan shift and hand-off checks pass; release bars FAIL on the outline goal
+   * - grade-revb-row-split
+     - 5fd8ab2
+     - The grade's flow through stage 12 with the lower row alone at 1.x's place, and with both rows there (*Rev B of the 100 MHz grade: row split and the cut*)
+     - +0.49, +0.91
+     - -
+     - -
+     - 157, 243 against 13
+     - -
+     - the lower row alone costs 131 tracks at the shared channel and in the strip, both rows 216 in the north margin; the lower row alone is chosen
+   * - grade-revb-cut
+     - a5aa20e to ebacc92
+     - rev B's stages on the grade's routed database, five routing attempts, sign-off of each kept layout
+     - +0.431 func (sign-off)
+     - 0
+     - +0.043
+     - 29 incremental, 7 full, 43 to 655 with 2.0's nets freed; 9 with the shared pair grown
+     - 0
+     - the first sign-off failed IR at 3.55% on the strip's first rows; the shared pair grown with the row gave 2.21%; 1,014 cells moved, 1,638 nets rerouted, 36.4% routed
+   * - record-2-1
+     - 178cad7
+     - whole sign-off of rev B of the grade with --record, rows added to ``signoff.csv``
+     - +0.431 func, +0.457 shift
+     - 0
+     - +0.043
+     - 9 (stage 2)
+     - 0
+     - 30 checks pass; the outline goal of the grade's limits fails, listed once the run had started; frozen logic, pins and pin order pass; IR 2.21%; 89.2 mW
 
 Records
 -------
@@ -297,6 +324,9 @@ Records
 * *100 MHz grade: placement and global-route trials*: the grade's layout
   settings, the trials behind them, and the arm plans by window quarter.
 * *Release 2.0*: the release run and its verdicts.
+* *Rev B of the 100 MHz grade: row split and the cut*: the stage-12 trials of
+  the two row splits, the cut's stages, the routing attempts, the IR fix and
+  the result against 2.0 rev A.
 * ``paths_anhinga_sdi_100mhz.txt``: the worst setup and hold path of each mode
   and corner of the grade in the release 2.0 run; ``paths_anhinga_sdi_1_2.txt``
   is written again from the same run.
