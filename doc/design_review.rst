@@ -612,7 +612,8 @@ configurations, with the row places and margins worked out again by hand.
 Nothing was run for the review. The rev B outline (2,852.46 x 1,384.48 um),
 the row places, the strip and margin heights and the 10 ns budgets of the read
 capture and the ports were found to hold. The runs in the last column belong
-to release 2.1, and none of them has been recorded yet.
+to release 2.1. Their results are those of rev B's development runs at commit
+178cad7, recorded in *Rev B of the 100 MHz grade: row split and the cut*.
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +641,10 @@ to release 2.1, and none of them has been recorded yet.
      - Rev B's sign-off grid, macros and ir checks on the database after the
        cut and before routing (``signoff -D stage=cut --only
        grid,macros,ir``) and on the routed one, and the cut stage's log of the
-       stubs it draws.
+       stubs it draws. All pass: 8 stub wires removed and 16 stubs drawn, IR
+       1.83% before routing and 2.21% routed. The IR check on the routed
+       layout also found the strip's first rows starved once the row moved
+       (3.55%), which the shared pair's growth cured.
    * - GB-2
      - Rows are cut 2 um around each macro, so the grade has no row under its
        lower row's old place (23.86 to 444.4 um), and the cut removes every row
@@ -654,7 +658,9 @@ to release 2.1, and none of them has been recorded yet.
        before anything is legalized, and the moved row's tie cells are placed
        again within 75 um of their pins.
      - The SRAM tie check (``make sram-ties``) and the floorplan check on rev
-       B, and sign-off's placement check.
+       B, and sign-off's placement check. All pass: 88 port-1 pins of the 8
+       SRAMs on their ties, 2 rows and 515 taps built by the rule, which the
+       stage first holds against 2.0's own rows and taps.
    * - GB-3
      - The draft put both rows back at 1.x's places. The grade's trials 15 and
        17 differ only in that move and overflowed by 23 and 449 tracks, nearly
@@ -668,7 +674,9 @@ to release 2.1, and none of them has been recorded yet.
        margin 15.6 um) and is judged at stage 12 against the grade's trial 24,
        at the shared channel's mouth and in the arm. Both rows moved is the
        second trial.
-     - The stage-12 trial record of each split (``runs/grade_revb_layout.rst``).
+     - The stage-12 trial record of each split (``runs/grade_revb_layout.rst``):
+       157 tracks with the lower row alone, 243 with both rows, so the lower
+       row alone was kept.
    * - GB-4
      - The draft let the order within a scan chain change, while rev B's
        configuration holds the logic frozen against 2.0 rev A. A displaced
@@ -678,7 +686,7 @@ to release 2.1, and none of them has been recorded yet.
      - Medium
      - Rev B keeps 2.0's chain order as well as its chain membership.
      - Rev B's frozen logic check and the scan shift run with 2.0's chain
-       list.
+       list. Both pass, the shift through all 8 chains intact.
    * - GB-5
      - If no attempt routed, the draft listed rev B as open and delivered no
        database, GDS or pins. The hand-over asks for both revisions, and the
@@ -688,7 +696,8 @@ to release 2.1, and none of them has been recorded yet.
        and handed off with its database, GDS and pins. It is listed with its
        figure and cause, and the README says that it is not signed off.
      - The hand-off check of rev B (``make handoff-check``) and the pending
-       list.
+       list. Rev B routed, so the last branch was not needed, and its views
+       pass the hand-off check.
 
 Two figures of the draft were also corrected. Rev B's utilization bound is
 about 36.7%, not 36%, and hold repair after the cut may be needed rather than

@@ -468,22 +468,37 @@ Layout                    Lower row  Upper row  Lower row, from     Upper row, f
 1.x rev A                 39.66      551.20     -                   -
 1.x rev B                 39.66      551.20     12.46               524.00
 2.0, grade rev A          25.86      544.30     -                   -
-2.1, grade rev B (plan)   39.66      544.30     12.46               517.10
+2.1, grade rev B         39.66      544.30     12.46               517.10
 ========================  =========  =========  ==================  ==================
 
 In the grade's rev B the lower row moves 13.8 um north to 1.x's place, so that
 its tie cells stay inside the cut outline, and the upper row stays where 2.0
-has it. The grade's rev B line is the plan of release 2.1, to be confirmed by
-its layout. The specification derives these places (Rev B of the 100 MHz
-grade, SRAM rows).
+has it. The specification derives these places (Rev B of the 100 MHz grade,
+SRAM rows), and the routed layout of release 2.1 has them.
+
+Clocks, power and supplies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rev B keeps the grade's clock trees, with the SRAMs' clock wires routed again
+to the raised row. On its routed layout (``make grade-revb-clock-check``)
+core_clk arrives at 3.90 ns at ss_100C_1v60, 2.24 ns at tt_025C_1v80 and
+1.55 ns at ff_n40C_1v95, and axi_clk at 4.08, 2.21 and 1.47 ns, as in 2.0 to
+within 10 ps, so a top balanced for either revision of the grade serves both.
+In the sign-off run that took rev B's record row (commit 178cad7) it draws
+89.2 mW at tt_025C_1v80, with the SRAMs' share as in 2.0, and its worst IR drop
+is 2.21% (39.8 mV) with 1.2 rev B's feed points. The shared channel's pair
+reaches 13.8 um further into the central strip than in 2.0, to 470.0 um, but
+its pin keeps its end, so the supply pins are 1.2 rev B's. ``make
+grade-revb-compare-pins`` finds all 286 pins, supply pins included, identical
+to 1.2 rev B's.
 
 Utilization
 ~~~~~~~~~~~
 
 Rev B carries the grade's cells in less area, so its utilization is bounded
-at about 36.7% against the specification's 48%, and the outline goal of
-3,870,000 um2 stays open, as for 1.x rev B. Both are listed among the open
-items.
+at about 36.7% against the specification's 48%. It routes at 36.4%. The
+outline goal of 3,870,000 um2 stays open, as for 1.x rev B. Both are listed
+among the open items.
 
 Views of rev B
 ~~~~~~~~~~~~~~

@@ -865,14 +865,15 @@ Layout                    Lower row   Upper row   Central   North    Core edge  
 1.x rev A                 39.66       551.20      95.0      8.7      36.94       the same
 1.x rev B                 39.66       551.20      95.0      8.7      9.74        12.46, 524.00
 2.0, grade rev A          25.86       544.30      101.9     15.6     23.14       the same
-2.1, grade rev B (plan)   39.66       544.30      88.1      15.6     9.74        12.46, 517.10
+2.1, grade rev B         39.66       544.30      88.1      15.6     9.74        12.46, 517.10
 ========================  ==========  ==========  ========  =======  ==========  ==========
 
-The grade's rev B line is the plan of release 2.1, to be confirmed by its
-layout. Its first trial at global routing (stage 12, with the grade's
-settings) moves the lower row alone and is judged against the grade's rev A
-(trial 24) at the shared channel's mouth and in the arm. Both rows at 1.x's
-places (central strip 95.0 um, north margin 8.7 um) is the second trial.
+The split was chosen at global routing (stage 12, with the grade's settings,
+in rev A's outline). The lower row alone left 157 tracks of overflow, at the
+shared channel's mouth and along the strip, against 13 for the grade's rev A;
+both rows at 1.x's places left 243, 216 of them in the north margin. So rev B
+raises the lower row alone (*Rev B of the 100 MHz grade: row split and the
+cut* in ``runs/``).
 
 What rev B may change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -897,7 +898,13 @@ the clock tree may be rebuilt. After the lower row moves, the script:
   the rings or run into the macro, and runs sign-off's grid, macros and IR
   checks at 5.4 mW on that database before any routing;
 * trims the power grid in the strip, lands its straps on the new first rail,
-  and routes the touched nets again.
+  and routes the touched nets again;
+* grows the lower piece of the shared channel's supply pair with the row, from
+  456.2 to 470.0 um, with via stacks on the four rails that it then reaches.
+  In the grade the pair ends 13.8 um above the lower row and feeds the strip's
+  first rails in their middle, where the grade's worst IR drop lies. Without
+  that feed rev B's first sign-off read 3.55%. The pair's pin keeps its end,
+  so the supply pins stay 1.2 rev B's.
 
 Timing is closed in the same stages with the estimated SRAM view, and any
 violation left is fixed by a scripted ECO step on the routed database. The
@@ -922,10 +929,12 @@ excepted because they move north. Its own goals are a die area of at most
 3,949,174 um2 and at most a third of 2.0 rev A's placed instances moved, and
 it records the nets routed again.
 
-If rev B cannot be routed, three well-founded attempts of the script on 2.0's
-database come first, each with its cause from the congestion map and the
-paths. If all fail, the alternative is a new rev A of the grade laid out for
-its rev B, released as 2.1 rev A with its own sign-off under the same limits
-and pins, and rev B cut from it. If rev B still does not route, it is cut and
-routed as far as the best attempt goes and handed off with its database, GDS
-and pins, listed with its overflow or DRC count and cause, and not signed off.
+Rev B routes in detail with no violation, and its sign-off passes every
+check but the outline goal of the limits. In the run that took its record row
+(commit 178cad7) setup was +0.431 ns func and +0.457 ns shift at ss, hold
++0.043 ns at ff, IR 2.21% on vccd1, power 89.2 mW at tt, utilization 36.4%
+routed, with 1,014 cells moved and 1,638 nets routed again. Global routing of
+the touched nets still leaves 9 tracks of overflow in the central strip, which
+stays open as for rev A. Had rev B not routed, a new rev A of the grade laid
+out for its rev B would have come next, and failing that a rev B handed off
+as far as it routed and not signed off.
