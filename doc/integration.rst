@@ -468,7 +468,7 @@ Layout                    Lower row  Upper row  Lower row, from     Upper row, f
 1.x rev A                 39.66      551.20     -                   -
 1.x rev B                 39.66      551.20     12.46               524.00
 2.0, grade rev A          25.86      544.30     -                   -
-2.1, grade rev B         39.66      544.30     12.46               517.10
+2.1, grade rev B          39.66      544.30     12.46               517.10
 ========================  =========  =========  ==================  ==================
 
 In the grade's rev B the lower row moves 13.8 um north to 1.x's place, so that

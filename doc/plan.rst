@@ -865,7 +865,7 @@ Layout                    Lower row   Upper row   Central   North    Core edge  
 1.x rev A                 39.66       551.20      95.0      8.7      36.94       the same
 1.x rev B                 39.66       551.20      95.0      8.7      9.74        12.46, 524.00
 2.0, grade rev A          25.86       544.30      101.9     15.6     23.14       the same
-2.1, grade rev B         39.66       544.30      88.1      15.6     9.74        12.46, 517.10
+2.1, grade rev B          39.66       544.30      88.1      15.6     9.74        12.46, 517.10
 ========================  ==========  ==========  ========  =======  ==========  ==========
 
 The split was chosen at global routing (stage 12, with the grade's settings,

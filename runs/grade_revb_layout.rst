@@ -16,16 +16,16 @@ is the flow's setup figure at ss on the global routes. Both trials ran at commit
 (``make grade-route-global GRADE_DIR=build/grade_t26 GRADE_LOWER_ROW_DROP=0
 GRADE_UPPER_ROW_DROP=1``, and ``0`` and ``0`` for trial 27).
 
-=========  ============================================  ========  =========  =======  =====  ======  =======
-Trial      Rows                                          Overflow  Shared     Central  North  West    WNS ns
-                                                                   channel    strip    margin arm
-=========  ============================================  ========  =========  =======  =====  ======  =======
-24 (2.0)   lower 25.86, upper 544.3 um                   13        0          0        2      11      +0.31
-26         lower 39.66, upper 544.3 um (strip 88.1 um,   157       78         53       0      26      +0.49
+=========  ============================================  ========  =======  =======  =======  =====  ======
+Trial      Rows                                          Overflow  Shared   Central  North    West   WNS ns
+                                                                   channel  strip    margin   arm
+=========  ============================================  ========  =======  =======  =======  =====  ======
+24 (2.0)   lower 25.86, upper 544.3 um                   13        0        0        2        11     +0.31
+26         lower 39.66, upper 544.3 um (strip 88.1 um,   157       78       53       0        26     +0.49
            margin 15.6 um)
-27         lower 39.66, upper 551.2 um (strip 95.0 um,   243       17         0        216    10      +0.91
+27         lower 39.66, upper 551.2 um (strip 95.0 um,   243       17       0        216      10     +0.91
            margin 8.7 um)
-=========  ============================================  ========  =========  =======  =====  ======  =======
+=========  ============================================  ========  =======  =======  =======  =====  ======
 
 Trial 26 pays for the smaller strip at the shared channel's mouth and along the strip, where the
 write and read words of both rows cross, as the outline model foretold. Trial 27 gives the margin's

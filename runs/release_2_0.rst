@@ -69,8 +69,10 @@ Figures of the sign-off runs::
     cells (synthesis)    13,438       12,481       12,481       12,463       12,463       12,410
     nets rerouted        -            220          271          789          155          -
 
-The grade's power has each SRAM at 5.4 mW and the workload at 100 MHz; the
-1.x figures have 4 mW and 75 MHz. Its frozen check holds pins, pin order and
+The grade's power has each SRAM's model at 5.4 mW and the workload at 100 MHz;
+the 1.x figures have 4 mW and 75 MHz. Sign-off's SRAM share adds to each model
+the power that the kit's SRAM view gives the macro (0.6 to 1.1 mW), so the
+SRAMs count for 51.6 mW in the grade and 38.3 mW in 1.x, not 43.2 and 32.0 mW. Its frozen check holds pins, pin order and
 outline against 1.2 rev A and passes. The worst setup and hold path of each
 mode and corner of the grade and of 1.2 rev A are in
 ``paths_anhinga_sdi_100mhz.txt`` and ``paths_anhinga_sdi_1_2.txt``, written

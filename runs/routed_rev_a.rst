@@ -64,7 +64,7 @@ Hold slack                  +0.055    ff_n40C_1v95
 Clock skew                  0.250     at the port registers
 Port skew                   0.086     from the mean arrival
 IR drop                     0.59%     fed at the met5 crossings
-Power                       66.8 mW   38.4 mW of it the SRAMs' model
+Power                       66.8 mW   38.4 mW of it the SRAMs (4 mW model each plus the view's own)
 DRC                         0
 Router violations           0
 Utilization (own script)    32.2%     against 42%, open
