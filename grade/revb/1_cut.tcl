@@ -64,6 +64,7 @@ set core_top [expr {round(($die_height - $margin_y) * $micron)}]
 set notch_bottom [expr {round(($notch_y - $margin_y) * $micron)}]
 set notch_left [expr {round(($notch_x - $margin_x) * $micron)}]
 set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
 remove_fillers
 
 proc is_tap {inst} {
@@ -684,8 +685,8 @@ foreach inst $displaced {
     if {$best eq ""} {
         error "[$inst getName]: no row at x [$box xMin]"
     }
-    $inst setLocation [$box xMin] $best
     $inst setOrient [expr {(($best - $row_height) / $row_height) % 2 ? "MX" : "R0"}]
+    $inst setLocation [$box xMin] $best
     $inst setPlacementStatus PLACED
 }
 set held {}
@@ -695,11 +696,76 @@ foreach inst [$block getInsts] {
     lappend held $inst
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Each tie and diode takes the free site nearest its place in its row, within 30 um, before the
+# other displaced cells are legalized around them; the placer would otherwise give the ties' places
+# next to their pins to whichever cell came first. A tie keeps a site clear on either side.
+set others [lmap inst $displaced { if {$inst in $ties} continue; set inst }]
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach inst $ties {
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set pad [expr {[$inst getMaster] eq $tie_master ? $site_width : 0}]
+    set start [expr {$core_left + round(([$box xMin] - $core_left) / double($site_width)) * $site_width}]
+    set found ""
+    for {set step 0} {$step * $site_width <= 30 * $micron && $found eq ""} {incr step} {
+        foreach x [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+            if {![covered $rows $y [expr {$x - $pad}] [expr {$x + $width + $pad}]]} continue
+            set free 1
+            if {[dict exists $taken $y]} {
+                foreach span [dict get $taken $y] {
+                    if {[lindex $span 0] < $x + $width + $pad && [lindex $span 1] > $x - $pad} {
+                        set free 0
+                        break
+                    }
+                }
+            }
+            if {$free} {
+                set found $x
+                break
+            }
+        }
+    }
+    if {$found ne ""} {
+        $inst setLocation $found $y
+        $inst setPlacementStatus LOCKED
+        dict lappend taken $y [list [expr {$found - $pad}] [expr {$found + $width + $pad}]]
+    }
+}
 detailed_placement
-foreach inst $held {
+foreach inst [concat $held $ties] {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Distance of each SRAM tie of the moved row to the nearest pin that it drives
+set farthest 0
+foreach inst $ties {
+    if {[$inst getMaster] ne $tie_master} continue
+    set box [$inst getBBox]
+    set nearest ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach load [$net getITerms] {
+            if {![[[$load getInst] getMaster] isBlock]} continue
+            lassign [$load getAvgXY] found x y
+            set distance [expr {hypot($x - ([$box xMin] + [$box xMax]) / 2, $y - ([$box yMin] + [$box yMax]) / 2)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+    }
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_tie [$inst getName]
+    }
+}
+puts [format "SRAM ties of the moved row: nearest pin at most %.1f um away (%s)" [expr {$farthest / $micron}] $farthest_tie]
 set moved_file [open $reports/moved_cells.txt w]
 foreach inst $displaced {
     puts $moved_file "[$inst getName] [[$inst getMaster] getName] [[$inst getBBox] xMin] [[$inst getBBox] yMin]"
