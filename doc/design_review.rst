@@ -613,7 +613,7 @@ Nothing was run for the review. The rev B outline (2,852.46 x 1,384.48 um),
 the row places, the strip and margin heights and the 10 ns budgets of the read
 capture and the ports were found to hold. The runs in the last column belong
 to release 2.1. Their results are those of rev B's development runs at commit
-178cad7, recorded in *Rev B of the 100 MHz grade: row split and the cut*.
+2d0393d, recorded in *Rev B of the 100 MHz grade: row split and the cut*.
 
 .. list-table::
    :header-rows: 1
@@ -642,7 +642,7 @@ to release 2.1. Their results are those of rev B's development runs at commit
        cut and before routing (``signoff -D stage=cut --only
        grid,macros,ir``) and on the routed one, and the cut stage's log of the
        stubs it draws. All pass: 8 stub wires removed and 16 stubs drawn, IR
-       1.83% before routing and 2.21% routed. The IR check on the routed
+       1.87% before routing and 2.22% routed. The IR check on the routed
        layout also found the strip's first rows starved once the row moved
        (3.55%), which the shared pair's growth cured.
    * - GB-2

@@ -484,9 +484,9 @@ to the raised row. On its routed layout (``make grade-revb-clock-check``)
 core_clk arrives at 3.90 ns at ss_100C_1v60, 2.24 ns at tt_025C_1v80 and
 1.55 ns at ff_n40C_1v95, and axi_clk at 4.08, 2.21 and 1.47 ns, as in 2.0 to
 within 10 ps, so a top balanced for either revision of the grade serves both.
-In the sign-off run that took rev B's record row (commit 178cad7) it draws
+In the sign-off run that took rev B's record row (commit 2d0393d) it draws
 89.2 mW at tt_025C_1v80, with the SRAMs' share as in 2.0, and its worst IR drop
-is 2.21% (39.8 mV) with 1.2 rev B's feed points. The shared channel's pair
+is 2.22% (40.0 mV) with 1.2 rev B's feed points. The shared channel's pair
 reaches 13.8 um further into the central strip than in 2.0, to 470.0 um, but
 its pin keeps its end, so the supply pins are 1.2 rev B's. ``make
 grade-revb-compare-pins`` finds all 286 pins, supply pins included, identical

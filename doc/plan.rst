@@ -931,10 +931,10 @@ it records the nets routed again.
 
 Rev B routes in detail with no violation, and its sign-off passes every
 check but the outline goal of the limits. In the run that took its record row
-(commit 178cad7) setup was +0.431 ns func and +0.457 ns shift at ss, hold
-+0.043 ns at ff, IR 2.21% on vccd1, power 89.2 mW at tt, utilization 36.4%
-routed, with 1,014 cells moved and 1,638 nets routed again. Global routing of
-the touched nets still leaves 9 tracks of overflow in the central strip, which
+(commit 2d0393d) setup was +0.431 ns func and +0.457 ns shift at ss, hold
++0.047 ns at ff, IR 2.22% on vccd1, power 89.2 mW at tt, utilization 36.4%
+routed, with 1,014 cells moved and 1,673 nets routed again. Global routing of
+the touched nets still leaves 6 tracks of overflow in the central strip, which
 stays open as for rev A. Had rev B not routed, a new rev A of the grade laid
 out for its rev B would have come next, and failing that a rev B handed off
 as far as it routed and not signed off.

@@ -264,23 +264,23 @@ built. A dash is a figure that the run did not produce.
      - -
      - the lower row alone costs 131 tracks at the shared channel and in the strip, both rows 216 in the north margin; the lower row alone is chosen
    * - grade-revb-cut
-     - a5aa20e to ebacc92
-     - rev B's stages on the grade's routed database, five routing attempts, sign-off of each kept layout
+     - a5aa20e to 2d0393d
+     - rev B's stages on the grade's routed database, six routing attempts, sign-off of each kept layout
      - +0.431 func (sign-off)
      - 0
-     - +0.043
-     - 29 incremental, 7 full, 43 to 655 with 2.0's nets freed; 9 with the shared pair grown
+     - +0.043 to +0.047
+     - 29 incremental, 7 full, 43 to 655 with 2.0's nets freed; 9 with the shared pair grown, 6 with the ties placed first
      - 0
-     - the first sign-off failed IR at 3.55% on the strip's first rows; the shared pair grown with the row gave 2.21%; 1,014 cells moved, 1,638 nets rerouted, 36.4% routed
+     - the first sign-off failed IR at 3.55% on the strip's first rows; the shared pair grown with the row gave 2.21%; the ties stood 75.8 um from their pins until placed first (73.1 um); 1,014 cells moved, 36.4% routed
    * - record-2-1
-     - 178cad7
-     - whole sign-off of rev B of the grade with --record, rows added to ``signoff.csv``
+     - 2d0393d
+     - whole sign-off of rev B of the grade with --record, rows added to ``signoff.csv`` (taken first at 178cad7, again after the ties moved)
      - +0.431 func, +0.457 shift
      - 0
-     - +0.043
-     - 9 (stage 2)
+     - +0.047
+     - 6 (stage 2)
      - 0
-     - 30 checks pass; the outline goal of the grade's limits fails, listed once the run had started; frozen logic, pins and pin order pass; IR 2.21%; 89.2 mW
+     - SIGNOFF OPEN: 30 checks pass, the outline goal of the grade's limits open; frozen logic, pins and pin order pass; IR 2.22%; 89.2 mW; 1,673 nets rerouted
 
 Records
 -------

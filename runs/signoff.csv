@@ -81,20 +81,20 @@ anhinga_sdi_revb,timed_endpoints,25727
 anhinga_sdi_revb,wire_length_um,1.32579e+06
 anhinga_sdi_revb_100mhz,bench_marker_latency_cycles,7
 anhinga_sdi_revb_100mhz,bench_symbols_per_cycle,1
-anhinga_sdi_revb_100mhz,cell_area_um2,251287
+anhinga_sdi_revb_100mhz,cell_area_um2,251286
 anhinga_sdi_revb_100mhz,core_area_um2,3.92604e+06
 anhinga_sdi_revb_100mhz,die_area_um2,3.94917e+06
 anhinga_sdi_revb_100mhz,excepted_endpoints,1882
 anhinga_sdi_revb_100mhz,exceptions,11
-anhinga_sdi_revb_100mhz,hold_slack_ns,0.043352
+anhinga_sdi_revb_100mhz,hold_slack_ns,0.046608
 anhinga_sdi_revb_100mhz,marker_latency_spread_cycles,0
 anhinga_sdi_revb_100mhz,max_delays_ns,6
 anhinga_sdi_revb_100mhz,period_ns,10
-anhinga_sdi_revb_100mhz,power_mw,89.1673
-anhinga_sdi_revb_100mhz,setup_slack_ns,0.431179
+anhinga_sdi_revb_100mhz,power_mw,89.1753
+anhinga_sdi_revb_100mhz,setup_slack_ns,0.431177
 anhinga_sdi_revb_100mhz,synth_cells,13438
 anhinga_sdi_revb_100mhz,timed_endpoints,25877
-anhinga_sdi_revb_100mhz,wire_length_um,1.44293e+06
+anhinga_sdi_revb_100mhz,wire_length_um,1.4441e+06
 anhinga_sdi_revb_1_1,bench_marker_latency_cycles,7
 anhinga_sdi_revb_1_1,bench_symbols_per_cycle,1
 anhinga_sdi_revb_1_1,cell_area_um2,244339
