@@ -281,6 +281,15 @@ built. A dash is a figure that the run did not produce.
      - 6 (stage 2)
      - 0
      - SIGNOFF OPEN: 30 checks pass, the outline goal of the grade's limits open; frozen logic, pins and pin order pass; IR 2.22%; 89.2 mW; 1,673 nets rerouted
+   * - release-2-1-b459957
+     - b459957
+     - make release from a clean checkout, 3,455 s
+     - +0.431 func, +0.457 shift (rev B of the grade)
+     - 0
+     - +0.047
+     - 6 (rev B, stage 2)
+     - 0
+     - both grade revisions, both 1.2, both 1.1 revisions and the 1.0 base SIGNOFF OPEN (outline goal), record checks pass; own checks, SRAM ties on eight layouts, mask lists, pin comparisons, scan shift, both netlist proofs and hand-off checks pass; release bars FAIL on the outline goal for both grade revisions
 
 Records
 -------
@@ -325,8 +334,11 @@ Records
   settings, the trials behind them, and the arm plans by window quarter.
 * *Release 2.0*: the release run and its verdicts.
 * *Rev B of the 100 MHz grade: row split and the cut*: the stage-12 trials of
-  the two row splits, the cut's stages, the routing attempts, the IR fix and
-  the result against 2.0 rev A.
+  the two row splits, the cut's stages, the routing attempts, the IR fix, the
+  ties and the result against 2.0 rev A.
+* *Release 2.1*: the release run and its verdicts.
+* ``paths_anhinga_sdi_revb_100mhz.txt``: the worst setup and hold path of each
+  mode and corner of rev B of the grade in the release 2.1 run.
 * ``paths_anhinga_sdi_100mhz.txt``: the worst setup and hold path of each mode
   and corner of the grade in the release 2.0 run; ``paths_anhinga_sdi_1_2.txt``
   is written again from the same run.
