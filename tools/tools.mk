@@ -15,7 +15,8 @@ $(NETLIST): $(FLOW_DIR)/synth.inputs
 # Layout stages, each from its own script in flow/
 $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(STAGES))): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	@mkdir -p $(FLOW_DIR)/logs
-	SRAM_LIB=$(STAGE_SRAM_LIB) $(LAYPNR) -exit flow/$*.tcl > $(FLOW_DIR)/logs/$*.log 2>&1 \
+	SRAM_LIB=$(STAGE_SRAM_LIB) $(LAYPNR) -exit $(if $(filter 11_clock_tree,$*),$(CLOCK_TREE_SCRIPT),flow/$*.tcl) \
+	    > $(FLOW_DIR)/logs/$*.log 2>&1 \
 	    || (tail -30 $(FLOW_DIR)/logs/$*.log; exit 1)
 
 # DEFs for sign-off and the checks, written from the databases
