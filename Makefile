@@ -7,6 +7,7 @@ include grade/grade_function.mk
 include grade/grade.mk
 include grade/grade_revb.mk
 include grade/grade_revb_checks.mk
+include grade/grade_2_2.mk
 include tools/tools.mk
 
 SIGNOFF ?= signoff

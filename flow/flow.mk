@@ -66,6 +66,13 @@ SYNTH_PERIOD ?=
 # Spare clusters placed by the flow (1), or none (0)
 SPARE_CLUSTERS ?= 0
 
+# The clock tree stage's script and the placed database that it starts from: the flow's own tree on
+# the flow's placement, or a planned tree (grade/grade_2_2.mk), whose settings TREE_SETTINGS names
+CLOCK_TREE_SCRIPT ?= flow/11_clock_tree.tcl
+TREE_START_DB ?= $(FLOW_DIR)/10_detail_place.odb
+TREE_SETTINGS ?=
+export TREE_START_DB
+
 # The SRAM view that the layout stages time with: the flow's own, or a copy with more arcs
 STAGE_SRAM_LIB ?= $(SRAM_LIB)
 
@@ -133,8 +140,8 @@ $(FLOW_DIR)/9_repair.inputs: $(FLOW_DIR)/8_scan_stitch.odb FORCE
 	    $(if $(filter 1,$(SPARE_CLUSTERS)),'spare clusters')
 $(FLOW_DIR)/10_detail_place.inputs: $(FLOW_DIR)/9_repair.odb FORCE
 	@python3 flow/stamp.py $@ flow/10_detail_place.tcl $< $(COMMON_INPUTS)
-$(FLOW_DIR)/11_clock_tree.inputs: $(FLOW_DIR)/10_detail_place.odb FORCE
-	@python3 flow/stamp.py $@ flow/11_clock_tree.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS)
+$(FLOW_DIR)/11_clock_tree.inputs: $(TREE_START_DB) $(OUTLINE_TCL) FORCE
+	@python3 flow/stamp.py $@ $(CLOCK_TREE_SCRIPT) $< $(FAST_CELL_LIB) $(COMMON_INPUTS) $(if $(TREE_SETTINGS),'tree $(TREE_SETTINGS)')
 $(FLOW_DIR)/12_global_route.inputs: $(FLOW_DIR)/11_clock_tree.odb FORCE
 	@python3 flow/stamp.py $@ flow/12_global_route.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS) \
 	    'met2 held back $(ROUTE_MET2_ADJUSTMENT)' $(if $(filter 1,$(ROUTE_FINAL_FULL)),'final full route')
