@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the clock reports of scripts/clock_report.tcl to the insertion-delay and skew limits below."""
+"""Holds the clock reports of scripts/clock_report.tcl to the insertion-delay and skew limits below, and
+their mean arrivals to those of an earlier release or of another revision of the same layout."""
 import argparse
 import re
 import sys
@@ -24,6 +25,7 @@ LINES = {
     "clock": re.compile(rf"clock (\S+) period {NUMBER} flops (\d+) gates (\d+) sram (\d+)$"),
     "latency": re.compile(rf"latency (\S+) (flops|gates|sram) {NUMBER} {NUMBER} {NUMBER}$"),
     "skew": re.compile(rf"skew (\S+) {NUMBER}$"),
+    "shared": re.compile(rf"shared (\S+) {NUMBER} (\d+)$"),
     "sram": re.compile(rf"sram (\S+) clock (\S+) latency {NUMBER} launch (\d+) capture (\d+) flops_mean (-?\d+\.\d+|none)$"),
 }
 
@@ -61,6 +63,8 @@ def read_report(path):
             clock_entry(report, path, name)["latency"][sinks] = (float(low), float(mean), float(high))
         elif kind == "skew":
             clock_entry(report, path, fields[0])["skew"] = float(fields[1])
+        elif kind == "shared":
+            clock_entry(report, path, fields[0])["shared"] = (float(fields[1]), int(fields[2]))
         else:
             pin, clock, latency, launch, capture, mean = fields
             report["sram"].append({"pin": pin, "clock": clock, "latency": float(latency),
@@ -86,6 +90,8 @@ def complete(report, path):
             raise ReportError(f"{path}: no figures for {name}")
         if clock["flops"] == 0 or "flops" not in clock["latency"] or "skew" not in clock:
             raise ReportError(f"{path}: {name} has no flop latency or skew")
+        if "shared" not in clock:
+            raise ReportError(f"{path}: no shared line for {name}, so its shared root is unknown")
     if report["clocks"][SRAM_CLOCK]["sram"] != SRAM_PINS or len(report["sram"]) != SRAM_PINS:
         raise ReportError(f"{path}: {len(report['sram'])} SRAM clock pins reported, not {SRAM_PINS}")
     for sram in report["sram"]:
@@ -119,22 +125,78 @@ def summary(report):
     parts = [f"{name} mean {clocks[name]['latency']['flops'][1]:.3f} skew {clocks[name]['skew']:.3f}"
              for name in CLOCKS]
     parts.append(f"SRAM pins off their flops {min(offsets):+.3f} to {max(offsets):+.3f}")
-    return f"{report['corner']}: " + ", ".join(parts) + " (ns)"
+    lines = [f"{report['corner']}: " + ", ".join(parts) + " (ns)"]
+
+    # Insertion below the shared root of each tree
+    parts = []
+    for name in CLOCKS:
+        arrival, cells = clocks[name]["shared"]
+        below = clocks[name]["latency"]["flops"][1] - arrival
+        parts.append(f"{name} {below:.3f} (root {arrival:.3f} in {cells} cells)")
+    lines.append(f"{report['corner']}: insertion below the shared root, " + ", ".join(parts) + " (ns)")
+    return lines
+
+
+def by_corner(paths, role):
+    reports = {}
+    for path in paths:
+        report = read_report(path)
+        if report["corner"] in reports:
+            raise ReportError(f"{path}: a second {role} report at {report['corner']}")
+        reports[report["corner"]] = report
+    return reports
+
+
+def comparison(report, role, others, tolerance):
+    """The line and the violations of one report against the other layout's at the same corner, which
+    must be given."""
+    corner = report["corner"]
+    if corner not in others:
+        raise ReportError(f"no {role} report at {corner}")
+    means = {name: report["clocks"][name]["latency"]["flops"][1] for name in CLOCKS}
+    offsets = {name: means[name] - others[corner]["clocks"][name]["latency"]["flops"][1] for name in CLOCKS}
+    line = f"{corner}: mean against the {role}, " + ", ".join(f"{name} {offsets[name]:+.3f}" for name in CLOCKS)
+    line += " (ns)"
+    found = []
+    for name in CLOCKS:
+        # Means are reported to 0.1 ps, so the offset is rounded to that before the comparison.
+        if round(abs(offsets[name]), 4) > tolerance:
+            found.append(f"{corner}: mean latency of {name} {means[name]:.3f} ns is {offsets[name]:+.3f} ns off the "
+                         f"{role}, over {tolerance:.3f}")
+    return line, found
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+")
+    parser.add_argument("--reference", nargs="+", default=[], metavar="REPORT",
+                        help="reports of an earlier release of the same layout, one per corner")
+    parser.add_argument("--reference-tolerance", type=float, default=0.05, metavar="NS")
+    parser.add_argument("--match", nargs="+", default=[], metavar="REPORT",
+                        help="reports of another revision whose arrivals must equal these, one per corner")
+    parser.add_argument("--match-tolerance", type=float, default=0.01, metavar="NS")
     args = parser.parse_args()
+
+    # Every report is read, and every corner found in the others, before anything is judged.
     try:
         reports = [read_report(path) for path in args.reports]
+        others = [(role, by_corner(paths, role), tolerance)
+                  for role, paths, tolerance in (("reference", args.reference, args.reference_tolerance),
+                                                 ("matched revision", args.match, args.match_tolerance))
+                  if paths]
+        compared = [[comparison(report, *other) for other in others] for report in reports]
     except ReportError as error:
         print(f"ERROR: {error}")
         sys.exit(2)
+
     found = []
-    for report in reports:
-        print(summary(report))
+    for report, results in zip(reports, compared):
+        for line in summary(report):
+            print(line)
         found += violations(report)
+        for line, differences in results:
+            print(line)
+            found += differences
     for line in found:
         print(f"VIOLATION: {line}")
     if found:

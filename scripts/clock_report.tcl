@@ -90,6 +90,59 @@ foreach {kind pins} [list flops $flop_pins gates $gate_pins sram $sram_pins] {
     }
 }
 
+# Shared root of each tree: the buffers and delay cells from the clock port down to the first net
+# that branches or feeds anything else. Every sink of the clock is behind them.
+proc outputs_of {instance} {
+    set outputs {}
+    foreach iterm [$instance getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend outputs $iterm
+        }
+    }
+    return $outputs
+}
+
+set shared {}
+foreach name $clock_names {
+    set sources [get_property [get_clocks $name] sources]
+    set port [$block findBTerm [get_full_name [lindex $sources 0]]]
+    if {[llength $sources] != 1 || $port eq "NULL"} {
+        error "$name does not come from exactly one port"
+    }
+    set net [$port getNet]
+    set cells 0
+    set arrival 0
+    while {1} {
+        # An antenna diode loads the net without branching the tree, so it is passed over.
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [llength [outputs_of [$iterm getInst]]]} {
+                lappend loads $iterm
+            }
+        }
+        set ports {}
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "INPUT"} {
+                lappend ports $bterm
+            }
+        }
+        if {[llength $loads] != 1 || [llength $ports]} break
+        set instance [[lindex $loads 0] getInst]
+        set library_cell [lindex [get_lib_cells -quiet */[[$instance getMaster] getName]] 0]
+        if {$library_cell eq "" || ![get_property $library_cell is_buffer]} break
+
+        set output [outputs_of $instance]
+        if {[llength $output] != 1 || [[lindex $output 0] getNet] eq "NULL"} {
+            error "[$instance getName] on the root of $name has no single driven output"
+        }
+        set pin [sta::find_pin "[$instance getName]/[[[lindex $output 0] getMTerm] getName]"]
+        set arrival [rise_latency $pin [get_clocks $name]]
+        incr cells
+        set net [[lindex $output 0] getNet]
+    }
+    dict set shared $name [list $arrival $cells]
+}
+
 # Flops beside each SRAM clock pin: those that launch the inputs of its port and those that capture
 # its outputs. Port 0 is clocked by clk0; port 1 is tied off and has no clock.
 set flop_of_instance {}
@@ -162,6 +215,7 @@ foreach name [lsort $clock_names] {
     }
     lassign [summary [dict get $latency "$name flops"]] low average high
     puts $out [format "skew %s %.4f" $name [expr {$high - $low}]]
+    puts $out [format "shared %s %.4f %d" $name {*}[dict get $shared $name]]
 }
 foreach line $sram_lines {
     puts $out $line

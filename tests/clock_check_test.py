@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
-"""The clock check must refuse the typed-in bad report for each of its three faults, and a report cut short."""
+"""The clock check must refuse the typed-in bad report for each of its three faults, a report cut short
+or without a shared root, and a passing report against a reference, a matched revision or a missing
+corner."""
 import os
 import subprocess
 import sys
 import tempfile
 
 BAD_REPORT = "tests/cases/clock_bad.rpt"
+PASS_REPORT = "tests/cases/clock_pass.rpt"
+REFERENCE_REPORT = "tests/cases/clock_reference.rpt"
+MATCH_REPORT = "tests/cases/clock_match.rpt"
 EXPECTED = [
     "mean latency of core_clk 3.490 ns and axi_clk 2.590 ns differ by 0.900 ns",
     "skew of core_clk 0.750 ns, over",
@@ -13,10 +18,24 @@ EXPECTED = [
 ]
 
 
-def run_check(path):
-    result = subprocess.run([sys.executable, "scripts/clock_check.py", path], capture_output=True, text=True)
+def run_check(*arguments):
+    result = subprocess.run([sys.executable, "scripts/clock_check.py", *arguments], capture_output=True, text=True)
     print(result.stdout, end="")
     return result
+
+
+def expect(result, status, text, fault):
+    if result.returncode != status or text not in result.stdout:
+        sys.exit(f"the check missed {fault} (exit {result.returncode}, wanted {status} with '{text}')\n{result.stderr}")
+
+
+def edited(folder, name, path, change):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    copy = os.path.join(folder, name)
+    with open(copy, "w") as handle:
+        handle.write("\n".join(change(lines)) + "\n")
+    return copy
 
 
 def main():
@@ -25,17 +44,30 @@ def main():
     if result.returncode != 1 or missing:
         sys.exit(f"the check passed a bad report or missed {missing} (exit {result.returncode})\n{result.stderr}")
 
-    # The same report without its last line must be refused as unreadable, not judged.
-    with open(BAD_REPORT) as handle:
-        lines = handle.read().splitlines()
+    # The passing report must pass against itself, so that each refusal below is the comparison's.
+    expect(run_check(PASS_REPORT, "--reference", PASS_REPORT, "--match", PASS_REPORT), 0, "clock check: PASS",
+           "a passing report")
+    expect(run_check(PASS_REPORT, "--reference", REFERENCE_REPORT), 1,
+           "mean latency of core_clk 3.490 ns is +0.080 ns off the reference, over 0.050",
+           "a mean 0.08 ns off its reference")
+    expect(run_check(PASS_REPORT, "--match", MATCH_REPORT), 1,
+           "mean latency of axi_clk 3.520 ns is -0.020 ns off the matched revision, over 0.010",
+           "a mean 0.02 ns off its matched revision")
+
+    # Reports that cannot be judged are refused as unreadable.
     with tempfile.TemporaryDirectory() as folder:
-        cut = os.path.join(folder, "cut.rpt")
-        with open(cut, "w") as handle:
-            handle.write("\n".join(lines[:-1]) + "\n")
-        result = run_check(cut)
-    if result.returncode != 2 or "cut short" not in result.stdout:
-        sys.exit(f"the check judged a report cut short (exit {result.returncode})\n{result.stderr}")
-    print("the bad clock report was refused for all three faults, and the cut one as unreadable")
+        cut = edited(folder, "cut.rpt", BAD_REPORT, lambda lines: lines[:-1])
+        expect(run_check(cut), 2, "cut short", "a report cut short")
+        unshared = edited(folder, "unshared.rpt", PASS_REPORT,
+                          lambda lines: [line for line in lines if not line.startswith("shared core_clk ")])
+        expect(run_check(unshared), 2, "no shared line for core_clk", "a report without its shared root")
+        typical = edited(folder, "typical.rpt", REFERENCE_REPORT,
+                         lambda lines: ["corner tt_025C_1v80" if line.startswith("corner ") else line for line in lines])
+        expect(run_check(PASS_REPORT, "--reference", typical), 2, "no reference report at ss_100C_1v60",
+               "a reference without the checked corner")
+    print("the clock check refused the bad report for all three faults, the report cut short and the one without "
+          "its shared root, and the passing report against a reference 0.08 ns off, a revision 0.02 ns off and a "
+          "reference without its corner")
 
 
 if __name__ == "__main__":
