@@ -132,11 +132,13 @@ $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/10_detail_place.odb flow/global_
 	    || (tail -30 $(FLOW_DIR)/logs/global_route_trial.log; exit 1)
 
 # Clock-tree latency and skew of both trees, one corner a session, and the project's check of them.
-# The check first refuses its typed-in bad report.
+# The check first refuses its typed-in bad reports. CLOCK_CHECK_ARGS can hold its comparisons with
+# another layout's reports (--reference, --match).
 CLOCK_DB ?= $(FLOW_DIR)/14_finish.odb
 CLOCK_SPEF ?=
 CLOCK_DIR ?= build/clockcheck
 CLOCK_SRAM_LIB ?= $(SRAM_LIB)
+CLOCK_CHECK_ARGS ?=
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/clock_$(corner).rpt)
 CLOCK_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -158,7 +160,7 @@ clock-check-test:
 
 clock-check: clock-check-test
 	$(MAKE) --no-print-directory clock-report
-	python3 scripts/clock_check.py $(CLOCK_REPORTS)
+	python3 scripts/clock_check.py $(CLOCK_REPORTS) $(CLOCK_CHECK_ARGS)
 
 # ---------------------------------------------------------------------------------------------
 # Hand-off views: the abstract, and the parasitics and timing model of each corner, each corner in
