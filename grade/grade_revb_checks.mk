@@ -11,7 +11,7 @@ REVB12_DEF := $(REVB12_DIR)/$(DESIGN_TOP).routed.def
 .PHONY: grade-revb-supply-feeds grade-revb-own-checks grade-revb-signoff grade-revb-compare-pins \
         grade-revb-compare-pins-test grade-revb-scan-shift grade-revb-clock-check grade-revb-sram-ties \
         grade-revb-floorplan-check grade-revb-floorplan-check-test grade-revb-flow-checks grade-revb-west-arm-test \
-        handoff-grade-revb handoff-check-grade-revb
+        grade-revb-tie-distance grade-revb-tie-distance-test handoff-grade-revb handoff-check-grade-revb
 
 # Feed points, renewed from rev B's routed layout
 grade-revb-supply-feeds: grade-revb
@@ -76,6 +76,26 @@ grade-revb-clock-check: $(GRADE_REVB_DB) $(ECO_SRAM_LIB)
 grade-revb-sram-ties: $(GRADE_REVB_NETLIST)
 	$(MAKE) --no-print-directory sram-ties SRAM_TIE_NETLISTS=$(GRADE_REVB_NETLIST) SRAM_TIES_TEST_NETLIST=$(GRADE_REVB_NETLIST)
 
+# SRAM tie distance
+# The cut places the moved row's ties again within 75 um of the nearest pin that each drives. The
+# upper row, which the cut leaves, stands within that limit as well (72.6 um in 2.0 and 2.1 rev B),
+# so every SRAM tie is held to it. Another rev B layout names its own DEF and folder.
+GRADE_REVB_TIE_DEF ?= $(GRADE_REVB_DEF)
+GRADE_REVB_TIE_DIR ?= $(GRADE_REVB_CHECK_DIR)/ties
+GRADE_REVB_TIE_ARGS = --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(KIT_SRAM)/lef/$(SRAM).lef --max-um 75
+
+# Refused: the layout with one tie of the lower row moved 30 um north into the central strip
+grade-revb-tie-distance-test: $(GRADE_REVB_TIE_DEF)
+	@mkdir -p $(GRADE_REVB_TIE_DIR)
+	python3 tests/make_far_tie.py --def $(GRADE_REVB_TIE_DEF) --out $(GRADE_REVB_TIE_DIR)/far_tie.def
+	! python3 scripts/tie_distance.py --def $(GRADE_REVB_TIE_DIR)/far_tie.def $(GRADE_REVB_TIE_ARGS) \
+	    > $(GRADE_REVB_TIE_DIR)/far_tie.log 2>&1
+	grep -q '^FAIL: u_deinterleaver.g_bank\[3\].u_low.u_macro_tie1 at ' $(GRADE_REVB_TIE_DIR)/far_tie.log
+	@echo "grade rev B tie distance test: a lower-row tie moved 30 um away from its pins refused"
+
+grade-revb-tie-distance: grade-revb-tie-distance-test
+	python3 scripts/tie_distance.py --def $(GRADE_REVB_TIE_DEF) $(GRADE_REVB_TIE_ARGS)
+
 # Floorplan
 # Rev B has no placed layout of its own, so the check reads the routed one, with no allowance for the
 # tree. Utilization is held to the specification's 48% for rev B under revb-utilization, which the
@@ -127,7 +147,7 @@ grade-revb-flow-checks: grade-revb-west-arm-test
 # The four-state run and the RTL proof are the grade's, whose RTL rev B shares. Every check runs; the
 # target fails if any of them fails.
 GRADE_REVB_CHECKS := grade-revb-compare-pins grade-revb-scan-shift grade-revb-clock-check grade-revb-sram-ties \
-                     grade-revb-floorplan-check grade-revb-flow-checks
+                     grade-revb-tie-distance grade-revb-floorplan-check grade-revb-flow-checks
 grade-revb-own-checks: grade-revb revb-1-2
 	@status=0; \
 	for check in $(GRADE_REVB_CHECKS); do \
