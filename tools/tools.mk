@@ -15,7 +15,8 @@ $(NETLIST): $(FLOW_DIR)/synth.inputs
 # Layout stages, each from its own script in flow/
 $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(STAGES))): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	@mkdir -p $(FLOW_DIR)/logs
-	SRAM_LIB=$(STAGE_SRAM_LIB) $(LAYPNR) -exit $(if $(filter 11_clock_tree,$*),$(CLOCK_TREE_SCRIPT),flow/$*.tcl) \
+	SRAM_LIB=$(STAGE_SRAM_LIB) RC_RULES_SLOW=$(RC_RULES_ss_100C_1v60) RC_RULES_FAST=$(RC_RULES_ff_n40C_1v95) \
+	    $(LAYPNR) -exit $(if $(filter 11_clock_tree,$*),$(CLOCK_TREE_SCRIPT),flow/$*.tcl) \
 	    > $(FLOW_DIR)/logs/$*.log 2>&1 \
 	    || (tail -30 $(FLOW_DIR)/logs/$*.log; exit 1)
 
@@ -154,6 +155,24 @@ $(CLOCK_DIR)/clock_%.rpt: $(CLOCK_DB) scripts/clock_report.tcl $(FUNC_SDC) FORCE
 	    || (tail -20 $(CLOCK_DIR)/clock_$*.log; exit 1)
 
 clock-report: $(CLOCK_REPORTS)
+
+# Clock tree by level at the typical corner, with the router's power on placement estimates and, where
+# CLOCK_LEVELS_SIGNOFF names the power table of a sign-off run of the same layout, sign-off's
+CLOCK_LEVELS_DB ?= $(FLOW_DIR)/14_finish.odb
+CLOCK_LEVELS_OUT ?= $(FLOW_DIR)/reports/clock_levels.txt
+CLOCK_LEVELS_TITLE ?= $(CLOCK_LEVELS_DB)
+CLOCK_LEVELS_SIGNOFF ?=
+CLOCK_LEVELS_BASE = $(basename $(CLOCK_LEVELS_OUT))
+.PHONY: clock-levels
+clock-levels: $(CLOCK_LEVELS_DB) scripts/clock_levels.tcl scripts/clock_level_table.py
+	@mkdir -p $(dir $(CLOCK_LEVELS_OUT))
+	CLOCK_CELL_LIB=$(CLOCK_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib SRAM_LIB=$(CLOCK_SRAM_LIB) CLOCK_DB=$(CLOCK_LEVELS_DB) \
+	    CLOCK_SDC=$(FUNC_SDC) CLOCK_LEVELS=$(CLOCK_LEVELS_BASE).tsv \
+	    $(LAYPNR) -exit scripts/clock_levels.tcl > $(CLOCK_LEVELS_BASE).log 2>&1 || (tail -20 $(CLOCK_LEVELS_BASE).log; exit 1)
+	python3 scripts/clock_level_table.py $(CLOCK_LEVELS_BASE).tsv --title "$(CLOCK_LEVELS_TITLE)" \
+	    $(if $(CLOCK_LEVELS_SIGNOFF),--signoff-power $(CLOCK_LEVELS_SIGNOFF)) > $(CLOCK_LEVELS_OUT)
+	@cat $(CLOCK_LEVELS_OUT)
+
 
 clock-check-test:
 	python3 tests/clock_check_test.py
@@ -339,9 +358,10 @@ grade-netlist-equivalence: grade-synth grade-rtl-equivalence-test
 	test "$$(cat $(GRADE_EQ_DIR)/netlist/eqcheck/exit_status)" = 0
 
 # ---------------------------------------------------------------------------------------------
-# Release 2.1: the stages of rev B of the 100 MHz grade, on the grade's routed database
+# Release 2.1: the stages of rev B of the 100 MHz grade, on the grade's routed database (2.0's, or
+# 2.2's for its rev B)
 
-ifeq ($(FLOW_DIR),$(GRADE_DIR))
+ifneq ($(filter $(FLOW_DIR),$(GRADE_DIR) $(GRADE22_DIR)),)
 $(addprefix $(GRADE_REVB_DIR)/,$(addsuffix .odb,$(GRADE_REVB_STAGES))): $(GRADE_REVB_DIR)/%.odb: $(GRADE_REVB_DIR)/%.inputs
 	@mkdir -p $(GRADE_REVB_DIR)/logs
 	SRAM_LIB=$(STAGE_SRAM_LIB) RC_RULES_SLOW=$(RC_RULES_ss_100C_1v60) RC_RULES_FAST=$(RC_RULES_ff_n40C_1v95) \
