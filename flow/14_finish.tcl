@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage 13_detail_route both built
+read_stage $::env(FINISH_FROM) both built
 
 # Fill without decap, which after routing can break spacing to the wires
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -73,6 +73,15 @@ TREE_START_DB ?= $(FLOW_DIR)/10_detail_place.odb
 TREE_SETTINGS ?=
 export TREE_START_DB
 
+# The stage that the finish reads: the detailed routes, or an ECO on them (13_eco) where the extracted
+# wires miss what the estimates met
+FINISH_FROM ?= 13_detail_route
+export FINISH_FROM
+
+# Setup slack, in ns, below which an ECO on routed wires repairs a path
+ECO_SETUP_MARGIN ?= 0.05
+export ECO_SETUP_MARGIN
+
 # The SRAM view that the layout stages time with: the flow's own, or a copy with more arcs
 STAGE_SRAM_LIB ?= $(SRAM_LIB)
 
@@ -83,7 +92,7 @@ export SDC_FILE := $(FUNC_SDC)
 export SYNTH_DIR := $(FLOW_DIR)/synth
 
 STAGES := 1_floorplan 2_macros 3_taps 4_pins 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_repair 10_detail_place \
-          11_clock_tree 12_global_route 13_detail_route 14_finish
+          11_clock_tree 12_global_route 13_detail_route 14_finish $(filter 13_eco,$(FINISH_FROM))
 COMMON_INPUTS := flow/common.tcl $(FLOW_SDC) $(FUNC_SDC) $(OUTLINE_TCL) $(STAGE_SRAM_LIB) $(CELL_LIB) -- \
                  '$(PLATFORM_DIR)' '$(MACRO_BANK_PATTERN)' '$(MACRO_HIGH_PATTERN)' '$(RESET_PORTS)' '$(PLACE_DENSITY)'
 
@@ -147,7 +156,10 @@ $(FLOW_DIR)/12_global_route.inputs: $(FLOW_DIR)/11_clock_tree.odb FORCE
 	    'met2 held back $(ROUTE_MET2_ADJUSTMENT)' $(if $(filter 1,$(ROUTE_FINAL_FULL)),'final full route')
 $(FLOW_DIR)/13_detail_route.inputs: $(FLOW_DIR)/12_global_route.odb FORCE
 	@python3 flow/stamp.py $@ flow/13_detail_route.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS)
-$(FLOW_DIR)/14_finish.inputs: $(FLOW_DIR)/13_detail_route.odb FORCE
+$(FLOW_DIR)/13_eco.inputs: $(FLOW_DIR)/13_detail_route.odb FORCE
+	@python3 flow/stamp.py $@ flow/13_eco.tcl eco/routed_eco.tcl eco/parasitics.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS) \
+	    'met2 held back $(ROUTE_MET2_ADJUSTMENT)' 'setup margin $(ECO_SETUP_MARGIN)'
+$(FLOW_DIR)/14_finish.inputs: $(FLOW_DIR)/$(FINISH_FROM).odb FORCE
 	@python3 flow/stamp.py $@ flow/14_finish.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS)
 
 # Checks of the placed design against the floorplan and scan targets

@@ -20,7 +20,8 @@ export REVB_LOWER_ROW_RISE := $(GRADE_REVB_LOWER_ROW_RISE)
 export REVB_UPPER_ROW_RISE := $(GRADE_REVB_UPPER_ROW_RISE)
 
 GRADE_REVB_STAGES := 1_cut 2_route 3_eco 4_finish
-GRADE_REVB_INPUTS := $(COMMON_INPUTS) '$(GRADE_REVB_LOWER_ROW_RISE)' '$(GRADE_REVB_UPPER_ROW_RISE)'
+GRADE_REVB_INPUTS = $(COMMON_INPUTS) '$(GRADE_REVB_LOWER_ROW_RISE)' '$(GRADE_REVB_UPPER_ROW_RISE)' \
+    $(if $(filter-out 0.05,$(ECO_SETUP_MARGIN)),'setup margin $(ECO_SETUP_MARGIN)')
 
 .PHONY: grade-revb grade-revb-layout $(addprefix grade-revb-,$(GRADE_REVB_STAGES))
 
@@ -31,9 +32,9 @@ grade-revb: grade-gds
 $(addprefix grade-revb-,$(GRADE_REVB_STAGES)): grade-revb-%: grade-gds
 	$(MAKE) --no-print-directory $(GRADE_REVB_DIR)/$*.odb $(GRADE_FLOW)
 
-# The stages exist only under the grade's settings, so that no other make can build them from
-# another layout.
-ifeq ($(FLOW_DIR),$(GRADE_DIR))
+# The stages exist only under the settings of a grade's rev A, 2.0's or 2.2's, so that no other make
+# can build them from another layout.
+ifneq ($(filter $(FLOW_DIR),$(GRADE_DIR) $(GRADE22_DIR)),)
 grade-revb-layout: $(GRADE_REVB_GDS) $(GRADE_REVB_FEEDS)
 
 $(GRADE_REVB_DIR)/1_cut.inputs: $(FLOW_DIR)/14_finish.odb FORCE
@@ -42,7 +43,7 @@ $(GRADE_REVB_DIR)/1_cut.inputs: $(FLOW_DIR)/14_finish.odb FORCE
 $(GRADE_REVB_DIR)/2_route.inputs: $(GRADE_REVB_DIR)/1_cut.odb FORCE
 	@python3 flow/stamp.py $@ grade/revb/2_route.tcl $< $(GRADE_REVB_INPUTS)
 $(GRADE_REVB_DIR)/3_eco.inputs: $(GRADE_REVB_DIR)/2_route.odb FORCE
-	@python3 flow/stamp.py $@ grade/revb/3_eco.tcl eco/parasitics.tcl $< $(GRADE_REVB_INPUTS)
+	@python3 flow/stamp.py $@ grade/revb/3_eco.tcl eco/parasitics.tcl eco/routed_eco.tcl $< $(GRADE_REVB_INPUTS)
 $(GRADE_REVB_DIR)/4_finish.inputs: $(GRADE_REVB_DIR)/3_eco.odb FORCE
 	@python3 flow/stamp.py $@ grade/revb/4_finish.tcl $< $(GRADE_REVB_INPUTS)
 
