@@ -5,9 +5,10 @@ include eco/eco.mk
 include eco/eco_1_2.mk
 include grade/grade_function.mk
 include grade/grade.mk
+include grade/grade_2_2.mk
 include grade/grade_revb.mk
 include grade/grade_revb_checks.mk
-include grade/grade_2_2.mk
+include grade/grade_2_2_checks.mk
 include tools/tools.mk
 
 SIGNOFF ?= signoff

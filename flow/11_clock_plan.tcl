@@ -101,7 +101,8 @@ proc drive {cell name points {place median}} {
     set instance [odb::dbInst_create $::block $master $name]
     $instance setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
     $instance setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block $name]
+    # Nets are named apart from their drivers, since a netlist reader may keep one name space.
+    set net [odb::dbNet_create $::block [regsub {^clk_} $name clknet_]]
     $net setSigType CLOCK
     foreach point $points {
         foreach iterm [lindex $point 0] {
@@ -187,8 +188,14 @@ proc build_gated_leaves {gate_iterm} {
         [lindex $buffer 0] connect $gated
     }
     if {![llength $flops] || [cluster_load $flops 1.8] <= $::leaf_load} return
-    foreach leaf [build_level $flops $::leaf_cell 64 $::leaf_load 1.8 clk_leaf_$name median] {
-        [lindex $leaf 0] connect $gated
+    set level [build_level $flops $::leaf_cell 64 $::leaf_load 1.8 clk_leaf_$name median]
+    # A gate whose leaves are more than a branch's load gets a branch of its own: the gate is a weak
+    # driver, and its subtree hangs high enough to take the stage.
+    if {[llength $level] > 1 && [cluster_load $level 2.1] > $::branch_load} {
+        set level [build_level $level $::node_cell 8 $::node_load 4.0 clk_branch_$name middle]
+    }
+    foreach input $level {
+        [lindex $input 0] connect $gated
     }
 }
 
@@ -289,9 +296,11 @@ set held_nets {}
 lassign [build_groups core_clk $core_groups] core_roots core_gates
 lassign [build_groups axi_clk $axi_groups] axi_roots axi_gates
 
-# Trunk of core_clk, from two root buffers beside the pin. The arm's root drives the arm's group
-# roots. The strip's reaches its two top nodes by one repeater in the north margin above the shared
-# channel, the only way down between the SRAMs.
+# Trunk of core_clk. One root buffer beside the pin drives the trunk through the arm's south-east
+# corner to the north margin above the shared channel, the only way down between the SRAMs. There a
+# repeater drives the strip's two top nodes. The arm's group roots hang on a repeater that taps the
+# trunk in the corner, so that the part of the tree that every flop shares runs from the pin to the
+# corner.
 set upper_top [expr {$notch_y - $margin_y - 10.0}]
 set channel_x [expr {[lindex $column_x 2] - $channel_width(shared) / 2.0}]
 set arm_roots {}
@@ -303,22 +312,20 @@ foreach {group level} $core_roots {
         lappend arm_roots $group [lindex $level 0]
     }
 }
-set channel [drive_at $node_cell clk_trunk_channel $strip_nodes $channel_x $upper_top]
+set channel [drive_at $node_cell clk_trunk_strip $strip_nodes $channel_x $upper_top]
+set arm [drive_at $node_cell clk_trunk_arm [concat [lmap {group root} $arm_roots { set root }] $core_gates] \
+    [expr {$notch_x - 15.0}] [expr {$notch_y + 10.0}]]
 
 lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
-set pin_x [expr {$pin_x / double($dbu)}]
-set pin_y [expr {$pin_y / double($dbu) - 10.0}]
-set arm_root [drive_at $node_cell clk_root_arm [concat [lmap {group root} $arm_roots { set root }] $core_gates] $pin_x $pin_y]
-set strip_root [drive_at $node_cell clk_root_strip [list $channel] [expr {$pin_x + 12.0}] $pin_y]
-set core_net [[$block findBTerm core_clk] getNet]
-[lindex $arm_root 0] connect $core_net
-[lindex $strip_root 0] connect $core_net
+set root [drive_at $node_cell clk_root_core_clk [list $channel $arm] [expr {$pin_x / double($dbu)}] \
+    [expr {$pin_y / double($dbu) - 10.0}]]
+[lindex $root 0] connect [[$block findBTerm core_clk] getNet]
 
 lassign [[$block findBTerm axi_clk] getFirstPinLocation] found pin_x pin_y
 set axi_root [drive_at $branch_cell clk_root_axi [concat [lindex $axi_roots 1] $axi_gates] \
     [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) - 10.0}]]
 [lindex $axi_root 0] connect [[$block findBTerm axi_clk] getNet]
-foreach {clock roots} {core_clk 2 axi_clk 1} {
+foreach {clock roots} {core_clk 1 axi_clk 1} {
     set loads [llength [[[$block findBTerm $clock] getNet] getITerms]]
     if {$loads != $roots} {
         error "$clock drives $loads pins, not its tree's $roots roots"
@@ -367,6 +374,22 @@ for {set round 0} {$round < 4} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# A clock gate is a weak driver. Where its output slews over the limit, a branch buffer goes in behind
+# it to drive its leaves.
+set gate_slew $::env(TREE_GATE_SLEW)
+foreach name $held_nets {
+    set net [$block findNet $name]
+    set gate [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    set slew [get_property [get_pins [$gate getName]/GCLK] slew_max_rise]
+    if {$slew <= $gate_slew} continue
+    set branch [insert_buffer -net [get_nets $name] -buffer_cell $node_cell \
+        -buffer_name clk_branch_gate -net_name clknet_branch_gate]
+    lappend tree_cells [get_full_name $branch]
+    puts [format "%s: output slew %.3f ns, branch %s behind it" [$gate getName] $slew [get_full_name $branch]]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Balance by measured arrival, from the leaves up. Under each cell of the tree, the subtrees whose
 # flops' mean late arrival at the slow corner is earlier than the latest subtree's by more than half a
@@ -454,7 +477,7 @@ proc balance {instance} {
         set index 0
         while {[dict get $means $name] < $latest - $::pad_step / 2 && $index < 16} {
             set pad [insert_buffer -buffer_cell $::pad_cell -load_pins $pin -buffer_name clk_pad_$::pad_count \
-                -net_name clk_pad_$::pad_count -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]]
+                -net_name clknet_pad_$::pad_count -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]]
             lappend ::tree_cells [get_full_name $pad]
             set pin [get_pins [get_full_name $pad]/A]
             estimate_parasitics -placement
@@ -468,27 +491,52 @@ proc balance {instance} {
 set subtree_sinks {}
 set pad_count 0
 set pad_step $::env(TREE_PAD_STEP)
-foreach root {clk_root_arm clk_root_strip} {
-    balance [$block findInst $root]
-}
-# The arm's root against the strip's
-set arm_sinks [subtree_sinks [$block findInst clk_root_arm]]
-set strip_sinks [subtree_sinks [$block findInst clk_root_strip]]
-set pin [get_pins clk_root_arm/A]
-set index 0
-lassign [[$block findInst clk_root_arm] getLocation] x y
-while {[mean_late $arm_sinks] < [mean_late $strip_sinks] - $pad_step / 2 && $index < 16} {
-    set pad [insert_buffer -buffer_cell $pad_cell -load_pins $pin -buffer_name clk_pad_$pad_count \
-        -net_name clk_pad_$pad_count -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 5.0}]]]
-    lappend tree_cells [get_full_name $pad]
-    set pin [get_pins [get_full_name $pad]/A]
-    estimate_parasitics -placement
-    incr index
-    incr pad_count
-}
+balance [$block findInst clk_root_core_clk]
 balance [$block findInst clk_root_axi]
+
+# The read capture rule: each bank's SRAM clock must not come before its capture flops' clock. The
+# capture gate drives more wire than the bank gate, so each bank's SRAM buffer is padded until its
+# pins' late arrival reaches the latest of its capture flops.
+foreach instance [$block getInsts] {
+    if {![string match clk_sram_* [$instance getName]]} continue
+    set bank_gate $instance
+    while {![string match *sdlclkp* [[$bank_gate getMaster] getName]]} {
+        set bank_gate [lindex [lmap iterm [[[$bank_gate findITerm A] getNet] getITerms] {
+            expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
+        }] 0]
+    }
+    set capture_gate ""
+    foreach iterm [[[$bank_gate findITerm CLK] getNet] getITerms] {
+        if {[string match *capture_gate* [[$iterm getInst] getName]]} {
+            set capture_gate [$iterm getInst]
+        }
+    }
+    if {$capture_gate eq ""} {
+        error "[$bank_gate getName] shares its clock buffer with no capture gate"
+    }
+    set capture [subtree_sinks $capture_gate]
+    set macros [lmap iterm [[[$instance findITerm X] getNet] getITerms] {
+        expr {[[[$iterm getInst] getMaster] isBlock] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}
+    }]
+    set latest [tcl::mathfunc::max {*}[lmap sink $capture { get_property $sink arrival_max_rise }]]
+    set pin [get_pins [$instance getName]/A]
+    lassign [$instance getLocation] x y
+    set index 0
+    while {[tcl::mathfunc::min {*}[lmap sink $macros { get_property $sink arrival_max_rise }]] < $latest && $index < 16} {
+        set pad [insert_buffer -buffer_cell $pad_cell -load_pins $pin -buffer_name clk_pad_$pad_count \
+            -net_name clknet_pad_$pad_count -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+        lappend tree_cells [get_full_name $pad]
+        set pin [get_pins [get_full_name $pad]/A]
+        estimate_parasitics -placement
+        incr index
+        incr pad_count
+    }
+    puts [format "%s: %d pads, SRAM clock %.3f ns against its capture flops' latest %.3f ns (late, slow corner)" \
+        [$instance getName] $index [tcl::mathfunc::min {*}[lmap sink $macros { get_property $sink arrival_max_rise }]] $latest]
+}
+
 puts [format "tree balanced with %d pads: arm %.3f ns, strip %.3f ns late at the slow corner" $pad_count \
-    [mean_late $arm_sinks] [mean_late $strip_sinks]]
+    [subtree_arrival [$block findInst clk_trunk_arm]] [subtree_arrival [$block findInst clk_trunk_strip]]]
 
 detailed_placement
 estimate_parasitics -placement
@@ -508,7 +556,7 @@ proc root_delay {clock targets} {
         foreach kind $kinds {
             begin_trial
             insert_buffer -net [[[$::block findBTerm $clock] getNet] getName] -buffer_cell $::cell_prefix$kind \
-                -buffer_name clk_trial -net_name clk_trial -location $::root_delay_place
+                -buffer_name clk_trial -net_name clknet_trial -location $::root_delay_place
             detailed_placement
             estimate_parasitics -placement
             lappend steps [list $kind [expr {[mean_clock_arrival $clock slow] - $slow_now}] \
@@ -540,7 +588,7 @@ proc root_delay {clock targets} {
         set kind [lindex $best 1]
         if {$kind eq ""} break
         set cell [insert_buffer -net [[[$::block findBTerm $clock] getNet] getName] -buffer_cell $::cell_prefix$kind \
-            -buffer_name clk_delay_${clock}_$index -net_name clk_delay_${clock}_$index -location $::root_delay_place]
+            -buffer_name clk_delay_${clock}_$index -net_name clknet_delay_${clock}_$index -location $::root_delay_place]
         lappend ::tree_cells [get_full_name $cell]
         detailed_placement
         estimate_parasitics -placement

@@ -18,7 +18,7 @@ def read_signoff_power(path):
     power = {}
     with open(path) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
-            power[row["instance"]] = (float(row["internal_w"]), float(row["switching_w"]), float(row["total_w"]))
+            power[row["instance"].replace("\\", "")] = (float(row["internal_w"]), float(row["switching_w"]), float(row["total_w"]))
     return power
 
 
@@ -58,8 +58,9 @@ def main():
                 f"{wire:7.0f}  {arrival:10.3f}  {internal + switching:6.3f} ({internal:.3f}+{switching:.3f})")
         totals[(clock, "router")] += internal + switching
         if signoff:
-            found = [signoff[row["instance"]] for row in members if row["instance"] in signoff]
-            missing += [row["instance"] for row in members if row["instance"] not in signoff]
+            names = [row["instance"].replace("\\", "") for row in members]
+            found = [signoff[name] for name in names if name in signoff]
+            missing += [name for name in names if name not in signoff]
             s_internal = sum(item[0] for item in found) * 1e3
             s_switching = sum(item[1] for item in found) * 1e3
             line += f"  {s_internal + s_switching:6.3f} ({s_internal:.3f}+{s_switching:.3f})"
