@@ -31,6 +31,22 @@ anhinga_sdi_100mhz,setup_slack_ns,0.431491
 anhinga_sdi_100mhz,synth_cells,13438
 anhinga_sdi_100mhz,timed_endpoints,25877
 anhinga_sdi_100mhz,wire_length_um,1.43284e+06
+anhinga_sdi_100mhz_2_2,bench_marker_latency_cycles,7
+anhinga_sdi_100mhz_2_2,bench_symbols_per_cycle,1
+anhinga_sdi_100mhz_2_2,cell_area_um2,248010
+anhinga_sdi_100mhz_2_2,core_area_um2,4.00348e+06
+anhinga_sdi_100mhz_2_2,die_area_um2,4.02676e+06
+anhinga_sdi_100mhz_2_2,excepted_endpoints,1882
+anhinga_sdi_100mhz_2_2,exceptions,11
+anhinga_sdi_100mhz_2_2,hold_slack_ns,0.046682
+anhinga_sdi_100mhz_2_2,marker_latency_spread_cycles,0
+anhinga_sdi_100mhz_2_2,max_delays_ns,6
+anhinga_sdi_100mhz_2_2,period_ns,10
+anhinga_sdi_100mhz_2_2,power_mw,87.9338
+anhinga_sdi_100mhz_2_2,setup_slack_ns,0.482668
+anhinga_sdi_100mhz_2_2,synth_cells,13438
+anhinga_sdi_100mhz_2_2,timed_endpoints,25877
+anhinga_sdi_100mhz_2_2,wire_length_um,1.43112e+06
 anhinga_sdi_1_1,bench_marker_latency_cycles,7
 anhinga_sdi_1_1,bench_symbols_per_cycle,1
 anhinga_sdi_1_1,cell_area_um2,244339
@@ -95,6 +111,22 @@ anhinga_sdi_revb_100mhz,setup_slack_ns,0.431177
 anhinga_sdi_revb_100mhz,synth_cells,13438
 anhinga_sdi_revb_100mhz,timed_endpoints,25877
 anhinga_sdi_revb_100mhz,wire_length_um,1.4441e+06
+anhinga_sdi_revb_100mhz_2_2,bench_marker_latency_cycles,7
+anhinga_sdi_revb_100mhz_2_2,bench_symbols_per_cycle,1
+anhinga_sdi_revb_100mhz_2_2,cell_area_um2,250226
+anhinga_sdi_revb_100mhz_2_2,core_area_um2,3.92604e+06
+anhinga_sdi_revb_100mhz_2_2,die_area_um2,3.94917e+06
+anhinga_sdi_revb_100mhz_2_2,excepted_endpoints,1882
+anhinga_sdi_revb_100mhz_2_2,exceptions,11
+anhinga_sdi_revb_100mhz_2_2,hold_slack_ns,0.041787
+anhinga_sdi_revb_100mhz_2_2,marker_latency_spread_cycles,0
+anhinga_sdi_revb_100mhz_2_2,max_delays_ns,6
+anhinga_sdi_revb_100mhz_2_2,period_ns,10
+anhinga_sdi_revb_100mhz_2_2,power_mw,88.1139
+anhinga_sdi_revb_100mhz_2_2,setup_slack_ns,0.632211
+anhinga_sdi_revb_100mhz_2_2,synth_cells,13438
+anhinga_sdi_revb_100mhz_2_2,timed_endpoints,25877
+anhinga_sdi_revb_100mhz_2_2,wire_length_um,1.44717e+06
 anhinga_sdi_revb_1_1,bench_marker_latency_cycles,7
 anhinga_sdi_revb_1_1,bench_symbols_per_cycle,1
 anhinga_sdi_revb_1_1,cell_area_um2,244339
