@@ -81,6 +81,11 @@ proc routed_eco {} {
     if {$hold < $::hold_margin} {
         repair_timing -hold -hold_margin $::hold_margin -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_remap
     }
+    # Sizing for setup can load a pin close to its limit, which sign-off's extraction then finds over
+    # it (an SRAM's dout0 at 29.2 fF against 27.6 fF in 2.2 rev B), so loads keep a margin.
+    if {$setup < $::setup_margin} {
+        repair_design -cap_margin 10
+    }
 
     set changed {}
     set held {}
@@ -145,8 +150,13 @@ proc routed_eco {} {
     puts "antenna violations after the ECO: $antennas"
 
     # The new wires' antennas get diodes, placed with every other cell locked, and their nets are
-    # routed again.
+    # routed again. A planned clock net takes its diode too, so dont_touch is lifted from the nets
+    # for the repair.
     if {$antennas} {
+        set held_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
+        foreach net $held_nets {
+            $net setDoNotTouch 0
+        }
         set locked {}
         foreach inst [$block getInsts] {
             if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -158,6 +168,9 @@ proc routed_eco {} {
         detailed_placement
         foreach inst $locked {
             $inst setPlacementStatus PLACED
+        }
+        foreach net $held_nets {
+            $net setDoNotTouch 1
         }
         detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
         set antennas [check_antennas -report_file $reports/eco_antennas.txt]

@@ -23,8 +23,9 @@ GRADE22_CORE_ARRIVAL := 3.898 1.545
 GRADE22_AXI_ARRIVAL := 4.083 1.467
 
 # 2.2's setup goal is 2.0's slack, 0.431 ns, in every mode. The ECO after routing repairs the paths
-# below 0.48 ns on its own extraction, a margin for the differences from sign-off's.
-GRADE22_SETUP_GOAL := 0.48
+# below 0.6 ns on its own timing, which read the reset ports' shift-mode recovery paths into the
+# dec_* registers 0.14 ns more slack than sign-off (rev B's first sign-off, 0.384 ns).
+GRADE22_SETUP_GOAL := 0.6
 
 # The tree stage is the planned one, on the grade's placed database. After detailed routing an ECO
 # on the extracted wires repairs what they miss (flow/13_eco.tcl), since the tree's nets in the arm
