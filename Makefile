@@ -48,18 +48,20 @@ ci-function: eco-source eco-1-2-source grade-design
 	$(MAKE) --no-print-directory --output-sync=target -j 4 $(CI_FUNCTION) FUNCTION_JOBS=4
 ci-grade: grade-place-global grade-equivalence grade-signoff-early
 
-# The whole sign-off of release 2.1 and of the layouts that the earlier releases stand on: rev B of
-# the 100 MHz grade, the strip cut off the grade's routed layout; the grade (release 2.0), laid out
-# anew from synthesis; release 1.2's two revisions, the metal change on each of 1.1's; release 1.1's
-# rev A, the ECO on 1.0's routed layout, and rev B, the strip cut off it; and the 1.0 base. The
-# record checks hold every rebuilt layout to its released figures. Each layout gets the project's
-# own checks, and the floorplan checks of the 1.0 base. The seven sign-off runs go side by side.
-# Every step runs, and the target fails if any of them fails.
+# The whole sign-off of release 2.2 and of the layouts that the earlier releases stand on: both
+# revisions of 2.2, the grade with its planned clock tree; rev B of the 100 MHz grade (2.1), the strip
+# cut off the grade's routed layout; the grade (release 2.0), laid out anew from synthesis; release
+# 1.2's two revisions, the metal change on each of 1.1's; release 1.1's rev A, the ECO on 1.0's routed
+# layout, and rev B, the strip cut off it; and the 1.0 base. The record checks hold every rebuilt
+# layout to its released figures. Each layout gets the project's own checks, and the floorplan checks
+# of the 1.0 base. The nine sign-off runs go side by side. Every step runs, and the target fails if
+# any of them fails.
 BASE_CHECKS := floorplan-check flow-checks
 SIGNOFF_JOBS ?= 3
 SIGNOFF_SET := base:$(SIGNOFF_CONFIG) eco:$(ECO_CONFIG) revb_1_1:$(REVB11_CONFIG) eco_1_2:$(ECO12_CONFIG) \
-               revb_1_2:$(REVB12_CONFIG) grade:$(GRADE_CONFIG) grade_revb:$(GRADE_REVB_CONFIG)
-signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb
+               revb_1_2:$(REVB12_CONFIG) grade:$(GRADE_CONFIG) grade_revb:$(GRADE_REVB_CONFIG) \
+               grade_2_2:$(GRADE22_CONFIG) grade_revb_2_2:$(GRADE22_REVB_CONFIG)
+signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb grade-2-2 grade-revb-2-2
 	@status=0; mkdir -p $(SIGNOFF_RUNS); pids=""; \
 	for entry in $(SIGNOFF_SET); do run=$${entry%%:*}; config=$${entry#*:}; \
 	    $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$$run > $(SIGNOFF_RUNS)/$$run.log 2>&1 & \
@@ -75,16 +77,18 @@ signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb
 	$(MAKE) --no-print-directory revb-1-2-checks || { echo "own checks of 1.2 rev B failed"; status=1; }; \
 	$(MAKE) --no-print-directory grade-own-checks || { echo "own checks of the 100 MHz grade failed"; status=1; }; \
 	$(MAKE) --no-print-directory grade-revb-own-checks || { echo "own checks of the grade's rev B failed"; status=1; }; \
+	$(MAKE) --no-print-directory grade-2-2-own-checks || { echo "own checks of 2.2 rev A failed"; status=1; }; \
+	$(MAKE) --no-print-directory grade-revb-2-2-own-checks || { echo "own checks of 2.2 rev B failed"; status=1; }; \
 	$(MAKE) --no-print-directory sram-ties || { echo "own check failed: SRAM port-1 ties"; status=1; }; \
 	$(MAKE) --no-print-directory mask-list-1-2 || { echo "own check failed: 1.2 mask lists"; status=1; }; \
 	exit $$status
 
 # A release: the whole sign-off with the project's own checks, the hand-off views of both revisions
-# of the grade and of both 1.2 revisions held together, and the sign-off command's release bars on
-# both revisions of the grade, under which nothing may be open, side by side. Every step runs, and the
-# target fails if any of them fails.
-RELEASE_SET := release:$(GRADE_CONFIG) release_revb:$(GRADE_REVB_CONFIG)
-release: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb
+# of 2.2, of the grade and of 1.2 held together, and the sign-off command's release bars on both
+# revisions of 2.2, under which nothing may be open, side by side. Every step runs, and the target
+# fails if any of them fails.
+RELEASE_SET := release:$(GRADE22_CONFIG) release_revb:$(GRADE22_REVB_CONFIG)
+release: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb grade-2-2 grade-revb-2-2
 	@status=0; \
 	$(MAKE) --no-print-directory signoff || { echo "release: signoff failed"; status=1; }; \
 	$(MAKE) --no-print-directory handoff-check || { echo "release: handoff-check failed"; status=1; }; \

@@ -146,7 +146,8 @@ SRAM_TIE_LEFS := --lef $(CELL_LEF) --lef $(KIT_SRAM)/lef/$(SRAM).lef
 SRAM_TIE_NETLISTS ?= $(FLOW_DIR)/$(DESIGN_TOP).routed.v $(REVB_DIR)/$(DESIGN_TOP).routed.v \
                      $(ECO_DIR)/$(DESIGN_TOP).routed.v $(REVB11_DIR)/$(DESIGN_TOP).routed.v \
                      $(ECO12_DIR)/$(DESIGN_TOP).routed.v $(REVB12_DIR)/$(DESIGN_TOP).routed.v \
-                     $(GRADE_DIR)/$(DESIGN_TOP).routed.v $(GRADE_REVB_NETLIST)
+                     $(GRADE_DIR)/$(DESIGN_TOP).routed.v $(GRADE_REVB_NETLIST) \
+                     $(GRADE22_DIR)/$(DESIGN_TOP).routed.v $(GRADE22_REVB_DIR)/$(DESIGN_TOP).routed.v
 SRAM_TIES_TEST_NETLIST ?= $(ECO_DIR)/$(DESIGN_TOP).routed.v
 SRAM_TIES_TEST_DIR := build/sram-ties-test
 

@@ -281,7 +281,8 @@ revb-signoff: revb
 # revision. The recipes that run the place-and-route tool are in tools/tools.mk. 'handoff' makes both
 # revisions of the 100 MHz grade (grade/grade.mk, grade/grade_revb_checks.mk) and of release 1.2, by
 # calling make again with the layout's sources; 1.2's layouts are the metal change on 1.1's
-# (eco/eco_1_2.mk), and their timing views read 1.1's estimated SRAM view, as the grade's do.
+# (eco/eco_1_2.mk), and their timing views read 1.1's estimated SRAM view, as the grade's do. It makes
+# 2.2's two revisions as well (grade/grade_2_2_checks.mk).
 ECO_DIR ?= build/eco
 REVB11_DIR ?= build/revb_1_1
 ECO12_DIR ?= build/eco_1_2
@@ -323,7 +324,7 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_DIR)/def/$(DESI
 
 .PHONY: handoff handoff-views handoff-check handoff-check-views handoff-check-test
 
-handoff: eco-1-2 revb-1-2 handoff-grade handoff-grade-revb
+handoff: eco-1-2 revb-1-2 handoff-grade handoff-grade-revb handoff-grade-2-2 handoff-grade-revb-2-2
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-views $(REVB_HANDOFF)
 
@@ -371,7 +372,7 @@ HANDOFF_CHECK_ARGS = --top $(DESIGN_TOP) --netlist $(HANDOFF_DIR)/netlist/$(DESI
     --def $(HANDOFF_DIR)/def/$(DESIGN_TOP).def --clock core_clk --clock axi_clk \
     $(foreach corner,$(VIEW_CORNERS),--lib $(corner) $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib \
         --spef $(corner) $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(corner).spef)
-handoff-check: handoff handoff-check-grade handoff-check-grade-revb
+handoff-check: handoff handoff-check-grade handoff-check-grade-revb handoff-check-grade-2-2 handoff-check-grade-revb-2-2
 	$(MAKE) --no-print-directory handoff-check-views
 	$(MAKE) --no-print-directory handoff-check-views $(REVB_HANDOFF)
 
