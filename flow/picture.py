@@ -11,6 +11,7 @@ OUTLINE = (235, 4)
 MACROS = (250, 0)
 REGIONS = (251, 0)
 CELLS = (252, 0)
+MARKED = (253, 0)
 
 
 def regions_of(def_file):
@@ -45,6 +46,7 @@ def main():
     parser.add_argument("--width", type=int, default=1400)
     parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
                         help="the part of the block to draw, in um")
+    parser.add_argument("--highlight", help="instances to mark, a regular expression on their names")
     args = parser.parse_args()
 
     technology = db.Technology()
@@ -53,6 +55,7 @@ def main():
     config = options.lefdef_config
     config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.macro_resolution_mode = 1
+    name_key = config.instance_property_name
     options.lefdef_config = config
     layout = db.Layout()
     layout.read(args.def_file, options)
@@ -62,6 +65,8 @@ def main():
     outline = layout.find_layer(*OUTLINE)
     macros = top.shapes(layout.layer(*MACROS))
     cells = top.shapes(layout.layer(*CELLS))
+    marked = top.shapes(layout.layer(*MARKED))
+    pattern = re.compile(args.highlight) if args.highlight else None
     for instance in top.each_inst():
         if re.search(r"__(fill|tapvpwrvgnd|decap)_", instance.cell.name):
             continue
@@ -69,6 +74,9 @@ def main():
         if box.empty():
             continue
         (macros if box.width() > 100000 else cells).insert(box)
+        # Marked cells are drawn 5 um larger all round, or they would not show at this scale.
+        if pattern and pattern.search(str(instance.property(name_key))):
+            marked.insert(box.enlarged(5000, 5000))
     regions = top.shapes(layout.layer(*REGIONS))
     for x0, y0, x1, y1 in regions_of(args.regions_def):
         regions.insert(db.DBox(x0, y0, x1, y1))
@@ -79,6 +87,8 @@ def main():
     add_layer(view, MACROS, 0x505050, 0xc8c8c8, 0, "SRAMs")
     add_layer(view, CELLS, 0x2060c0, 0x4080e0, 0, "standard cells")
     add_layer(view, REGIONS, 0xd02020, 0xd02020, 1, "regions")
+    if pattern:
+        add_layer(view, MARKED, 0xe07000, 0xf09020, 0, "marked cells")
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")

@@ -58,8 +58,9 @@ grade-revb-2-2: grade-2-2
 grade-2-2-supply-feeds: grade-2-2
 	cp $(GRADE22_DIR)/$(DESIGN_TOP).feeds.toml signoff/anhinga_sdi_100mhz_2_2.feeds.toml
 
-# Picture of the layout, with the grade's regions
+# Picture of the layout, with the grade's regions and the planned tree's buffers, gates excepted,
+# marked in orange
 grade-2-2-picture: grade-2-2
 	python3 flow/picture.py --def $(GRADE22_DIR)/$(DESIGN_TOP).routed.def --regions-def $(GRADE_DIR)/$(DESIGN_TOP).global.def \
 	    --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(GRADE_DIR)/views/$(SRAM).lef \
-	    --top $(DESIGN_TOP) --out doc/anhinga_sdi_100mhz_2_2_layout.png
+	    --top $(DESIGN_TOP) --highlight '^clk_(root|trunk|node|branch|sram|delay|pad)' --out doc/anhinga_sdi_100mhz_2_2_layout.png

@@ -105,7 +105,7 @@ grade-revb-2-2-signoff: grade-revb-2-2
 grade-revb-2-2-picture: grade-revb-2-2
 	python3 flow/picture.py --def $(GRADE22_REVB_DEF) --regions-def $(GRADE_DIR)/$(DESIGN_TOP).global.def \
 	    --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(GRADE_DIR)/views/$(SRAM).lef \
-	    --top $(DESIGN_TOP) --out doc/anhinga_sdi_revb_100mhz_2_2_layout.png
+	    --top $(DESIGN_TOP) --highlight '^clk_(root|trunk|node|branch|sram|delay|pad)' --out doc/anhinga_sdi_revb_100mhz_2_2_layout.png
 
 # Hand-off views of both revisions into build/handoff/grade_2_2 and grade_revb_2_2, with the grade's
 # functional constraints and the estimated SRAM view, and their checks
