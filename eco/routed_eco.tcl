@@ -149,9 +149,9 @@ proc routed_eco {} {
     set antennas [check_antennas -report_file $reports/eco_antennas.txt]
     puts "antenna violations after the ECO: $antennas"
 
-    # The new wires' antennas get diodes, placed with every other cell locked, and their nets are
-    # routed again. A planned clock net takes its diode too, so dont_touch is lifted from the nets
-    # for the repair.
+    # The new wires' antennas are repaired as in the routing stages, with every other cell locked, and
+    # their nets routed again. A planned clock net takes its repair too, so dont_touch is lifted from
+    # the nets for it.
     if {$antennas} {
         set held_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
         foreach net $held_nets {
