@@ -116,14 +116,19 @@ GRADE22_REVB_HANDOFF = HANDOFF_DIR=$(HANDOFF_ROOT)/grade_revb_2_2 HANDOFF_DB=$(G
     HANDOFF_SOURCE_DEF=$(GRADE22_REVB_DEF) HANDOFF_SOURCE_GDS=$(GRADE22_REVB_DIR)/$(DESIGN_TOP).gds \
     HANDOFF_SOURCE_NETLIST=$(GRADE22_REVB_NETLIST) HANDOFF_SRAM_LIB=$(ECO_SRAM_LIB) FUNC_SDC=$(GRADE_FUNC_SDC)
 
+# Each revision's views carry a note of the arrivals that 2.2 changes (integration notes).
 handoff-grade-2-2: grade-2-2 $(ECO_SRAM_LIB)
 	$(MAKE) --no-print-directory handoff-views $(GRADE22_HANDOFF)
+	@mkdir -p $(HANDOFF_ROOT)/grade_2_2/clocks
+	cp grade/handoff/clocks_2_2.rst $(HANDOFF_ROOT)/grade_2_2/clocks/README.rst
 
 handoff-check-grade-2-2: handoff-grade-2-2
 	$(MAKE) --no-print-directory handoff-check-views $(GRADE22_HANDOFF)
 
 handoff-grade-revb-2-2: grade-revb-2-2 $(ECO_SRAM_LIB)
 	$(MAKE) --no-print-directory handoff-views $(GRADE22_REVB_HANDOFF)
+	@mkdir -p $(HANDOFF_ROOT)/grade_revb_2_2/clocks
+	cp grade/handoff/clocks_2_2.rst $(HANDOFF_ROOT)/grade_revb_2_2/clocks/README.rst
 
 handoff-check-grade-revb-2-2: handoff-grade-revb-2-2
 	$(MAKE) --no-print-directory handoff-check-views $(GRADE22_REVB_HANDOFF)
