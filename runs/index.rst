@@ -290,6 +290,42 @@ built. A dash is a figure that the run did not produce.
      - 6 (rev B, stage 2)
      - 0
      - both grade revisions, both 1.2, both 1.1 revisions and the 1.0 base SIGNOFF OPEN (outline goal), record checks pass; own checks, SRAM ties on eight layouts, mask lists, pin comparisons, scan shift, both netlist proofs and hand-off checks pass; release bars FAIL on the outline goal for both grade revisions
+   * - grade-2-2-plan-1
+     - uncommitted script, after 0dda095
+     - 2.2's tree stage alone on 2.0's stage-10 database: seven groups, count-based leaves, median nodes, three-repeater trunk (*The grade's clock tree*)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - router's clock power 10.15 mW against 2.0's 10.44 mW; the strip's flops 4.6 ns from the pin; arm groups padded to the limit
+   * - grade-2-2-plan-2
+     - 203a399
+     - tree stage trials, then make grade-2-2 to GDS with merged groups, load-sized leaves split for slew, two roots at the pin, balance from the leaves up
+     - +0.17 (stage 12)
+     - -
+     - -0.24 (stage 12)
+     - -
+     - 0
+     - router 9.1 mW; read capture 1.0 ns after its SRAMs; skew 0.49 ns; nets named as their drivers stopped sign-off's power check
+   * - grade-2-2-plan-3
+     - bb17fe4 to 9cc5d91
+     - one root and a shared trunk to the corner and the channel, gates high, SRAM clocks after their capture, ECO after routing; eleven layouts to GDS with partial sign-offs
+     - +0.357 to +0.655 (sign-off)
+     - 0
+     - +0.038 to +0.047
+     - 11 (rev A)
+     - 0
+     - fixes for the clock slew (152.7 ps), a weak gate (0.83 ns), the shift-mode reset path (0.357 ns) and the ECO's dont_touch nets; diodes alone gave 1,499 diodes and were dropped
+   * - record-2-2
+     - 9cc5d91
+     - whole sign-off of both 2.2 revisions with --record, rows added to ``signoff.csv``
+     - +0.655 func, +0.483 shift (A); +0.726, +0.632 (B)
+     - 0
+     - +0.047 (A), +0.042 (B)
+     - 11 (A), 32 (B)
+     - 0
+     - both fail only the outline goal and their power goals (87.93 and 88.11 mW against 87.0 and 87.2); clock power 8.83 and 8.89 mW against 9.93; arrivals within 0.05 ns of 2.0's by the clock check
 
 Records
 -------
@@ -342,3 +378,12 @@ Records
 * ``paths_anhinga_sdi_100mhz.txt``: the worst setup and hold path of each mode
   and corner of the grade in the release 2.0 run; ``paths_anhinga_sdi_1_2.txt``
   is written again from the same run.
+* *The grade's clock tree (release 2.2)*: 2.0's tree by level, the three tree
+  plans with their figures and causes, the fixes of plan 3, and the result of
+  both revisions against 2.0 and 2.1.
+* ``clock_levels_2_2.txt``: the clock trees of 2.0 and 2.2 rev A by level at
+  their tree stage and routed, with the router's and sign-off's power.
+* ``paths_anhinga_sdi_100mhz_2_2.txt`` and
+  ``paths_anhinga_sdi_revb_100mhz_2_2.txt``: the worst setup and hold path of
+  each mode and corner of both 2.2 revisions in their runs of record
+  (9cc5d91).
