@@ -703,3 +703,85 @@ Two figures of the draft were also corrected. Rev B's utilization bound is
 about 36.7%, not 36%, and hold repair after the cut may be needed rather than
 expected, since hold at ff was +0.049 ns in 2.0 rev A and fell by 0.042 ns in
 1.0's rev B cut.
+
+The grade's clock tree
+----------------------
+
+The plan for release 2.2, the grade's clock tree designed for power and
+insertion delay, was read against the requirements, the grade's integration
+notes, its tree stage and rev B script, the sign-off configurations and the
+kit's Liberty, with the arrivals, budgets and buffer energies worked out by
+hand. Nothing was run for the review. The read capture's one-buffer rule, scan
+shift hold at ff, the rev B script's assumptions on a new rev A and the 3.0 ns
+insertion floor were worked through without a fault. The review noted that
+3.0 ns may only be reached with skew nearer the clock check's 0.6 ns than
+2.0's 0.094 ns. The runs in the last column belong to release 2.2 and are
+recorded in *The grade's clock tree (release 2.2)*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GC-1
+     - The draft cut core_clk's insertion from 3.90 to at most 3.0 ns at ss
+       and matched axi_clk to it, so both clocks would arrive about 0.9 ns
+       earlier. The front end is balanced to 3.90 ns and may present slot data
+       4.5 ns later, at 8.40 ns. The window would then capture at
+       3.0 + 10.0 - 0.4 = 12.6 ns, leaving 4.2 ns where 5.1 ns is signed off.
+       At ff core_clk would fall from 1.55 to about 1.19 ns, a ``dec_*``
+       output would change at about 1.45 ns, and the decoder, balanced to
+       1.55 ns, would fail hold. The ``rng_*`` and AXI outputs and ``irq``
+       would fail the same way.
+     - High
+     - A delay at the tree's root, shared by every register and built from
+       clock buffers and delay cells, keeps 2.0's mean arrivals within
+       0.05 ns at ss, tt and ff. Clock reconvergence pessimism removal gives
+       it back on internal paths. The insertion target applies below it. If
+       it cannot hold the arrivals, the item is listed and the new arrivals
+       are published as an interface change.
+     - The clock check of both revisions at three corners against 2.0's
+       reports and rev B against rev A (``make grade-2-2-clock-check``,
+       ``make grade-revb-2-2-clock-check``), and sign-off's port budgets and
+       clocks check. The clock check passes at all three corners, with
+       core_clk at -0.012, -0.033 and -0.045 ns from 2.0's and rev B within
+       1 ps of rev A. Sign-off's extracted means differ from 2.0's by up to
+       +0.14 ns at ss, which the integration notes publish.
+   * - GC-2
+     - 2.2 rev A starts from 2.0's stage-10 database, and 2.0's setup repairs
+       after stage 10 swapped pins and cloned gates against 2.0's tree. 2.2
+       repairs against another tree, so its swaps and clones differ, and a
+       single swapped input pair fails a frozen logic check against 2.0's
+       routed layout.
+     - Medium
+     - Rev A is frozen on pins, pin order and outline against 2.0, not on
+       logic. Its function rests on sign-off's equivalence with the grade's
+       synthesized netlist, which the grade's own proof holds to 1.2's RTL.
+       Rev B stays frozen on logic against 2.2 rev A.
+     - The frozen and equiv checks of both configurations. Both pass: rev A's
+       pins, pin order and outline equal 2.0's, its routed netlist is
+       equivalent to the grade's synthesized one, and rev B's logic equals
+       rev A's.
+   * - GC-3
+     - The draft called about 7 mW of clock power reducible. The leaf wire
+       must reach every register, and a larger buffer costs more energy for
+       each femtofarad that it drives at the slew limit (``clkbuf_4`` 1.24,
+       ``clkbuf_8`` 1.37 and ``clkbuf_16`` 1.59 fJ/fF), so clusters of 20 to
+       30 registers on ``clkbuf_8`` or ``clkbuf_16`` save at most about
+       0.3 mW and may cost 0.5 mW. Downsizing flops saves nothing on the clock
+       (every flop's clock pin is 1.78 fF). Rev B starts 0.2 mW higher than
+       rev A.
+     - Medium
+     - The plan splits 2.0's clock power by level, plans the saving from the
+       upper tree, keeps the leaves near their present load, drops flop
+       downsizing and gives rev B its own goal (87.2 mW against rev A's
+       87.0 mW).
+     - Sign-off's power check of both revisions and the power by level in the
+       run record. Clock power fell from 9.93 to 8.83 mW, 0.77 mW of it in
+       the upper tree and 0.37 mW in 33 fewer leaves, which stay ``clkbuf_4``
+       at 9.6 flops each. Total power is 87.93 and 88.11 mW, so both goals
+       are missed by about 0.9 mW and stay open.

@@ -509,3 +509,80 @@ the routed database and DEF, the LEF abstract, the Liberty model and SPEF of
 each corner, the routed netlist, the SDC of both modes and the pin table. The
 LEF has 1.2 rev B's size and signal pins. ``make handoff-check`` holds the
 views to each other as for the other revisions.
+
+Release 2.2: the grade with a planned clock tree
+------------------------------------------------
+
+Release 2.2 is the 100 MHz grade, both revisions, with clock trees that were
+planned from the floorplan instead of built by the flow's tree stage. It is a
+drop-in for 2.0 (rev A) and 2.1 (rev B). The function, registers, latencies in
+cycles, ID, outline, pins and supply pins are those of 2.0 and 2.1, and
+``make grade-2-2-compare-pins`` and the rev B pin comparison find every pin of
+2.2 rev A identical to 2.0's and every pin of 2.2 rev B identical to 2.1's.
+Synthesis, floorplan, scan and placement are 2.0's. The tree, the repairs
+after it and the routing are 2.2's own, so the cells are placed and sized
+differently from 2.0 inside the same outline.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+Each tree has a delay at its root that is shared by every register and built
+from clock buffers and delay cells, and it was set so that the mean arrival
+at the registers stays that of 2.0 at the slow and the fast corner. The
+project's clock check (``make grade-2-2-clock-check``, placement estimates)
+gives these means:
+
+=============  ======================  ======================
+Layout         ``core_clk`` ss/tt/ff   ``axi_clk`` ss/tt/ff
+=============  ======================  ======================
+2.0, 2.1       3.90, 2.24, 1.55 ns     4.08, 2.21, 1.47 ns
+2.2 rev A      3.89, 2.21, 1.50 ns     4.08, 2.21, 1.47 ns
+2.2 rev B      3.89, 2.21, 1.50 ns     4.08, 2.21, 1.47 ns
+=============  ======================  ======================
+
+The clock check holds 2.2 within 0.05 ns of 2.0 and rev B within 0.01 ns of
+rev A at each corner.
+
+Sign-off extracts the routed wires, and its means differ from the clock
+check's. The planned trunk runs longer met3 and met4 wires than 2.0's tree,
+which extraction prices higher, so sign-off reads 2.2 rev A's core_clk at
+4.08, 2.26 and 1.47 ns at ss, tt and ff against 2.0's 3.94, 2.22 and 1.49 ns,
+0.14 ns later at the slow corner, and its axi_clk at 4.26, 2.28 and 1.47 ns
+against 4.11, 2.21 and 1.45 ns. We therefore publish 2.2's arrivals as an
+interface change at the slow corner. A top that was balanced to 2.0's or 2.1's
+hand-off views must balance again to 2.2's, whose timing models come from
+extraction and carry these arrivals, and whose ``clocks/README.rst`` gives
+them. At tt and ff the change is within 0.07 ns.
+
+Power
+~~~~~
+
+In the testbench's workload at 100 MHz, 2.2 draws 87.9 mW (rev A) and
+88.1 mW (rev B) at tt_025C_1v80 in the sign-off runs of record (commit
+9cc5d91), against 89.0 and 89.2 mW for 2.0 and 2.1. The clock trees draw
+8.8 mW where 2.0's drew 9.9 mW, and the SRAMs' 51.6 mW is unchanged. The worst
+IR drop is 1.72% in rev A and 2.02% in rev B with the same feed points as 2.0
+and 2.1.
+
+Antenna repair
+~~~~~~~~~~~~~~
+
+Where a long net breaks the antenna rule, the router's repair may put the
+input of a spare gate on the net in place of several diodes, since one gate's
+input adds as much gate area as many diodes add diffusion. The gate's output is
+left open. It adds no logic, so the equivalence check and LVS pass, and it
+costs only its input's share of the net's power. The repair
+added 16 such gates to 2.2 rev A and two more to its rev B (2.0 has 21, and
+2.1 four more). We left the router's
+choice in place: keeping the repair to diodes alone gave 2.2 rev A 1,499
+diodes, where the router's own repair uses 61, and we did not want that many
+cells in the arm.
+
+Views of 2.2
+~~~~~~~~~~~~
+
+``make handoff`` writes 2.2's views into ``build/handoff/grade_2_2/`` and
+``build/handoff/grade_revb_2_2/``, in the same folders and made in the same way
+as the other revisions' (Views, above). The LEF of rev A has 2.0's size and
+signal pins, and rev B's has 2.1's. ``make handoff-check`` holds the views to
+each other as for the other revisions.

@@ -7,7 +7,8 @@ given in the specification (*Anhinga-SDI specification*); the numbers needed to
 verify the ports are repeated here only where they belong to a port.
 
 The block comes in two speed grades: 75 MHz (releases 1.0 to 1.2) and 100 MHz
-(release 2.0, and its rev B, release 2.1). Both have the same ports, register
+(release 2.0, its rev B, release 2.1, and release 2.2, both revisions with a
+planned clock tree). Both have the same ports, register
 map and behaviour in either revision, cycle for cycle, and ID reads the same.
 Only the clock periods and the port budgets differ (Port timing). Where this document gives a time for the 75 MHz grade,
 the 100 MHz grade takes the same number of cycles.
@@ -79,7 +80,10 @@ Every input and output but the resets             its own   shift   both    16.0
 ================================================  ========  ======  ======  =========  ==========
 
 Every budget is held against the mean arrival of its clock at the block's
-registers, with a minimum delay of 0 on every input and output. Inputs are
+registers, with a minimum delay of 0 on every input and output. Release 2.2
+keeps 2.0's mean arrivals by the project's clock check, but its extracted
+timing models carry core_clk up to 0.14 ns later at the slow corner (the
+integration notes give the figures). Inputs are
 driven by ``sky130_fd_sc_hd__buf_4``, and every port, the clocks included,
 loads 15 fF. ``scan_mode`` and ``scan_en`` are held at 0 in the functional
 mode. In the shift mode they are timed as inputs of ``core_clk``, although they
@@ -176,7 +180,7 @@ by any write with a strobe set. Unused bits read 0.
   reset, locked or not.
 * ID.VERSION is 0x01 in release 1.0, 0x02 in release 1.1, which added
   MARKER_SCORE, and 0x03 in release 1.2, which added the ERASURE cause.
-  Releases 2.0 and 2.1, the 100 MHz grade of 1.2 in rev A and rev B, also
+  Releases 2.0, 2.1 and 2.2, the 100 MHz grade of 1.2 in rev A and rev B, also
   read 0x53444903. Software tells the grades apart by the part number.
 * MARKER_SCORE holds the lock machine's most recent marker decision in lock:
   SCORE is the score at the lock offset that the decision compared with

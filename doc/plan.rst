@@ -633,7 +633,8 @@ number, not by a register. The grade is laid out anew from synthesis in rev
 A's outline, with rev A's pins and pin order, so the top level takes it in
 place of rev A. It is signed off as ``anhinga_sdi_100mhz``
 (``signoff/anhinga_sdi_100mhz.toml``) with its own locked limits, and released
-as 2.0. Its rev B is release 2.1 (Rev B of the 100 MHz grade, below).
+as 2.0. Its rev B is release 2.1 (Rev B of the 100 MHz grade, below), and
+release 2.2 is both revisions with a planned clock tree (Clock tree, below).
 Releases 1.0, 1.1 and 1.2 are left as they are and still rebuild as released.
 
 Clocks
@@ -652,6 +653,91 @@ and wires, 10% on the SRAM's typical-only arcs) are unchanged. ``axi_clk``
 keeps its rising edges on every second rising edge of ``core_clk``, so a path
 between the two clocks is still timed in one core period, now 10.0 ns. The
 scan shift stays at 25 MHz.
+
+Clock tree
+~~~~~~~~~~
+
+Release 2.2 builds the grade's clock trees to a plan, in both revisions, where
+2.0 and 2.1 used the flow's tree stage. The plan follows the floorplan. The
+clock pin sits on the arm's north edge at x = 310.7 um, the arm holds 85% of
+the flops, and the strip's flops lie along 2.8 mm of the central strip,
+reached only through the north margin and the shared channel.
+
+=====================  ========================================================
+Part                   2.2
+=====================  ========================================================
+Shared root            Delay cells at the pin (two for ``core_clk``, 13 for
+                       ``axi_clk``), then the root buffer (``clkbuf_16``, and
+                       ``clkbuf_8`` for ``axi_clk``)
+Trunk                  The root drives met3 and met4 through the arm's
+                       south-east corner to a ``clkbuf_16`` in the north
+                       margin above the shared channel, which drives the
+                       strip's west and east nodes. A second ``clkbuf_16``
+                       taps the trunk in the corner and drives the arm's
+                       group roots back into the arm.
+Groups                 Datapath (window and correlator), detection (peak
+                       select and lock machine), aligner, register block and
+                       deinterleaver, found by instance name
+Branches               ``clkbuf_8`` in the arm, ``clkbuf_16`` in the strip,
+                       one for each quarter of it
+Leaves                 ``clkbuf_4``, clustered by place within a group and
+                       split until the flops see at most 0.205 ns at ss
+                       (about 149 ps at tt)
+Clock gates            The register block's and the lock machine's on the arm's
+                       tap, above their groups; each bank's own gate and its
+                       capture gate side by side at the capture flops, on
+                       the strip's node; a ``clkbuf_16`` behind a gate whose
+                       output slews over 0.45 ns at ss
+SRAM clocks            One ``clkbuf_16`` after each bank gate, at the upper
+                       macro's pin, padded until the SRAMs' clock is no
+                       earlier than their latest capture flop
+Balance                ``clkbuf_1`` pads in front of each subtree that comes
+                       early against its siblings, from the leaves up, by the
+                       mean late arrival at ss of its ungated flops
+=====================  ========================================================
+
+The shared root delay keeps the block's mean clock arrivals, which are part of
+its interface, at 2.0's. It is chosen last by trial among clock buffers and
+delay cells, so that the means at ss and ff both come within reach of 2.0's.
+Clock reconvergence pessimism removal gives the shared part back on every
+internal path. Mean arrival at the flops, by the project's clock check on
+placement estimates (``make grade-clock-check``, ``grade-revb-clock-check``,
+``grade-2-2-clock-check`` and ``grade-revb-2-2-clock-check``):
+
+=================  ======================  ======================  ==============
+Layout             ``core_clk`` ss/tt/ff   ``axi_clk`` ss/tt/ff    Skew at ss
+=================  ======================  ======================  ==============
+2.0, 2.1           3.898, 2.240, 1.545 ns  4.083, 2.210, 1.467 ns  0.094 ns
+2.2 rev A          3.886, 2.207, 1.500 ns  4.083, 2.213, 1.467 ns  0.411 ns
+2.2 rev B          3.885, 2.207, 1.500 ns  4.083, 2.213, 1.467 ns  0.420 ns
+=================  ======================  ======================  ==============
+
+2.2 holds 2.0's means within 0.05 ns at every corner, and its rev B holds rev
+A's within 0.01 ns. The insertion below the shared root is 2.795 ns at ss
+(2.0: 2.880 ns below its own two-buffer root). The 75 MHz grade's arrivals are
+in the integration notes. The skew rose from 0.09 to 0.41 ns, within the clock
+check's 0.6 ns and sign-off's limits for registers on port paths, because a
+clock gate's subtree has one stage more than its neighbours and is not padded
+back.
+
+Clock power at tt in the bench's workload, from sign-off's power of each
+instance (``runs/clock_levels_2_2.txt``):
+
+=============  ===================  ===================
+Part           2.0                  2.2 rev A
+=============  ===================  ===================
+Leaves         6.72 mW (529 cells)  6.35 mW (496 cells)
+Upper tree     3.03 mW (92 cells)   2.26 mW (106 cells)
+Clock gates    0.05 mW              0.08 mW
+``axi_clk``    0.13 mW              0.14 mW
+Total          9.93 mW              8.83 mW
+=============  ===================  ===================
+
+The leaves carry every flop's 1.78 fF clock pin and some 38 mm of wire, and
+the slew limit keeps each to about nine or ten flops, so the upper tree is
+where the saving lies. Rev B keeps rev A's tree and draws 8.89 mW. The goals
+of 87.0 and 87.2 mW total power are missed by about 0.9 mW, as the open items
+list.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -811,6 +811,27 @@ mean. The limits come from sign-off's allowance for registers on port paths
 typed-in report with all three faults, and it does. It reads wire parasitics
 estimated from placement, not extracted ones.
 
+Each report also gives the chain of single-load buffers from each clock's pin,
+the part of the tree that every register shares, with its arrival, and the
+check prints the insertion below it. ``--reference`` holds each clock's mean
+at the flops within 0.05 ns of another layout's reports at the same corner,
+and ``--match`` within 0.01 ns. Both 2.2 revisions are held to 2.0's reports,
+and 2.2 rev B to rev A's. The check refuses a typed-in report 0.08 ns off its
+reference, one 0.02 ns off its matched revision, a report without the shared
+line and a reference without the corner. Only each clock's mean over its flops
+is compared, not the clock gates' or the SRAM pins'.
+
+SRAM tie distance
+-----------------
+
+Rev B raises the lower SRAM row and places its tie cells again. ``make
+grade-revb-tie-distance`` (and the same check on 2.2's rev B) measures every
+tie cell that drives an SRAM pin, from its centre to the nearest such pin's
+centre, and fails over 75 um. Both rows are held, since the upper row's ties
+(72.6 um at most) meet the limit too. It must first refuse rev B with one
+lower-row tie moved 30 um north (103.1 um), and it does. The distance is a
+straight line, not the routed wire.
+
 Equivalence
 -----------
 
@@ -876,6 +897,10 @@ Which proof covers the rest depends on how the layout's netlist was made:
   netlist, so for both the segment sums rest on a proof as well as on the rtl
   check's random cycles. The target is one of the grade's own checks, which
   ``make signoff`` and ``make release`` run.
+* 2.2, both revisions. Their netlists are the grade's synthesized netlist with
+  2.2's own tree, repairs and ECO, and sign-off's equiv check holds both to
+  that netlist, so their segment sums rest on the same proof as the grade's.
+  Rev A is not held to 2.0's routed netlist, since its repairs differ.
 * 1.1 and 1.2, both revisions. Their netlists are 1.0's routed layout with
   the ECOs' cells, not a synthesized netlist, and no proof of them against
   the RTL has been run. Sign-off's equiv check holds each to its
