@@ -69,9 +69,10 @@ SPARE_CLUSTERS ?= 0
 # The clock tree stage's script and the placed database that it starts from: the flow's own tree on
 # the flow's placement, or a planned tree (grade/grade_2_2.mk), whose settings TREE_SETTINGS names
 CLOCK_TREE_SCRIPT ?= flow/11_clock_tree.tcl
-TREE_START_DB ?= $(FLOW_DIR)/10_detail_place.odb
 TREE_SETTINGS ?=
-export TREE_START_DB
+# Not exported: a layout's own make computes it from its FLOW_DIR, and the planned tree's make gives
+# it on the command line, which reaches the stage's environment.
+TREE_START_DB ?= $(FLOW_DIR)/10_detail_place.odb
 
 # The stage that the finish reads: the detailed routes, or an ECO on them (13_eco) where the extracted
 # wires miss what the estimates met
