@@ -326,6 +326,15 @@ built. A dash is a figure that the run did not produce.
      - 11 (A), 32 (B)
      - 0
      - both fail only the outline goal and their power goals (87.93 and 88.11 mW against 87.0 and 87.2); clock power 8.83 and 8.89 mW against 9.93; arrivals within 0.05 ns of 2.0's by the clock check
+   * - release-2-2-5049424
+     - 5049424
+     - make release from a clean checkout, 4,454 s
+     - +0.655 func, +0.483 shift (2.2 rev A)
+     - 0
+     - +0.047 (A), +0.042 (B)
+     - 11 (A), 32 (B)
+     - 0
+     - both 2.2 revisions SIGNOFF OPEN (outline and power goals), both grade, both 1.2, both 1.1 revisions and the 1.0 base SIGNOFF OPEN (outline goal), record checks pass; 2.0, 2.1 and 2.2 routed DEFs as recorded bit for bit; own checks, SRAM ties on ten layouts, mask lists, hand-off checks pass; release bars FAIL on the outline and power goals
 
 Records
 -------
@@ -387,3 +396,4 @@ Records
   ``paths_anhinga_sdi_revb_100mhz_2_2.txt``: the worst setup and hold path of
   each mode and corner of both 2.2 revisions in their runs of record
   (9cc5d91).
+* *Release 2.2*: the release run and its verdicts.
