@@ -309,6 +309,27 @@ RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 RC_RULES_ss_100C_1v60 := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 RC_RULES_tt_025C_1v80 := $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 RC_RULES_ff_n40C_1v95 := $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+# The kit's technology LEF, whose via cut resistances sign-off's extraction sets; the flow's own
+# technology LEF gives the cuts none
+KIT_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+# Clock check of a routed layout: its DEF, and each corner's parasitics extracted from it as sign-off
+# extracts them (OpenROAD's extractor, the corner's rules, the kit's via resistances, the views that
+# sign-off reads). The router's own extractor read core_clk's mean arrival on 2.0 0.125 ns earlier
+# than sign-off at ss, so it does not serve this step. tools/tools.mk writes the DEF and the report.
+CLOCK_DB ?= $(FLOW_DIR)/14_finish.odb
+CLOCK_DIR ?= build/clockcheck
+OPENROAD ?= openroad
+EXTRACT_LEFS := $(TECH_LEF) $(CELL_LEF) build/flow/views/$(SRAM).lef
+
+$(CLOCK_DIR)/clock_%.spef: $(CLOCK_DIR)/layout.def scripts/extract_spef.tcl scripts/cut_resistance.tcl
+	test -f "$(RC_RULES_$*)" -a -f "$(KIT_TECH_LEF)"
+	rm -f $@
+	EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$< EXTRACT_CUT_LEF=$(KIT_TECH_LEF) EXTRACT_CORNER=$* \
+	    EXTRACT_RC_RULES=$(RC_RULES_$*) EXTRACT_SPEF=$@ \
+	    $(OPENROAD) -exit -no_init scripts/extract_spef.tcl > $(CLOCK_DIR)/extract_$*.log 2>&1 \
+	    || (tail -20 $(CLOCK_DIR)/extract_$*.log; exit 1)
+.PRECIOUS: $(CLOCK_DIR)/clock_%.spef
 
 # Timing models are written from the functional constraints without set_driving_cell, because the
 # model would otherwise count the clock port's driver into every arc.

@@ -4,6 +4,7 @@ their mean arrivals to those of an earlier release or of another revision of the
 import argparse
 import re
 import sys
+from pathlib import Path
 
 # Limits in ns
 # Paths between the clocks are timed at core_clk's period, so the means get sign-off's port-register allowance of 300 ps (2% of 13.333 ns is less).
@@ -21,7 +22,8 @@ NUMBER = r"(-?\d+\.\d+)"
 LINES = {
     "corner": re.compile(r"corner (\S+)$"),
     "database": re.compile(r"database (\S+)$"),
-    "parasitics": re.compile(r"parasitics (placement|spef \S+)$"),
+    "routed": re.compile(r"routed (yes|no)$"),
+    "parasitics": re.compile(r"parasitics (placement|extracted \S+ spef \S+)$"),
     "clock": re.compile(rf"clock (\S+) period {NUMBER} flops (\d+) gates (\d+) sram (\d+)$"),
     "latency": re.compile(rf"latency (\S+) (flops|gates|sram) {NUMBER} {NUMBER} {NUMBER}$"),
     "skew": re.compile(rf"skew (\S+) {NUMBER}$"),
@@ -52,7 +54,7 @@ def read_report(path):
         if not match:
             raise ReportError(f"{path}:{number}: unreadable line: {line}")
         fields = match.groups()
-        if kind in ("corner", "database", "parasitics"):
+        if kind in ("corner", "database", "routed", "parasitics"):
             report[kind] = fields[0]
         elif kind == "clock":
             name, period, flops, gates, sram = fields
@@ -81,9 +83,13 @@ def clock_entry(report, path, name):
 
 def complete(report, path):
     """Every figure that the check needs must be present."""
-    for key in ("corner", "database", "parasitics"):
+    for key in ("corner", "database", "routed", "parasitics"):
         if key not in report:
             raise ReportError(f"{path}: no {key} line")
+    # The arrivals of a routed layout are those of its extracted wires, as sign-off times them.
+    if report["routed"] == "yes" and not report["parasitics"].startswith("extracted "):
+        raise ReportError(f"{path}: the layout is routed, and the report was made on {report['parasitics']} "
+                          f"in place of its extracted parasitics")
     for name in CLOCKS:
         clock = report["clocks"].get(name)
         if clock is None:
@@ -166,43 +172,72 @@ def comparison(report, role, others, tolerance):
     return line, found
 
 
+def listed_keys(path):
+    """Keys of the pending list; a missing list holds none."""
+    if not Path(path).exists():
+        return set()
+    return {line.split()[0] for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--reference", nargs="+", default=[], metavar="REPORT",
                         help="reports of an earlier release of the same layout, one per corner")
     parser.add_argument("--reference-tolerance", type=float, default=0.05, metavar="NS")
+    parser.add_argument("--reference-key", metavar="KEY",
+                        help="pending-list key under which misses against the reference may stand")
     parser.add_argument("--match", nargs="+", default=[], metavar="REPORT",
                         help="reports of another revision whose arrivals must equal these, one per corner")
     parser.add_argument("--match-tolerance", type=float, default=0.01, metavar="NS")
+    parser.add_argument("--match-key", metavar="KEY",
+                        help="pending-list key under which misses against the matched revision may stand")
+    parser.add_argument("--pending", default="signoff/pending", metavar="FILE")
     args = parser.parse_args()
 
     # Every report is read, and every corner found in the others, before anything is judged.
     try:
         reports = [read_report(path) for path in args.reports]
-        others = [(role, by_corner(paths, role), tolerance)
-                  for role, paths, tolerance in (("reference", args.reference, args.reference_tolerance),
-                                                 ("matched revision", args.match, args.match_tolerance))
+        others = [(role, by_corner(paths, role), tolerance, key)
+                  for role, paths, tolerance, key in (
+                      ("reference", args.reference, args.reference_tolerance, args.reference_key),
+                      ("matched revision", args.match, args.match_tolerance, args.match_key))
                   if paths]
-        compared = [[comparison(report, *other) for other in others] for report in reports]
+        compared = [[comparison(report, role, found, tolerance) for role, found, tolerance, _ in others]
+                    for report in reports]
+        pending = listed_keys(args.pending)
     except ReportError as error:
         print(f"ERROR: {error}")
         sys.exit(2)
 
-    found = []
+    # Limits of each layout fail outright; a comparison's misses may stand under their listed key.
+    failed = []
+    by_role = {role: [] for role, *_ in others}
     for report, results in zip(reports, compared):
         for line in summary(report):
             print(line)
-        found += violations(report)
-        for line, differences in results:
+        failed += violations(report)
+        for (role, *_), (line, differences) in zip(others, results):
             print(line)
-            found += differences
-    for line in found:
+            by_role[role] += differences
+    listed = []
+    for role, _, _, key in others:
+        if key and key in pending:
+            if by_role[role]:
+                listed += [(key, line) for line in by_role[role]]
+            else:
+                failed.append(f"{key} is listed as pending, but nothing against the {role} fails; remove the row")
+        else:
+            failed += by_role[role]
+    for line in failed:
         print(f"VIOLATION: {line}")
-    if found:
-        print(f"clock check: FAIL, {len(found)} violations")
+    for key, line in listed:
+        print(f"PENDING {key}: {line}")
+    if failed:
+        print(f"clock check: FAIL, {len(failed)} violations")
         sys.exit(1)
-    print(f"clock check: PASS at {len(reports)} corners")
+    tail = f", {len(listed)} misses listed as pending" if listed else ""
+    print(f"clock check: PASS at {len(reports)} corners{tail}")
 
 
 if __name__ == "__main__":

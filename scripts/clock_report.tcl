@@ -14,11 +14,25 @@ set clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# Parasitics, read after the SDC because its port loads change the clock nets
+# Is the layout routed? A signal net with a wire says so.
+set routed no
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed yes
+        break
+    }
+}
+
+# Parasitics, read after the SDC because its port loads change the clock nets. A routed layout is timed
+# on its extracted wires, a placed one on placement estimates.
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
-if {$spef ne ""} {
+if {$routed && $spef eq ""} {
+    error "the layout is routed, so the report needs its extracted parasitics"
+} elseif {!$routed && $spef ne ""} {
+    error "the layout is not routed, so $spef holds no wires of it"
+} elseif {$routed} {
     read_spef $spef
-    set parasitics "spef $spef"
+    set parasitics "extracted [file tail $::env(CLOCK_RC_RULES)] spef $spef"
 } else {
     estimate_parasitics -placement
     set parasitics placement
@@ -200,6 +214,7 @@ foreach pin $sram_pins {
 set out [open $::env(CLOCK_REPORT) w]
 puts $out "corner $::env(CLOCK_CORNER)"
 puts $out "database $::env(CLOCK_DB)"
+puts $out "routed $routed"
 puts $out "parasitics $parasitics"
 foreach name [lsort $clock_names] {
     foreach kind {flops gates sram} {

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""The clock check must refuse the typed-in bad report for each of its three faults, a report cut short
-or without a shared root, and a passing report against a reference, a matched revision or a missing
-corner."""
+"""The clock check must refuse the typed-in bad report for each of its three faults, a report cut short,
+without a shared root or of a routed layout on placement estimates, and a passing report against a
+reference, a matched revision or a missing corner. A miss against the reference stands only under its
+listed key, and a listed key that nothing fails is refused."""
 import os
 import subprocess
 import sys
@@ -61,13 +62,35 @@ def main():
         unshared = edited(folder, "unshared.rpt", PASS_REPORT,
                           lambda lines: [line for line in lines if not line.startswith("shared core_clk ")])
         expect(run_check(unshared), 2, "no shared line for core_clk", "a report without its shared root")
+        estimated = edited(folder, "estimated.rpt", PASS_REPORT,
+                           lambda lines: ["parasitics placement" if line.startswith("parasitics ") else line
+                                          for line in lines])
+        expect(run_check(estimated), 2, "the layout is routed, and the report was made on placement",
+               "a routed layout's report on placement estimates")
         typical = edited(folder, "typical.rpt", REFERENCE_REPORT,
                          lambda lines: ["corner tt_025C_1v80" if line.startswith("corner ") else line for line in lines])
         expect(run_check(PASS_REPORT, "--reference", typical), 2, "no reference report at ss_100C_1v60",
                "a reference without the checked corner")
+    # Pending list: a listed miss passes, an unlisted one fails, and a listed key with no miss fails.
+    with tempfile.TemporaryDirectory() as folder:
+        listed = os.path.join(folder, "listed")
+        with open(listed, "w") as handle:
+            handle.write("clock-reference-test  0.08 ns off its reference\n")
+        unlisted = os.path.join(folder, "unlisted")
+        with open(unlisted, "w") as handle:
+            handle.write("clock-reference-other  another layout's miss\n")
+        key = ["--reference-key", "clock-reference-test"]
+        expect(run_check(PASS_REPORT, "--reference", REFERENCE_REPORT, *key, "--pending", listed), 0,
+               "PENDING clock-reference-test: ss_100C_1v60: mean latency of core_clk", "a listed miss")
+        expect(run_check(PASS_REPORT, "--reference", REFERENCE_REPORT, *key, "--pending", unlisted), 1,
+               "is +0.080 ns off the reference, over 0.050", "a miss under a key that is not listed")
+        expect(run_check(PASS_REPORT, "--reference", PASS_REPORT, *key, "--pending", listed), 1,
+               "clock-reference-test is listed as pending, but nothing against the reference fails",
+               "a listed key with nothing failing")
+
     print("the clock check refused the bad report for all three faults, the report cut short and the one without "
-          "its shared root, and the passing report against a reference 0.08 ns off, a revision 0.02 ns off and a "
-          "reference without its corner")
+          "its shared root and the routed one on placement estimates, the passing report against a reference 0.08 ns off, a revision 0.02 ns off and a "
+          "reference without its corner, and a miss under a key that is not listed or a listed key with no miss")
 
 
 if __name__ == "__main__":
