@@ -135,9 +135,6 @@ $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/10_detail_place.odb flow/global_
 # Clock-tree latency and skew of both trees, one corner a session, and the project's check of them.
 # The check first refuses its typed-in bad reports. CLOCK_CHECK_ARGS can hold its comparisons with
 # another layout's reports (--reference, --match).
-CLOCK_DB ?= $(FLOW_DIR)/14_finish.odb
-CLOCK_SPEF ?=
-CLOCK_DIR ?= build/clockcheck
 CLOCK_SRAM_LIB ?= $(SRAM_LIB)
 CLOCK_CHECK_ARGS ?=
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -146,11 +143,17 @@ CLOCK_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 .PHONY: clock-report clock-check clock-check-test
 
-$(CLOCK_DIR)/clock_%.rpt: $(CLOCK_DB) scripts/clock_report.tcl $(FUNC_SDC) FORCE
+# The layout as DEF for the extraction in flow/flow.mk, written afresh from the database each time
+$(CLOCK_DIR)/layout.def: $(CLOCK_DB) FORCE
 	@mkdir -p $(CLOCK_DIR)
 	rm -f $@
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$* CLOCK_REPORT=$@ SRAM_LIB=$(CLOCK_SRAM_LIB) CLOCK_SDC=$(FUNC_SDC) \
-	    CLOCK_CELL_LIB=$(CLOCK_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
+	DATABASE=$(CLOCK_DB) DEF=$@ $(LAYPNR) -exit tools/write_def.tcl > $(CLOCK_DIR)/layout_def.log 2>&1 \
+	    || (tail -20 $(CLOCK_DIR)/layout_def.log; exit 1)
+
+$(CLOCK_DIR)/clock_%.rpt: $(CLOCK_DB) $(CLOCK_DIR)/clock_%.spef scripts/clock_report.tcl $(FUNC_SDC) FORCE
+	rm -f $@
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_DIR)/clock_$*.spef CLOCK_RC_RULES=$(RC_RULES_$*) CLOCK_CORNER=$* CLOCK_REPORT=$@ \
+	    SRAM_LIB=$(CLOCK_SRAM_LIB) CLOCK_SDC=$(FUNC_SDC) CLOCK_CELL_LIB=$(CLOCK_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
 	    $(LAYPNR) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/clock_$*.log 2>&1 \
 	    || (tail -20 $(CLOCK_DIR)/clock_$*.log; exit 1)
 
