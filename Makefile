@@ -53,10 +53,11 @@ ci-grade: grade-place-global grade-equivalence grade-signoff-early
 # cut off the grade's routed layout; the grade (release 2.0), laid out anew from synthesis; release
 # 1.2's two revisions, the metal change on each of 1.1's; release 1.1's rev A, the ECO on 1.0's routed
 # layout, and rev B, the strip cut off it; and the 1.0 base. The record checks hold every rebuilt
-# layout to its released figures. Each layout gets the project's own checks, and the floorplan checks
-# of the 1.0 base. The nine sign-off runs go side by side. Every step runs, and the target fails if
+# layout to its released figures. Each layout gets the project's own checks, the clock check on its
+# extracted wires among them (1.0's rev B too), and the floorplan checks of the 1.0 base. The nine
+# sign-off runs go side by side. Every step runs, and the target fails if
 # any of them fails.
-BASE_CHECKS := floorplan-check flow-checks
+BASE_CHECKS := floorplan-check flow-checks clock-check revb-clock-check
 SIGNOFF_JOBS ?= 3
 SIGNOFF_SET := base:$(SIGNOFF_CONFIG) eco:$(ECO_CONFIG) revb_1_1:$(REVB11_CONFIG) eco_1_2:$(ECO12_CONFIG) \
                revb_1_2:$(REVB12_CONFIG) grade:$(GRADE_CONFIG) grade_revb:$(GRADE_REVB_CONFIG) \

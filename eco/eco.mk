@@ -158,6 +158,8 @@ revb-1-1-checks: revb-1-1
 	$(MAKE) --no-print-directory compare-pins-1-1 || { echo "own check failed: 1.1 rev B pin comparison"; status=1; }; \
 	$(MAKE) --no-print-directory scan-shift $(ECO_SCAN) SHIFT_NETLIST=$(REVB11_DIR)/$(DESIGN_TOP).routed.v \
 	    SCAN_CHECK_DIR=$(REVB11_DIR)/scancheck || { echo "own check failed: 1.1 rev B scan shift"; status=1; }; \
+	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(REVB11_DIR)/revb.odb CLOCK_DIR=$(REVB11_DIR)/clockcheck \
+	    CLOCK_SRAM_LIB=$(ECO_SRAM_LIB) || { echo "own check failed: 1.1 rev B clock check"; status=1; }; \
 	exit $$status
 
 revb-1-1-signoff: eco revb-1-1

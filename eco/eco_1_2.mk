@@ -95,6 +95,8 @@ revb-1-2-checks: revb-1-2
 	$(MAKE) --no-print-directory compare-pins-1-2 || { echo "own check failed: 1.2 rev B pin comparison"; status=1; }; \
 	$(MAKE) --no-print-directory scan-shift $(REVB12_SCAN) SHIFT_NETLIST=$(REVB12_DIR)/$(DESIGN_TOP).routed.v \
 	    SCAN_CHECK_DIR=$(REVB12_DIR)/scancheck || { echo "own check failed: 1.2 rev B scan shift"; status=1; }; \
+	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(REVB12_DIR)/2_route.odb CLOCK_DIR=$(REVB12_DIR)/clockcheck \
+	    CLOCK_SRAM_LIB=$(ECO_SRAM_LIB) || { echo "own check failed: 1.2 rev B clock check"; status=1; }; \
 	exit $$status
 
 signoff-1-2: eco-1-2

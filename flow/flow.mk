@@ -244,7 +244,7 @@ REVB_DEF := $(REVB_DIR)/$(DESIGN_TOP).routed.def
 REVB_STRIP = $(shell sed -n 's/^set revb_strip //p' $(OUTLINE_TCL))
 export REVB_DIR
 
-.PHONY: revb revb-signoff revb-supply-feeds compare-pins compare-pins-test
+.PHONY: revb revb-signoff revb-supply-feeds compare-pins compare-pins-test revb-clock-check
 
 REVB_FEEDS := $(REVB_DIR)/$(DESIGN_TOP)_revb.feeds.toml
 $(eval $(call feed_points,$(REVB_FEEDS),$(REVB_DIR)/revb.odb,$(REVB_DEF)))
@@ -270,10 +270,14 @@ compare-pins: compare-pins-test
 	python3 scripts/compare_pins.py --before $(FLOW_DIR)/$(DESIGN_TOP).routed.def --after $(REVB_DEF) \
 	    --strip-um $(REVB_STRIP)
 
+revb-clock-check: revb
+	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(REVB_DIR)/revb.odb CLOCK_DIR=$(REVB_DIR)/clockcheck
+
 revb-signoff: revb
 	@status=0; \
 	$(SIGNOFF) run $(REVB_CONFIG) -j 8 --out build/signoff-runs/revb || status=1; \
 	$(MAKE) --no-print-directory compare-pins || { echo "own check failed: compare-pins"; status=1; }; \
+	$(MAKE) --no-print-directory revb-clock-check || { echo "own check failed: rev B clock check"; status=1; }; \
 	$(MAKE) --no-print-directory scan-shift SHIFT_NETLIST=$(REVB_DIR)/$(DESIGN_TOP).routed.v \
 	    SCAN_CHECK_DIR=$(REVB_DIR)/scancheck || { echo "own check failed: rev B scan shift"; status=1; }; \
 	exit $$status

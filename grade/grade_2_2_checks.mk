@@ -42,7 +42,7 @@ grade-2-2-scan-shift: grade-2-2
 # clock check writes
 grade-2-2-clock-check: grade-2-2 grade-clock-check
 	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(GRADE22_DB) CLOCK_DIR=$(GRADE22_CHECK_DIR)/clockcheck \
-	    CLOCK_SRAM_LIB=$(ECO_SRAM_LIB) FUNC_SDC=$(GRADE_FUNC_SDC) CLOCK_CHECK_ARGS="--reference $(GRADE_CLOCK_REPORTS)"
+	    CLOCK_SRAM_LIB=$(ECO_SRAM_LIB) FUNC_SDC=$(GRADE_FUNC_SDC) CLOCK_CHECK_ARGS="--reference $(GRADE_CLOCK_REPORTS) --reference-key clock-reference-2-2"
 
 # SRAM port-1 ties of both revisions; make sram-ties holds every layout's
 grade-2-2-sram-ties: grade-2-2 grade-revb-2-2
@@ -84,7 +84,8 @@ GRADE22_REVB_CHECK_VARS = GRADE_REVB_DIR=$(GRADE22_REVB_DIR) GRADE_REVB_START_DE
 grade-revb-2-2-clock-check: grade-revb-2-2 grade-2-2-clock-check
 	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(GRADE22_REVB_DB) CLOCK_DIR=$(GRADE22_REVB_DIR)/checks/clockcheck \
 	    CLOCK_SRAM_LIB=$(ECO_SRAM_LIB) FUNC_SDC=$(GRADE_FUNC_SDC) \
-	    CLOCK_CHECK_ARGS="--reference $(GRADE_CLOCK_REPORTS) --match $(GRADE22_CLOCK_REPORTS)"
+	    CLOCK_CHECK_ARGS="--reference $(GRADE_CLOCK_REPORTS) --reference-key clock-reference-revb-2-2 \
+	        --match $(GRADE22_CLOCK_REPORTS) --match-key clock-match-revb-2-2"
 
 GRADE22_REVB_CHECKS := $(filter-out grade-revb-clock-check,$(GRADE_REVB_CHECKS))
 grade-revb-2-2-own-checks: grade-revb-2-2 grade-revb revb-1-2

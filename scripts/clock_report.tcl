@@ -237,3 +237,14 @@ foreach line $sram_lines {
 }
 puts $out end
 close $out
+
+# Every sink's latency, where asked for, to compare two layouts sink by sink
+if {[info exists ::env(CLOCK_SINKS)] && $::env(CLOCK_SINKS) ne ""} {
+    set out [open $::env(CLOCK_SINKS) w]
+    dict for {pin time} $sink_latency {
+        set instance [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+        lassign [$instance getLocation] x y
+        puts $out [format "%s %.4f %.1f %.1f" $pin $time [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+    close $out
+}
