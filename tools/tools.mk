@@ -153,6 +153,7 @@ $(CLOCK_DIR)/layout.def: $(CLOCK_DB) FORCE
 $(CLOCK_DIR)/clock_%.rpt: $(CLOCK_DB) $(CLOCK_DIR)/clock_%.spef scripts/clock_report.tcl $(FUNC_SDC) FORCE
 	rm -f $@
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_DIR)/clock_$*.spef CLOCK_RC_RULES=$(RC_RULES_$*) CLOCK_CORNER=$* CLOCK_REPORT=$@ \
+	    CLOCK_SINKS=$(CLOCK_DIR)/sinks_$*.txt \
 	    SRAM_LIB=$(CLOCK_SRAM_LIB) CLOCK_SDC=$(FUNC_SDC) CLOCK_CELL_LIB=$(CLOCK_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
 	    $(LAYPNR) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/clock_$*.log 2>&1 \
 	    || (tail -20 $(CLOCK_DIR)/clock_$*.log; exit 1)
