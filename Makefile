@@ -84,14 +84,16 @@ signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb grade-2-2 grade
 	$(MAKE) --no-print-directory mask-list-1-2 || { echo "own check failed: 1.2 mask lists"; status=1; }; \
 	exit $$status
 
-# A release: the whole sign-off with the project's own checks, the hand-off views of both revisions
-# of 2.2, of the grade and of 1.2 held together, and the sign-off command's release bars on both
-# revisions of 2.2, under which nothing may be open, side by side. Every step runs, and the target
+# A release: the whole sign-off with the project's own checks, the clock check's arrivals beside
+# sign-off's, the hand-off views of both revisions of 2.2, of the grade and of 1.2 held together, and
+# the sign-off command's release bars on both revisions of 2.2, under which nothing may be open, side
+# by side. Every step runs, and the target
 # fails if any of them fails.
 RELEASE_SET := release:$(GRADE22_CONFIG) release_revb:$(GRADE22_REVB_CONFIG)
 release: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb grade-2-2 grade-revb-2-2
 	@status=0; \
 	$(MAKE) --no-print-directory signoff || { echo "release: signoff failed"; status=1; }; \
+	$(MAKE) --no-print-directory clock-arrival-table || { echo "release: clock-arrival-table failed"; status=1; }; \
 	$(MAKE) --no-print-directory handoff-check || { echo "release: handoff-check failed"; status=1; }; \
 	pids=""; \
 	for entry in $(RELEASE_SET); do run=$${entry%%:*}; config=$${entry#*:}; \
@@ -100,6 +102,35 @@ release: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb grade-2-2 grade
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for entry in $(RELEASE_SET); do run=$${entry%%:*}; echo "== release bars: $$run"; cat $(SIGNOFF_RUNS)/$$run.log; done; \
 	exit $$status
+
+# Mean clock arrivals of every layout's clock check beside sign-off's figures of the same layout, after
+# make signoff. CLOCK_TABLE_RUNS names the folder of the sign-off runs. The table is refused first for
+# a report that was cut short.
+CLOCK_TABLE_RUNS ?= $(SIGNOFF_RUNS)
+CLOCK_TABLE_OUT ?= build/clock_arrivals.txt
+CLOCK_TABLE_SET = base=build/clockcheck=$(CLOCK_TABLE_RUNS)/base revb_1_0=$(REVB_DIR)/clockcheck=none \
+    eco_1_1=$(ECO_DIR)/clockcheck=$(CLOCK_TABLE_RUNS)/eco revb_1_1=$(REVB11_DIR)/clockcheck=$(CLOCK_TABLE_RUNS)/revb_1_1 \
+    eco_1_2=$(ECO12_DIR)/clockcheck=$(CLOCK_TABLE_RUNS)/eco_1_2 revb_1_2=$(REVB12_DIR)/clockcheck=$(CLOCK_TABLE_RUNS)/revb_1_2 \
+    grade=$(GRADE_DIR)/clockcheck=$(CLOCK_TABLE_RUNS)/grade \
+    grade_revb=$(GRADE_REVB_CHECK_DIR)/clockcheck=$(CLOCK_TABLE_RUNS)/grade_revb \
+    grade_2_2=$(GRADE22_CHECK_DIR)/clockcheck=$(CLOCK_TABLE_RUNS)/grade_2_2 \
+    grade_revb_2_2=$(GRADE22_REVB_DIR)/checks/clockcheck=$(CLOCK_TABLE_RUNS)/grade_revb_2_2
+CLOCK_TABLE_TEST_DIR := build/clock-table-test
+.PHONY: clock-arrival-table clock-arrival-table-test
+clock-arrival-table-test:
+	rm -rf $(CLOCK_TABLE_TEST_DIR) && mkdir -p $(CLOCK_TABLE_TEST_DIR)
+	cp $(GRADE22_CHECK_DIR)/clockcheck/clock_*.rpt $(CLOCK_TABLE_TEST_DIR)/
+	sed -i '$$d' $(CLOCK_TABLE_TEST_DIR)/clock_tt_025C_1v80.rpt
+	! python3 scripts/clock_arrival_table.py test=$(CLOCK_TABLE_TEST_DIR)=$(CLOCK_TABLE_RUNS)/grade_2_2 \
+	    > $(CLOCK_TABLE_TEST_DIR)/cut.log 2>&1
+	grep -q '^ERROR: .*clock_tt_025C_1v80.rpt: missing or cut short' $(CLOCK_TABLE_TEST_DIR)/cut.log
+	@echo "clock arrival table test: a report cut short refused"
+
+clock-arrival-table: clock-arrival-table-test
+	{ echo "# make clock-arrival-table at commit $$(git rev-parse --short HEAD): the clock check's mean flop arrivals (func mode)"; \
+	  echo "# beside sign-off's clock_arrival figures from $(CLOCK_TABLE_RUNS)"; \
+	  python3 scripts/clock_arrival_table.py $(CLOCK_TABLE_SET); } > $(CLOCK_TABLE_OUT); status=$$?; \
+	cat $(CLOCK_TABLE_OUT); exit $$status
 
 # Worst setup and hold path of every mode and corner of a sign-off run, for runs/. PATHS_RUN is the
 # run's folder and PATHS_COMMIT the commit that it ran at, which its report does not hold.
