@@ -1,4 +1,4 @@
-# Parasitics and timing model of the routed block at one corner
+# Timing model of the routed block at one corner
 
 source flow/common.tcl
 set_thread_count 4
@@ -14,10 +14,7 @@ set clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Parasitics, after the SDC because its port loads change the clock nets
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-write_spef $::env(VIEW_SPEF)
+# Parasitics as sign-off extracts them, read after the SDC because its port loads change the clock nets
 read_spef $::env(VIEW_SPEF)
 
 # Drivers left without parasitics, for the log. Only nets without wire (unread SRAM outputs, ties

@@ -326,13 +326,14 @@ CLOCK_DIR ?= build/clockcheck
 OPENROAD ?= openroad
 EXTRACT_LEFS := $(TECH_LEF) $(CELL_LEF) build/flow/views/$(SRAM).lef
 
+# $(call extract_spef,DEF,CORNER,SPEF,LOG)
+extract_spef = test -f "$(RC_RULES_$(2))" -a -f "$(KIT_TECH_LEF)" && rm -f $(3) && \
+    EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$(1) EXTRACT_CUT_LEF=$(KIT_TECH_LEF) EXTRACT_CORNER=$(2) \
+    EXTRACT_RC_RULES=$(RC_RULES_$(2)) EXTRACT_SPEF=$(3) \
+    $(OPENROAD) -exit -no_init scripts/extract_spef.tcl > $(4) 2>&1 || (tail -20 $(4); exit 1)
+
 $(CLOCK_DIR)/clock_%.spef: $(CLOCK_DIR)/layout.def scripts/extract_spef.tcl scripts/cut_resistance.tcl
-	test -f "$(RC_RULES_$*)" -a -f "$(KIT_TECH_LEF)"
-	rm -f $@
-	EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$< EXTRACT_CUT_LEF=$(KIT_TECH_LEF) EXTRACT_CORNER=$* \
-	    EXTRACT_RC_RULES=$(RC_RULES_$*) EXTRACT_SPEF=$@ \
-	    $(OPENROAD) -exit -no_init scripts/extract_spef.tcl > $(CLOCK_DIR)/extract_$*.log 2>&1 \
-	    || (tail -20 $(CLOCK_DIR)/extract_$*.log; exit 1)
+	$(call extract_spef,$<,$*,$@,$(CLOCK_DIR)/extract_$*.log)
 .PRECIOUS: $(CLOCK_DIR)/clock_%.spef
 
 # Timing models are written from the functional constraints without set_driving_cell, because the
@@ -386,6 +387,12 @@ $(VIEWS_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -q '^set_driving_cell ' $<
 	sed '/^set_driving_cell /d' $< > $@
+
+# Each corner's parasitics, extracted as for the clock check, so that the hand-off's parasitics and
+# timing models are those of sign-off's extraction
+$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef: $(HANDOFF_DB) scripts/extract_spef.tcl scripts/cut_resistance.tcl
+	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	$(call extract_spef,$(HANDOFF_SOURCE_DEF),$*,$@,$(HANDOFF_DIR)/logs/extract_$*.log)
 
 # The abstract is written with every layer closed over the bounding box; the notch and met5 are
 # opened again here.
