@@ -195,13 +195,12 @@ $(HANDOFF_DIR)/work/abstract.lef: $(HANDOFF_DB) flow/15_abstract.tcl
 	ABSTRACT_LEF=$@ $(LAYPNR) -exit flow/15_abstract.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1 \
 	    || (tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1)
 
-$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef: $(HANDOFF_DB) \
+$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef \
         flow/15_timing_views.tcl $(VIEWS_SDC)
-	@mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/logs
-	test -n "$(RC_RULES_$*)" -a -f "$(RC_RULES_$*)"
-	rm -f $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$*.lib $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$*.spef
+	@mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/logs
+	rm -f $@
 	FLOW_SDC=$(VIEWS_SDC) SRAM_LIB=$(HANDOFF_SRAM_LIB) VIEW_CORNER=$* VIEW_CELL_LIB=$(VIEW_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
-	    VIEW_RC_RULES=$(RC_RULES_$*) VIEW_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$*.spef \
+	    VIEW_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$*.spef \
 	    VIEW_LIB=$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$*.lib \
 	    $(LAYPNR) -exit flow/15_timing_views.tcl > $(HANDOFF_DIR)/logs/views_$*.log 2>&1 \
 	    || (tail -30 $(HANDOFF_DIR)/logs/views_$*.log; exit 1)
