@@ -113,7 +113,8 @@ takes capacity away. And every net is routed once more after the last repairs
 
 The chosen layout (trial 24, ``make grade``) routes in detail with no
 violation and no antenna, and the flow's setup slack at ss on the global
-routes is +0.31 ns and hold +0.05 ns.
+routes is +0.31 ns and hold +0.05 ns. ``make grade-picture`` draws it into
+``doc/anhinga_sdi_100mhz_layout.png``, committed with this record.
 
 What is left
 ------------

@@ -78,5 +78,84 @@ mode and corner of the grade and of 1.2 rev A are in
 ``paths_anhinga_sdi_100mhz.txt`` and ``paths_anhinga_sdi_1_2.txt``, written
 from this run by ``make path-excerpt``.
 
+
+Figures against the grade's targets
+-----------------------------------
+
+The grade's figures in this run, beside the targets of its locked limits and
+the specification's section *100 MHz grade*, which derives the budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Target
+     - Figure in the run
+   * - core_clk setup at 10.0 ns, ss, 0.4 ns uncertainty, 5% derates
+     - +0.431 ns func, a correlator stage (``segment[105]`` to ``score[35]``)
+   * - Shift mode setup at 40 ns, ss
+     - +0.456 ns, the 6 ns input bound of ``axi_rst_n``, not a register path
+   * - Hold, every corner, 50 ps uncertainty
+     - +0.049 ns at ff, in both modes
+   * - Read capture hold against the SRAM's rising edge (DR-20)
+     - included in the hold above, since every layout stage and sign-off read the estimated SRAM view
+   * - axi_clk at 20.0 ns, port budgets (slot 4.5, AXI and irq 9.0, dec 4.0, rng 3.6 ns)
+     - timed in the same run against the mean clock arrival, all met
+   * - Throughput, marker-detect latency
+     - 1.0000 symbol per cycle in the bench's workload at 10 ns, and 7 cycles at every strobe of every run
+   * - Function as 1.2, cycle for cycle
+     - 12 runs pass on the RTL and both netlists, and 4,728 registers pair with 1.2's RTL
+   * - Scan, clock gating, coverage, mutants
+     - 8 chains shift intact, clock gates proved, coverage passes, 28 of 30 and 19 of 20 mutants caught
+   * - Static IR drop per rail, SRAMs at 5.4 mW
+     - 2.06% (37.0 mV), fed at the assumed met5 crossings
+   * - Routing layers, DRC, LVS, antennas
+     - met1 to met4 with the supply pins on met4, 0 DRC, LVS clean, 0 antenna, 0 router violations
+   * - Cells, at most 74,000 synthesized
+     - 13,446 synthesized (13,438 by sign-off's count)
+   * - Utilization, 42%
+     - 33.1% routed, by ``scripts/utilization.py``
+   * - Global routing before detailed routing, no overflow
+     - 13 tracks on 13 gcell edges, one each, in the west arm, cleared by detailed routing
+
+The design is not signed off against the specification. The utilization and
+outline targets stay missed for rev A's reasons (the specification's section
+*Floorplan*), and the global route before detailed routing keeps its small
+overflow in the west arm. SRAM timing and power rest on the kit's
+typical-only SRAM view, and the read capture's hold on an estimated arc, so
+those figures are estimates.
+
 What was not run: 1.0's rev B sign-off (``make revb-signoff``), as in 1.2's
 release; it is built for the tie check only.
+
+How the grade is built
+----------------------
+
+The grade's RTL is release 1.2's patched copy, unchanged. ``make grade-source``
+copies ``build/eco_1_2/src`` into ``build/grade/src`` and applies the patches in
+``grade/``, of which there are none. After that step each module of the grade
+stands whole in ``build/grade/src/rtl/``. It is ``rtl/`` with ``eco/rtl.patch``
+(release 1.1, on ``core_regs.sv``, ``lock_fsm.sv`` and ``anhinga_sdi.sv``) and
+``eco/rtl_1_2.patch`` (release 1.2, on ``core_regs.sv``) applied, and every other
+module is the file in ``rtl/``. ``make grade-design`` derives the grade's design
+description from the locked one (G-3), and ``make grade`` runs the flow of
+``flow/`` into ``build/grade`` with the settings of ``grade/grade.mk``:
+
+* synthesis to a 7.0 ns target period, which restructures the correlator's
+  adders between the same registers (G-1, *100 MHz grade: synthesis at 10 ns*);
+* the layout constraints ``flow/anhinga_sdi_100mhz.sdc`` over
+  ``constraints/func_100mhz.sdc``, with ``scan_mode`` timed from the clock edge;
+* both SRAM rows moved south into rev B's strip, the lower by 13.8 um and the
+  upper by 6.9 um, which widens the central strip and the north margin, with
+  the supply pins kept at rev A's;
+* routability-driven global placement with the SRAM ties held, 30% of met2 held
+  back at global routing, and a full global route after the last repairs;
+* release 1.1's twelve spare clusters, placed by the flow before repair;
+* the estimated SRAM view in every layout stage, for the read capture's hold
+  (DR-20).
+
+*100 MHz grade: placement and global-route trials* gives the trials behind
+these settings. The grade's configuration (``signoff/anhinga_sdi_100mhz.toml``)
+includes its locked limits, holds pins, pin order and outline to 1.2 rev A's
+routed layout with a frozen table (G-2), and compares its committed feed
+points with the layout's.
