@@ -164,4 +164,5 @@ DRC, LVS, antennas           clean                  clean
 
 Every check of the sign-off passes but two: the outline goal, which stays open against the
 limits' 3,870,000 um2 as for 1.x rev B, and the record check, which failed until the record row
-was taken (see *Runs*).
+was taken (see *Runs*). ``make grade-revb-picture`` draws this layout into
+``doc/anhinga_sdi_revb_100mhz_layout.png``.

@@ -80,5 +80,16 @@ setup and hold path of each mode and corner of rev B are in ``paths_anhinga_sdi_
 written from this run by ``make path-excerpt``. Its worst hold path at ff is a read capture flop
 behind a raised SRAM (+0.047 ns).
 
+Among rev B's 31 passing checks, its IR drop is 2.22% (40.0 mV) on vccd1 and
+1.92% on vssd1 with 1.2 rev B's feed points, against 1.87% on the cut database
+before routing (*Rev B of the 100 MHz grade: row split and the cut*), and DRC,
+LVS and the antenna check are clean. The frozen logic check accepts the 3 diodes
+and 4 antenna loads of the router's antenna repair, and no other cell is added.
+Rev B routes at 36.4% by ``scripts/utilization.py``, against a bound of about
+36.7% for the grade's cells in rev B's free area and the specification's 48%,
+and draws 89.2 mW, of which 51.6 mW is sign-off's figure for the SRAMs, as in
+2.0. The design is not signed off, with the outline goal, the utilization and
+the global route's 6 tracks of overflow open as for 2.0.
+
 What was not run: 1.0's rev B sign-off (``make revb-signoff``), as in the releases before; it is
 built for the tie check only.
