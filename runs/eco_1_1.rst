@@ -65,6 +65,11 @@ no 1.0 cell and removes none. The routing stage routes again the 493 nets whose
 pins differ from 1.0's or that have no wire. Sign-off counts 759 nets rerouted,
 because the router also rips up and restores wires next to the changed ones.
 
+``doc/anhinga_sdi_layout.png`` is a picture of the kept layout, 1.1 rev A,
+drawn by ``flow/picture.py`` (commit 51917a3). Release 1.2 changes metal alone,
+so it shows 1.2 rev A's cells and macros as well. Note that ``make picture``
+writes 1.0's layout into the same file.
+
 What was not done
 -----------------
 

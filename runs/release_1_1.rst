@@ -44,8 +44,10 @@ Figures of 1.1 rev A, from its sign-off run::
     cells_added 383, cells_moved 0, cells_removed 0, nets_rerouted 789
     frozen: placement, pins, pin_order, outline pass; equiv with the resynthesized RTL passes
 
-Rev B 1.1 moved 71 cells (none of them spares) and routed 155 nets again, with
-hold +0.048 ns and IR drop 1.41%. The worst path of every mode and corner of
+Rev B 1.1 (``make revb-1-1``) runs rev B's script, ``eco/revb.tcl``, on 1.1 rev
+A's routed database. It moved 71 cells (none of them spares) and routed 155
+nets again, with hold +0.048 ns and IR drop 1.41%. Its utilization is 35.4%
+against 48% by ``scripts/utilization.py`` (record-1-1 run in *Runs*). The worst path of every mode and corner of
 1.1 rev A is in ``paths_anhinga_sdi_1_1.txt``, written from this run.
 
 A first clean run, on commit 4cd8a5f, failed: ``make eco`` built the layout but

@@ -64,3 +64,23 @@ shift setup is the ``axi_rst_n`` bound into the IRQ_ENABLE[4] flop
 (``paths_anhinga_sdi_1_2.txt``, written from this run's 1.2 rev A sign-off; its
 header names the scratch folder of the clean checkout). The ERROR lines in the
 run's log are those of the refused bad inputs that each own check shows first.
+
+The 31 passing checks of each 1.2 revision include DRC with no violation, LVS
+and the antenna check.
+
+How 1.2 is built
+----------------
+
+Release 1.2 is made without touching 1.0 or 1.1. The RTL, bench and four-state
+patches in ``eco/`` (``*_1_2.patch``) go on top of 1.1's patched copy (``make
+eco-1-2-source``), and the two stages in ``eco/release_1_2/`` run on the routed
+database of each 1.1 revision (``make eco-1-2`` for rev A, ``make revb-1-2`` for
+rev B). ``make revb-1-1`` and ``make revb`` build 1.1's and 1.0's rev B. Each
+configuration (``signoff/anhinga_sdi_1_2.toml``,
+``signoff/anhinga_sdi_revb_1_2.toml``) has the same limits as 1.0, is frozen on
+base layers, pins, pin order and outline against the same 1.1 revision, and has
+goals of no cell added, removed, moved or resized. ``make mask-list-1-2`` writes
+the layers that differ from 1.1 into ``masks_1_2_reva.rst`` and
+``masks_1_2_revb.rst``: mcon, met1 to met4 and their vias, in both revisions.
+*Release 1.2: the metal-only ECO on 1.1's spare cells* records the stages and
+their trials.
