@@ -80,3 +80,69 @@ The runs of 2.2 rev A and 2.0 report cells moved and nets rerouted against their
 and 15,395 for 2.2 against 2.0's placement); neither is a goal of theirs. The release bars fail on
 the outline goal of the grade's limits and on each revision's power goal (87.93 mW against 87.0 mW,
 88.11 mW against 87.2 mW), which the pending list carries with their cause.
+
+Figures against the targets
+---------------------------
+
+The 31 passing checks of each 2.2 run include these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Check
+     - 2.2 rev A
+     - 2.2 rev B
+   * - Bench, 12 runs at 10 ns
+     - pass on the RTL and on the synthesized and routed netlists
+     - as rev A
+   * - Throughput, marker-detect latency
+     - 1.00 symbol per cycle, 7 cycles at every strobe
+     - as rev A
+   * - Coverage, mutants
+     - lines 100%, branches 99.6%, 28 of 30 and 19 of 20 mutants caught
+     - as rev A
+   * - Equivalence with the grade's synthesized netlist
+     - 4,720 of 4,720 registers
+     - as rev A
+   * - Frozen check
+     - pins, pin order and outline against 2.0
+     - logic, pins and pin order against 2.2 rev A
+   * - Clock-pin slew at tt (sign-off's limit 150 ps)
+     - 148.8 ps
+     - 148.4 ps
+   * - IR drop, vccd1 and vssd1
+     - 1.66% and 1.72% (31.0 mV)
+     - 1.66% and 2.02% (36.4 mV)
+   * - Routing layers, DRC, LVS, antennas
+     - met1 to met4, supply pins on met4, 0 DRC, LVS clean, 0 antenna, 0 router violations
+     - as rev A
+
+In the same run the clock-pin slew at tt is 132.9 ps in 1.2 rev A, 132.8 ps in
+1.2 rev B and 104.4 ps in 2.0 and 2.1.
+
+The sign-off reports hold no utilization in the specification's sense, so
+``scripts/utilization.py`` was run afterwards on the routed DEFs that this run
+wrote. Against the specification's 42% for rev A and 48% for rev B:
+
+=========  =========  =========  =========  =========  =========
+1.2 rev A  1.2 rev B  2.0        2.1        2.2 rev A  2.2 rev B
+=========  =========  =========  =========  =========  =========
+32.2%      35.4%      33.1%      36.4%      32.6%      36.3%
+=========  =========  =========  =========  =========  =========
+
+The worst setup and hold path of each mode and corner of both 2.2 revisions
+are in ``paths_anhinga_sdi_100mhz_2_2.txt`` and
+``paths_anhinga_sdi_revb_100mhz_2_2.txt``, written from the runs of record at
+9cc5d91, whose layouts this run rebuilt bit for bit. In rev A the worst
+functional path at ss runs from the window into a correlator segment
+(+0.655 ns), and the worst shift-mode path is ``core_rst_n`` into the
+``dec_symbol`` registers under its bound (+0.483 ns).
+``doc/anhinga_sdi_100mhz_2_2_layout.png`` and
+``doc/anhinga_sdi_revb_100mhz_2_2_layout.png`` (``make grade-2-2-picture``,
+``make grade-revb-2-2-picture``) are pictures of the same layouts, with the
+planned tree's root, trunk, node, branch, SRAM, delay and pad buffers in
+orange.
+
+What was not run: 1.0's rev B sign-off (``make revb-signoff``), as in the
+releases before. It is built for the tie check only.
