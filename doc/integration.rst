@@ -327,6 +327,32 @@ describes what a top without that file must replace.
 
 Before that, it must refuse a copy of the LEF without ``rng_strobe``.
 
+Hand-off folders by release
+---------------------------
+
+``make handoff`` writes the views of the six layouts below, each into its own
+folder under ``build/handoff/``, and ``make handoff-check`` holds each layout's
+views to each other. Each layout takes the place of the one in the fourth
+column at the top level without a change of pins or outline. Every layout's
+sign-off gives SIGNOFF OPEN, so none of them is signed off, and its open items
+stand in ``signoff/pending``.
+
+=========  ========  ===================  ========================  ===================================
+Release    Revision  Folder               Takes the place of        Sign-off configuration
+=========  ========  ===================  ========================  ===================================
+1.2        rev A     ``reva``             1.1 rev A                 ``anhinga_sdi_1_2``
+1.2        rev B     ``revb``             1.1 rev B                 ``anhinga_sdi_revb_1_2``
+2.0        rev A     ``grade``            1.2 rev A, at 100 MHz     ``anhinga_sdi_100mhz``
+2.1        rev B     ``grade_revb``       1.2 rev B, at 100 MHz     ``anhinga_sdi_revb_100mhz``
+2.2        rev A     ``grade_2_2``        2.0                       ``anhinga_sdi_100mhz_2_2``
+2.2        rev B     ``grade_revb_2_2``   2.1                       ``anhinga_sdi_revb_100mhz_2_2``
+=========  ========  ===================  ========================  ===================================
+
+Note that 2.2 moves the mean clock arrivals that the top balances its trees
+against (*Release 2.2: the grade with a planned clock tree*, below), and that
+the 100 MHz layouts need the top's new clock periods and port budgets (*What
+the top changes*).
+
 100 MHz grade
 -------------
 
