@@ -58,7 +58,9 @@ Clock            ss        tt        ff
 ===============  ========  ========  ========
 
 The SRAMs are clocked from the same tree, so these arrivals rest in part on the
-kit's typical-only SRAM view and are estimates.
+kit's typical-only SRAM view and are estimates. The project's clock check reads
+the same means on each layout's extracted wires, within 1 ps of sign-off's
+(*Clock check on extracted parasitics* in ``runs/``).
 
 Resets
 ------
@@ -399,9 +401,10 @@ Clocks, power and supplies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade's clock trees are built anew, so the mean arrivals at its registers
-are its own. On the routed layout (``make grade-clock-check``) core_clk arrives
-at 3.90 ns at ss_100C_1v60, 2.24 ns at tt_025C_1v80 and 1.55 ns at
-ff_n40C_1v95, and axi_clk at 4.08, 2.21 and 1.47 ns. The top balances its trees
+are its own. On the routed layout's extracted wires (``make grade-clock-check``
+at commit ba90f97, equal to sign-off's figures within 1.1 ps) core_clk arrives
+at 3.94 ns at ss_100C_1v60, 2.22 ns at tt_025C_1v80 and 1.49 ns at
+ff_n40C_1v95, and axi_clk at 4.11, 2.21 and 1.45 ns. The top balances its trees
 against these, as it does against rev A's, and the grade's timing models carry
 them.
 
@@ -506,10 +509,10 @@ Clocks, power and supplies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Rev B keeps the grade's clock trees, with the SRAMs' clock wires routed again
-to the raised row. On its routed layout (``make grade-revb-clock-check``)
-core_clk arrives at 3.90 ns at ss_100C_1v60, 2.24 ns at tt_025C_1v80 and
-1.55 ns at ff_n40C_1v95, and axi_clk at 4.08, 2.21 and 1.47 ns, as in 2.0 to
-within 10 ps, so a top balanced for either revision of the grade serves both.
+to the raised row. On its routed layout's extracted wires (``make
+grade-revb-clock-check`` at commit ba90f97) core_clk arrives at 3.95 ns at
+ss_100C_1v60, 2.23 ns at tt_025C_1v80 and 1.49 ns at ff_n40C_1v95, and axi_clk
+at 4.11, 2.21 and 1.45 ns, as in 2.0 to within 10 ps, so a top balanced for either revision of the grade serves both.
 In the sign-off run that took rev B's record row (commit 2d0393d) it draws
 89.2 mW at tt_025C_1v80, with the SRAMs' share as in 2.0, and its worst IR drop
 is 2.22% (40.0 mV) with 1.2 rev B's feed points. The shared channel's pair
@@ -553,32 +556,37 @@ Clock arrivals
 ~~~~~~~~~~~~~~
 
 Each tree has a delay at its root that is shared by every register and built
-from clock buffers and delay cells, and it was set so that the mean arrival
-at the registers stays that of 2.0 at the slow and the fast corner. The
-project's clock check (``make grade-2-2-clock-check``, placement estimates)
-gives these means:
+from clock buffers and delay cells. It was set by trial at the tree stage, on
+placement estimates, so that the mean arrival at the registers would stay that
+of 2.0 at the slow and the fast corner. On the routed layouts' extracted wires
+the means are later. The project's clock check reads each routed layout's
+parasitics as sign-off extracts them (``make grade-2-2-clock-check`` and
+``grade-revb-2-2-clock-check`` at commit ba90f97), and its means equal
+sign-off's ``clock_arrival`` figures of the same layouts within 1.1 ps:
 
 =============  ======================  ======================
 Layout         ``core_clk`` ss/tt/ff   ``axi_clk`` ss/tt/ff
 =============  ======================  ======================
-2.0, 2.1       3.90, 2.24, 1.55 ns     4.08, 2.21, 1.47 ns
-2.2 rev A      3.89, 2.21, 1.50 ns     4.08, 2.21, 1.47 ns
-2.2 rev B      3.89, 2.21, 1.50 ns     4.08, 2.21, 1.47 ns
+2.0            3.94, 2.22, 1.49 ns     4.11, 2.21, 1.45 ns
+2.1            3.95, 2.23, 1.49 ns     4.11, 2.21, 1.45 ns
+2.2 rev A      4.08, 2.26, 1.47 ns     4.26, 2.28, 1.47 ns
+2.2 rev B      4.09, 2.27, 1.47 ns     4.26, 2.28, 1.47 ns
 =============  ======================  ======================
 
-The clock check holds 2.2 within 0.05 ns of 2.0 and rev B within 0.01 ns of
-rev A at each corner.
+2.2 rev A's ``core_clk`` arrives 0.138 ns and its ``axi_clk`` 0.152 ns later
+than 2.0's at ss, and ``axi_clk`` 0.069 ns later at tt. At ff, and for
+``core_clk`` at tt, the change is within 0.04 ns. Rev B's ``core_clk`` arrives
+0.013 ns later than rev A's at ss. These miss the specification's 0.05 ns
+against 2.0 and 0.01 ns between the revisions, and stand in the open items.
+The earlier figures of 2.2 (3.89, 2.21 and 1.50 ns for ``core_clk``) were
+placement estimates of the tree stage and are withdrawn.
 
-Sign-off extracts the routed wires, and its means differ from the clock
-check's. The planned trunk runs longer met3 and met4 wires than 2.0's tree,
-which extraction prices higher, so sign-off reads 2.2 rev A's core_clk at
-4.08, 2.26 and 1.47 ns at ss, tt and ff against 2.0's 3.94, 2.22 and 1.49 ns,
-0.14 ns later at the slow corner, and its axi_clk at 4.26, 2.28 and 1.47 ns
-against 4.11, 2.21 and 1.45 ns. We therefore publish 2.2's arrivals as an
-interface change at the slow corner. A top that was balanced to 2.0's or 2.1's
-hand-off views must balance again to 2.2's, whose timing models come from
-extraction and carry these arrivals, and whose ``clocks/README.rst`` gives
-them. At tt and ff the change is within 0.07 ns.
+We therefore publish 2.2's arrivals as an interface change at the slow corner,
+and for ``axi_clk`` at tt as well. A top that was balanced to 2.0's or 2.1's
+hand-off views must balance again to 2.2's. 2.2's timing models and parasitics
+are written from the same extraction and carry these arrivals, and each
+revision's ``clocks/README.rst`` gives them. A top balanced to rev A serves rev
+B within 0.013 ns.
 
 Power
 ~~~~~

@@ -697,28 +697,48 @@ Balance                ``clkbuf_1`` pads in front of each subtree that comes
 =====================  ========================================================
 
 The shared root delay keeps the block's mean clock arrivals, which are part of
-its interface, at 2.0's. It is chosen last by trial among clock buffers and
-delay cells, so that the means at ss and ff both come within reach of 2.0's.
-Clock reconvergence pessimism removal gives the shared part back on every
-internal path. Mean arrival at the flops, by the project's clock check on
-placement estimates (``make grade-clock-check``, ``grade-revb-clock-check``,
-``grade-2-2-clock-check`` and ``grade-revb-2-2-clock-check``):
+its interface, near 2.0's. It was chosen last by trial among clock buffers and
+delay cells, on placement estimates at the tree stage, so that the means at ss
+and ff both came within reach of 2.0's. Clock reconvergence pessimism removal
+gives the shared part back on every internal path.
+
+Mean arrival at the flops, by the project's clock check on each routed layout's
+extracted wires (``make grade-clock-check``, ``grade-revb-clock-check``,
+``grade-2-2-clock-check`` and ``grade-revb-2-2-clock-check`` at commit ba90f97,
+which agree with sign-off's ``clock_arrival`` figures of the same layouts
+within 1.1 ps, *Clock check on extracted parasitics* in ``runs/``):
 
 =================  ======================  ======================  ==============
 Layout             ``core_clk`` ss/tt/ff   ``axi_clk`` ss/tt/ff    Skew at ss
 =================  ======================  ======================  ==============
-2.0, 2.1           3.898, 2.240, 1.545 ns  4.083, 2.210, 1.467 ns  0.094 ns
-2.2 rev A          3.886, 2.207, 1.500 ns  4.083, 2.213, 1.467 ns  0.411 ns
-2.2 rev B          3.885, 2.207, 1.500 ns  4.083, 2.213, 1.467 ns  0.420 ns
+2.0                3.939, 2.224, 1.491 ns  4.107, 2.209, 1.448 ns  0.222 ns
+2.1                3.949, 2.229, 1.494 ns  4.107, 2.209, 1.448 ns  0.184 ns
+2.2 rev A          4.077, 2.259, 1.468 ns  4.259, 2.278, 1.467 ns  0.539 ns
+2.2 rev B          4.090, 2.266, 1.473 ns  4.262, 2.280, 1.468 ns  0.465 ns
 =================  ======================  ======================  ==============
 
-2.2 holds 2.0's means within 0.05 ns at every corner, and its rev B holds rev
-A's within 0.01 ns. The insertion below the shared root is 2.795 ns at ss
-(2.0: 2.880 ns below its own two-buffer root). The 75 MHz grade's arrivals are
-in the integration notes. The skew rose from 0.09 to 0.41 ns, within the clock
-check's 0.6 ns and sign-off's limits for registers on port paths, because a
-clock gate's subtree has one stage more than its neighbours and is not padded
-back.
+2.2 misses 2.0's means by more than 0.05 ns at ss (``core_clk`` +0.138 ns,
+``axi_clk`` +0.152 ns) and, for ``axi_clk``, at tt (+0.069 ns), and rev B misses
+rev A's ``core_clk`` mean at ss by 0.013 ns against 0.01 ns. Both stand in the
+open items. The cause of the first is the trunk. Its long nets, from the
+root buffer across the arm to the corner tap and the strip's repeater and from
+the corner tap back into the arm, read 30 to 50 ps slower each on their
+extracted wires than on the placement estimates that the root delay was chosen
+on, so 2.2's ``core_clk`` mean at ss moved 0.191 ns from the estimate (3.886 to
+4.077 ns). In 2.0's stock tree the upper levels read faster on extraction and
+the lower levels slower, and its mean moved 0.040 ns (3.898 to 3.939 ns). Rev
+B's cut moves and reroutes the deinterleaver's subtree under the strip's trunk,
+whose 747 flops in the strip's lowest rows arrive 67 ps later on average. The
+earlier figures of 2.2 (3.886, 2.207, 1.500 ns for ``core_clk``, insertion
+2.795 ns) were placement estimates and are no longer used.
+
+The insertion below the shared root is 2.972 ns at ss in rev A and 2.983 ns in
+rev B, against 2.2's target of at most 3.0 ns, and 2.951 ns below 2.0's own
+two-buffer root by the same measure. The planned tree therefore saves power, not
+insertion delay. The 75 MHz grade's arrivals are in the integration notes. The
+skew at ss rose from 0.22 to 0.54 ns, within the clock check's 0.6 ns and
+sign-off's limits for registers on port paths, because a clock gate's subtree
+has one stage more than its neighbours and is not padded back.
 
 Clock power at tt in the bench's workload, from sign-off's power of each
 instance (``runs/clock_levels_2_2.txt``):

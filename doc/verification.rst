@@ -808,8 +808,20 @@ when the two trees' mean insertion delays differ by more than 300 ps, a tree's
 skew exceeds 600 ps, or an SRAM clock pin lies more than 500 ps from its flops'
 mean. The limits come from sign-off's allowance for registers on port paths
 (300 ps from the mean, 500 ps beside macros). The check must first refuse a
-typed-in report with all three faults, and it does. It reads wire parasitics
-estimated from placement, not extracted ones.
+typed-in report with all three faults, and it does.
+
+The check times each routed layout on its extracted wires. Each corner is
+extracted from the layout's DEF with OpenROAD's extractor, the corner's rules
+(maximum RC at ss, nominal at tt, minimum at ff) and the kit's via resistances,
+as sign-off extracts, and the report names the parasitics that it read. The
+router's own extractor read 2.0's ``core_clk`` mean 0.125 ns earlier than
+sign-off at ss, so it is not used here. The check refuses a routed layout's
+report that was made on placement estimates, and it does so on a typed-in
+report. ``make clock-arrival-table`` puts every layout's means beside
+sign-off's ``clock_arrival`` figures of the same layout, and fails when they
+differ by more than 5 ps. On release 2.2's sign-off runs they agree within
+1.1 ps on all nine layouts (*Clock check on extracted parasitics* in
+``runs/``). The check covers every routed layout, both revisions of 1.0 to 2.2.
 
 Each report also gives the chain of single-load buffers from each clock's pin,
 the part of the tree that every register shares, with its arrival, and the
@@ -819,7 +831,12 @@ and ``--match`` within 0.01 ns. Both 2.2 revisions are held to 2.0's reports,
 and 2.2 rev B to rev A's. The check refuses a typed-in report 0.08 ns off its
 reference, one 0.02 ns off its matched revision, a report without the shared
 line and a reference without the corner. Only each clock's mean over its flops
-is compared, not the clock gates' or the SRAM pins'.
+is compared, not the clock gates' or the SRAM pins'. A comparison's misses may
+stand under a key of the open items (``--reference-key``, ``--match-key``), as
+the floorplan check's listed misses do, and the check then reports them as
+pending. It refuses a miss under a key that is not listed and a listed key
+under which nothing fails, each on typed-in reports. 2.2's misses against 2.0
+and rev B's against rev A are listed so.
 
 SRAM tie distance
 -----------------

@@ -335,6 +335,15 @@ built. A dash is a figure that the run did not produce.
      - 11 (A), 32 (B)
      - 0
      - both 2.2 revisions SIGNOFF OPEN (outline and power goals), both grade, both 1.2, both 1.1 revisions and the 1.0 base SIGNOFF OPEN (outline goal), record checks pass; 2.0, 2.1 and 2.2 routed DEFs as recorded bit for bit; own checks, SRAM ties on ten layouts, mask lists, hand-off checks pass; release bars FAIL on the outline and power goals
+   * - clock-check-extraction
+     - ba90f97
+     - Clock check of all ten routed layouts on extracted parasitics
+     - -
+     - -
+     - -
+     - -
+     - -
+     - means equal sign-off's within 1.1 ps on nine layouts; 2.2 rev A +0.138 ns core_clk, +0.152 ns axi_clk against 2.0 at ss, rev B +0.013 ns against rev A (listed)
 
 Records
 -------
@@ -397,3 +406,8 @@ Records
   each mode and corner of both 2.2 revisions in their runs of record
   (9cc5d91).
 * *Release 2.2*: the release run and its verdicts.
+* *Clock check on extracted parasitics*: why the clock check's extractor is
+  OpenROAD's, its agreement with sign-off on nine layouts, and the misses of
+  2.2 that it finds, with their causes.
+* ``clock_arrivals.txt``: the clock check's mean arrivals of every layout
+  beside sign-off's (``make clock-arrival-table``).
