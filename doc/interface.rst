@@ -80,9 +80,9 @@ Every input and output but the resets             its own   shift   both    16.0
 ================================================  ========  ======  ======  =========  ==========
 
 Every budget is held against the mean arrival of its clock at the block's
-registers, with a minimum delay of 0 on every input and output. Release 2.2
-keeps 2.0's mean arrivals by the project's clock check, but its extracted
-timing models carry core_clk up to 0.14 ns later at the slow corner (the
+registers, with a minimum delay of 0 on every input and output. Release 2.2's
+mean arrivals are later than 2.0's at the slow corner (core_clk 0.14 ns,
+axi_clk 0.15 ns, on extracted wires), and its timing models carry them (the
 integration notes give the figures). Inputs are
 driven by ``sky130_fd_sc_hd__buf_4``, and every port, the clocks included,
 loads 15 fF. ``scan_mode`` and ``scan_en`` are held at 0 in the functional

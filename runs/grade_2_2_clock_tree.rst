@@ -119,7 +119,12 @@ The layouts of record are those of commit 9cc5d91 (``make grade-2-2`` and ``make
 grade-revb-2-2``), signed off with ``--record`` into ``build/signoff-runs/grade_2_2`` and
 ``grade_revb_2_2``. Both fail only the outline goal of the grade's limits and their own power goals,
 which the pending list carries. The clock check's figures are from ``make grade-2-2-own-checks``
-and ``make grade-revb-2-2-own-checks`` on the same layouts.
+and ``make grade-revb-2-2-own-checks`` on the same layouts. At the time the check read placement
+estimates. Release 2.2.1 moved it onto the extracted wires, where it equals sign-off's figures
+within 1.1 ps: 2.2 misses 2.0's means at ss and rev B misses rev A's, the insertion below the
+shared root is 2.951 ns in 2.0 and 2.972 ns in 2.2 rev A, and the skew at ss is 0.222 and
+0.539 ns (*Clock check on extracted parasitics*). The rows marked "clock check" below are the
+estimates of the 2.2 run.
 
 ===================================  ==========================  ==========================  ==========================
 Figure                               2.0 / 2.1                   2.2 rev A                   2.2 rev B
@@ -170,9 +175,11 @@ What went unchecked or failed
 * The power goals of both revisions (pending).
 * Insertion below the shared root was 2.880 ns in 2.0 by the same measure, so the 3.0 ns target,
   which took 2.0's as 3.90 ns, was met by both trees. The measure counts the chain of single-load
-  buffers from the pin. 2.2's is 0.085 ns shorter than 2.0's.
-* The root delay holds the clock check's means, not sign-off's; a top that balanced its trees to
-  2.0's hand-off views sees core_clk 0.14 ns later at ss from 2.2's (integration notes).
+  buffers from the pin. 2.2's is 0.085 ns shorter than 2.0's. On extracted wires (release 2.2.1)
+  2.2's is 2.972 ns and 2.0's 2.951 ns, so 2.2's is not shorter, and the target is met by 28 ps.
+* The root delay holds the clock check's means on placement estimates, not on extraction; a top
+  that balanced its trees to 2.0's hand-off views sees core_clk 0.14 ns later at ss from 2.2's
+  (integration notes). On extraction the clock check finds the same (release 2.2.1).
 * The flop clock slew at tt stands at 149 ps against sign-off's 150 ps.
 * The tree stage's trials of plans 1 and 2 ran on uncommitted states of the script, and only the
   layouts of run 2 and later were made from commits.

@@ -46,9 +46,11 @@ Grade, RTL and netlist against 1.2's RTL  EQUIVALENT both, 4,728 registers paire
 2.2, pin comparisons                      PASS: rev A every pin as 2.0's, rev B as 2.2 rev A with
                                           the south pins 27.2 um north and as 2.1 rev B, after
                                           refusing moved and unmoved pins
-2.2, clock check at three corners         PASS: core_clk -0.012, -0.033 and -0.045 ns from 2.0's
-                                          means, rev B within 1 ps of rev A, after refusing a
-                                          reference 0.08 ns off and a revision 0.02 ns off
+2.2, clock check at three corners         PASS on placement estimates: core_clk -0.012, -0.033
+                                          and -0.045 ns from 2.0's means, rev B within 1 ps of
+                                          rev A, after refusing a reference 0.08 ns off and a
+                                          revision 0.02 ns off. On extracted wires (release
+                                          2.2.1) both comparisons miss at ss
 SRAM tie distance, both rev B of grade    PASS, 40 ties each within 75 um, after refusing a tie
                                           moved 30 um north
 Scan shift, every 1.1, 1.2, grade and     PASS, 8 chains, after refusing a cut chain, the
