@@ -156,3 +156,57 @@ grade-2-2-clock-levels: grade-2-2 grade-gds
 	  echo "# (make grade-2-2-clock-levels); write it again, never edit it."; \
 	  for table in tree_2_0 tree_2_2 routed_2_0 routed_2_2; do echo; cat $(GRADE22_LEVELS_DIR)/$$table.txt; done; } \
 	    > runs/clock_levels_2_2.txt
+
+# Timing correlation of 2.2 rev A with sign-off. The routed database is timed in each mode at the slow
+# corner (setup) and the fast one (hold), one session each, on four sets of parasitics: the router's
+# extraction as the ECO stage reads it, after the constraints (eco_order) and before them (eco), the
+# same with the kit's via resistances (vias), and OpenROAD's extraction of the routed DEF as sign-off
+# extracts it (def). Nothing is written into the layout. CORRELATION_SIGNOFF names a sign-off run of
+# the same routed DEF, which the table checks. tools/tools.mk runs the router's sessions.
+CORRELATION_DB ?= $(GRADE22_DB)
+CORRELATION_DEF ?= $(GRADE22_DEF)
+CORRELATION_SIGNOFF ?= $(SIGNOFF_RUNS)/grade_2_2
+CORRELATION_SRAM_LIB ?= $(ECO_SRAM_LIB)
+CORRELATION_SRAM_LEF ?= $(SRAM_LEF)
+CORRELATION_DIR ?= $(GRADE22_CHECK_DIR)/correlation
+CORRELATION_TABLE ?= runs/timing_correlation_2_2.txt
+CORRELATION_SDC_func := $(GRADE_FUNC_SDC)
+CORRELATION_SDC_shift := constraints/shift.sdc
+CORRELATION_CORNERS := ss_100C_1v60 ff_n40C_1v95
+CORRELATION_SIDE_ss_100C_1v60 := max
+CORRELATION_SIDE_ff_n40C_1v95 := min
+CORRELATION_SESSIONS := $(foreach method,eco eco_order vias def,$(foreach mode,func shift,$(foreach corner,$(CORRELATION_CORNERS),\
+    $(CORRELATION_DIR)/$(method)/$(mode)_$(corner)/session.txt)))
+
+.PHONY: grade-2-2-timing-correlation grade-2-2-timing-correlation-test grade-2-2-timing-correlation-sessions
+
+# Sign-off's paths of each mode and corner, read from its reports
+$(CORRELATION_DIR)/pairs/func_ss_100C_1v60.txt $(CORRELATION_DIR)/pairs/shift_ss_100C_1v60.txt \
+$(CORRELATION_DIR)/pairs/func_ff_n40C_1v95.txt $(CORRELATION_DIR)/pairs/shift_ff_n40C_1v95.txt &: scripts/timing_correlation.py
+	python3 scripts/timing_correlation.py pairs --signoff $(CORRELATION_SIGNOFF) --out-dir $(CORRELATION_DIR)/pairs
+
+# Each corner as sign-off extracts it, from the routed DEF
+$(CORRELATION_DIR)/spef/def_%.spef: $(CORRELATION_DEF) scripts/extract_spef.tcl scripts/cut_resistance.tcl
+	test -f "$(RC_RULES_$*)" -a -f "$(KIT_TECH_LEF)"
+	@mkdir -p $(@D)
+	EXTRACT_LEFS="$(TECH_LEF) $(CELL_LEF) $(CORRELATION_SRAM_LEF)" EXTRACT_DEF=$(CORRELATION_DEF) \
+	    EXTRACT_CUT_LEF=$(KIT_TECH_LEF) EXTRACT_CORNER=$* EXTRACT_RC_RULES=$(RC_RULES_$*) EXTRACT_SPEF=$@ \
+	    $(OPENROAD) -threads 4 -exit -no_init scripts/extract_spef.tcl > $(@D)/def_$*.log 2>&1 \
+	    || (tail -20 $(@D)/def_$*.log; exit 1)
+
+# The tabulator must refuse a report cut short inside a path, a missing report and an unreadable row
+grade-2-2-timing-correlation-test:
+	python3 tests/timing_correlation_test.py
+
+grade-2-2-timing-correlation-sessions: $(CORRELATION_SESSIONS)
+
+# Every session runs again on each call, two side by side at four threads each.
+grade-2-2-timing-correlation: grade-2-2-timing-correlation-test
+	@for input in $(CORRELATION_DB) $(CORRELATION_DEF) $(CORRELATION_SIGNOFF)/report.json; do \
+	    test -f $$input || { echo "missing $$input: make grade-2-2 and make signoff write it"; exit 1; }; done
+	rm -rf $(CORRELATION_DIR)
+	$(MAKE) --no-print-directory -j 2 grade-2-2-timing-correlation-sessions
+	python3 scripts/timing_correlation.py table --signoff $(CORRELATION_SIGNOFF) --sessions $(CORRELATION_DIR) \
+	    --database $(CORRELATION_DB) --def-file $(CORRELATION_DEF) --def-key $(GRADE22_DEF) \
+	    --signoff-name $(basename $(notdir $(GRADE22_CONFIG))) \
+	    --target grade-2-2-timing-correlation --out $(CORRELATION_TABLE)
