@@ -371,3 +371,39 @@ $(addprefix $(GRADE_REVB_DIR)/,$(addsuffix .odb,$(GRADE_REVB_STAGES))): $(GRADE_
 	    $(LAYPNR) -exit grade/revb/$*.tcl > $(GRADE_REVB_DIR)/logs/$*.log 2>&1 \
 	    || (tail -30 $(GRADE_REVB_DIR)/logs/$*.log; exit 1)
 endif
+
+# ---------------------------------------------------------------------------------------------
+# Timing correlation of a routed layout with sign-off (grade/grade_2_2_checks.mk): the router's
+# extraction of each corner without and with the kit's via resistances, and one timing session for
+# each set of parasitics, mode and corner
+
+$(CORRELATION_DIR)/spef/eco_%.spef: $(CORRELATION_DB) scripts/router_spef.tcl
+	test -f "$(RC_RULES_$*)"
+	@mkdir -p $(@D)
+	EXTRACT_DB=$(CORRELATION_DB) EXTRACT_CORNER=$* EXTRACT_RC_RULES=$(RC_RULES_$*) EXTRACT_SPEF=$@ \
+	    $(LAYPNR) -exit scripts/router_spef.tcl > $(@D)/eco_$*.log 2>&1 || (tail -20 $(@D)/eco_$*.log; exit 1)
+
+$(CORRELATION_DIR)/spef/vias_%.spef: $(CORRELATION_DB) scripts/router_spef.tcl scripts/cut_resistance.tcl
+	test -f "$(RC_RULES_$*)" -a -f "$(KIT_TECH_LEF)"
+	@mkdir -p $(@D)
+	EXTRACT_DB=$(CORRELATION_DB) EXTRACT_CUT_LEF=$(KIT_TECH_LEF) EXTRACT_CORNER=$* EXTRACT_RC_RULES=$(RC_RULES_$*) \
+	    EXTRACT_SPEF=$@ $(LAYPNR) -exit scripts/router_spef.tcl > $(@D)/vias_$*.log 2>&1 \
+	    || (tail -20 $(@D)/vias_$*.log; exit 1)
+
+# $(call correlation_session,FOLDER,SPEF,ORDER,ESTIMATE,MODE,CORNER): a session's rule
+define correlation_session
+$(CORRELATION_DIR)/$(1)/$(5)_$(6)/session.txt: $(CORRELATION_DIR)/spef/$(2)_$(6).spef $(CORRELATION_DIR)/pairs/$(5)_$(6).txt \
+        scripts/timing_correlation.tcl $(CORRELATION_SDC_$(5)) $(CORRELATION_SRAM_LIB)
+	@mkdir -p $$(@D)
+	CORRELATION_CELL_LIB=$(VIEW_LIB_DIR)/sky130_fd_sc_hd__$(6).lib CORRELATION_SRAM_LIB=$(CORRELATION_SRAM_LIB) \
+	    CORRELATION_DB=$(CORRELATION_DB) CORRELATION_SPEF=$(CORRELATION_DIR)/spef/$(2)_$(6).spef \
+	    CORRELATION_ORDER=$(3) CORRELATION_ESTIMATE=$(4) CORRELATION_SDC=$(CORRELATION_SDC_$(5)) \
+	    CORRELATION_SIDE=$(CORRELATION_SIDE_$(6)) CORRELATION_PAIRS=$(CORRELATION_DIR)/pairs/$(5)_$(6).txt \
+	    CORRELATION_OUT=$$(@D) $(LAYPNR) -exit scripts/timing_correlation.tcl > $$(@D).log 2>&1 \
+	    || (tail -20 $$(@D).log; exit 1)
+endef
+$(foreach mode,func shift,$(foreach corner,$(CORRELATION_CORNERS),\
+    $(eval $(call correlation_session,eco,eco,signoff,1,$(mode),$(corner)))\
+    $(eval $(call correlation_session,eco_order,eco,eco,1,$(mode),$(corner)))\
+    $(eval $(call correlation_session,vias,vias,signoff,1,$(mode),$(corner)))\
+    $(eval $(call correlation_session,def,def,signoff,0,$(mode),$(corner)))))
