@@ -229,32 +229,39 @@ def load_session(folder):
     return session
 
 
-def spef_totals(path):
-    """Nets, wire capacitance (pF) and resistance (ohm) of a SPEF."""
-    nets = 0
-    capacitance = 0.0
-    resistance = 0.0
-    in_resistance = False
+def spef_nets(path):
+    """Wire capacitance (pF) and resistance (ohm) of every net of a SPEF, by name without escapes."""
     lines = read_lines(path, "SPEF")
     units = {line.split()[0]: line.split()[1:] for line in lines[:20] if line.startswith(("*C_UNIT", "*R_UNIT"))}
     if units.get("*C_UNIT") != ["1", "PF"] or units.get("*R_UNIT") != ["1", "OHM"]:
         raise ReportError(f"{path}: units {units}, expected 1 PF and 1 OHM")
+    names = {}
+    nets = {}
+    current = None
+    in_resistance = False
     for line in lines:
         if line.startswith("*D_NET"):
-            nets += 1
-            capacitance += float(line.split()[2])
+            key, capacitance = line.split()[1:3]
+            current = [float(capacitance), 0.0]
+            nets[names.get(key, key).replace("\\", "")] = current
             in_resistance = False
         elif line.startswith("*RES"):
             in_resistance = True
+        elif line.startswith("*END"):
+            current = None
+            in_resistance = False
+        elif line.startswith("*") and line[1:2].isdigit() and current is None:
+            key, name = line.split(None, 1)
+            names[key] = name.strip()
         elif line.startswith("*"):
             in_resistance = False
-        elif in_resistance:
+        elif in_resistance and current is not None:
             fields = line.split()
             if len(fields) >= 4:
-                resistance += float(fields[3])
+                current[1] += float(fields[3])
     if not nets:
         raise ReportError(f"{path}: no nets")
-    return nets, capacitance, resistance
+    return nets
 
 
 def spef_differences(first, second):
@@ -389,28 +396,49 @@ def methods_section(args):
     return lines
 
 
+NET_CLASSES = ((0.005, "under 5 fF"), (0.020, "5 to 20 fF"), (0.060, "20 to 60 fF"), (None, "over 60 fF"))
+
+
 def parasitics_section(sessions_dir, signoff):
-    lines = ["Parasitics (every net of the SPEF)", "----------------------------------", ""]
+    lines = ["Parasitics", "----------", ""]
     rows = []
+    class_rows = []
     differences = {}
     for corner in CORNERS:
-        totals = {}
-        for method in SPEF_METHODS:
-            totals[method] = spef_totals(sessions_dir / "spef" / f"{method}_{corner}.spef")
-        totals["signoff"] = spef_totals(signoff / "parasitics" / f"{corner}.spef")
-        for method, (nets, capacitance, resistance) in totals.items():
+        nets = {method: spef_nets(sessions_dir / "spef" / f"{method}_{corner}.spef") for method in SPEF_METHODS}
+        nets["signoff"] = spef_nets(signoff / "parasitics" / f"{corner}.spef")
+        reference = [sum(values[index] for values in nets["signoff"].values()) for index in (0, 1)]
+        for method, found in nets.items():
             label = METHODS[method][0] if method in METHODS else "sign-off"
-            reference = totals["signoff"]
-            rows.append([corner, label, nets, f"{capacitance:.3f}", f"{resistance / 1000:.3f}",
-                         f"{100 * (capacitance / reference[1] - 1):+.2f}%",
-                         f"{100 * (resistance / reference[2] - 1):+.2f}%"])
+            capacitance, resistance = [sum(values[index] for values in found.values()) for index in (0, 1)]
+            rows.append([corner, label, len(found), f"{capacitance:.3f}", f"{resistance / 1000:.3f}",
+                         f"{100 * (capacitance / reference[0] - 1):+.2f}%",
+                         f"{100 * (resistance / reference[1] - 1):+.2f}%"])
         differences[corner] = spef_differences(sessions_dir / "spef" / f"def_{corner}.spef",
                                                signoff / "parasitics" / f"{corner}.spef")
+        low = 0.0
+        for high, title in NET_CLASSES:
+            names = [name for name, (capacitance, resistance) in nets["def"].items()
+                     if capacitance >= low and (high is None or capacitance < high) and resistance > 0]
+            row = [corner, title, len(names)]
+            for method in ("eco", "vias"):
+                shared = [name for name in names if name in nets[method]]
+                if len(shared) != len(names):
+                    raise ReportError(f"{METHODS[method][0]}'s SPEF at {corner} lacks {len(names) - len(shared)} "
+                                      f"nets of c's")
+                for index in (0, 1):
+                    row.append(f"{statistics.median(nets[method][n][index] / nets['def'][n][index] for n in names):.3f}")
+            class_rows.append(row)
+            low = high
+    lines += ["  Every net of each SPEF:", ""]
     lines += render(["corner", "method", "nets", "C pF", "R kohm", "C vs so", "R vs so"], rows,
                     ["<", "<", ">", ">", ">", ">", ">"])
     lines.append("")
     for corner, count in differences.items():
         lines.append(f"  c's SPEF and sign-off's, the date line aside, differ in {count} lines at {corner}.")
+    lines += ["", "  Each net against c, median ratio by the net's capacitance in c:", ""]
+    lines += render(["corner", "nets of c", "count", "a C", "a R", "b C", "b R"], class_rows,
+                    ["<", "<", ">", ">", ">", ">", ">"])
     return lines + [""]
 
 
