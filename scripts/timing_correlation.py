@@ -123,8 +123,9 @@ def finish_path(path, slack, where):
 
 
 def parse_facts(path, side):
-    """Sign-off's table of one timing session: worst slack by endpoint, clock arrival by register and
-    the reference pin of each clock. Each kind must be there, and every row of it readable."""
+    """Sign-off's table of one timing session: worst slack by endpoint (the table has a row for each
+    group that times an endpoint), clock arrival by register and the reference pin of each clock. Each
+    kind must be there, and every row of it readable."""
     endpoints = {}
     sinks = {}
     references = {}
@@ -135,8 +136,9 @@ def parse_facts(path, side):
             if fields[0] == "slack":
                 if len(fields) != 7:
                     raise ValueError(f"{len(fields)} fields")
-                if fields[1] == side:
-                    endpoints[fields[5]] = (float(fields[4]), instance_of(fields[6]))
+                slack = float(fields[4])
+                if fields[1] == side and (fields[5] not in endpoints or slack < endpoints[fields[5]][0]):
+                    endpoints[fields[5]] = (slack, instance_of(fields[6]))
             elif fields[0] == "sink":
                 if len(fields) != 4:
                     raise ValueError(f"{len(fields)} fields")
@@ -371,6 +373,7 @@ def table(args):
         for mode in MODES:
             out += paths_section(data[mode, corner], mode, corner, check)
     out += residual_section(data, residuals)
+    out += pessimistic_section(data)
     out += margin_section(residuals)
     Path(args.out).write_text("\n".join(out) + "\n")
     print(f"wrote {args.out}")
@@ -613,6 +616,25 @@ def residual_section(data, residuals):
               f"  sign-off's 'path delay'. 'near' are the endpoints within {NEAR_WINDOW} ns of the mode's worst sign-off",
               "  slack. Worst is the most optimistic residual, typ the median.", ""]
     return lines
+
+
+def pessimistic_section(data):
+    """The endpoints that c reads furthest below sign-off, where both read the same SPEF."""
+    lines = ["Endpoints that c reads furthest below sign-off (ns)",
+             "----------------------------------------------------", ""]
+    rows = []
+    for corner, (side, check) in CORNERS.items():
+        for mode in MODES:
+            entry = data[mode, corner]
+            endpoints = entry["sessions"]["def"]["endpoints"]
+            ranked = sorted(endpoints.items(), key=lambda item: item[1]["slack"] - entry["endpoints"][item[0]][0])
+            for end_pin, row in ranked[:3]:
+                signoff_slack = entry["endpoints"][end_pin][0]
+                rows.append([check, mode, row["group"], f"{row['slack']:.4f}", f"{signoff_slack:.4f}",
+                             f"{row['slack'] - signoff_slack:+.4f}", end_pin])
+    lines += render(["check", "mode", "group", "c", "sign-off", "c-so", "endpoint"], rows,
+                    ["<", "<", "<", ">", ">", ">", "<"])
+    return lines + [""]
 
 
 def margin_section(residuals):
