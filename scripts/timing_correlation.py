@@ -373,7 +373,7 @@ def table(args):
         for mode in MODES:
             out += paths_section(data[mode, corner], mode, corner, check)
     out += residual_section(data, residuals)
-    out += pessimistic_section(data)
+    out += extreme_section(data)
     out += margin_section(residuals)
     Path(args.out).write_text("\n".join(out) + "\n")
     print(f"wrote {args.out}")
@@ -504,6 +504,20 @@ def clocks_section(data, figures):
     lines += ["", "  Arrival at each register's clock pin, each method less sign-off's, mean by module:", ""]
     lines += render(["corner", "clock", "module", "registers"] + [METHODS[m][0] for m in METHODS], rows,
                     ["<", "<", "<"] + [">"] * (len(METHODS) + 1))
+    rows = []
+    for corner in CORNERS:
+        entry = data["func", corner]
+        for clock in CLOCKS:
+            keys = [key for key in entry["sinks"] if key[0] == clock]
+            row = [corner, clock, len(keys)]
+            for method in METHODS:
+                sinks = entry["sessions"][method]["sinks"]
+                offsets = [sinks[key] - entry["sinks"][key] for key in keys]
+                row.append(f"{min(offsets):+.4f} {max(offsets):+.4f}")
+            rows.append(row)
+    lines += ["", "  The same, least and most over every register of the clock:", ""]
+    lines += render(["corner", "clock", "registers"] + [METHODS[m][0] for m in METHODS], rows,
+                    ["<", "<", ">"] + [">"] * len(METHODS))
     return lines + [""]
 
 
@@ -618,22 +632,24 @@ def residual_section(data, residuals):
     return lines
 
 
-def pessimistic_section(data):
-    """The endpoints that c reads furthest below sign-off, where both read the same SPEF."""
-    lines = ["Endpoints that c reads furthest below sign-off (ns)",
-             "----------------------------------------------------", ""]
+def extreme_section(data):
+    """The endpoints that a reads furthest above sign-off, and those that c reads furthest below it,
+    where both read the same SPEF."""
+    lines = ["Endpoints furthest from sign-off (ns)", "-------------------------------------", ""]
     rows = []
-    for corner, (side, check) in CORNERS.items():
-        for mode in MODES:
-            entry = data[mode, corner]
-            endpoints = entry["sessions"]["def"]["endpoints"]
-            ranked = sorted(endpoints.items(), key=lambda item: item[1]["slack"] - entry["endpoints"][item[0]][0])
-            for end_pin, row in ranked[:3]:
-                signoff_slack = entry["endpoints"][end_pin][0]
-                rows.append([check, mode, row["group"], f"{row['slack']:.4f}", f"{signoff_slack:.4f}",
-                             f"{row['slack'] - signoff_slack:+.4f}", end_pin])
-    lines += render(["check", "mode", "group", "c", "sign-off", "c-so", "endpoint"], rows,
-                    ["<", "<", "<", ">", ">", ">", "<"])
+    for method, title, sign in (("eco", "above", -1), ("def", "below", 1)):
+        for corner, (side, check) in CORNERS.items():
+            for mode in MODES:
+                entry = data[mode, corner]
+                endpoints = entry["sessions"][method]["endpoints"]
+                ranked = sorted(endpoints.items(),
+                                key=lambda item: sign * (item[1]["slack"] - entry["endpoints"][item[0]][0]))
+                for end_pin, row in ranked[:3]:
+                    signoff_slack = entry["endpoints"][end_pin][0]
+                    rows.append([f"{METHODS[method][0]} {title}", check, mode, row["group"], f"{row['slack']:.4f}",
+                                 f"{signoff_slack:.4f}", f"{row['slack'] - signoff_slack:+.4f}", end_pin])
+    lines += render(["method", "check", "mode", "group", "slack", "sign-off", "less so", "endpoint"], rows,
+                    ["<", "<", "<", "<", ">", ">", ">", "<"])
     return lines + [""]
 
 
