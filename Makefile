@@ -141,6 +141,8 @@ help:
 	@echo "make grade-revb-2-2  its rev B by 2.1's stages; grade-2-2-signoff and grade-revb-2-2-signoff"
 	@echo "                   sign them off with their own checks; grade-2-2-clock-levels writes the"
 	@echo "                   trees by level into runs/"
+	@echo "make grade-2-2-timing-correlation  2.2 rev A's routed database timed on the router's and on"
+	@echo "                   sign-off's extraction beside its sign-off run, into runs/timing_correlation_2_2.txt"
 	@echo "make place         the flow through detailed placement"
 	@echo "make gds           release 1.0's rev A, RTL to GDS (the base of release 1.1)"
 	@echo "make eco           release 1.1's rev A: the ECO on 1.0's routed layout, to GDS"

@@ -586,3 +586,42 @@ Views of 2.2
 as the other revisions' (Views, above). The LEF of rev A has 2.0's size and
 signal pins, and rev B's has 2.1's. ``make handoff-check`` holds the views to
 each other as for the other revisions.
+
+ECOs on a released layout
+-------------------------
+
+A change to a released layout is made as an ECO on its routed database, and the
+released stages are left as they are so that every release still rebuilds bit
+for bit. The flow's ECO stage on routed wires times its repairs on the router's
+own extraction, which reads long wires faster and short nets slower than
+sign-off's extraction of the same layout. On 2.2 rev A it reads the reset ports'
+shift-mode paths into the ``dec_*`` registers 0.14 ns better than sign-off and
+the correlator's paths 0.02 to 0.14 ns worse (``make
+grade-2-2-timing-correlation`` at commit 61756c3, *Timing correlation of 2.2 rev
+A with sign-off* in runs/). An ECO that times this way must therefore aim above
+its goal by the margin of each path group:
+
+=====  ======================================  =======
+Check  Path group                              Margin
+=====  ======================================  =======
+Setup  ``core_clk``                            0.16 ns
+Setup  ``axi_clk``                             0.14 ns
+Setup  Reset ports (``set_max_delay``)         0.16 ns
+Setup  Recovery from the reset synchronizers   0.04 ns
+Hold   ``core_clk``                            0.07 ns
+Hold   ``axi_clk``                             0.04 ns
+Hold   Removal from the reset synchronizers    0.06 ns
+=====  ======================================  =======
+
+For example, an ECO that must keep 2.2's setup goal of 0.431 ns repairs every
+``core_clk`` path below 0.59 ns on its own timing, and repairs ``core_clk``
+hold to 0.07 ns where the ECO stage uses 0.02 ns. An ECO that instead times on
+OpenROAD's extraction of its own routed DEF (``scripts/extract_spef.tcl``, as
+the clock check does) reads no path more than 0.006 ns better than sign-off and
+needs a margin of 0.01 ns.
+
+An ECO must also keep the planned clock nets out of the nets that it routes
+again, or check the slew at every leaf again afterwards. The ECO stage reroutes
+every net at a resized cell, clock nets included, and 2.2's flop clock slew
+already stands at 149 ps against sign-off's 150 ps at tt_025C_1v80 (148.8 ps in
+the sign-off run of 2.2 rev A in release 2.2's release run).

@@ -397,3 +397,9 @@ Records
   each mode and corner of both 2.2 revisions in their runs of record
   (9cc5d91).
 * *Release 2.2*: the release run and its verdicts.
+* *Timing correlation of 2.2 rev A with sign-off*: the flow's timing of the
+  released layout on the router's extraction, with and without the via
+  resistances, and on sign-off's extraction, beside sign-off's reports, the
+  cause of the gap and the margin that an ECO must take.
+* ``timing_correlation_2_2.txt``: the tables of that run, written by ``make
+  grade-2-2-timing-correlation``.
