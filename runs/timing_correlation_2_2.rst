@@ -46,7 +46,18 @@ reference pins, and the parasitics.
 Result
 ------
 
-All figures in ns.
+Worst slack of each mode and corner, in ns:
+
+===========================  =======  =======  =======  =======  ========
+Check                        a        a'       b        c        Sign-off
+===========================  =======  =======  =======  =======  ========
+Setup, func, ss_100C_1v60    +0.601   +0.601   +0.601   +0.655   +0.655
+Setup, shift, ss_100C_1v60   +0.624   +0.624   +0.622   +0.487   +0.483
+Hold, func, ff_n40C_1v95     +0.035   +0.035   +0.035   +0.047   +0.047
+Hold, shift, ff_n40C_1v95    +0.035   +0.035   +0.035   +0.047   +0.047
+===========================  =======  =======  =======  =======  ========
+
+The paths of PR-4 and the mean clock arrivals at ss_100C_1v60, in ns:
 
 ============================================  =======  =======  =======  =======  ========
 Path or figure                                a        a'       b        c        Sign-off
@@ -57,9 +68,8 @@ Setup, func, ``window[133]`` to               +0.637   +0.637   +0.637   +0.655 
 ``segment[333]`` (sign-off's worst)
 Setup, func, ``window[1453]`` to              +0.601   +0.601   +0.601   +0.708   +0.708
 ``segment[377]`` (the ECO's worst)
-Hold, both modes, bank 0 read capture         +0.035   +0.035   +0.035   +0.047   +0.047
-``core_clk`` mean arrival at ss               3.989    3.989    3.993    4.077    4.076
-``axi_clk`` mean arrival at ss                4.303    4.303    4.304    4.259    4.258
+``core_clk`` mean arrival                     3.989    3.989    3.993    4.077    4.076
+``axi_clk`` mean arrival                      4.303    4.303    4.304    4.259    4.258
 ============================================  =======  =======  =======  =======  ========
 
 Method a reproduces the ECO's own reports: its worst functional setup is the ECO's 0.601 ns, and
