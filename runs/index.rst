@@ -411,3 +411,9 @@ Records
   2.2 that it finds, with their causes.
 * ``clock_arrivals.txt``: the clock check's mean arrivals of every layout
   beside sign-off's (``make clock-arrival-table``).
+* *Timing correlation of 2.2 rev A with sign-off*: the flow's timing of the
+  released layout on the router's extraction, with and without the via
+  resistances, and on sign-off's extraction, beside sign-off's reports, the
+  cause of the gap and the margin that an ECO must take.
+* ``timing_correlation_2_2.txt``: the tables of that run, written by ``make
+  grade-2-2-timing-correlation``.
