@@ -749,8 +749,11 @@ recorded in *The grade's clock tree (release 2.2)*.
        ``make grade-revb-2-2-clock-check``), and sign-off's port budgets and
        clocks check. The clock check passes at all three corners, with
        core_clk at -0.012, -0.033 and -0.045 ns from 2.0's and rev B within
-       1 ps of rev A. Sign-off's extracted means differ from 2.0's by up to
-       +0.14 ns at ss, which the integration notes publish.
+       1 ps of rev A on placement estimates. Release 2.2.1 moved the check
+       onto each layout's extracted wires, where it equals sign-off's means
+       within 1.1 ps. There 2.2 misses 2.0's means at ss (core_clk +0.138 ns,
+       axi_clk +0.152 ns) and rev B misses rev A's by 0.013 ns. Both misses
+       are open items, and the integration notes publish the new arrivals.
    * - GC-2
      - 2.2 rev A starts from 2.0's stage-10 database, and 2.0's setup repairs
        after stage 10 swapped pins and cloned gates against 2.0's tree. 2.2
@@ -785,3 +788,92 @@ recorded in *The grade's clock tree (release 2.2)*.
        the upper tree and 0.37 mW in 33 fewer leaves, which stay ``clkbuf_4``
        at 9.6 flops each. Total power is 87.93 and 88.11 mW, so both goals
        are missed by about 0.9 mW and stay open.
+
+Power recovery on the grade
+---------------------------
+
+A power recovery on 2.2 rev A's routed database, to reach the 87.0 and
+87.2 mW goals by resizing, was planned after release 2.2 and read against the
+requirements, 2.2's layouts, scripts and configurations, sign-off's figures and
+per-instance power of both 2.2 revisions, and the kit's Liberty. No flow was
+run for the review. It found the recovery unable to reach the goal and
+withdrew it, and release 2.2.1 corrects 2.2's hand-off instead. The review
+found sound that the frozen logic check accepts resized cells and removed
+buffers, that flop size barely changes the clock pin's load (1.776 against
+1.784 fF) and that ``setup_slack_ns`` is the minimum over modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - The draft counted 3.79 mW in cells of drive 2 and above, but only
+       0.77 mW of it is their own power. The rest is the switching of the
+       nets that they drive, which a smaller driver does not change.
+       Downsizing every one of them and every ``sdfxtp_2`` with no timing
+       limit would save about 0.65 mW, against the 0.93 mW that 2.2 missed.
+     - High
+     - The recovery is withdrawn, and 2.2's power goals stay open with this
+       cause.
+     - Both 2.2 power rows of the open items, restated from sign-off's
+       per-instance table of release 2.2's release run: in rev A the flops
+       take 20.78 mW (18.88 mW internal), the tree 8.75 mW, and the other
+       cells of drive 2 and above 3.79 mW with 0.77 mW of their own (rev B
+       0.80 mW against 0.91 mW missed).
+   * - PR-2
+     - The ECO reroutes every net at a changed instance, clock nets included.
+       About 297 of the 307 datapath leaves hold an ``sdfxtp_2``, and the
+       flop clock slew stands at 149 ps against 150 ps at tt.
+     - Medium
+     - Withdrawn with PR-1. A later ECO on 2.2 keeps the planned clock nets
+       out of its reroute or checks every leaf's slew again.
+     - The integration notes' rule for ECOs on a released layout, and
+       sign-off's clocks check on any later ECO.
+   * - PR-3
+     - Sign-off's extracted ``core_clk`` mean of 2.2 rev B is 0.0133 ns
+       later than rev A's at ss. The clock check passed the 0.01 ns match only
+       on placement estimates.
+     - Medium
+     - The clock check reads each routed layout's extracted parasitics. The
+       0.01 ns bound stays, and rev B's miss is listed with its figure.
+     - ``make grade-revb-2-2-clock-check`` on extraction: 4.090 against
+       4.077 ns at ss, listed as ``clock-match-revb-2-2``. The cause is the
+       cut's reroute of the deinterleaver's subtree in the strip, whose 747
+       flops in the strip's lowest rows arrive 67 ps later on average.
+   * - PR-4
+     - The ECO read ``core_rst_n`` to ``dec_symbol[13]`` in shift mode at
+       0.63 ns where sign-off reads 0.483 ns, and the worst correlator path at
+       0.60 ns where sign-off reads 0.655 ns. A margin from either path is
+       wrong for the other.
+     - Medium
+     - The correlation is measured, its cause found and recorded with the
+       margin that an ECO on a released layout must take, by path group.
+     - ``make grade-2-2-timing-correlation`` at 61756c3 and *Timing
+       correlation of 2.2 rev A with sign-off*. The ECO's reset path
+       reads 0.624 ns on its timing against sign-off's 0.483 ns; its worst
+       correlator path was a different one, 0.708 ns at sign-off, so path
+       for path the flow reads the correlator 0.02 to 0.14 ns pessimistic.
+       Margins by group are in the integration notes (setup 0.16 ns for
+       ``core_clk`` and the reset ports, 0.14 ns ``axi_clk``, 0.04 ns
+       recovery; hold 0.07, 0.04 and 0.06 ns).
+   * - PR-5
+     - Sign-off's extraction sets the kit's via resistances and the flow's
+       sets none. Changing the shared extraction changes the ECOs of 2.1 and
+       2.2, so their routed layouts would no longer rebuild bit for bit.
+     - Medium
+     - The cause is shown by a timing run on 2.2 rev A's routed layout with
+       and without the via resistances, and the stages of released layouts
+       are left as they are.
+     - The same run. The via resistances move the reset path by 2.5 ps of
+       its 142 ps gap and ``core_clk``'s mean by 3.6 ps of 87 ps, so they are
+       not the cause. The router's own extractor is: OpenROAD's extraction,
+       sign-off's SPEF line for line, read into the router's timer gives
+       every endpoint within 5.4 ps of sign-off. The released stages are
+       unchanged, and the release 2.2.1 run rebuilds every released routed
+       DEF at its recorded SHA-256.
+
