@@ -344,6 +344,15 @@ built. A dash is a figure that the run did not produce.
      - -
      - -
      - means equal sign-off's within 1.1 ps on nine layouts; 2.2 rev A +0.138 ns core_clk, +0.152 ns axi_clk against 2.0 at ss, rev B +0.013 ns against rev A (listed)
+   * - timing-correlation-2-2
+     - 61756c3
+     - timing of 2.2 rev A's routed database in the router's timer on four sets of parasitics, beside sign-off's reports (make grade-2-2-timing-correlation)
+     - +0.601 func, +0.624 shift (router's extraction); +0.655, +0.487 (OpenROAD's)
+     - -
+     - +0.035 (router's), +0.047 (OpenROAD's)
+     - -
+     - -
+     - the gap is the router's own extraction, not the via resistances; OpenROAD's extraction in the router's timer reads every endpoint within 5.4 ps of sign-off; ECO margins by path group
 
 Records
 -------
