@@ -874,6 +874,8 @@ buffers, that flop size barely changes the clock pin's load (1.776 against
        not the cause. The router's own extractor is: OpenROAD's extraction,
        sign-off's SPEF line for line, read into the router's timer gives
        every endpoint within 5.4 ps of sign-off. The released stages are
-       unchanged, and the release 2.2.1 run rebuilds every released routed
-       DEF at its recorded SHA-256.
+       unchanged, and the release 2.2.1 run rebuilt every released routed
+       DEF at its recorded SHA-256 (eight layouts had one on record; 1.1
+       rev B's and 1.2 rev B's are recorded there for the first time, and
+       their sign-off figures equal their record rows).
 

@@ -654,6 +654,15 @@ synthesis drops (``u_axi_regs.write_data[31:16]`` and
 grade that duplicates a register in its RTL would end this proof as
 undecided, which counts as a failure. The grade has no such copy.
 
+A weakness of the refusal test: its proof of the planted copy runs under a
+wall-clock budget. In one development run of the grade's own checks, with the
+landing check and other checks loading the machine, the planted copy's proof
+ended undecided for lack of time, so the test failed, as an undecided proof
+must. In release 2.2.1's run, with the checks run one after another, it
+ended as not equivalent and the test passed. The test's verdict can therefore
+depend on the machine's load; it fails rather than passes when the proof is
+cut short.
+
 The grade's own checks run on its routed netlist: the scan shift through all
 eight chains with the flow's chain and spare lists (661 or 662 flops on each
 core_clk chain, 84 on the axi_clk chain), the four-state reset run of the 1.2

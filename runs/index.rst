@@ -353,6 +353,15 @@ built. A dash is a figure that the run did not produce.
      - -
      - -
      - the gap is the router's own extraction, not the via resistances; OpenROAD's extraction in the router's timer reads every endpoint within 5.4 ps of sign-off; ECO margins by path group
+   * - release-2-2-1-e9b9ec0
+     - e9b9ec0
+     - make release from a clean checkout, 5,421 s (the landing check beside it for its first 11 minutes)
+     - +0.655 func, +0.483 shift (2.2 rev A)
+     - 0
+     - +0.047 (A), +0.042 (B)
+     - 11 (A), 32 (B)
+     - 0
+     - verdicts and figures as release 2.2; all ten routed DEFs as recorded where a digest was on record (eight), the other two recorded; clock checks on extracted wires pass with 2.2's listed misses; clock table within 1.1 ps of sign-off; release bars FAIL on the outline and power goals
 
 Records
 -------
@@ -426,3 +435,5 @@ Records
   cause of the gap and the margin that an ECO must take.
 * ``timing_correlation_2_2.txt``: the tables of that run, written by ``make
   grade-2-2-timing-correlation``.
+* *Release 2.2.1*: the release run, its verdicts and the digest of every
+  released routed DEF.
