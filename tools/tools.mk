@@ -16,7 +16,9 @@ $(NETLIST): $(FLOW_DIR)/synth.inputs
 $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(STAGES))): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	@mkdir -p $(FLOW_DIR)/logs
 	SRAM_LIB=$(STAGE_SRAM_LIB) RC_RULES_SLOW=$(RC_RULES_ss_100C_1v60) RC_RULES_FAST=$(RC_RULES_ff_n40C_1v95) \
-	    $(LAYPNR) -exit $(if $(filter 11_clock_tree,$*),$(CLOCK_TREE_SCRIPT),flow/$*.tcl) \
+	    $(if $(filter 13_eco,$*),ECO_FROM=13_detail_route ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)) \
+	    $(if $(filter 13_eco_2,$*),ECO_FROM=13_eco ECO_SPEF_SLOW=$(ECO2_SPEF_SLOW) ECO_SPEF_FAST=$(ECO2_SPEF_FAST)) \
+	    $(LAYPNR) -exit $(if $(filter 11_clock_tree,$*),$(CLOCK_TREE_SCRIPT),$(if $(filter 13_eco%,$*),$(ECO_STAGE_SCRIPT),flow/$*.tcl)) \
 	    > $(FLOW_DIR)/logs/$*.log 2>&1 \
 	    || (tail -30 $(FLOW_DIR)/logs/$*.log; exit 1)
 
@@ -25,6 +27,10 @@ $(FLOW_DIR)/$(DESIGN_TOP).global.def: $(FLOW_DIR)/8_scan_stitch.odb
 	DATABASE=$< DEF=$@ $(LAYPNR) -exit tools/write_def.tcl > $(FLOW_DIR)/logs/global_def.log 2>&1
 $(FLOW_DIR)/$(DESIGN_TOP).floorplan.def: $(FLOW_DIR)/5_grid.odb
 	DATABASE=$< DEF=$@ $(LAYPNR) -exit tools/write_def.tcl > $(FLOW_DIR)/logs/floorplan_def.log 2>&1
+$(ECO_DEF): $(FLOW_DIR)/13_detail_route.odb
+	DATABASE=$< DEF=$@ $(LAYPNR) -exit tools/write_def.tcl > $(FLOW_DIR)/logs/detail_route_def.log 2>&1
+$(ECO2_DEF): $(FLOW_DIR)/13_eco.odb
+	DATABASE=$< DEF=$@ $(LAYPNR) -exit tools/write_def.tcl > $(FLOW_DIR)/logs/eco_def.log 2>&1
 place-global: $(FLOW_DIR)/$(DESIGN_TOP).global.def
 signoff-grid: $(FLOW_DIR)/$(DESIGN_TOP).floorplan.def
 signoff-early: $(FLOW_DIR)/$(DESIGN_TOP).global.def
@@ -362,14 +368,17 @@ grade-netlist-equivalence: grade-synth grade-rtl-equivalence-test
 
 # ---------------------------------------------------------------------------------------------
 # Release 2.1: the stages of rev B of the 100 MHz grade, on the grade's routed database (2.0's, or
-# 2.2's for its rev B)
+# 2.2's or 2.3's for their rev B)
 
-ifneq ($(filter $(FLOW_DIR),$(GRADE_DIR) $(GRADE22_DIR)),)
+ifneq ($(filter $(FLOW_DIR),$(GRADE_DIR) $(GRADE22_DIR) $(GRADE23_DIR)),)
 $(addprefix $(GRADE_REVB_DIR)/,$(addsuffix .odb,$(GRADE_REVB_STAGES))): $(GRADE_REVB_DIR)/%.odb: $(GRADE_REVB_DIR)/%.inputs
 	@mkdir -p $(GRADE_REVB_DIR)/logs
 	SRAM_LIB=$(STAGE_SRAM_LIB) RC_RULES_SLOW=$(RC_RULES_ss_100C_1v60) RC_RULES_FAST=$(RC_RULES_ff_n40C_1v95) \
-	    $(LAYPNR) -exit grade/revb/$*.tcl > $(GRADE_REVB_DIR)/logs/$*.log 2>&1 \
+	    $(LAYPNR) -exit $(if $(filter 3_eco,$*),$(GRADE_REVB_ECO_SCRIPT),grade/revb/$*.tcl) > $(GRADE_REVB_DIR)/logs/$*.log 2>&1 \
 	    || (tail -30 $(GRADE_REVB_DIR)/logs/$*.log; exit 1)
+
+$(GRADE_REVB_DIR)/2_route.def: $(GRADE_REVB_DIR)/2_route.odb
+	DATABASE=$< DEF=$@ $(LAYPNR) -exit tools/write_def.tcl > $(GRADE_REVB_DIR)/logs/route_def.log 2>&1
 endif
 
 # ---------------------------------------------------------------------------------------------
