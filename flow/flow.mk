@@ -83,6 +83,27 @@ export FINISH_FROM
 ECO_SETUP_MARGIN ?= 0.05
 export ECO_SETUP_MARGIN
 
+# The ECO stage's script and the extraction that it times on: the router's own (router), or OpenROAD's
+# of the routed DEF as sign-off extracts it (signoff), for which the stage reads the SPEF of each
+# corner below
+ECO_STAGE_SCRIPT ?= flow/13_eco.tcl
+ECO_EXTRACTION ?= router
+ECO_DEF := $(FLOW_DIR)/13_detail_route.def
+ECO_SPEF_DIR := $(FLOW_DIR)/eco_extraction
+ifeq ($(ECO_EXTRACTION),signoff)
+ECO_SPEF_SLOW := $(ECO_SPEF_DIR)/route_ss_100C_1v60.spef
+ECO_SPEF_FAST := $(ECO_SPEF_DIR)/route_ff_n40C_1v95.spef
+ECO_EXTRACTION_INPUTS := $(ECO_DEF) scripts/extract_spef.tcl scripts/cut_resistance.tcl
+else ifneq ($(ECO_EXTRACTION),router)
+$(error unknown ECO_EXTRACTION $(ECO_EXTRACTION))
+endif
+
+# A second pass of the ECO (FINISH_FROM = 13_eco_2) repairs what the first pass's new wires lose, on
+# OpenROAD's extraction of the first pass's layout.
+ECO2_DEF := $(FLOW_DIR)/13_eco.def
+ECO2_SPEF_SLOW := $(ECO_SPEF_DIR)/eco_ss_100C_1v60.spef
+ECO2_SPEF_FAST := $(ECO_SPEF_DIR)/eco_ff_n40C_1v95.spef
+
 # The SRAM view that the layout stages time with: the flow's own, or a copy with more arcs
 STAGE_SRAM_LIB ?= $(SRAM_LIB)
 
@@ -93,7 +114,8 @@ export SDC_FILE := $(FUNC_SDC)
 export SYNTH_DIR := $(FLOW_DIR)/synth
 
 STAGES := 1_floorplan 2_macros 3_taps 4_pins 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_repair 10_detail_place \
-          11_clock_tree 12_global_route 13_detail_route 14_finish $(filter 13_eco,$(FINISH_FROM))
+          11_clock_tree 12_global_route 13_detail_route 14_finish $(if $(filter 13_eco%,$(FINISH_FROM)),13_eco) \
+          $(filter 13_eco_2,$(FINISH_FROM))
 COMMON_INPUTS := flow/common.tcl $(FLOW_SDC) $(FUNC_SDC) $(OUTLINE_TCL) $(STAGE_SRAM_LIB) $(CELL_LIB) -- \
                  '$(PLATFORM_DIR)' '$(MACRO_BANK_PATTERN)' '$(MACRO_HIGH_PATTERN)' '$(RESET_PORTS)' '$(PLACE_DENSITY)'
 
@@ -157,8 +179,12 @@ $(FLOW_DIR)/12_global_route.inputs: $(FLOW_DIR)/11_clock_tree.odb FORCE
 	    'met2 held back $(ROUTE_MET2_ADJUSTMENT)' $(if $(filter 1,$(ROUTE_FINAL_FULL)),'final full route')
 $(FLOW_DIR)/13_detail_route.inputs: $(FLOW_DIR)/12_global_route.odb FORCE
 	@python3 flow/stamp.py $@ flow/13_detail_route.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS)
-$(FLOW_DIR)/13_eco.inputs: $(FLOW_DIR)/13_detail_route.odb FORCE
-	@python3 flow/stamp.py $@ flow/13_eco.tcl eco/routed_eco.tcl eco/parasitics.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS) \
+$(FLOW_DIR)/13_eco.inputs: $(FLOW_DIR)/13_detail_route.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) FORCE
+	@python3 flow/stamp.py $@ $(ECO_STAGE_SCRIPT) eco/routed_eco.tcl eco/parasitics.tcl $< $(ECO_EXTRACTION_INPUTS) $(FAST_CELL_LIB) $(COMMON_INPUTS) \
+	    'met2 held back $(ROUTE_MET2_ADJUSTMENT)' 'setup margin $(ECO_SETUP_MARGIN)'
+$(FLOW_DIR)/13_eco_2.inputs: $(FLOW_DIR)/13_eco.odb $(ECO2_SPEF_SLOW) $(ECO2_SPEF_FAST) FORCE
+	@python3 flow/stamp.py $@ $(ECO_STAGE_SCRIPT) eco/routed_eco.tcl eco/parasitics.tcl $< $(ECO2_DEF) \
+	    scripts/extract_spef.tcl scripts/cut_resistance.tcl $(FAST_CELL_LIB) $(COMMON_INPUTS) \
 	    'met2 held back $(ROUTE_MET2_ADJUSTMENT)' 'setup margin $(ECO_SETUP_MARGIN)'
 $(FLOW_DIR)/14_finish.inputs: $(FLOW_DIR)/$(FINISH_FROM).odb FORCE
 	@python3 flow/stamp.py $@ flow/14_finish.tcl $< $(FAST_CELL_LIB) $(COMMON_INPUTS)
@@ -332,6 +358,15 @@ extract_spef = test -f "$(RC_RULES_$(2))" -a -f "$(KIT_TECH_LEF)" && rm -f $(3) 
     EXTRACT_RC_RULES=$(RC_RULES_$(2)) EXTRACT_SPEF=$(3) \
     $(OPENROAD) -exit -no_init scripts/extract_spef.tcl > $(4) 2>&1 || (tail -20 $(4); exit 1)
 
+# The routed layout's corners for an ECO that times as sign-off does (ECO_EXTRACTION = signoff). The
+# stage stamps the DEF that they come from, since each SPEF carries its date.
+$(ECO_SPEF_DIR)/route_%.spef: $(ECO_DEF) scripts/extract_spef.tcl scripts/cut_resistance.tcl
+	@mkdir -p $(@D)
+	$(call extract_spef,$<,$*,$@,$(ECO_SPEF_DIR)/extract_$*.log)
+$(ECO_SPEF_DIR)/eco_%.spef: $(ECO2_DEF) scripts/extract_spef.tcl scripts/cut_resistance.tcl
+	@mkdir -p $(@D)
+	$(call extract_spef,$<,$*,$@,$(ECO_SPEF_DIR)/extract_eco_$*.log)
+
 $(CLOCK_DIR)/clock_%.spef: $(CLOCK_DIR)/layout.def scripts/extract_spef.tcl scripts/cut_resistance.tcl
 	$(call extract_spef,$<,$*,$@,$(CLOCK_DIR)/extract_$*.log)
 .PRECIOUS: $(CLOCK_DIR)/clock_%.spef
@@ -351,7 +386,7 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_DIR)/def/$(DESI
 
 .PHONY: handoff handoff-views handoff-check handoff-check-views handoff-check-test
 
-handoff: eco-1-2 revb-1-2 handoff-grade handoff-grade-revb handoff-grade-2-2 handoff-grade-revb-2-2
+handoff: eco-1-2 revb-1-2 handoff-grade handoff-grade-revb handoff-grade-2-3 handoff-grade-revb-2-3
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-views $(REVB_HANDOFF)
 
@@ -405,7 +440,7 @@ HANDOFF_CHECK_ARGS = --top $(DESIGN_TOP) --netlist $(HANDOFF_DIR)/netlist/$(DESI
     --def $(HANDOFF_DIR)/def/$(DESIGN_TOP).def --clock core_clk --clock axi_clk \
     $(foreach corner,$(VIEW_CORNERS),--lib $(corner) $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib \
         --spef $(corner) $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(corner).spef)
-handoff-check: handoff handoff-check-grade handoff-check-grade-revb handoff-check-grade-2-2 handoff-check-grade-revb-2-2
+handoff-check: handoff handoff-check-grade handoff-check-grade-revb handoff-check-grade-2-3 handoff-check-grade-revb-2-3
 	$(MAKE) --no-print-directory handoff-check-views
 	$(MAKE) --no-print-directory handoff-check-views $(REVB_HANDOFF)
 

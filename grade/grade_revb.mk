@@ -20,6 +20,15 @@ export REVB_LOWER_ROW_RISE := $(GRADE_REVB_LOWER_ROW_RISE)
 export REVB_UPPER_ROW_RISE := $(GRADE_REVB_UPPER_ROW_RISE)
 
 GRADE_REVB_STAGES := 1_cut 2_route 3_eco 4_finish
+
+# The ECO stage's script, and the extraction that it times on: the router's own (router), or
+# OpenROAD's of the routed cut as sign-off extracts it (signoff), as for rev A's ECO (flow/flow.mk)
+GRADE_REVB_ECO_SCRIPT ?= grade/revb/3_eco.tcl
+GRADE_REVB_ECO_EXTRACTION ?= router
+ifeq ($(GRADE_REVB_ECO_EXTRACTION),signoff)
+GRADE_REVB_ECO_SPEFS = $(GRADE_REVB_DIR)/eco_extraction/route_ss_100C_1v60.spef $(GRADE_REVB_DIR)/eco_extraction/route_ff_n40C_1v95.spef
+GRADE_REVB_ECO_INPUTS = $(GRADE_REVB_DIR)/2_route.def scripts/extract_spef.tcl scripts/cut_resistance.tcl
+endif
 GRADE_REVB_INPUTS = $(COMMON_INPUTS) '$(GRADE_REVB_LOWER_ROW_RISE)' '$(GRADE_REVB_UPPER_ROW_RISE)' \
     $(if $(filter-out 0.05,$(ECO_SETUP_MARGIN)),'setup margin $(ECO_SETUP_MARGIN)')
 
@@ -32,9 +41,9 @@ grade-revb: grade-gds
 $(addprefix grade-revb-,$(GRADE_REVB_STAGES)): grade-revb-%: grade-gds
 	$(MAKE) --no-print-directory $(GRADE_REVB_DIR)/$*.odb $(GRADE_FLOW)
 
-# The stages exist only under the settings of a grade's rev A, 2.0's or 2.2's, so that no other make
+# The stages exist only under the settings of a grade's rev A, 2.0's, 2.2's or 2.3's, so that no other make
 # can build them from another layout.
-ifneq ($(filter $(FLOW_DIR),$(GRADE_DIR) $(GRADE22_DIR)),)
+ifneq ($(filter $(FLOW_DIR),$(GRADE_DIR) $(GRADE22_DIR) $(GRADE23_DIR)),)
 grade-revb-layout: $(GRADE_REVB_GDS) $(GRADE_REVB_FEEDS)
 
 $(GRADE_REVB_DIR)/1_cut.inputs: $(FLOW_DIR)/14_finish.odb FORCE
@@ -42,8 +51,14 @@ $(GRADE_REVB_DIR)/1_cut.inputs: $(FLOW_DIR)/14_finish.odb FORCE
 	    $(GRADE_REVB_INPUTS)
 $(GRADE_REVB_DIR)/2_route.inputs: $(GRADE_REVB_DIR)/1_cut.odb FORCE
 	@python3 flow/stamp.py $@ grade/revb/2_route.tcl $< $(GRADE_REVB_INPUTS)
-$(GRADE_REVB_DIR)/3_eco.inputs: $(GRADE_REVB_DIR)/2_route.odb FORCE
-	@python3 flow/stamp.py $@ grade/revb/3_eco.tcl eco/parasitics.tcl eco/routed_eco.tcl $< $(GRADE_REVB_INPUTS)
+$(GRADE_REVB_DIR)/3_eco.inputs: $(GRADE_REVB_DIR)/2_route.odb $(GRADE_REVB_ECO_SPEFS) FORCE
+	@python3 flow/stamp.py $@ $(GRADE_REVB_ECO_SCRIPT) eco/parasitics.tcl eco/routed_eco.tcl $< $(GRADE_REVB_ECO_INPUTS) \
+	    $(GRADE_REVB_INPUTS)
+
+# Each corner of the routed cut as sign-off extracts it, for an ECO that times that way
+$(GRADE_REVB_DIR)/eco_extraction/route_%.spef: $(GRADE_REVB_DIR)/2_route.def scripts/extract_spef.tcl scripts/cut_resistance.tcl
+	@mkdir -p $(@D)
+	$(call extract_spef,$<,$*,$@,$(@D)/extract_$*.log)
 $(GRADE_REVB_DIR)/4_finish.inputs: $(GRADE_REVB_DIR)/3_eco.odb FORCE
 	@python3 flow/stamp.py $@ grade/revb/4_finish.tcl $< $(GRADE_REVB_INPUTS)
 

@@ -104,8 +104,9 @@ foreach {kind pins} [list flops $flop_pins gates $gate_pins sram $sram_pins] {
     }
 }
 
-# Shared root of each tree: the buffers and delay cells from the clock port down to the first net
-# that branches or feeds anything else. Every sink of the clock is behind them.
+# Shared root of each tree: the buffers, delay cells and pairs of inverters from the clock port down to
+# the first net that branches or feeds anything else. Every sink of the clock is behind them. The root
+# ends behind the last cell at which the clock has its own polarity.
 proc outputs_of {instance} {
     set outputs {}
     foreach iterm [$instance getITerms] {
@@ -125,6 +126,8 @@ foreach name $clock_names {
     }
     set net [$port getNet]
     set cells 0
+    set walked 0
+    set inverted 0
     set arrival 0
     while {1} {
         # An antenna diode loads the net without branching the tree, so it is passed over.
@@ -143,15 +146,23 @@ foreach name $clock_names {
         if {[llength $loads] != 1 || [llength $ports]} break
         set instance [[lindex $loads 0] getInst]
         set library_cell [lindex [get_lib_cells -quiet */[[$instance getMaster] getName]] 0]
-        if {$library_cell eq "" || ![get_property $library_cell is_buffer]} break
+        if {$library_cell eq ""} break
+        set inverter [get_property $library_cell is_inverter]
+        if {!$inverter && ![get_property $library_cell is_buffer]} break
 
         set output [outputs_of $instance]
         if {[llength $output] != 1 || [[lindex $output 0] getNet] eq "NULL"} {
             error "[$instance getName] on the root of $name has no single driven output"
         }
-        set pin [sta::find_pin "[$instance getName]/[[[lindex $output 0] getMTerm] getName]"]
-        set arrival [rise_latency $pin [get_clocks $name]]
-        incr cells
+        incr walked
+        if {$inverter} {
+            set inverted [expr {!$inverted}]
+        }
+        if {!$inverted} {
+            set pin [sta::find_pin "[$instance getName]/[[[lindex $output 0] getMTerm] getName]"]
+            set arrival [rise_latency $pin [get_clocks $name]]
+            set cells $walked
+        }
         set net [[lindex $output 0] getNet]
     }
     dict set shared $name [list $arrival $cells]
