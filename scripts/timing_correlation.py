@@ -361,7 +361,7 @@ def table(args):
                 "sessions": {method: load_session(sessions_dir / method / f"{mode}_{corner}") for method in METHODS},
             }
 
-    out = [f"# Timing correlation of 2.2 rev A with sign-off, written by make {args.target} at commit "
+    out = [f"# Timing correlation of {args.layout} with sign-off, written by make {args.target} at commit "
            f"{git_commit()} from {args.database} and the sign-off run {signoff}; write it again, never edit it.",
            ""]
     out += layout_section(args, report, digest, figures)
@@ -698,6 +698,7 @@ def main():
     tables.add_argument("--def-key", required=True, help="the DEF's name among sign-off's inputs")
     tables.add_argument("--signoff-name", required=True, help="the configuration that the run must be of")
     tables.add_argument("--target", required=True, help="the make target, for the first line")
+    tables.add_argument("--layout", default="2.2 rev A", help="the layout's release and revision, for the first line")
     tables.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
