@@ -105,11 +105,15 @@ def trace(chain, flops, by_scan_data, aliases, repeaters, inverters):
 
 
 def clock_port(net, cells, drivers):
+    # A clock that reaches the flop through an odd number of inverters is the port's complement.
+    inverted = False
     for _ in range(32):
         driver = cells.get(drivers.get(net))
         if not driver:
-            return net
-        if not CLOCK_CELL.match(driver["cell"]):
+            return None if inverted else net
+        if INVERTER.match(driver["cell"]):
+            inverted = not inverted
+        elif not CLOCK_CELL.match(driver["cell"]):
             return None
         net = driver["pins"].get("CLK" if "dlclkp" in driver["cell"] else "A")
     return None
