@@ -879,3 +879,86 @@ buffers, that flop size barely changes the clock pin's load (1.776 against
        rev B's and 1.2 rev B's are recorded there for the first time, and
        their sign-off figures equal their record rows).
 
+
+The grade's clock tree set on extracted wires
+---------------------------------------------
+
+The plan for release 2.3, which sets 2.2's tree again so that its arrivals come
+back to 2.0's on extracted wires, was read against the requirements, 2.2's
+clock records, the clock arrival table of release 2.2.1, the timing correlation
+of 2.2 rev A, the tree and ECO stages, the grade's constraints, 2.2's
+configuration and open items, the integration notes and the kit's Liberty at ss,
+tt and ff. No flow was run for the review. It found sound that the shift-mode
+reset path is timed without clock latency, that the read capture's hold shares
+its clock path, and that sign-off's port budgets count from the block's own mean
+arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CE-1
+     - A wire model fitted to 2.2's estimate-to-extraction shift (+0.191 ns
+       at ss, where 2.0's stock tree shifted +0.041 ns) would set a redesigned
+       trunk's root delay about 0.15 ns short. The kit's clock buffers run 2.9
+       to 3.1 times slower at ss than at ff, so pads alone leave no margin,
+       and tt is bounded too.
+     - High
+     - The root delays are set by iteration on the extracted wires of the
+       routed layout, at ss, tt and ff.
+     - *The grade's clock tree set on extracted wires* in ``runs/``: thirteen
+       layouts, each extracted at three corners, and ``make
+       grade-2-3-clock-check`` passing on the committed settings (core_clk
+       +0.002, -0.033 and -0.049 ns against 2.0). In place, every delay cell
+       and inverter pair slows 2.7 to 2.9 times, and the trunk's rule of
+       twice the width and spacing moved the split by about 0.03 ns. The
+       margin at ff is 1 ps.
+   * - CE-2
+     - 150 ps of clock-pin slew at every corner would need about 350 more
+       leaves, +1.5 mW, against 0.07 mW of headroom.
+     - High
+     - The slew limits are sign-off's 150 ps at tt and the SDC's 0.75 ns
+       everywhere, and the power goal is 2.2's figure plus 0.2 mW (88.1 and
+       88.3 mW).
+     - Sign-off's clocks and power checks of both 2.3 configurations.
+   * - CE-3
+     - The 5.4 ps residual of OpenROAD's extraction was measured with the
+       constraints read after the parasitics. Read before them, the port
+       budgets' reference pin sits 0.097 ns off core_clk's mean at ss and
+       the hold of ``s_axi_wdata[9]`` reads 0.020 ns optimistic.
+     - Medium
+     - 2.3's ECO reads OpenROAD's extraction of its routed DEF and then its
+       constraints again, and its margin comes from the residual measured
+       on 2.3.
+     - ``flow/13_eco_2_3.tcl``, with a second pass on the first pass's
+       extraction, since the first pass's new wires lost 0.33 ns on a trial
+       layout. The correlation of 2.3 rev A with its sign-off has not been
+       run yet.
+   * - CE-4
+     - 2.2's notes told the top level to balance to 4.077, 2.259 and
+       1.468 ns. Within 0.05 ns of 2.0, 2.3 is at least 0.088 ns from 2.2
+       at ss and may pass 1.519 ns at ff, where the slot metrics' hold at
+       the boundary fails for a front end balanced to 2.2.
+     - Medium
+     - 2.3's arrivals are published as a change from 2.2 as well as from
+       2.0, corner by corner, with the boundary holds that depend on them.
+     - 2.3's clock note in its hand-off folders (``grade/handoff/clocks_2_3.rst``)
+       and the integration notes.
+   * - CE-5
+     - 2.0's stock tree left 13 tracks of global-route overflow in the west
+       arm and 2.2's tree 11, and the rev B cuts 6 and 32. A stronger trunk
+       adds wire in the same arm, and the draft named no lever.
+     - Medium
+     - The levers are named (the tree on met3 and met4 with a non-default
+       rule, the global router's rounds and the arm's derates, the cut's
+       reroute set). What is left stays in the overflow row, and detailed
+       routing must end with no violation.
+     - The tree's nets stay on met3 and met4, and the 18 upper nets take
+       the rule. 2.3 rev A leaves 8 tracks (7 in the arm) after stage 12,
+       listed under ``global-route-overflow``; detailed routing ends with no
+       violation. The router's rounds and derates were not changed.

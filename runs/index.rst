@@ -362,6 +362,24 @@ built. A dash is a figure that the run did not produce.
      - 11 (A), 32 (B)
      - 0
      - verdicts and figures as release 2.2; all ten routed DEFs as recorded where a digest was on record (eight), the other two recorded; clock checks on extracted wires pass with 2.2's listed misses; clock table within 1.1 ps of sign-off; release bars FAIL on the outline and power goals
+   * - grade-2-3-trees
+     - 6ac5ad9
+     - thirteen layouts of 2.3 rev A's tree through detailed routing, extracted at ss, tt and ff (runs/grade_2_3_clock_tree.rst)
+     - -
+     - -
+     - -
+     - 3 to 12
+     - 0
+     - the trunk's rule on met3 and met4 moves the tree's split between corners by about 0.03 ns; repeated and split trunks go over 3.0 ns of insertion; v11's settings committed
+   * - grade-2-3-6fb9a37
+     - 6fb9a37
+     - make grade-2-3 and grade-revb-2-3, sign-off of both (clean of the record rows)
+     - +0.609 (A), +0.603 (B)
+     - 0
+     - +0.046 (A), +0.048 (B)
+     - 8 (A)
+     - 0
+     - both SIGNOFF FAIL on the outline goal (then not listed) and the record check (no rows yet), 30 checks pass; power 87.95 and 88.10 mW; clock checks pass at three corners with no listed miss, core_clk -0.049 ns at ff (A) and rev B +0.0097 ns on rev A at ss
 
 Records
 -------
@@ -437,3 +455,6 @@ Records
   grade-2-2-timing-correlation``.
 * *Release 2.2.1*: the release run, its verdicts and the digest of every
   released routed DEF.
+* *The grade's clock tree set on extracted wires*: release 2.3's trunk and root
+  delays, each layout of the iteration with its arrivals at three corners, the
+  ECO on OpenROAD's extraction and what was not run.
