@@ -47,6 +47,22 @@ anhinga_sdi_100mhz_2_2,setup_slack_ns,0.482668
 anhinga_sdi_100mhz_2_2,synth_cells,13438
 anhinga_sdi_100mhz_2_2,timed_endpoints,25877
 anhinga_sdi_100mhz_2_2,wire_length_um,1.43112e+06
+anhinga_sdi_100mhz_2_3,bench_marker_latency_cycles,7
+anhinga_sdi_100mhz_2_3,bench_symbols_per_cycle,1
+anhinga_sdi_100mhz_2_3,cell_area_um2,249811
+anhinga_sdi_100mhz_2_3,core_area_um2,4.00348e+06
+anhinga_sdi_100mhz_2_3,die_area_um2,4.02676e+06
+anhinga_sdi_100mhz_2_3,excepted_endpoints,1882
+anhinga_sdi_100mhz_2_3,exceptions,11
+anhinga_sdi_100mhz_2_3,hold_slack_ns,0.045959
+anhinga_sdi_100mhz_2_3,marker_latency_spread_cycles,0
+anhinga_sdi_100mhz_2_3,max_delays_ns,6
+anhinga_sdi_100mhz_2_3,period_ns,10
+anhinga_sdi_100mhz_2_3,power_mw,87.9514
+anhinga_sdi_100mhz_2_3,setup_slack_ns,0.609092
+anhinga_sdi_100mhz_2_3,synth_cells,13438
+anhinga_sdi_100mhz_2_3,timed_endpoints,25877
+anhinga_sdi_100mhz_2_3,wire_length_um,1.43888e+06
 anhinga_sdi_1_1,bench_marker_latency_cycles,7
 anhinga_sdi_1_1,bench_symbols_per_cycle,1
 anhinga_sdi_1_1,cell_area_um2,244339
@@ -127,6 +143,22 @@ anhinga_sdi_revb_100mhz_2_2,setup_slack_ns,0.632211
 anhinga_sdi_revb_100mhz_2_2,synth_cells,13438
 anhinga_sdi_revb_100mhz_2_2,timed_endpoints,25877
 anhinga_sdi_revb_100mhz_2_2,wire_length_um,1.44717e+06
+anhinga_sdi_revb_100mhz_2_3,bench_marker_latency_cycles,7
+anhinga_sdi_revb_100mhz_2_3,bench_symbols_per_cycle,1
+anhinga_sdi_revb_100mhz_2_3,cell_area_um2,250502
+anhinga_sdi_revb_100mhz_2_3,core_area_um2,3.92604e+06
+anhinga_sdi_revb_100mhz_2_3,die_area_um2,3.94917e+06
+anhinga_sdi_revb_100mhz_2_3,excepted_endpoints,1882
+anhinga_sdi_revb_100mhz_2_3,exceptions,11
+anhinga_sdi_revb_100mhz_2_3,hold_slack_ns,0.047922
+anhinga_sdi_revb_100mhz_2_3,marker_latency_spread_cycles,0
+anhinga_sdi_revb_100mhz_2_3,max_delays_ns,6
+anhinga_sdi_revb_100mhz_2_3,period_ns,10
+anhinga_sdi_revb_100mhz_2_3,power_mw,88.0951
+anhinga_sdi_revb_100mhz_2_3,setup_slack_ns,0.602512
+anhinga_sdi_revb_100mhz_2_3,synth_cells,13438
+anhinga_sdi_revb_100mhz_2_3,timed_endpoints,25877
+anhinga_sdi_revb_100mhz_2_3,wire_length_um,1.45264e+06
 anhinga_sdi_revb_1_1,bench_marker_latency_cycles,7
 anhinga_sdi_revb_1_1,bench_symbols_per_cycle,1
 anhinga_sdi_revb_1_1,cell_area_um2,244339
