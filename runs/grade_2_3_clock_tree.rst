@@ -122,6 +122,29 @@ result read 0.279 ns. A second pass on that extraction resized two cells and lef
 and 0.622 ns (shift) at ss. On 2.3 rev A the first pass went from 0.436 ns (12 cells, 32 nets) and
 the second pass found 0.608 ns and nothing to repair.
 
+The ECO's margin
+----------------
+
+``make grade-2-3-timing-correlation`` times 2.3 rev A's routed database in each mode at ss (setup)
+and ff (hold) on the router's extraction and on OpenROAD's, beside sign-off's first run of the same
+DEF (``runs/timing_correlation_2_3.txt``). OpenROAD's SPEF equals sign-off's line for line, and with
+the constraints read after it, which is how 2.3's ECO times, the worst optimistic residual over
+every endpoint is:
+
+=============  ============  ============
+Path group     Setup (ns)    Hold (ns)
+=============  ============  ============
+core_clk       0.0019        0.0005
+axi_clk        0.0036        0.0003
+recovery       0.0006        0.0045
+path delay     0.0066        -
+=============  ============  ============
+
+The router's own extraction reads core_clk's mean 0.074 ns late at ss and some endpoints up to
+0.126 ns optimistic, so 2.2's margins of 0.04 to 0.16 ns came from it. An ECO on 2.3 that times this
+way needs 0.01 ns of setup and hold margin at most. The flow keeps 2.2's setup goal of 0.6 ns and
+hold margin of 0.02 ns, which cover it.
+
 What was not run
 ----------------
 
@@ -130,4 +153,3 @@ What was not run
 * Rev B's strip subtree was not rebalanced yet. On v9, 2.1's cut made the strip's 764 moved flops
   77 ps later on average at ss (40 ps at tt, 23 ps at ff), so rev B's core_clk mean came out
   0.013 ns later than rev A's, as in 2.2.
-* The timing correlation of 2.3 rev A with its sign-off (CE-3) has not been run.
