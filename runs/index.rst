@@ -380,6 +380,15 @@ built. A dash is a figure that the run did not produce.
      - 8 (A)
      - 0
      - first runs SIGNOFF FAIL on the outline goal (then not listed) and the record check (no rows yet); the runs with --record SIGNOFF OPEN, 30 checks pass, only the outline goal open; power 87.95 and 88.10 mW; clock checks pass at three corners with no listed miss, core_clk -0.049 ns at ff (A) and rev B +0.0097 ns on rev A at ss
+   * - timing-correlation-2-3
+     - 7a5375f
+     - timing of 2.3 rev A's routed database in the router's timer on four sets of parasitics, beside sign-off's first run of it (make grade-2-3-timing-correlation)
+     - +0.609 func (OpenROAD's extraction)
+     - -
+     - +0.046 (OpenROAD's)
+     - -
+     - -
+     - OpenROAD's extraction with the constraints read after it, as 2.3's ECO times, is within 6.6 ps of sign-off for setup and 4.5 ps for hold at every endpoint
 
 Records
 -------
@@ -457,4 +466,6 @@ Records
   released routed DEF.
 * *The grade's clock tree set on extracted wires*: release 2.3's trunk and root
   delays, each layout of the iteration with its arrivals at three corners, the
-  ECO on OpenROAD's extraction and what was not run.
+  ECO on OpenROAD's extraction, its margin and what was not run.
+* ``timing_correlation_2_3.txt``: the tables of the timing correlation of 2.3
+  rev A, written by ``make grade-2-3-timing-correlation``.
