@@ -659,3 +659,37 @@ again, or check the slew at every leaf again afterwards. The ECO stage reroutes
 every net at a resized cell, clock nets included, and 2.2's flop clock slew
 already stands at 149 ps against sign-off's 150 ps at tt_025C_1v80 (148.8 ps in
 the sign-off run of 2.2 rev A in release 2.2's release run).
+
+Release 2.3: the grade's clock tree set on extracted wires
+----------------------------------------------------------
+
+Release 2.3 is 2.2 with its clock trees set again so that each clock's mean
+arrival at the registers is back within 0.05 ns of 2.0's at ss, tt and ff on
+extracted wires, and rev B's within 0.01 ns of rev A's. Pins, pin order,
+outline, function and port budgets are 2.0's (rev B's 2.1's). It is not
+released yet, and the figures here come from the development build of commit
+6fb9a37.
+
+=====================  =====  =========  =========  =========
+Clock, corner          2.0    2.2 rev A  2.3 rev A  2.3 rev B
+=====================  =====  =========  =========  =========
+core_clk, ss_100C_1v60 3.939  4.077      3.941      3.951
+core_clk, tt_025C_1v80 2.224  2.259      2.191      2.196
+core_clk, ff_n40C_1v95 1.491  1.468      1.442      1.445
+axi_clk, ss_100C_1v60  4.107  4.259      4.091      4.099
+axi_clk, tt_025C_1v80  2.209  2.278      2.188      2.192
+axi_clk, ff_n40C_1v95  1.448  1.467      1.411      1.413
+=====================  =====  =========  =========  =========
+
+A top that is balanced to 2.0's or 2.1's views takes 2.3 as it is. A top that
+balanced again to 2.2's arrivals, as 2.2's notes asked, must go back, because
+2.3 is 0.136 ns earlier than 2.2 at ss for ``core_clk`` and 0.168 ns for
+``axi_clk``. The inputs whose hold at the boundary depends on the arrival at ff
+are the slot metrics (0.063 ns in rev A, 0.065 ns in rev B, against 0.051 ns in
+2.2) and the AXI inputs (0.076 and 0.079 ns). Each revision's
+``clocks/README.rst`` gives these figures with their sources.
+
+The ECO stage of 2.3 times on OpenROAD's extraction of the routed DEF with the
+constraints read after it, which is within 7 ps of sign-off at every endpoint
+of 2.3 rev A, so the margins of the table under *ECOs on a released layout*
+do not apply to it, and 0.01 ns serves.
