@@ -961,6 +961,7 @@ arrival.
        reroute set). What is left stays in the overflow row, and detailed
        routing must end with no violation.
      - The tree's nets stay on met3 and met4, and the 18 upper nets take
-       the rule. 2.3 rev A leaves 8 tracks (7 in the arm) after stage 12,
-       listed under ``global-route-overflow``; detailed routing ends with no
-       violation. The router's rounds and derates were not changed.
+       the rule. 2.3 rev A leaves 22 tracks (20 in the arm) after stage 12
+       and rev B's cut 50 tracks in the strip, listed under
+       ``global-route-overflow``; detailed routing ends with no violation in
+       both. The router's rounds and derates were not changed.

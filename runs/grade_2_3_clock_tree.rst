@@ -67,7 +67,9 @@ What each step showed:
   at ss, 0.028 at tt and 0.009 at ff, which is what the slow corner's excess on those nets called
   for. Kept.
 * **Rule on the nodes and strip branches (v9 against v8).** A further 0.056, 0.029 and 0.015 ns.
-  Kept. Global route left 3 to 8 tracks over in the arm in either case, as without the rule.
+  Kept. After stage 12 the congestion report counts 7 to 22 tracks with the rule and 13 and 14
+  without it, nearly all in the west arm, so the count moves from layout to layout more than with
+  the rule.
 * **Smaller node loads (v5).** Nodes of 250 fF gave faster edges but another level, 0.105 ns later at
   ss, for no better split. Not kept.
 * **Root delay.** In place, a pair of inverters slows down 2.7 to 2.9 times from ff to ss, about as
@@ -109,7 +111,7 @@ axi_clk mean, ss/tt/ff (ns)              4.259, 2.278, 1.467   4.091, 2.188, 1.4
 core_clk insertion below the root, ss    2.972                 2.917
 core_clk skew, ss                        0.539                 0.539
 Root delay                               ``clkbuf_4 clkbuf_1``  6 ``clkinv_2``
-Global route overflow after stage 12     11 tracks             8 tracks (7 in the arm)
+Global route overflow after stage 12     11 tracks             22 tracks (20 in the arm)
 =======================================  ====================  ====================
 
 The ECO on routed wires

@@ -368,7 +368,7 @@ built. A dash is a figure that the run did not produce.
      - -
      - -
      - -
-     - 3 to 12
+     - 7 to 22
      - 0
      - the trunk's rule on met3 and met4 moves the tree's split between corners by about 0.03 ns; repeated and split trunks go over 3.0 ns of insertion; v11's settings committed
    * - grade-2-3-6fb9a37
@@ -377,7 +377,7 @@ built. A dash is a figure that the run did not produce.
      - +0.609 (A), +0.603 (B)
      - 0
      - +0.046 (A), +0.048 (B)
-     - 8 (A)
+     - 22 (A), 50 (B)
      - 0
      - first runs SIGNOFF FAIL on the outline goal (then not listed) and the record check (no rows yet); the runs with --record SIGNOFF OPEN, 30 checks pass, only the outline goal open; power 87.95 and 88.10 mW; clock checks pass at three corners with no listed miss, core_clk -0.049 ns at ff (A) and rev B +0.0097 ns on rev A at ss
    * - timing-correlation-2-3
