@@ -759,6 +759,32 @@ where the saving lies. Rev B keeps rev A's tree and draws 8.89 mW. The goals
 of 87.0 and 87.2 mW total power are missed by about 0.9 mW, as the open items
 list.
 
+Release 2.3 sets the tree again so that the means come back within 0.05 ns of
+2.0's at every corner. Below the trunk the plan is 2.2's. What changes:
+
+* The trunk's three nets, the nodes' and the strip branches' (18 nets) take a
+  non-default rule of twice the width and spacing on met3 and met4. 2.2's
+  excess at ss sat in the ``clkbuf_1`` pads behind those nets' slow edges,
+  which run 4 to 5 times slower at ss than at ff, and the rule moved the tree's
+  split between corners by about 0.03 ns.
+* ``core_clk``'s shared delay is six ``clkinv_2``, and ``axi_clk``'s 2.2's
+  cells less one ``clkbuf_1``. Both lists are set by iteration on the routed
+  layout's extraction, not on placement estimates.
+
+Means of 2.3 on the same check (development build of commit 6fb9a37, *The
+grade's clock tree set on extracted wires* in ``runs/``):
+
+=================  ======================  ======================  ==============
+Layout             ``core_clk`` ss/tt/ff   ``axi_clk`` ss/tt/ff    Skew at ss
+=================  ======================  ======================  ==============
+2.3 rev A          3.941, 2.191, 1.442 ns  4.091, 2.188, 1.411 ns  0.539 ns
+2.3 rev B          3.951, 2.196, 1.445 ns  4.099, 2.192, 1.413 ns  0.467 ns
+=================  ======================  ======================  ==============
+
+Both revisions are within the clock check's bounds, ``core_clk`` of rev A by
+1 ps at ff and rev B's match to rev A by 0.3 ps at ss. The insertion below the
+shared root is 2.917 ns at ss in rev A.
+
 Port budgets
 ~~~~~~~~~~~~
 
