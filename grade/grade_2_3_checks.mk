@@ -10,7 +10,7 @@ GRADE23_REVB_NETLIST := $(GRADE23_REVB_DIR)/$(DESIGN_TOP).routed.v
 GRADE23_REVB_DB := $(GRADE23_REVB_DIR)/4_finish.odb
 GRADE23_CLOCK_REPORTS = $(foreach corner,$(CLOCK_CORNERS),$(GRADE23_CHECK_DIR)/clockcheck/clock_$(corner).rpt)
 
-.PHONY: grade-2-3-supply-feeds grade-revb-2-3-supply-feeds grade-2-3-own-checks grade-revb-2-3-own-checks \
+.PHONY: grade-2-3-scan-trace-test grade-2-3-supply-feeds grade-revb-2-3-supply-feeds grade-2-3-own-checks grade-revb-2-3-own-checks \
         grade-2-3-signoff grade-revb-2-3-signoff grade-2-3-compare-pins grade-2-3-compare-pins-test \
         grade-2-3-scan-shift grade-2-3-clock-check grade-2-3-sram-ties grade-2-3-floorplan-check \
         grade-2-3-flow-checks grade-revb-2-3-clock-check grade-2-3-picture grade-revb-2-3-picture \
@@ -37,9 +37,23 @@ grade-2-3-compare-pins: grade-2-3-compare-pins-test
 	python3 scripts/compare_pins.py --before $(GRADE_PINS_AFTER) --after $(GRADE23_DEF) --strip-um 0
 
 # Scan shift through every chain of the routed netlist, with the grade's chain and spare lists
-grade-2-3-scan-shift: grade-2-3
+grade-2-3-scan-shift: grade-2-3-scan-trace-test
 	$(MAKE) --no-print-directory scan-shift SHIFT_NETLIST=$(GRADE23_NETLIST) SCAN_CHAIN_LIST=$(GRADE23_DIR)/scan_chains.txt \
 	    SCAN_SPARES=$(GRADE23_DIR)/spare_cells.txt SCAN_CHECK_DIR=$(GRADE23_CHECK_DIR)/scancheck
+
+# The chain trace passes core_clk's root inverters in pairs. With one of them made a buffer, the
+# flops see the clock's complement and must be refused.
+GRADE23_TRACE_TEST_DIR := $(GRADE23_CHECK_DIR)/scan-trace-test
+grade-2-3-scan-trace-test: grade-2-3
+	@mkdir -p $(GRADE23_TRACE_TEST_DIR)
+	sed -e '/clkinv_2 clk_delay_core_clk_0 /{s/clkinv_2/clkbuf_2/;n;s/\.Y(/.X(/}' $(GRADE23_NETLIST) \
+	    > $(GRADE23_TRACE_TEST_DIR)/odd_inverters.v
+	! cmp -s $(GRADE23_NETLIST) $(GRADE23_TRACE_TEST_DIR)/odd_inverters.v
+	! python3 scripts/scan_chains.py --netlist $(GRADE23_TRACE_TEST_DIR)/odd_inverters.v --chains $(GRADE23_DIR)/scan_chains.txt \
+	    --reset-ports $(RESET_PORTS) --spares $(GRADE23_DIR)/spare_cells.txt --header $(GRADE23_TRACE_TEST_DIR)/odd.svh \
+	    > $(GRADE23_TRACE_TEST_DIR)/odd_inverters.log 2>&1
+	grep -q '^ERROR: chain 0 (core_clk): .* flops not clocked from core_clk' $(GRADE23_TRACE_TEST_DIR)/odd_inverters.log
+	@echo "scan trace test: a core_clk root with an odd number of inverters refused"
 
 # Clock trees at three corners, each clock's mean arrival held to 2.0's
 grade-2-3-clock-check: grade-2-3 grade-clock-check
