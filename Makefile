@@ -58,18 +58,23 @@ ci-grade: grade-place-global grade-equivalence grade-signoff-early
 # and rev B, the strip cut off it; and the 1.0 base. The record checks hold every rebuilt layout to
 # its released figures. Each layout gets the project's own checks, the clock check on its extracted
 # wires among them (1.0's rev B too), and the floorplan checks of the 1.0 base. The eleven sign-off
-# runs go side by side. Every step runs, and the target fails if any of them fails.
+# runs go eight at a time. Every step runs, and the target fails if any of them fails.
 BASE_CHECKS := floorplan-check flow-checks clock-check revb-clock-check
 SIGNOFF_JOBS ?= 3
+# Runs at a time: eleven side by side ran out of the machine's 47 GB in the release run of 2.3 (one
+# routing check killed), where nine had fitted in 2.2.1's.
+SIGNOFF_WAVE ?= 8
 SIGNOFF_SET := base:$(SIGNOFF_CONFIG) eco:$(ECO_CONFIG) revb_1_1:$(REVB11_CONFIG) eco_1_2:$(ECO12_CONFIG) \
                revb_1_2:$(REVB12_CONFIG) grade:$(GRADE_CONFIG) grade_revb:$(GRADE_REVB_CONFIG) \
                grade_2_2:$(GRADE22_CONFIG) grade_revb_2_2:$(GRADE22_REVB_CONFIG) \
                grade_2_3:$(GRADE23_CONFIG) grade_revb_2_3:$(GRADE23_REVB_CONFIG)
 signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb grade-2-2 grade-revb-2-2 grade-2-3 grade-revb-2-3
-	@status=0; mkdir -p $(SIGNOFF_RUNS); pids=""; \
+	@status=0; mkdir -p $(SIGNOFF_RUNS); pids=""; count=0; \
 	for entry in $(SIGNOFF_SET); do run=$${entry%%:*}; config=$${entry#*:}; \
 	    $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$$run > $(SIGNOFF_RUNS)/$$run.log 2>&1 & \
-	    pids="$$pids $$!"; done; \
+	    pids="$$pids $$!"; count=$$((count + 1)); \
+	    if [ $$count -ge $(SIGNOFF_WAVE) ]; then for pid in $$pids; do wait $$pid || status=1; done; pids=""; count=0; fi; \
+	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for entry in $(SIGNOFF_SET); do run=$${entry%%:*}; echo "== sign-off: $$run"; cat $(SIGNOFF_RUNS)/$$run.log; done; \
 	for check in $(BASE_CHECKS); do \
