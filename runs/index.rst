@@ -389,6 +389,15 @@ built. A dash is a figure that the run did not produce.
      - -
      - -
      - OpenROAD's extraction with the constraints read after it, as 2.3's ECO times, is within 6.6 ps of sign-off for setup and 4.5 ps for hold at every endpoint
+   * - release-2-3-run1-ade01ce
+     - ade01ce
+     - make release from a clean checkout, 6,006 s, exit 2 (not released)
+     - +0.609 func, +0.670 shift (2.3 rev A)
+     - 0
+     - +0.046 (A), +0.048 (B)
+     - 22 (A), 50 (B)
+     - 0
+     - both 2.3 revisions SIGNOFF OPEN (outline goal); 1.2 rev B SIGNOFF FAIL on routing, one tile's check killed by the kernel when eleven sign-offs ran side by side; every routed DEF at its recorded SHA-256; own checks, hand-off checks and clock table pass; make signoff now runs eight at a time
 
 Records
 -------
@@ -469,3 +478,5 @@ Records
   ECO on OpenROAD's extraction, its margin and what was not run.
 * ``timing_correlation_2_3.txt``: the tables of the timing correlation of 2.3
   rev A, written by ``make grade-2-3-timing-correlation``.
+* *First release run of 2.3*: the release run of ade01ce, which one sign-off
+  killed for lack of memory failed.
