@@ -30,25 +30,27 @@ Iterations
 Each row is one layout through detailed routing. The root delay column lists the cells from the
 pin. "Rule" is a non-default rule of twice the width and spacing on met3 and met4, on the trunk's
 nets (root, arm tap, strip repeater) or on those and the nodes' and the strip branches' (18 nets).
-Insertion is core_clk's mean at ss below the shared root, by the clock check.
+Insertion is core_clk's mean at ss below the shared root, by the clock check. Power is the
+router's core_clk power at the tree stage, tt, placement estimates, every clock net toggling each
+cycle (``make clock-levels`` on each layout's tree-stage database), in mW.
 
-====  ========  ===========  =================================  ====================  ====================  =========  =====
-Run   Trunk     Rule         core_clk root delay                core_clk ss/tt/ff     axi_clk ss/tt/ff      Insertion  Skew
-====  ========  ===========  =================================  ====================  ====================  =========  =====
-2.2   direct    none         ``clkbuf_4 clkbuf_1``              +0.138/+0.035/-0.023  +0.152/+0.069/+0.019  2.972      0.539
-v1    repeated  none         ``clkbuf_4 clkbuf_1``              +0.500/+0.244/+0.126  -0.029/-0.026/-0.041  3.020      0.463
-v2    repeated  trunk        ``clkbuf_4 clkbuf_1``              +0.482/+0.232/+0.126  -0.073/-0.048/-0.054  2.990      0.488
-v3    direct    none         4 ``clkinv_1``                     +0.010/-0.028/-0.062  +0.188/+0.080/+0.026  2.974      0.540
-v5    direct    trunk        4 ``clkinv_1``, nodes 250 fF       +0.115/+0.031/-0.016  +0.182/+0.084/+0.029  3.103      0.510
-v6    direct    trunk        4 ``clkinv_1``                     -0.042/-0.056/-0.071  +0.145/+0.065/+0.019  2.945      0.550
-v7    split     trunk        2 ``clkinv_1``                     -0.017/-0.044/-0.053  +0.175/+0.081/+0.026  3.383      0.645
-v8    direct    trunk        ``clkbuf_4 clkbuf_1``              +0.088/+0.008/-0.032  +0.141/+0.065/+0.015  2.942      0.562
-v9    direct    upper        ``clkbuf_4 clkbuf_1``              +0.032/-0.021/-0.047  +0.071/+0.026/-0.004  2.924      0.583
-v10   direct    upper        ``clkbuf_1`` and 4 ``clkinv_1``    +0.136/+0.032/-0.013  +0.042/+0.008/-0.020  2.947      0.532
-v11   direct    upper        6 ``clkinv_2``                     +0.002/-0.033/-0.049  -0.023/-0.025/-0.039  2.918      0.539
-v12   direct    upper        4 ``clkinv_1``, 2 ``clkinv_2``     +0.109/+0.024/-0.014  -0.129/-0.077/-0.068  2.957      0.539
-v13   direct    upper        ``clkinv_1`` and 5 ``clkinv_2``    +0.075/+0.004/-0.027  +0.169/+0.066/+0.020  2.924      0.624
-====  ========  ===========  =================================  ====================  ====================  =========  =====
+====  ========  ===========  =================================  ====================  ====================  =========  =====  ======
+Run   Trunk     Rule         core_clk root delay                core_clk ss/tt/ff     axi_clk ss/tt/ff      Insertion  Skew  Power
+====  ========  ===========  =================================  ====================  ====================  =========  =====  ======
+2.2   direct    none         ``clkbuf_4 clkbuf_1``              +0.138/+0.035/-0.023  +0.152/+0.069/+0.019  2.972      0.539  9.342
+v1    repeated  none         ``clkbuf_4 clkbuf_1``              +0.500/+0.244/+0.126  -0.029/-0.026/-0.041  3.020      0.463  9.387
+v2    repeated  trunk        ``clkbuf_4 clkbuf_1``              +0.482/+0.232/+0.126  -0.073/-0.048/-0.054  2.990      0.488  9.386
+v3    direct    none         4 ``clkinv_1``                     +0.010/-0.028/-0.062  +0.188/+0.080/+0.026  2.974      0.540  9.342
+v5    direct    trunk        4 ``clkinv_1``, nodes 250 fF       +0.115/+0.031/-0.016  +0.182/+0.084/+0.029  3.103      0.510  9.397
+v6    direct    trunk        4 ``clkinv_1``                     -0.042/-0.056/-0.071  +0.145/+0.065/+0.019  2.945      0.550  9.338
+v7    split     trunk        2 ``clkinv_1``                     -0.017/-0.044/-0.053  +0.175/+0.081/+0.026  3.383      0.645  9.437
+v8    direct    trunk        ``clkbuf_4 clkbuf_1``              +0.088/+0.008/-0.032  +0.141/+0.065/+0.015  2.942      0.562  9.338
+v9    direct    upper        ``clkbuf_4 clkbuf_1``              +0.032/-0.021/-0.047  +0.071/+0.026/-0.004  2.924      0.583  9.353
+v10   direct    upper        ``clkbuf_1`` and 4 ``clkinv_1``    +0.136/+0.032/-0.013  +0.042/+0.008/-0.020  2.947      0.532  9.345
+v11   direct    upper        6 ``clkinv_2``                     +0.002/-0.033/-0.049  -0.023/-0.025/-0.039  2.918      0.539  9.349
+v12   direct    upper        4 ``clkinv_1``, 2 ``clkinv_2``     +0.109/+0.024/-0.014  -0.129/-0.077/-0.068  2.957      0.539  9.348
+v13   direct    upper        ``clkinv_1`` and 5 ``clkinv_2``    +0.075/+0.004/-0.027  +0.169/+0.066/+0.020  2.924      0.624  9.352
+====  ========  ===========  =================================  ====================  ====================  =========  =====  ======
 
 axi_clk's root delay was 2.2's 13 cells in v3 to v9 (v3 with its last ``clkbuf_1`` as a pair of
 ``clkinv_1``), 2.2's less one ``clkbuf_1`` in v1, v2 and v10 to v12, and four ``clkdlybuf4s25_1``,
@@ -150,8 +152,9 @@ hold margin of 0.02 ns, which cover it.
 What was not run
 ----------------
 
-* The tree stage's clock power was not reported for each iteration. Sign-off's power of 2.3 rev A
-  stands in the run table.
+* The tree stage's clock power was read after the iterations, from each layout's saved tree-stage
+  database. It stays within 9.34 to 9.44 mW, as 2.2's 9.34 mW, so none of the trunks changes the
+  power by more than 0.1 mW.
 * Rev B's strip subtree was not rebalanced yet. On v9, 2.1's cut made the strip's 764 moved flops
   77 ps later on average at ss (40 ps at tt, 23 ps at ff), so rev B's core_clk mean came out
   0.013 ns later than rev A's, as in 2.2.

@@ -398,6 +398,15 @@ built. A dash is a figure that the run did not produce.
      - 22 (A), 50 (B)
      - 0
      - both 2.3 revisions SIGNOFF OPEN (outline goal); 1.2 rev B SIGNOFF FAIL on routing, one tile's check killed by the kernel when eleven sign-offs ran side by side; every routed DEF at its recorded SHA-256; own checks, hand-off checks and clock table pass; make signoff now runs eight at a time
+   * - release-2-3-2ea3196
+     - 2ea3196
+     - make release from a clean checkout, 7,501 s, eleven sign-offs eight at a time
+     - +0.609 func, +0.670 shift (2.3 rev A)
+     - 0
+     - +0.046 (A), +0.048 (B)
+     - 22 (A), 50 (B)
+     - 0
+     - all eleven sign-offs SIGNOFF OPEN (2.3 on the outline goal alone), record checks pass; every routed DEF at its recorded SHA-256; own checks, six hand-off checks and clock table pass; release bars FAIL on the outline goal
 
 Records
 -------
@@ -480,3 +489,5 @@ Records
   rev A, written by ``make grade-2-3-timing-correlation``.
 * *First release run of 2.3*: the release run of ade01ce, which one sign-off
   killed for lack of memory failed.
+* *Release 2.3*: the release run of 2ea3196 (tag v2.3), its verdicts and the
+  digest of every released routed DEF.
