@@ -234,6 +234,29 @@ $(ECO12_NETLIST): $(ECO12_DIR)/synth.inputs
 	    $(GATESYN) tools/synth.tcl > $(ECO12_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO12_SYNTH_DIR)/synth.log; exit 1)
 	@cat $(ECO12_SYNTH_DIR)/cell_count.txt
 
+# Release 1.3: synthesis of the 1.3 RTL
+$(ECO13_NETLIST): $(ECO13_DIR)/synth.inputs
+	@mkdir -p $(ECO13_SYNTH_DIR)
+	RTL_FILES="$(ECO13_RTL_FILES)" SYNTH_DIR=$(ECO13_SYNTH_DIR) \
+	    $(GATESYN) tools/synth.tcl > $(ECO13_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO13_SYNTH_DIR)/synth.log; exit 1)
+	@cat $(ECO13_SYNTH_DIR)/cell_count.txt
+
+# Release 2.4: synthesis of the grade's 2.4 RTL
+$(GRADE24_NETLIST): $(GRADE24_DIR)/synth.inputs
+	@mkdir -p $(GRADE24_SYNTH_DIR)
+	RTL_FILES="$(GRADE24_RTL_FILES)" SYNTH_DIR=$(GRADE24_SYNTH_DIR) SDC_FILE=$(GRADE_FUNC_SDC) SYNTH_PERIOD=$(GRADE_SYNTH_PERIOD) \
+	    $(GATESYN) tools/synth.tcl > $(GRADE24_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(GRADE24_SYNTH_DIR)/synth.log; exit 1)
+	@cat $(GRADE24_SYNTH_DIR)/cell_count.txt
+
+# Release 1.3 and 2.4: the change's stages on a routed layout, with each layout's settings from
+# eco/eco_1_3.mk
+$(foreach dir,$(CHANGE13_DIRS),$(addprefix $(dir)/,$(addsuffix .odb,$(CHANGE13_STAGES)))): %.odb: %.inputs
+	@mkdir -p $(@D)/logs
+	CHANGE_DIR=$(@D) $(CHANGE_SETTINGS) SRAM_LIB=$(ECO_SRAM_LIB) \
+	    RC_RULES_SLOW=$(RC_RULES_ss_100C_1v60) RC_RULES_FAST=$(RC_RULES_ff_n40C_1v95) \
+	    $(LAYPNR) -exit eco/release_1_3/$(notdir $*).tcl > $(@D)/logs/$(notdir $*).log 2>&1 \
+	    || (tail -30 $(@D)/logs/$(notdir $*).log; exit 1)
+
 # Release 1.2: the ECO's stages of each revision, on its 1.1 database
 define eco12_stages
 $(addprefix $(1)/,$(addsuffix .odb,$(ECO12_STAGES))): $(1)/%.odb: $(1)/%.inputs
