@@ -3,10 +3,13 @@
 include flow/flow.mk
 include eco/eco.mk
 include eco/eco_1_2.mk
+include eco/eco_1_3.mk
+-include eco/eco_1_3_bench.mk
 include grade/grade_function.mk
 include grade/grade.mk
 include grade/grade_2_2.mk
 include grade/grade_2_3.mk
+include grade/grade_2_4.mk
 include grade/grade_revb.mk
 include grade/grade_revb_checks.mk
 include grade/grade_2_2_checks.mk

@@ -24,20 +24,24 @@ gds = "build/grade_revb_2_3/anhinga_sdi.gds"
 committed = "signoff/anhinga_sdi_revb_100mhz_2_3.feeds.toml"
 built = "build/grade_revb_2_3/anhinga_sdi.feeds.toml"
 
-# The top level takes 2.3 rev B in place of 2.1 rev B without a change, so its pins, their order and
-# the outline are held to 2.1 rev B's routed layout. The logic is not held: 2.3's tree and repairs
-# differ from 2.1's, and the equiv check holds it to the grade's synthesized netlist instead. With
-# 2.1 rev B as the start, sign-off's cells_moved and nets_rerouted would count 2.3's whole tree, so
-# the cut's own count of moved cells stands in the run record instead.
+# Rev B is made by a script on rev A's routed layout, so its logic, pins and pin order are held to
+# 2.3 rev A's. The project's own pin comparison holds the pins to 2.1 rev B's as well.
 [frozen]
-start = "build/grade_revb/anhinga_sdi.routed.def"
-keep = ["pins", "pin_order", "outline"]
+start = "build/grade_2_3/anhinga_sdi.routed.def"
+keep = ["logic", "pins", "pin_order"]
+except = ["dec_*"]
+reason = "the south pins move north by the strip with the south edge, keeping their x, shape and order"
 
 # Rev B's own targets: 2.1 rev B's outline (rev A's 2,852.46 x 1,411.68 um less the 27.2 um strip),
-# at least 2.0's setup slack, and 2.2 rev B's power with 0.2 mW more, as for rev A
+# at most a third of 2.3 rev A's 27,809 placed instances (fill aside) moved, at least 2.0's setup
+# slack, and 2.2 rev B's power with 0.2 mW more, as for rev A
 [[goal]]
 figure = "die_area_um2"
 max = 3949174
+
+[[goal]]
+figure = "cells_moved"
+max = 9269
 
 [[goal]]
 figure = "power_mw"
@@ -46,6 +50,9 @@ max = 88.3
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.431
+
+[[goal]]
+figure = "nets_rerouted"
 
 # The flow's run-time LEF, and release 1.1's estimated Liberty, which adds a rising-edge arc to dout0,
 # so that the read capture's hold is timed against the SRAM's rising edge
