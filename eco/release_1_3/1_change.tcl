@@ -532,11 +532,11 @@ if {[info exists ::env(CHANGE_CHAIN_FROM)] && $::env(CHANGE_CHAIN_FROM) ne ""} {
     set target [read $target_file]
     close $target_file
     set found 0
+    set order {}
     foreach line [split $target \n] {
         if {[regexp {^chain (\d+) } $line -> number]} {
             set current $number
             set previous {}
-            set order {}
         } elseif {[string trim $line] ne ""} {
             set name [string trim $line]
             if {$name in $new_names} {
