@@ -471,13 +471,36 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # -------------------------------------------------------------------------------------------------
-# Clocks and scan. Each new flop takes the leaf clock net and scan enable of its nearest flop on a
-# leaf that CHANGE_LEAVES matches, at most two new flops a leaf, and the new flops join the core_clk
+# Clocks and scan. Each new flop takes the leaf clock net and scan enable of its nearest chain member
+# on a leaf that CHANGE_LEAVES matches, at most two new flops a leaf, and the new flops join the core_clk
 # chain whose link passes nearest, in their placed order. A CHANGE_CHAIN_FROM list (rev A's) gives
 # the chain and order instead, so that both revisions keep the same chains.
+set chain_file [open $::env(CHANGE_CHAINS)]
+set chains [dict create]
+foreach line [split [read $chain_file] \n] {
+    if {[regexp {^chain (\d+) (\S+) (\d+) (\S+) (\S+)} $line -> number clock length in out]} {
+        set current $number
+        dict set chains $number header [list $clock $in $out]
+        dict set chains $number members {}
+    } elseif {[string trim $line] ne ""} {
+        dict with chains $current {
+            lappend members [string trim $line]
+        }
+    }
+}
+close $chain_file
+
+set chained [dict create]
+dict for {number chain} $chains {
+    foreach name [dict get $chain members] {
+        dict set chained $name 1
+    }
+}
+
+# Spare flops have their scan enable tied off, so only chain members lend theirs.
 set leaf_flops {}
 foreach inst [$block getInsts] {
-    if {$inst in $added || ![sequential $inst]} continue
+    if {$inst in $added || ![sequential $inst] || ![dict exists $chained [$inst getName]]} continue
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
     if {![string match $::env(CHANGE_LEAVES) [[$clock getNet] getName]]} continue
@@ -502,21 +525,6 @@ foreach flop $new_flops {
     wire $flop CLK $leaf
     wire $flop SCE [[$best findITerm SCE] getNet]
 }
-
-set chain_file [open $::env(CHANGE_CHAINS)]
-set chains [dict create]
-foreach line [split [read $chain_file] \n] {
-    if {[regexp {^chain (\d+) (\S+) (\d+) (\S+) (\S+)} $line -> number clock length in out]} {
-        set current $number
-        dict set chains $number header [list $clock $in $out]
-        dict set chains $number members {}
-    } elseif {[string trim $line] ne ""} {
-        dict with chains $current {
-            lappend members [string trim $line]
-        }
-    }
-}
-close $chain_file
 
 proc member {name} {
     set inst [$::block findInst $name]
