@@ -60,3 +60,11 @@ grade-revb-2-4: grade-2-4 grade-revb-2-3
 	$(MAKE) --no-print-directory grade-revb-2-4-layout
 grade-revb-2-4-layout: $(GRADE24_REVB_DIR)/$(DESIGN_TOP).gds $(GRADE24_REVB_DIR)/$(DESIGN_TOP).feeds.toml \
     $(GRADE24_REVB_DIR)/spare_cells.txt $(GRADE24_NETLIST)
+
+# Picture of 2.4 rev A with the change's cells marked
+.PHONY: grade-2-4-picture
+grade-2-4-picture: grade-2-4
+	$(MAKE) --no-print-directory $(GRADE_DIR)/$(DESIGN_TOP).global.def $(GRADE_FLOW)
+	python3 flow/picture.py --def $(GRADE24_DIR)/$(DESIGN_TOP).routed.def --regions-def $(GRADE_DIR)/$(DESIGN_TOP).global.def \
+	    --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(GRADE_DIR)/views/$(SRAM).lef --top $(DESIGN_TOP) \
+	    --highlight '^(eco_length_|u_deinterleaver[.]visit_length)' --out doc/anhinga_sdi_100mhz_2_4_layout.png

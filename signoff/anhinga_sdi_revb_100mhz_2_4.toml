@@ -28,7 +28,7 @@ except = ["dec_*"]
 reason = "the south pins move north by the strip with the south edge, keeping their x, shape and order"
 
 # Rev B's own targets: 2.1 rev B's outline (rev A's 2,852.46 x 1,411.68 um less the 27.2 um strip),
-# at most a third of 2.4 rev A's 27,870 placed instances (fill aside) moved, at least 2.0's setup
+# at most a third of 2.4 rev A's 27,911 placed instances (fill aside) moved, at least 2.0's setup
 # slack, and 2.2 rev B's power with 0.2 mW more, as for rev A
 [[goal]]
 figure = "die_area_um2"
@@ -36,7 +36,7 @@ max = 3949174
 
 [[goal]]
 figure = "cells_moved"
-max = 9290
+max = 9303
 
 [[goal]]
 figure = "power_mw"

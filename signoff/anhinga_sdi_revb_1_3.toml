@@ -28,14 +28,14 @@ except = ["dec_*"]
 reason = "the south pins move north by the strip with the south edge, keeping their x, shape and order"
 
 # Rev B's own targets: the decoder gets the whole strip (rev A's 2,852.46 x 1,411.68 um less
-# 27.2 um), and at most a third of 1.3 rev A's 26,447 placed instances (fill aside) move.
+# 27.2 um), and at most a third of 1.3 rev A's 26,498 placed instances (fill aside) move.
 [[goal]]
 figure = "die_area_um2"
 max = 3949174
 
 [[goal]]
 figure = "cells_moved"
-max = 8815
+max = 8832
 
 [[goal]]
 figure = "nets_rerouted"

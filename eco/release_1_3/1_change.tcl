@@ -649,6 +649,64 @@ read_constraints
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+
+# Repeaters on the new long nets. The taps drive from the register block and the aligner to the
+# deinterleaver's control at the far end of the strip, over 2 mm. Every start net and instance is held
+# while the repair runs, so that only the change's nets are buffered.
+set start_nets {}
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch]} {
+        lappend start_nets $net
+    }
+}
+set start_nets [lmap net $start_nets {
+    if {[string match eco_* [$net getName]] || [string match {u_deinterleaver.visit_length*} [$net getName]]} continue
+    set net
+}]
+set start_insts {}
+foreach inst [$block getInsts] {
+    if {$inst in $added || [$inst isDoNotTouch]} continue
+    lappend start_insts $inst
+}
+foreach net $start_nets {
+    $net setDoNotTouch 1
+}
+foreach inst $start_insts {
+    $inst setDoNotTouch 1
+}
+set before_repair [llength [$block getInsts]]
+repair_design
+foreach net $start_nets {
+    $net setDoNotTouch 0
+}
+foreach inst $start_insts {
+    $inst setDoNotTouch 0
+}
+puts "repeaters added: [expr {[llength [$block getInsts]] - $before_repair}]"
+
+# The repeaters are legalized with every other instance locked.
+set placed_insts {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $statuses [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend placed_insts $inst
+    } elseif {$inst in $added && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend placed_insts $inst
+    }
+}
+detailed_placement
+foreach inst $placed_insts {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst [$block getInsts] {
+    if {![dict exists $statuses [$inst getName]] && $inst ni $added} {
+        supply $inst
+    }
+}
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -through [get_nets -quiet eco_length_*] -format end -group_path_count 5
 report_checks -path_delay max -to [get_pins -quiet -of_objects [get_cells u_deinterleaver.block_count*] -filter "name == D"]
 write_db $change_dir/1_change.odb
