@@ -282,11 +282,11 @@ for {set bit 0} {$bit < 12} {incr bit} {
 # sits beside the block count, so buffers are passed over and inverters are made again locally.
 proc kind {inst} {
     set master [[$inst getMaster] getName]
-    if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} $master]} {
-        return buffer
-    }
-    if {[regexp {__(inv|clkinv)_} $master]} {
+    if {[regexp {__(inv|clkinv|clkinvlp|bufinv)_} $master]} {
         return inverter
+    }
+    if {[regexp {__(buf|bufbuf|clkbuf|dlygate|dlymetal)} $master]} {
+        return buffer
     }
     return gate
 }
