@@ -236,48 +236,6 @@ while {[llength $stack]} {
 }
 
 # -------------------------------------------------------------------------------------------------
-# A net of a start register that the new logic reads is tapped by a buffer beside the register,
-# which drives the wire to the new cells, so that the register's own net gains one pin.
-set taps {}
-proc tap {net name} {
-    set source [driver $net]
-    set buffer [cell eco_length_tap_$name buf_4]
-    set tapped [new_net eco_length_tapped_$name]
-    wire $buffer A $net
-    wire $buffer X $tapped
-    set box [$source getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    lappend ::taps $buffer
-    return $tapped
-}
-
-# Length register: loaded at a lock's first visit, when the aligner's valid and start are both high
-set restart [new_net eco_length_restart]
-set restart_gate [cell eco_length_restart_and and2_1]
-wire $restart_gate A [tap [register_q u_aligner.align_valid] valid]
-wire $restart_gate B [tap [register_q u_aligner.align_start] start]
-wire $restart_gate X $restart
-
-set held {}
-set new_flops {}
-set length_cells {}
-for {set bit 0} {$bit < 12} {incr bit} {
-    set flop [cell "u_deinterleaver.visit_length\\\[$bit\\\]\$_DFFE_PP_" sdfxtp_1]
-    set q [new_net "u_deinterleaver.visit_length\\\[$bit\\\]"]
-    set next [new_net "eco_length_next\\\[$bit\\\]"]
-    set load [cell "eco_length_load_$bit" mux2_1]
-    wire $load A0 $q
-    wire $load A1 [tap [lindex $live $bit] $bit]
-    wire $load S $restart
-    wire $load X $next
-    wire $flop D $next
-    wire $flop Q $q
-    lappend held $q
-    lappend new_flops $flop
-    lappend length_cells $load
-}
-
 # Buffers and inverters carry the live bits across the die to the deinterleaver. The new logic
 # sits beside the block count, so buffers are passed over and inverters are made again locally.
 proc kind {inst} {
@@ -311,9 +269,6 @@ proc origin {net} {
     }
 }
 
-# Copies of the shared gates that carry the length into the block count's own logic. A copy reads
-# the register's bits where the original reads the live ones, and its other inputs from the same
-# nets.
 set copy_of [dict create]
 set inverse_of [dict create]
 set copies 0
@@ -334,6 +289,81 @@ proc inverted {net} {
     return $output
 }
 
+set xs [lmap flop $block_count { lindex [centre $flop] 0 }]
+set ys [lmap flop $block_count { lindex [centre $flop] 1 }]
+set count_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+set count_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+
+# A start register's net that the new logic reads is taken where its buffer tree ends nearest the
+# block count, so that no new wire crosses the die beside the clock trunk. A tap of the wrong
+# polarity gets a local inverter.
+set taps {}
+proc tap {net name} {
+    set best $net
+    set best_polarity 0
+    set source [driver $net]
+    lassign [centre $source] x y
+    set best_distance [expr {abs($x - $::count_x) + abs($y - $::count_y)}]
+    set queue [list [list $net 0]]
+    set seen [dict create]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] current polarity
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$current getName]]} continue
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[sequential $inst] || [kind $inst] eq "gate"} continue
+            set output [lindex [output_nets $inst] 0]
+            if {$output eq ""} continue
+            set next_polarity [expr {$polarity ^ ([kind $inst] eq "inverter")}]
+            lassign [centre $inst] x y
+            set distance [expr {abs($x - $::count_x) + abs($y - $::count_y)}]
+            if {$distance < $best_distance} {
+                set best $output
+                set best_polarity $next_polarity
+                set best_distance $distance
+            }
+            lappend queue [list $output $next_polarity]
+        }
+    }
+    lappend ::taps "$name [$best getName] polarity $best_polarity [expr {$best_distance / 1000.0}] um"
+    if {$best_polarity} {
+        return [inverted $best]
+    }
+    return $best
+}
+
+# Length register: loaded at a lock's first visit, when the aligner's valid and start are both high
+set restart [new_net eco_length_restart]
+set restart_gate [cell eco_length_restart_and and2_1]
+wire $restart_gate A [tap [register_q u_aligner.align_valid] valid]
+wire $restart_gate B [tap [register_q u_aligner.align_start] start]
+wire $restart_gate X $restart
+
+set held {}
+set new_flops {}
+set length_cells {}
+for {set bit 0} {$bit < 12} {incr bit} {
+    set flop [cell "u_deinterleaver.visit_length\\\[$bit\\\]\$_DFFE_PP_" sdfxtp_1]
+    set q [new_net "u_deinterleaver.visit_length\\\[$bit\\\]"]
+    set next [new_net "eco_length_next\\\[$bit\\\]"]
+    set load [cell "eco_length_load_$bit" mux2_1]
+    wire $load A0 $q
+    wire $load A1 [tap [lindex $live $bit] $bit]
+    wire $load S $restart
+    wire $load X $next
+    wire $flop D $next
+    wire $flop Q $q
+    lappend held $q
+    lappend new_flops $flop
+    lappend length_cells $load
+}
+
+# Copies of the shared gates that carry the length into the block count's own logic. A copy reads
+# the register's bits where the original reads the live ones, and its other inputs from the same
+# nets.
 proc copied {net} {
     set name [$net getName]
     if {[dict exists $::copy_of $name]} {
@@ -416,10 +446,6 @@ puts "inputs rewired: [llength $rewired], cells copied or made: $copies"
 # -------------------------------------------------------------------------------------------------
 # Placement: the register and its load muxes beside the block count registers, the copies where
 # their originals stand; then every other instance is locked while the new cells are legalized.
-set xs [lmap flop $block_count { lindex [centre $flop] 0 }]
-set ys [lmap flop $block_count { lindex [centre $flop] 1 }]
-set count_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-set count_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 foreach inst [concat [list $restart_gate] $new_flops $length_cells $copy_cells] {
     $inst setLocation $count_x $count_y
     $inst setPlacementStatus PLACED
@@ -638,6 +664,9 @@ puts $report "inputs_rewired [llength $rewired]"
 foreach line $rewired {
     puts $report "  $line"
 }
+foreach line $taps {
+    puts $report "tap $line"
+}
 puts $report "chain $chain_number after [$before getName]"
 dict for {leaf count} $leaf_use {
     puts $report "leaf $leaf $count"
@@ -650,9 +679,8 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Repeaters on the new long nets. The taps drive from the register block and the aligner to the
-# deinterleaver's control at the far end of the strip, over 2 mm. Every start net and instance is held
-# while the repair runs, so that only the change's nets are buffered.
+# Repeaters on any new net that is still too long. Every start net and instance is held while the
+# repair runs, so that only the change's nets are buffered.
 set start_nets {}
 foreach net [$block getNets] {
     if {![$net isDoNotTouch]} {
