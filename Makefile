@@ -14,6 +14,8 @@ include grade/grade_revb.mk
 include grade/grade_revb_checks.mk
 include grade/grade_2_2_checks.mk
 include grade/grade_2_3_checks.mk
+include eco/eco_1_3_checks.mk
+include grade/grade_2_4_checks.mk
 include tools/tools.mk
 
 SIGNOFF ?= signoff
@@ -47,21 +49,23 @@ signoff-function-1-2: eco-1-2-source
 # What every landing runs: the function sign-off of every release's copy, four runs side by side on
 # four cores each, then the flows of 1.0 and of the 100 MHz grade through global placement, each
 # with its equivalence proof and early sign-off
-CI_FUNCTION := signoff-function signoff-function-1-1 signoff-function-1-2 signoff-function-2-0
+CI_FUNCTION := signoff-function signoff-function-1-1 signoff-function-1-2 signoff-function-2-0 signoff-function-1-3 \
+               signoff-function-2-4
 ci: model-check ci-function place-global equivalence signoff-early floorplan-check ci-grade
 ci-function: eco-source eco-1-2-source grade-design
 	$(MAKE) --no-print-directory --output-sync=target -j 4 $(CI_FUNCTION) FUNCTION_JOBS=4
 ci-grade: grade-place-global grade-equivalence grade-signoff-early
 
-# The whole sign-off of release 2.3 and of the layouts that the earlier releases stand on: both
-# revisions of 2.3, the grade's planned clock tree set again on extracted wires; both revisions of 2.2,
-# the grade with its planned clock tree; rev B of the 100 MHz grade (2.1), the strip cut off the
-# grade's routed layout; the grade (release 2.0), laid out anew from synthesis; release 1.2's two
-# revisions, the metal change on each of 1.1's; release 1.1's rev A, the ECO on 1.0's routed layout,
-# and rev B, the strip cut off it; and the 1.0 base. The record checks hold every rebuilt layout to
-# its released figures. Each layout gets the project's own checks, the clock check on its extracted
-# wires among them (1.0's rev B too), and the floorplan checks of the 1.0 base. The eleven sign-off
-# runs go eight at a time. Every step runs, and the target fails if any of them fails.
+# The whole sign-off of releases 2.4 and 1.3 and of the layouts that the earlier releases stand on:
+# both revisions of 2.4 and of 1.3, the deinterleaver's change made on each revision of 2.3 and of
+# 1.2; both revisions of 2.3, the grade's planned clock tree set again on extracted wires; both
+# revisions of 2.2, the grade with its planned clock tree; rev B of the 100 MHz grade (2.1), the strip
+# cut off the grade's routed layout; the grade (release 2.0), laid out anew from synthesis; release
+# 1.2's two revisions, the metal change on each of 1.1's; release 1.1's rev A, the ECO on 1.0's routed
+# layout, and rev B, the strip cut off it; and the 1.0 base. The record checks hold every rebuilt
+# layout to its released figures. Each layout gets the project's own checks, the clock check on its
+# extracted wires among them (1.0's rev B too), and the floorplan checks of the 1.0 base. The fifteen
+# sign-off runs go eight at a time. Every step runs, and the target fails if any of them fails.
 BASE_CHECKS := floorplan-check flow-checks clock-check revb-clock-check
 SIGNOFF_JOBS ?= 3
 # Runs at a time: eleven side by side ran out of the machine's 47 GB in the release run of 2.3 (one
@@ -70,8 +74,11 @@ SIGNOFF_WAVE ?= 8
 SIGNOFF_SET := base:$(SIGNOFF_CONFIG) eco:$(ECO_CONFIG) revb_1_1:$(REVB11_CONFIG) eco_1_2:$(ECO12_CONFIG) \
                revb_1_2:$(REVB12_CONFIG) grade:$(GRADE_CONFIG) grade_revb:$(GRADE_REVB_CONFIG) \
                grade_2_2:$(GRADE22_CONFIG) grade_revb_2_2:$(GRADE22_REVB_CONFIG) \
-               grade_2_3:$(GRADE23_CONFIG) grade_revb_2_3:$(GRADE23_REVB_CONFIG)
-signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb grade-2-2 grade-revb-2-2 grade-2-3 grade-revb-2-3
+               grade_2_3:$(GRADE23_CONFIG) grade_revb_2_3:$(GRADE23_REVB_CONFIG) \
+               eco_1_3:$(ECO13_CONFIG) revb_1_3:$(REVB13_CONFIG) \
+               grade_2_4:$(GRADE24_CONFIG) grade_revb_2_4:$(GRADE24_REVB_CONFIG)
+signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb grade-2-2 grade-revb-2-2 grade-2-3 grade-revb-2-3 \
+         eco-1-3 revb-1-3 grade-2-4 grade-revb-2-4
 	@status=0; mkdir -p $(SIGNOFF_RUNS); pids=""; count=0; \
 	for entry in $(SIGNOFF_SET); do run=$${entry%%:*}; config=$${entry#*:}; \
 	    $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$$run > $(SIGNOFF_RUNS)/$$run.log 2>&1 & \
@@ -93,16 +100,21 @@ signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb grade-2-2 grade
 	$(MAKE) --no-print-directory grade-revb-2-2-own-checks || { echo "own checks of 2.2 rev B failed"; status=1; }; \
 	$(MAKE) --no-print-directory grade-2-3-own-checks || { echo "own checks of 2.3 rev A failed"; status=1; }; \
 	$(MAKE) --no-print-directory grade-revb-2-3-own-checks || { echo "own checks of 2.3 rev B failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco-1-3-own-checks || { echo "own checks of 1.3 rev A failed"; status=1; }; \
+	$(MAKE) --no-print-directory revb-1-3-checks || { echo "own checks of 1.3 rev B failed"; status=1; }; \
+	$(MAKE) --no-print-directory grade-2-4-own-checks || { echo "own checks of 2.4 rev A failed"; status=1; }; \
+	$(MAKE) --no-print-directory grade-revb-2-4-own-checks || { echo "own checks of 2.4 rev B failed"; status=1; }; \
 	$(MAKE) --no-print-directory sram-ties || { echo "own check failed: SRAM port-1 ties"; status=1; }; \
 	$(MAKE) --no-print-directory mask-list-1-2 || { echo "own check failed: 1.2 mask lists"; status=1; }; \
 	exit $$status
 
 # A release: the whole sign-off with the project's own checks, the clock check's arrivals beside
-# sign-off's, the hand-off views of both revisions of 2.3, the grade and 1.2 held together, and
-# the sign-off command's release bars on both revisions of 2.3, under which nothing may be open, side
+# sign-off's, the hand-off views of both revisions of 2.4, the grade and 1.3 held together, and
+# the sign-off command's release bars on both revisions of 2.4, under which nothing may be open, side
 # by side. Every step runs, and the target fails if any of them fails.
-RELEASE_SET := release:$(GRADE23_CONFIG) release_revb:$(GRADE23_REVB_CONFIG)
-release: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb grade-2-2 grade-revb-2-2 grade-2-3 grade-revb-2-3
+RELEASE_SET := release:$(GRADE24_CONFIG) release_revb:$(GRADE24_REVB_CONFIG)
+release: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb grade-2-2 grade-revb-2-2 grade-2-3 grade-revb-2-3 \
+         eco-1-3 revb-1-3 grade-2-4 grade-revb-2-4
 	@status=0; \
 	$(MAKE) --no-print-directory signoff || { echo "release: signoff failed"; status=1; }; \
 	$(MAKE) --no-print-directory clock-arrival-table || { echo "release: clock-arrival-table failed"; status=1; }; \
@@ -128,7 +140,11 @@ CLOCK_TABLE_SET = base=build/clockcheck=$(CLOCK_TABLE_RUNS)/base revb_1_0=$(REVB
     grade_2_2=$(GRADE22_CHECK_DIR)/clockcheck=$(CLOCK_TABLE_RUNS)/grade_2_2 \
     grade_revb_2_2=$(GRADE22_REVB_DIR)/checks/clockcheck=$(CLOCK_TABLE_RUNS)/grade_revb_2_2 \
     grade_2_3=$(GRADE23_CHECK_DIR)/clockcheck=$(CLOCK_TABLE_RUNS)/grade_2_3 \
-    grade_revb_2_3=$(GRADE23_REVB_DIR)/checks/clockcheck=$(CLOCK_TABLE_RUNS)/grade_revb_2_3
+    grade_revb_2_3=$(GRADE23_REVB_DIR)/checks/clockcheck=$(CLOCK_TABLE_RUNS)/grade_revb_2_3 \
+    eco_1_3=$(ECO13_CHECK_DIR)/clockcheck=$(CLOCK_TABLE_RUNS)/eco_1_3 \
+    revb_1_3=$(REVB13_CHECK_DIR)/clockcheck=$(CLOCK_TABLE_RUNS)/revb_1_3 \
+    grade_2_4=$(GRADE24_CHECK_DIR)/clockcheck=$(CLOCK_TABLE_RUNS)/grade_2_4 \
+    grade_revb_2_4=$(GRADE24_REVB_CHECK_DIR)/clockcheck=$(CLOCK_TABLE_RUNS)/grade_revb_2_4
 CLOCK_TABLE_TEST_DIR := build/clock-table-test
 .PHONY: clock-arrival-table clock-arrival-table-test
 clock-arrival-table-test:
@@ -194,20 +210,30 @@ help:
 	@echo "                   sign them off with their own checks; grade-2-3-clock-levels writes the"
 	@echo "                   trees by level into runs/"
 	@echo "make grade-2-3-timing-correlation  the same for 2.3 rev A, into runs/timing_correlation_2_3.txt"
+	@echo "make grade-2-4 grade-revb-2-4  release 2.4: 1.3's change made on each revision of 2.3"
+	@echo "make grade-2-4-signoff grade-revb-2-4-signoff  their sign-off and own checks; grade-2-4-own-checks and"
+	@echo "                   grade-revb-2-4-own-checks run the own checks alone (pins against 2.0, 2.4 rev A and"
+	@echo "                   2.1 rev B, scan, clocks against 2.0 and rev A, SRAM ties, tie distance, floorplan, arm)"
+	@echo "make signoff-function-2-4  lock, design, bench, coverage and mutants of the 2.4 copy"
 	@echo "make place         the flow through detailed placement"
 	@echo "make gds           release 1.0's rev A, RTL to GDS (the base of release 1.1)"
 	@echo "make eco           release 1.1's rev A: the ECO on 1.0's routed layout, to GDS"
 	@echo "make revb-1-1      release 1.1's rev B: the decoder's strip cut off 1.1's rev A, to GDS"
 	@echo "make eco-1-2 revb-1-2   release 1.2's rev A and rev B: the metal change on each 1.1 revision"
-	@echo "make signoff       sign-off of both revisions of 2.3, 2.2 and the grade, both 1.2 and both 1.1 revisions"
-	@echo "                   and the 1.0 base, with the own checks"
+	@echo "make eco-1-3 revb-1-3   release 1.3's rev A and rev B: the deinterleaver's change on each 1.2 revision"
+	@echo "make signoff-1-3 revb-1-3-signoff  their sign-off and own checks; eco-1-3-own-checks and"
+	@echo "                   revb-1-3-checks run the own checks alone (scan, clocks, four-state run, SRAM ties,"
+	@echo "                   rev B's pins against rev A and its tie distance)"
+	@echo "make signoff-function-1-3  lock, design, bench, coverage and mutants of the 1.3 copy"
+	@echo "make signoff       sign-off of both revisions of 2.4, 2.3, 2.2 and the grade, both 1.3, 1.2 and 1.1"
+	@echo "                   revisions and the 1.0 base, with the own checks"
 	@echo "make sram-ties     the SRAMs' port-1 ties on every released layout"
 	@echo "make mask-list-1-2 the GDS layers that 1.2 changes against 1.1, into runs/masks_1_2_*.rst"
-	@echo "make handoff       views of both revisions of 2.3, the grade and 1.2 (GDS, database, DEF, LEF,"
+	@echo "make handoff       views of both revisions of 2.4, the grade and 1.3 (GDS, database, DEF, LEF,"
 	@echo "                   Liberty and SPEF by corner, netlist, SDC, pin table) into build/handoff/"
 	@echo "make handoff-check the views against each other, after refusing a bad LEF"
 	@echo "make clock-arrival-table  every layout's clock check means beside sign-off's (after make signoff)"
 	@echo "make release       signoff, the clock arrival table, handoff-check and the release bars of both"
-	@echo "                   revisions of 2.3"
+	@echo "                   revisions of 2.4"
 	@echo "make revb revb-signoff   release 1.0's rev B and its sign-off"
 	@echo "make path-excerpt  worst paths of a sign-off run (PATHS_RUN, PATHS_COMMIT) into runs/paths_NAME.txt"

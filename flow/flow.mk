@@ -310,25 +310,27 @@ revb-signoff: revb
 
 # Hand-off views of the routed block for the top level, one folder per kind and one tree per
 # revision. The recipes that run the place-and-route tool are in tools/tools.mk. 'handoff' makes both
-# revisions of the 100 MHz grade (grade/grade.mk, grade/grade_revb_checks.mk) and of release 1.2, by
-# calling make again with the layout's sources; 1.2's layouts are the metal change on 1.1's
-# (eco/eco_1_2.mk), and their timing views read 1.1's estimated SRAM view, as the grade's do. It makes
-# 2.2's two revisions as well (grade/grade_2_2_checks.mk).
+# revisions of the 100 MHz grade (grade/grade.mk, grade/grade_revb_checks.mk) and of release 1.3, by
+# calling make again with the layout's sources; 1.3's layouts are the deinterleaver's change on 1.2's
+# (eco/eco_1_3.mk), and their timing views read 1.1's estimated SRAM view, as the grade's do. It makes
+# 2.4's two revisions as well (grade/grade_2_4_checks.mk).
 ECO_DIR ?= build/eco
 REVB11_DIR ?= build/revb_1_1
 ECO12_DIR ?= build/eco_1_2
 REVB12_DIR ?= build/revb_1_2
+ECO13_DIR ?= build/eco_1_3
+REVB13_DIR ?= build/revb_1_3
 HANDOFF_ROOT := build/handoff
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/reva
-HANDOFF_DB ?= $(ECO12_DIR)/2_route.odb
-HANDOFF_SOURCE_DEF ?= $(ECO12_DIR)/$(DESIGN_TOP).routed.def
-HANDOFF_SOURCE_GDS ?= $(ECO12_DIR)/$(DESIGN_TOP).gds
-HANDOFF_SOURCE_NETLIST ?= $(ECO12_DIR)/$(DESIGN_TOP).routed.v
+HANDOFF_DB ?= $(ECO13_DIR)/2_route.odb
+HANDOFF_SOURCE_DEF ?= $(ECO13_DIR)/$(DESIGN_TOP).routed.def
+HANDOFF_SOURCE_GDS ?= $(ECO13_DIR)/$(DESIGN_TOP).gds
+HANDOFF_SOURCE_NETLIST ?= $(ECO13_DIR)/$(DESIGN_TOP).routed.v
 HANDOFF_SRAM_LIB ?= $(ECO_DIR)/views/$(SRAM).lib
 export HANDOFF_DB
-REVB_HANDOFF = HANDOFF_DIR=$(HANDOFF_ROOT)/revb HANDOFF_DB=$(REVB12_DIR)/2_route.odb \
-    HANDOFF_SOURCE_DEF=$(REVB12_DIR)/$(DESIGN_TOP).routed.def HANDOFF_SOURCE_GDS=$(REVB12_DIR)/$(DESIGN_TOP).gds \
-    HANDOFF_SOURCE_NETLIST=$(REVB12_DIR)/$(DESIGN_TOP).routed.v
+REVB_HANDOFF = HANDOFF_DIR=$(HANDOFF_ROOT)/revb HANDOFF_DB=$(REVB13_DIR)/2_route.odb \
+    HANDOFF_SOURCE_DEF=$(REVB13_DIR)/$(DESIGN_TOP).routed.def HANDOFF_SOURCE_GDS=$(REVB13_DIR)/$(DESIGN_TOP).gds \
+    HANDOFF_SOURCE_NETLIST=$(REVB13_DIR)/$(DESIGN_TOP).routed.v
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
@@ -386,7 +388,7 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_DIR)/def/$(DESI
 
 .PHONY: handoff handoff-views handoff-check handoff-check-views handoff-check-test
 
-handoff: eco-1-2 revb-1-2 handoff-grade handoff-grade-revb handoff-grade-2-3 handoff-grade-revb-2-3
+handoff: eco-1-3 revb-1-3 handoff-grade handoff-grade-revb handoff-grade-2-4 handoff-grade-revb-2-4
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-views $(REVB_HANDOFF)
 
@@ -440,7 +442,7 @@ HANDOFF_CHECK_ARGS = --top $(DESIGN_TOP) --netlist $(HANDOFF_DIR)/netlist/$(DESI
     --def $(HANDOFF_DIR)/def/$(DESIGN_TOP).def --clock core_clk --clock axi_clk \
     $(foreach corner,$(VIEW_CORNERS),--lib $(corner) $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib \
         --spef $(corner) $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(corner).spef)
-handoff-check: handoff handoff-check-grade handoff-check-grade-revb handoff-check-grade-2-3 handoff-check-grade-revb-2-3
+handoff-check: handoff handoff-check-grade handoff-check-grade-revb handoff-check-grade-2-4 handoff-check-grade-revb-2-4
 	$(MAKE) --no-print-directory handoff-check-views
 	$(MAKE) --no-print-directory handoff-check-views $(REVB_HANDOFF)
 
