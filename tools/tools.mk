@@ -133,6 +133,26 @@ xprop: xprop-test
 	    grep -E '^(both resets|note|xprop|ERROR|FATAL)' $(XPROP_DIR)/seed_$$1.log; \
 	    test $$status -eq 0 && grep -q '^xprop: PASS' $(XPROP_DIR)/seed_$$1.log || exit 1; done
 
+# ---------------------------------------------------------------------------------------------
+# One run of a design description's testbench (eco/eco_1_3_bench.mk). BENCH_RUN_MODELS go ahead of
+# the RTL, and the simulator's exit status is left in exit_status for the caller to judge.
+BENCH_RUN_DESIGN ?= design.json
+BENCH_RUN_DIR ?= build/bench_run
+BENCH_RUN_MODELS ?=
+BENCH_RUN_PLUSARGS ?=
+
+.PHONY: bench-run
+bench-run:
+	rm -rf $(BENCH_RUN_DIR) && mkdir -p $(BENCH_RUN_DIR)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    print("\n".join(sys.argv[2:] + design["files"] + design["bench"]["files"]))' \
+	    $(BENCH_RUN_DESIGN) $(BENCH_RUN_MODELS) > $(BENCH_RUN_DIR)/files.f
+	$(POPPY_RUN) -f $(BENCH_RUN_DIR)/files.f --top $$(python3 -c 'import json, sys; \
+	    print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_RUN_DESIGN)) --seed 1 $(BENCH_RUN_PLUSARGS) \
+	    > $(BENCH_RUN_DIR)/run.log 2>&1; echo $$? > $(BENCH_RUN_DIR)/exit_status
+	@grep -E '^(ERROR|FATAL|run:|BENCH)' $(BENCH_RUN_DIR)/run.log; \
+	    echo "simulator exit $$(cat $(BENCH_RUN_DIR)/exit_status)"
+
 # Global routing of the placed design, to judge the floorplan's congestion before the clock tree
 $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/10_detail_place.odb flow/global_route_trial.tcl
 	$(LAYPNR) -exit flow/global_route_trial.tcl > $(FLOW_DIR)/logs/global_route_trial.log 2>&1 \
