@@ -22,7 +22,16 @@ Release 2.0 is a 100 MHz grade of release 1.2 with the same function, cycle
 for cycle, laid out anew in rev A's outline with rev A's pins. It takes rev
 A's place with new clock periods and port budgets and nothing else. Release
 2.1 is the grade's rev B, which takes the place of 1.2 rev B in the same way.
-The last two sections describe both.
+The last sections describe the grade's releases.
+
+Releases 1.3 and 2.4 change no port, pin, outline or timing budget. They hold
+the codeword length in the deinterleaver for the whole lock, so the last two
+symbols that a restart still delivers after a FRAME write carry the codeword
+starts of their own lock (specification, Deinterleaver). 1.3 takes the place
+of 1.2 and 2.4 that of 2.3, in either revision. ID still reads 0x53444903, so
+software cannot tell them from 1.2 and 2.3 by reading ID. Behind any earlier
+release, a decoder that frames by ``dec_cw_start`` should drop the codeword
+that is open when software writes FRAME in lock.
 
 Clocks
 ------
@@ -666,9 +675,8 @@ Release 2.3: the grade's clock tree set on extracted wires
 Release 2.3 is 2.2 with its clock trees set again so that each clock's mean
 arrival at the registers is back within 0.05 ns of 2.0's at ss, tt and ff on
 extracted wires, and rev B's within 0.01 ns of rev A's. Pins, pin order,
-outline, function and port budgets are 2.0's (rev B's 2.1's). It is not
-released yet, and the figures here come from the development build of commit
-6fb9a37.
+outline, function and port budgets are 2.0's (rev B's 2.1's). The figures
+here come from the clock check of the release run of 2.3 (commit 2ea3196).
 
 =====================  =====  =========  =========  =========
 Clock, corner          2.0    2.2 rev A  2.3 rev A  2.3 rev B
@@ -693,3 +701,16 @@ The ECO stage of 2.3 times on OpenROAD's extraction of the routed DEF with the
 constraints read after it, which is within 7 ps of sign-off at every endpoint
 of 2.3 rev A, so the margins of the table under *ECOs on a released layout*
 do not apply to it, and 0.01 ns serves.
+
+Releases 1.3 and 2.4: the change on the released layouts
+--------------------------------------------------------
+
+1.3 and 2.4 are ECOs on the routed layouts of 1.2 and 2.3, each revision on its
+own, so every instance of those layouts keeps its place, and pins, pin order
+and outline are unchanged. About fifty cells are added near the
+deinterleaver's control, and about seventy nets are routed again. The new
+flops hang on the nearest deinterleaver leaves, and the new nets stay within
+0.6 mm of the block count, away from the trunks. The mean arrivals of 2.4
+equal 2.3's within 1 ps at ss, tt and ff in both revisions (make
+grade-2-4-clock-check and grade-revb-2-4-clock-check on the development build
+of commit 85a33d1), and 2.4's ``clocks/README.rst`` gives them.

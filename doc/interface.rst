@@ -6,9 +6,9 @@ the datapath (marker strobe latency, output framing) and the lock rules are
 given in the specification (*Anhinga-SDI specification*); the numbers needed to
 verify the ports are repeated here only where they belong to a port.
 
-The block comes in two speed grades: 75 MHz (releases 1.0 to 1.2) and 100 MHz
-(release 2.0, its rev B, release 2.1, and release 2.2, both revisions with a
-planned clock tree). Both have the same ports, register
+The block comes in two speed grades: 75 MHz (releases 1.0 to 1.3) and 100 MHz
+(release 2.0, its rev B, release 2.1, releases 2.2 and 2.3, both revisions with
+a planned clock tree, and release 2.4, which takes 1.3's repair). Both have the same ports, register
 map and behaviour in either revision, cycle for cycle, and ID reads the same.
 Only the clock periods and the port budgets differ (Port timing). Where this document gives a time for the 75 MHz grade,
 the 100 MHz grade takes the same number of cycles.
@@ -80,10 +80,11 @@ Every input and output but the resets             its own   shift   both    16.0
 ================================================  ========  ======  ======  =========  ==========
 
 Every budget is held against the mean arrival of its clock at the block's
-registers, with a minimum delay of 0 on every input and output. Release 2.2's
-mean arrivals are later than 2.0's at the slow corner (core_clk 0.14 ns,
-axi_clk 0.15 ns, on extracted wires), and its timing models carry them (the
-integration notes give the figures). Inputs are
+registers, with a minimum delay of 0 on every input and output. The
+integration notes give the mean arrivals of every handed-off layout by corner,
+and its timing models carry them. Those of 2.3 and 2.4 are within 0.05 ns of
+2.0's, and 2.2's are later than 2.0's at the slow corner (core_clk 0.14 ns,
+axi_clk 0.15 ns). Inputs are
 driven by ``sky130_fd_sc_hd__buf_4``, and every port, the clocks included,
 loads 15 fF. ``scan_mode`` and ``scan_en`` are held at 0 in the functional
 mode. In the shift mode they are timed as inputs of ``core_clk``, although they
@@ -96,9 +97,10 @@ AXI4-Lite slave
   address and its data can arrive in either order or together: the slave holds
   whichever arrives first (its ready then stays low) until the other arrives.
   ``s_axi_awready`` and ``s_axi_wready`` are high while the slave is idle and
-  not in reset. The write completes at the edge at which both are held, and
-  ``s_axi_bvalid`` rises at the next edge and stays until ``s_axi_bready``. A
-  new write is taken only after the response has been accepted.
+  not in reset. The write completes at the ``axi_clk`` edge that accepts the
+  second of address and data (or both together), and ``s_axi_bvalid`` rises at
+  the next ``axi_clk`` edge and stays until ``s_axi_bready``. A new write is
+  taken only after the response has been accepted.
 * ``s_axi_arready`` is high while no read is outstanding and the port is not in
   reset. ``s_axi_rvalid`` rises one ``axi_clk`` cycle after the address is
   accepted, and ``s_axi_rdata`` holds the register's value at that edge until
@@ -106,18 +108,21 @@ AXI4-Lite slave
 * Responses are always OKAY (``2'b00``). ``awprot`` and ``arprot`` are ignored.
   Addresses are byte addresses of 32-bit registers; bits 1:0 are ignored.
   Unmapped addresses read as zero and ignore writes.
-* Byte strobes are honored: a field in a byte lane whose strobe is low is not
-  written. A write with every strobe low changes nothing, and a counter is
-  cleared only if some strobe is high.
+* Byte strobes are honored: each byte lane whose strobe is high writes its
+  bits, also of a field that spans two lanes (CODEWORD_LENGTH, the thresholds,
+  COUNTS), and a lane whose strobe is low is not written. A CODEWORD_LENGTH
+  field of 0 that results is stored as 1. A write with every strobe low
+  changes nothing, and a counter is cleared only if some strobe is high.
 * A write is applied in the core exactly once, on the first ``core_clk`` edge
   after the edge that completes it (one core period later). A read accepted in
   the same cycle as a write, or later, returns the value after the write.
   Between a write and a read that are accepted together the order is therefore
   write first.
 * No handshake completes while either domain is in reset: every ready signal is
-  low from the first ``axi_clk`` edge at which the core's reset request or the
-  AXI reset is seen until the first edge after both are released (see the
-  specification, Resets). A response owed before a core reset is still given.
+  low from the ``axi_clk`` edge that asserts the AXI reset request, or from the
+  first ``axi_clk`` edge after the core's reset request is asserted, until the
+  first ``axi_clk`` edge after both are released (see the specification,
+  Resets). A response owed before a core reset is still given.
   The AXI reset returns the handshake to idle and drops any response owed.
 
 Registers
@@ -162,26 +167,34 @@ by any write with a strobe set. Unused bits read 0.
 * STATUS.STATE: 0 SEARCH (no candidate), 1 VERIFY (one or more candidates),
   2 LOCKED, 3 FLYWHEEL. LOCKED equals ``rng_lock``'s state in the lock machine,
   which the port shows one cycle later. LOCK_OFFSET is the offset of the
-  current lock (held after a loss). CANDIDATES is the number in the list.
+  current lock (held after a loss or a restart). CANDIDATES is the number in
+  the list.
 * IRQ_STATUS: a cause set by an event in the same core cycle as a write that
   clears it stays set (set wins). ``irq`` is an ``axi_clk`` flop that follows
   the OR over the five causes of IRQ_STATUS and IRQ_ENABLE, so it rises within
   two core cycles of the cause and falls within two core cycles of the write
-  that clears the last enabled cause or disables it.
+  that clears the last enabled cause or disables it. ``irq`` is low while the
+  AXI reset request is asserted, and follows the kept causes again from the
+  first ``axi_clk`` edge after its release.
 * IRQ_STATUS.ERASURE is set in every core cycle in which ERASURE_COUNT counts,
   that is each cycle with ``slot_valid`` low while the core is out of reset,
   also when the counter is saturated. Release 1.2 added it and IRQ_ENABLE bit 4.
   Both read 0 after a core reset. In releases 1.0 and 1.1 bit 4 of both
   registers reads 0 and the cause does not exist.
-* Counters: an event in the same core cycle as a clear is counted after the
+* Counters: every counter and cause of the lock machine's decision for
+  detection cycle ``t`` (the five lock counters and the LOCK_ACQUIRED,
+  LOCK_LOST, MARKER_MISSED and CANDIDATE_OVERFLOW causes) changes in cycle
+  ``t + 7``. An event in the same core cycle as a clear is counted after the
   clear (the counter reads 1). Events are counted on ``core_clk``, so events in
   adjacent cycles and in either phase of ``axi_clk`` are all counted.
 * ERASURE_COUNT counts cycles with ``slot_valid`` low while the core is out of
-  reset, locked or not.
+  reset, locked or not. A cycle ``c`` with ``slot_valid`` low is counted, and
+  sets the ERASURE cause, in cycle ``c + 2``.
 * ID.VERSION is 0x01 in release 1.0, 0x02 in release 1.1, which added
   MARKER_SCORE, and 0x03 in release 1.2, which added the ERASURE cause.
-  Releases 2.0, 2.1 and 2.2, the 100 MHz grade of 1.2 in rev A and rev B, also
-  read 0x53444903. Software tells the grades apart by the part number.
+  Release 1.3 and releases 2.0 to 2.4, the 100 MHz grade in rev A and rev B,
+  also read 0x53444903. Software tells the grades and releases apart by the
+  part number.
 * MARKER_SCORE holds the lock machine's most recent marker decision in lock:
   SCORE is the score at the lock offset that the decision compared with
   VERIFY_THRESHOLD, HIT is 1 for a hit and 0 for a miss, and VALID is 1 once a

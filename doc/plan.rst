@@ -26,7 +26,10 @@ When ``slot_valid`` is low in a cycle, the word of that cycle is an erased
 symbol period: its 20 metrics are taken as zero everywhere in the block, and
 the frame timing goes on. The block counts every cycle, valid or not, as one
 symbol period. While the core domain is in reset the input is ignored and
-zero words are shifted in.
+zero words are shifted in: the words of the cycles from the edge that asserts
+the core reset up to the edge that releases it are ignored, and the word of
+the cycle that begins at the releasing edge is the first taken (and the first
+that ERASURE_COUNT can count).
 
 A frame on the wire is the 32 marker symbols followed by ``CODEWORD_LENGTH``
 payload symbols (a multiple of 16 from 16 to 65,520, set in the FRAME
@@ -150,8 +153,11 @@ the lock.
 
 The STATUS register shows SEARCH (empty list), VERIFY (one or more candidates),
 LOCKED or FLYWHEEL. A write to CTRL or FRAME restarts the machine in search with
-an empty list and drops any lock without counting it as lost. With
-CTRL.ENABLE low the machine stays in search and takes no detections.
+an empty list and drops any lock without counting it as lost. The restart
+reaches the machine one cycle after the write is applied, in cycle ``R``, and
+takes precedence over the decision of that cycle (detection cycle ``R - 6``),
+which is not made. With CTRL.ENABLE low the machine stays in search and takes
+no detections.
 
 Marker strobe and its latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,6 +213,10 @@ address and the pointer moves on. Between the two visits the word waits in its
 bank's read capture, so marker cycles between them change nothing and the
 buffer needs no spare word. Branch 15 has no delay and goes through a flop that
 matches the read pipeline.
+
+The codeword position counts blocks of 16 visits from visit 3,840 on, against
+the codeword length that the deinterleaver takes from FRAME at the lock's first
+visit and holds for the whole lock (from release 1.3 and 2.4).
 
 Banks
 ~~~~~
@@ -302,6 +312,13 @@ characterized from the kit's netlist.
 Restarts
 ~~~~~~~~
 
+A restart in lock still delivers the payload symbols whose last slot was on
+``slot_metric`` by cycle ``R - 6`` (``R`` as in Lock and flywheel), with the
+codeword starts of their own lock, and no later ones. The symbol of the last of
+them leaves in cycle ``R + 6``. A FRAME write therefore changes the codeword
+starts only from the next lock on. Releases before 1.3 and 2.4 framed the last
+two of those symbols by the new length.
+
 A restart sets the visit count to 0 and keeps the pointers and the SRAM
 contents. The read that belongs to the first visit after a restart was not
 made, so that visit selects whatever bank 0's capture holds. This is harmless,
@@ -373,9 +390,10 @@ the domain's *reset request*, asserted and released on the domain's clock edge.
   reset alone clears only the handshake; the configuration, counters and lock
   are kept.
 * Core domain: the request drops the AXI ready signals at the next
-  ``axi_clk`` edge, and the core's own reset is asserted four ``core_clk``
-  cycles after the request, so that every write accepted before the ready
-  signals fell has reached ``core_regs``. The core reset returns the
+  ``axi_clk`` edge, and the core's own reset is asserted at the fourth
+  ``core_clk`` edge after the edge that asserts the request, so that every
+  write accepted before the ready signals fell has reached ``core_regs``.
+  Every ``core_clk`` output is low from that edge. The core reset returns the
   configuration to its defaults, clears the counters and causes, and restarts
   the lock machine, aligner and deinterleaver. It is released four cycles after
   the request is released, and the ready signals rise again at the first
@@ -620,6 +638,40 @@ Each 1.2 revision has its own sign-off configuration with the same limits,
 frozen against the same revision of 1.1 on base layers, pins, pin order and
 outline, with goals of no cell added, removed, moved or resized. A mask list
 of each revision names the GDS layers that differ from 1.1's.
+
+
+Releases 1.3 and 2.4
+--------------------
+
+Releases 1.3 and 2.4 hold the codeword length in the deinterleaver from each
+lock's first visit (Deinterleaver, Restarts), as an ECO on every handed-off
+layout: 1.3 on each revision of 1.2, and 2.4 on each revision of 2.3. The RTL
+and bench changes are patches applied on top of 1.2's patched copy, which the
+grade's 2.4 copy takes with its own clocks and bench period. Nothing else
+changes, and ID still reads 0x53444903.
+
+The ECO is a script in two stages, run on each revision's routed database:
+
+1. The new logic. Twelve flops of ``visit_length`` and their load muxes are
+   placed beside the block count, with a gate for the lock's first visit. The
+   live length bits and the aligner's valid and start reach them through a
+   buffer beside their register, and over 2 mm of repeaters that the repair
+   places on the new nets alone, with every start net and cell held. The gates that brought the live length into
+   the block count's next state, where shared with other logic, are copied
+   with the held bits in their place. The buffer trees that carried the length
+   across the die are passed over, and the block count's own buffers on them
+   are left without loads. The new flops take the nearest deinterleaver leaf,
+   at most two to a leaf, and join chain 0 after ``block_count[5]`` (1.3) or
+   ``block_count[3]`` (2.4). Rev B takes rev A's chain order. Every start
+   instance keeps its place and master.
+2. The routing of every net whose pins changed, antenna repair, fill, and the
+   files that sign-off reads.
+
+Each revision has its own sign-off configuration with the same limits. Rev A
+is frozen against the same revision of its start on placement, pins, pin order
+and outline, with no cell moved or removed. Rev B is frozen against its own
+rev A on logic, pins and pin order, with at most a third of rev A's placed
+instances moved, as for every earlier rev B.
 
 
 100 MHz grade

@@ -361,7 +361,7 @@ checkout, with ``+period_ns=13.333`` added last.
      - Deinterleaver; Resets; DR-5
    * - 8
      - ``+test=framing,banks``
-     - Bench-made stream at CODEWORD_LENGTH 256: lock, priming, first ``dec_valid`` at visit 3,840 (cycle ``c + 12``), ``dec_cw_start`` every codeword, every symbol against the visit rule (at least 16 checks on each branch). An AXI reset alone during priming keeps lock and framing. A CTRL write restarts framing. A core reset alone in mid-traffic ends it. Then the bank test: distinct symbols at CODEWORD_LENGTH 16 and 32, erasures, a restart after each branch, a lost lock and a new one, every output in every cycle, and the fill of every bank at the macros
+     - Bench-made stream at CODEWORD_LENGTH 256: lock, priming, first ``dec_valid`` at visit 3,840 (cycle ``c + 12``), ``dec_cw_start`` every codeword, every symbol against the visit rule (at least 16 checks on each branch). An AXI reset alone during priming keeps lock and framing. A CTRL write restarts framing. A core reset alone in mid-traffic ends it. Then the bank test: distinct symbols at CODEWORD_LENGTH 16 and 32, erasures, a restart after each branch, a lost lock and a new one, every output in every cycle, and the fill of every bank at the macros. From release 1.3, four more locks write FRAME in lock so that the last symbols that the restart delivers carry the old length's codeword starts (table below)
      - Output framing; Deinterleaver; DR-1; DR-3; DR-5
    * - 9
      - ``+test=lock,scores``
@@ -388,6 +388,27 @@ with another value fails every case run at once. Every run that detects a
 marker prints ``FIGURE marker_latency_cycles`` for each strobe, and fails on
 any value other than 7.
 
+Codeword starts after a FRAME write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 run 8 ends with four locks, each after both resets, with
+COUNTS 0x201 and a clean stream at offset 0. Past visit 3,840 the bench writes
+FRAME so that the restart reaches the lock machine in cycle ``R`` and the
+visit below leaves in ``R + 5``, then in a second lock with the stream one
+cycle later, in ``R + 6``, the last cycle in which a symbol leaves. Every
+output of each lock is compared in every cycle, and a miss names the case, the
+visit and the cycle from ``R``.
+
+==============  =======  ===============  ====================================
+Lengths         Visit    Leaves in        ``dec_cw_start``
+==============  =======  ===============  ====================================
+64, then 32     4,064    R + 5 and R + 6  0 (mid-codeword of 64, a multiple of 32)
+112, then 48    4,400    R + 5 and R + 6  1 (560 = 5 x 112)
+==============  =======  ===============  ====================================
+
+``make bench-1-3-test`` runs this run of the 1.3 bench on 1.2's RTL, which
+must fail with all four misses, and then on the 1.3 copy, which must pass.
+
 Counters cleared while they count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -411,9 +432,6 @@ Where the specification leaves a choice
 * After a CTRL or FRAME write in lock, ``rng_lock`` may fall in any cycle from
   the edge that applies the write until 7 cycles after the bench's next
   decision. No marker is due in that interval in any run.
-* ``bvalid`` and ``rvalid`` rise at the second ``axi_clk`` edge after the
-  write completes or the read is taken, from "rises at the next edge" and
-  "one axi_clk cycle after the address is accepted".
 * A read taken one edge before a write returns the old value, because the read
   data register is loaded at the next ``axi_clk`` edge and the write applies
   one core cycle after that.
@@ -427,10 +445,6 @@ Where the specification leaves a choice
   value at that one edge. A decision counted one edge after the write applies
   is counted but not recorded, which is where the restart takes precedence
   over a count.
-* Whether the visits in flight when a restart applies still reach ``dec_*`` is
-  not specified. The bank test restarts in the middle of a payload only in
-  locks younger than 3,840 visits, where the output is idle either way, and
-  every other restart falls in a marker gap.
 
 The SRAM model
 --------------
