@@ -407,6 +407,33 @@ built. A dash is a figure that the run did not produce.
      - 22 (A), 50 (B)
      - 0
      - all eleven sign-offs SIGNOFF OPEN (2.3 on the outline goal alone), record checks pass; every routed DEF at its recorded SHA-256; own checks, six hand-off checks and clock table pass; release bars FAIL on the outline goal
+   * - revb-2-3-held-3e21a43
+     - 3e21a43
+     - sign-off of 2.3 rev B with its logic, pins and pin order held to 2.3 rev A's routed layout
+     - +0.603 (shift)
+     - 0
+     - +0.048
+     - -
+     - 0
+     - SIGNOFF OPEN on the outline goal alone; frozen logic passes; 1,033 cells moved against a goal of 9,269, 2,309 nets rerouted
+   * - eco-1-3-2-4-trials
+     - 3e21a43 to 7502f2e
+     - six ECO layouts of 1.3 and 2.4 on each revision of 1.2 and 2.3, to routing and sign-off
+     - -3.35 to +0.78 (stage's own timing)
+     - -
+     - -
+     - -
+     - 0
+     - copies at their originals' places (-3.35 ns), old wires blocking pin access, rev B's chain order lost (12 undriven SCD), a spare's tied scan enable, taps at the registers (3.3 ns slew, then core_clk +0.02 ns at ss from coupling to the root and 2.4 rev B +0.0138 ns on rev A), a bufinv taken for a buffer (equiv fails on 2.4); runs/codeword_starts_1_3_2_4.rst
+   * - eco-1-3-2-4-8e4e5e4
+     - 8e4e5e4
+     - make eco-1-3 revb-1-3 grade-2-4 grade-revb-2-4, sign-off of all four, then again with --record
+     - +1.904 (1.3 A), +0.609 (2.4 A)
+     - 0
+     - +0.047 (1.3 A), +0.046 (2.4 A)
+     - 11, 6, 22, 5 edges
+     - 0
+     - first runs SIGNOFF FAIL on the record check (no rows yet) with the outline goal open; the runs with --record as below; 47 cells added to each rev A, none moved or removed; power 65.65, 65.65, 88.02 and 88.17 mW; 2.4's clock means equal 2.3's within 1 ps
 
 Records
 -------
@@ -491,3 +518,6 @@ Records
   killed for lack of memory failed.
 * *Release 2.3*: the release run of 2ea3196 (tag v2.3), its verdicts and the
   digest of every released routed DEF.
+* *Codeword starts after a FRAME write (releases 1.3 and 2.4)*: the fault, the
+  repair in the RTL and bench, the ECO on each revision of 1.2 and 2.3, the six
+  layouts that went wrong, and the figures against 1.2 and 2.3.
