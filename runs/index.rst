@@ -433,7 +433,7 @@ built. A dash is a figure that the run did not produce.
      - +0.047 (1.3 A), +0.046 (2.4 A)
      - 11, 6, 22, 5 edges
      - 0
-     - first runs SIGNOFF FAIL on the record check (no rows yet) with the outline goal open; the runs with --record as below; 47 cells added to each rev A, none moved or removed; power 65.65, 65.65, 88.02 and 88.17 mW; 2.4's clock means equal 2.3's within 1 ps
+     - first runs SIGNOFF FAIL on the record check (no rows yet) with the outline goal open; the runs with --record SIGNOFF OPEN, 30 checks pass, only the outline goal open; 47 cells added to each rev A, none moved or removed; power 65.65, 65.65, 88.02 and 88.17 mW; 2.4's clock means equal 2.3's within 1 ps
 
 Records
 -------
@@ -521,3 +521,6 @@ Records
 * *Codeword starts after a FRAME write (releases 1.3 and 2.4)*: the fault, the
   repair in the RTL and bench, the ECO on each revision of 1.2 and 2.3, the six
   layouts that went wrong, and the figures against 1.2 and 2.3.
+* ``paths_anhinga_sdi_1_3.txt`` and ``paths_anhinga_sdi_100mhz_2_4.txt``: the
+  worst setup and hold path of each mode and corner of 1.3 rev A and 2.4 rev A
+  in their runs of record (8e4e5e4).

@@ -63,6 +63,22 @@ anhinga_sdi_100mhz_2_3,setup_slack_ns,0.609092
 anhinga_sdi_100mhz_2_3,synth_cells,13438
 anhinga_sdi_100mhz_2_3,timed_endpoints,25877
 anhinga_sdi_100mhz_2_3,wire_length_um,1.43888e+06
+anhinga_sdi_100mhz_2_4,bench_marker_latency_cycles,7
+anhinga_sdi_100mhz_2_4,bench_symbols_per_cycle,1
+anhinga_sdi_100mhz_2_4,cell_area_um2,250351
+anhinga_sdi_100mhz_2_4,core_area_um2,4.00348e+06
+anhinga_sdi_100mhz_2_4,die_area_um2,4.02676e+06
+anhinga_sdi_100mhz_2_4,excepted_endpoints,1882
+anhinga_sdi_100mhz_2_4,exceptions,11
+anhinga_sdi_100mhz_2_4,hold_slack_ns,0.045959
+anhinga_sdi_100mhz_2_4,marker_latency_spread_cycles,0
+anhinga_sdi_100mhz_2_4,max_delays_ns,6
+anhinga_sdi_100mhz_2_4,period_ns,10
+anhinga_sdi_100mhz_2_4,power_mw,88.0233
+anhinga_sdi_100mhz_2_4,setup_slack_ns,0.609092
+anhinga_sdi_100mhz_2_4,synth_cells,13506
+anhinga_sdi_100mhz_2_4,timed_endpoints,25937
+anhinga_sdi_100mhz_2_4,wire_length_um,1.44125e+06
 anhinga_sdi_1_1,bench_marker_latency_cycles,7
 anhinga_sdi_1_1,bench_symbols_per_cycle,1
 anhinga_sdi_1_1,cell_area_um2,244339
@@ -95,6 +111,22 @@ anhinga_sdi_1_2,setup_slack_ns,0.86775
 anhinga_sdi_1_2,synth_cells,12481
 anhinga_sdi_1_2,timed_endpoints,25877
 anhinga_sdi_1_2,wire_length_um,1.34376e+06
+anhinga_sdi_1_3,bench_marker_latency_cycles,7
+anhinga_sdi_1_3,bench_symbols_per_cycle,1
+anhinga_sdi_1_3,cell_area_um2,244887
+anhinga_sdi_1_3,core_area_um2,4.00348e+06
+anhinga_sdi_1_3,die_area_um2,4.02676e+06
+anhinga_sdi_1_3,excepted_endpoints,1882
+anhinga_sdi_1_3,exceptions,11
+anhinga_sdi_1_3,hold_slack_ns,0.047433
+anhinga_sdi_1_3,marker_latency_spread_cycles,0
+anhinga_sdi_1_3,max_delays_ns,6
+anhinga_sdi_1_3,period_ns,13.333
+anhinga_sdi_1_3,power_mw,65.6535
+anhinga_sdi_1_3,setup_slack_ns,0.869578
+anhinga_sdi_1_3,synth_cells,12535
+anhinga_sdi_1_3,timed_endpoints,25937
+anhinga_sdi_1_3,wire_length_um,1.34612e+06
 anhinga_sdi_revb,bench_marker_latency_cycles,7
 anhinga_sdi_revb,bench_symbols_per_cycle,1
 anhinga_sdi_revb,cell_area_um2,240544
@@ -159,6 +191,22 @@ anhinga_sdi_revb_100mhz_2_3,setup_slack_ns,0.602512
 anhinga_sdi_revb_100mhz_2_3,synth_cells,13438
 anhinga_sdi_revb_100mhz_2_3,timed_endpoints,25877
 anhinga_sdi_revb_100mhz_2_3,wire_length_um,1.45264e+06
+anhinga_sdi_revb_100mhz_2_4,bench_marker_latency_cycles,7
+anhinga_sdi_revb_100mhz_2_4,bench_symbols_per_cycle,1
+anhinga_sdi_revb_100mhz_2_4,cell_area_um2,251050
+anhinga_sdi_revb_100mhz_2_4,core_area_um2,3.92604e+06
+anhinga_sdi_revb_100mhz_2_4,die_area_um2,3.94917e+06
+anhinga_sdi_revb_100mhz_2_4,excepted_endpoints,1882
+anhinga_sdi_revb_100mhz_2_4,exceptions,11
+anhinga_sdi_revb_100mhz_2_4,hold_slack_ns,0.047478
+anhinga_sdi_revb_100mhz_2_4,marker_latency_spread_cycles,0
+anhinga_sdi_revb_100mhz_2_4,max_delays_ns,6
+anhinga_sdi_revb_100mhz_2_4,period_ns,10
+anhinga_sdi_revb_100mhz_2_4,power_mw,88.1686
+anhinga_sdi_revb_100mhz_2_4,setup_slack_ns,0.602512
+anhinga_sdi_revb_100mhz_2_4,synth_cells,13506
+anhinga_sdi_revb_100mhz_2_4,timed_endpoints,25937
+anhinga_sdi_revb_100mhz_2_4,wire_length_um,1.4553e+06
 anhinga_sdi_revb_1_1,bench_marker_latency_cycles,7
 anhinga_sdi_revb_1_1,bench_symbols_per_cycle,1
 anhinga_sdi_revb_1_1,cell_area_um2,244339
@@ -191,3 +239,19 @@ anhinga_sdi_revb_1_2,setup_slack_ns,0.880052
 anhinga_sdi_revb_1_2,synth_cells,12481
 anhinga_sdi_revb_1_2,timed_endpoints,25877
 anhinga_sdi_revb_1_2,wire_length_um,1.3417e+06
+anhinga_sdi_revb_1_3,bench_marker_latency_cycles,7
+anhinga_sdi_revb_1_3,bench_symbols_per_cycle,1
+anhinga_sdi_revb_1_3,cell_area_um2,244899
+anhinga_sdi_revb_1_3,core_area_um2,3.92604e+06
+anhinga_sdi_revb_1_3,die_area_um2,3.94917e+06
+anhinga_sdi_revb_1_3,excepted_endpoints,1882
+anhinga_sdi_revb_1_3,exceptions,11
+anhinga_sdi_revb_1_3,hold_slack_ns,0.047486
+anhinga_sdi_revb_1_3,marker_latency_spread_cycles,0
+anhinga_sdi_revb_1_3,max_delays_ns,6
+anhinga_sdi_revb_1_3,period_ns,13.333
+anhinga_sdi_revb_1_3,power_mw,65.6515
+anhinga_sdi_revb_1_3,setup_slack_ns,0.879454
+anhinga_sdi_revb_1_3,synth_cells,12535
+anhinga_sdi_revb_1_3,timed_endpoints,25937
+anhinga_sdi_revb_1_3,wire_length_um,1.34404e+06
