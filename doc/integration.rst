@@ -707,10 +707,12 @@ Releases 1.3 and 2.4: the change on the released layouts
 
 1.3 and 2.4 are ECOs on the routed layouts of 1.2 and 2.3, each revision on its
 own, so every instance of those layouts keeps its place, and pins, pin order
-and outline are unchanged. About fifty cells are added near the
-deinterleaver's control, and about seventy nets are routed again. The new
-flops hang on the nearest deinterleaver leaves, and the new nets stay within
-0.6 mm of the block count, away from the trunks. The mean arrivals of 2.4
-equal 2.3's within 1 ps at ss, tt and ff in both revisions (make
+and outline are unchanged. 47 cells are added near the deinterleaver's
+control in each rev A, and sign-off counts 138 nets rerouted in 1.3 and 86 in
+2.4. The new flops hang on the nearest deinterleaver leaves, and the new nets
+stay within 0.6 mm of the block count, away from the trunks. The mean arrivals
+of 2.4 equal 2.3's within 1 ps at ss, tt and ff in both revisions (make
 grade-2-4-clock-check and grade-revb-2-4-clock-check on the development build
-of commit 85a33d1), and 2.4's ``clocks/README.rst`` gives them.
+of commit 85a33d1), and 2.4's ``clocks/README.rst`` gives them. Those of 1.3
+are within 1.3 ps of 1.2's (sign-off's clock arrivals in the runs of record of
+1.3 at 8e4e5e4 against release 2.3's clock arrival table).

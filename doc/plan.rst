@@ -654,11 +654,12 @@ The ECO is a script in two stages, run on each revision's routed database:
 
 1. The new logic. Twelve flops of ``visit_length`` and their load muxes are
    placed beside the block count, with a gate for the lock's first visit. The
-   live length bits and the aligner's valid and start reach them through a
-   buffer beside their register, and over 2 mm of repeaters that the repair
-   places on the new nets alone, with every start net and cell held. The gates that brought the live length into
-   the block count's next state, where shared with other logic, are copied
-   with the held bits in their place. The buffer trees that carried the length
+   live length bits and the aligner's valid and start are taken from the nets
+   of their existing buffer trees nearest the block count (within 0.6 mm),
+   with a local inverter where such a net is inverted, so that no new wire
+   crosses the die beside the clock trunks. The gates that brought the live
+   length into the block count's next state, where shared with other logic,
+   are copied with the held bits in their place. The buffer trees that carried the length
    across the die are passed over, and the block count's own buffers on them
    are left without loads. The new flops take the nearest deinterleaver leaf,
    at most two to a leaf, and join chain 0 after ``block_count[5]`` (1.3) or
