@@ -444,8 +444,8 @@ if {![llength $rewired]} {
 puts "inputs rewired: [llength $rewired], cells copied or made: $copies"
 
 # -------------------------------------------------------------------------------------------------
-# Placement: the register and its load muxes beside the block count registers, the copies where
-# their originals stand; then every other instance is locked while the new cells are legalized.
+# Placement: the new cells start beside the block count registers, then every other instance is
+# locked while they are legalized.
 foreach inst [concat [list $restart_gate] $new_flops $length_cells $copy_cells] {
     $inst setLocation $count_x $count_y
     $inst setPlacementStatus PLACED
