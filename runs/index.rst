@@ -434,6 +434,15 @@ built. A dash is a figure that the run did not produce.
      - 11, 6, 22, 5 edges
      - 0
      - first runs SIGNOFF FAIL on the record check (no rows yet) with the outline goal open; the runs with --record SIGNOFF OPEN, 30 checks pass, only the outline goal open; 47 cells added to each rev A, none moved or removed; power 65.65, 65.65, 88.02 and 88.17 mW; 2.4's clock means equal 2.3's within 1 ps
+   * - release-1-3-2-4-6908bf1
+     - 6908bf1
+     - make release from a clean checkout, 7,450 s, fifteen sign-offs eight at a time
+     - +0.609 func, +0.644 shift (2.4 rev A)
+     - 0
+     - +0.046 (A), +0.047 (B)
+     - 22 (A), 5 (B) edges
+     - 0
+     - all fifteen sign-offs SIGNOFF OPEN (1.3 and 2.4 on the outline goal alone), record checks pass, the lock check not applicable in the clone; every routed DEF at its recorded SHA-256; own checks, six hand-off checks and clock table (within 1.1 ps) pass; release bars FAIL on the outline goal
 
 Records
 -------
@@ -524,3 +533,7 @@ Records
 * ``paths_anhinga_sdi_1_3.txt`` and ``paths_anhinga_sdi_100mhz_2_4.txt``: the
   worst setup and hold path of each mode and corner of 1.3 rev A and 2.4 rev A
   in their runs of record (8e4e5e4).
+* *Releases 1.3 and 2.4*: the release run of 6908bf1 (tags v1.3 and v2.4), its
+  verdicts and the digest of every released routed DEF.
+* ``clock_arrivals.txt`` is written again from that run, with the four new
+  layouts.
