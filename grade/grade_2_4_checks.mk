@@ -17,15 +17,21 @@ GRADE24_CLOCK_REPORTS = $(foreach corner,$(CLOCK_CORNERS),$(GRADE24_CHECK_DIR)/c
         grade-revb-2-4-clock-check handoff-grade-2-4 handoff-check-grade-2-4 handoff-grade-revb-2-4 \
         handoff-check-grade-revb-2-4
 
-# Pins
-# Rev A is still a drop-in for 2.0: every pin identical in place, layer, shape and order.
+# Pins and outline
+# Rev A is still a drop-in for 2.0: every pin identical in place, layer, shape and order, and the same
+# outline. Refused first: a moved north pin, and the notch moved 1 um east.
 grade-2-4-compare-pins-test: grade-2-4 grade-gds
 	@mkdir -p $(GRADE24_CHECK_DIR)
 	python3 tests/make_moved_pin.py --def $(GRADE24_DEF) --out $(GRADE24_CHECK_DIR)/moved_pin.def
 	! python3 scripts/compare_pins.py --before $(GRADE_PINS_AFTER) --after $(GRADE24_CHECK_DIR)/moved_pin.def \
 	    --strip-um 0 > $(GRADE24_CHECK_DIR)/moved_pin.log 2>&1
 	grep -q '^FAIL: .* north pin' $(GRADE24_CHECK_DIR)/moved_pin.log
-	@echo "2.4 pin comparison test: a moved north pin refused"
+	sed '/^DIEAREA/s/ 699200 / 700200 /g' $(GRADE24_DEF) > $(GRADE24_CHECK_DIR)/moved_notch.def
+	! cmp -s $(GRADE24_DEF) $(GRADE24_CHECK_DIR)/moved_notch.def
+	! python3 scripts/compare_pins.py --before $(GRADE_PINS_AFTER) --after $(GRADE24_CHECK_DIR)/moved_notch.def \
+	    --strip-um 0 > $(GRADE24_CHECK_DIR)/moved_notch.log 2>&1
+	grep -q '^FAIL: the outline is ' $(GRADE24_CHECK_DIR)/moved_notch.log
+	@echo "2.4 pin comparison test: a moved north pin and a moved notch refused"
 
 grade-2-4-compare-pins: grade-2-4-compare-pins-test
 	python3 scripts/compare_pins.py --before $(GRADE_PINS_AFTER) --after $(GRADE24_DEF) --strip-um 0

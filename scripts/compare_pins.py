@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Compares rev B's pins with rev A's: every pin off the south edge is unchanged, and the south
-pins keep their layer, shape, x and order and move north by the strip."""
+"""Compares rev B's pins and outline with rev A's: every pin off the south edge is unchanged, the
+south pins keep their layer, shape, x and order and move north by the strip, and the outline is rev A's
+with its south edge moved north by the strip. With a strip of 0 it holds a drop-in to the layout that
+it takes the place of: the same pins and the same outline."""
 import argparse
 import re
 import sys
@@ -89,6 +91,11 @@ def main():
     south_b = min(y for _, y in die_b)
     if south_b - south_a != strip:
         failures.append(f"the south edge moved by {(south_b - south_a) / units} um, not {args.strip_um} um")
+    expected_die = [(x, y + strip if y == south_a else y) for x, y in die_a]
+    if die_b != expected_die:
+        def corners(die):
+            return " ".join(f"({x / units:g} {y / units:g})" for x, y in die)
+        failures.append(f"the outline is {corners(die_b)}, not {corners(expected_die)}")
 
     for name in sorted(set(pins_a) ^ set(pins_b)):
         failures.append(f"{name}: only in {'rev A' if name in pins_a else 'rev B'}")
@@ -131,7 +138,9 @@ def main():
     if failures:
         print(f"pin comparison: {len(failures)} failures over {summary}")
         sys.exit(1)
-    print(f"pin comparison: PASS over {summary}; south pins moved north by {args.strip_um} um in their order")
+    outline = "the outline equal" if strip == 0 else "the outline equal but for the strip"
+    print(f"pin comparison: PASS over {summary}; south pins moved north by {args.strip_um} um in their order, "
+          f"{outline}")
 
 
 if __name__ == "__main__":
