@@ -109,10 +109,12 @@ signoff: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb grade-2-2 grade
 	exit $$status
 
 # A release: the whole sign-off with the project's own checks, the clock check's arrivals beside
-# sign-off's, the hand-off views of both revisions of 2.4, the grade and 1.3 held together, and
-# the sign-off command's release bars on both revisions of 2.4, under which nothing may be open, side
-# by side. Every step runs, and the target fails if any of them fails.
-RELEASE_SET := release:$(GRADE24_CONFIG) release_revb:$(GRADE24_REVB_CONFIG)
+# sign-off's, the hand-off views of the four layouts that are handed off (both revisions of 1.3 and
+# of 2.4) held together, and the sign-off command's release bars on the same four layouts, under
+# which nothing may be open, side by side. Every step runs, and the target fails if any of them fails.
+RELEASE_SET := release_1_3:$(ECO13_CONFIG) release_revb_1_3:$(REVB13_CONFIG) \
+               release:$(GRADE24_CONFIG) release_revb:$(GRADE24_REVB_CONFIG)
+RELEASE_JOBS ?= 3
 release: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb grade-2-2 grade-revb-2-2 grade-2-3 grade-revb-2-3 \
          eco-1-3 revb-1-3 grade-2-4 grade-revb-2-4
 	@status=0; \
@@ -121,7 +123,7 @@ release: gds revb eco revb-1-1 eco-1-2 revb-1-2 grade grade-revb grade-2-2 grade
 	$(MAKE) --no-print-directory handoff-check || { echo "release: handoff-check failed"; status=1; }; \
 	pids=""; \
 	for entry in $(RELEASE_SET); do run=$${entry%%:*}; config=$${entry#*:}; \
-	    $(SIGNOFF) run $$config --release -j 6 --out $(SIGNOFF_RUNS)/$$run > $(SIGNOFF_RUNS)/$$run.log 2>&1 & \
+	    $(SIGNOFF) run $$config --release -j $(RELEASE_JOBS) --out $(SIGNOFF_RUNS)/$$run > $(SIGNOFF_RUNS)/$$run.log 2>&1 & \
 	    pids="$$pids $$!"; done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for entry in $(RELEASE_SET); do run=$${entry%%:*}; echo "== release bars: $$run"; cat $(SIGNOFF_RUNS)/$$run.log; done; \
@@ -229,11 +231,12 @@ help:
 	@echo "                   revisions and the 1.0 base, with the own checks"
 	@echo "make sram-ties     the SRAMs' port-1 ties on every released layout"
 	@echo "make mask-list-1-2 the GDS layers that 1.2 changes against 1.1, into runs/masks_1_2_*.rst"
-	@echo "make handoff       views of both revisions of 2.4, the grade and 1.3 (GDS, database, DEF, LEF,"
-	@echo "                   Liberty and SPEF by corner, netlist, SDC, pin table) into build/handoff/"
-	@echo "make handoff-check the views against each other, after refusing a bad LEF"
+	@echo "make handoff       views of the layouts handed off, both revisions of 1.3 and of 2.4 (GDS,"
+	@echo "                   database, DEF, LEF, Liberty and SPEF by corner, netlist, SDC, pin table) into"
+	@echo "                   build/handoff/reva, revb, grade_2_4 and grade_revb_2_4, and nothing else there"
+	@echo "make handoff-check the views of each of those layouts against each other, after refusing a bad LEF"
 	@echo "make clock-arrival-table  every layout's clock check means beside sign-off's (after make signoff)"
-	@echo "make release       signoff, the clock arrival table, handoff-check and the release bars of both"
-	@echo "                   revisions of 2.4"
+	@echo "make release       signoff, the clock arrival table, handoff-check and the release bars of the"
+	@echo "                   four layouts handed off (1.3 and 2.4, both revisions)"
 	@echo "make revb revb-signoff   release 1.0's rev B and its sign-off"
 	@echo "make path-excerpt  worst paths of a sign-off run (PATHS_RUN, PATHS_COMMIT) into runs/paths_NAME.txt"

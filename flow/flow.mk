@@ -309,11 +309,13 @@ revb-signoff: revb
 	exit $$status
 
 # Hand-off views of the routed block for the top level, one folder per kind and one tree per
-# revision. The recipes that run the place-and-route tool are in tools/tools.mk. 'handoff' makes both
-# revisions of the 100 MHz grade (grade/grade.mk, grade/grade_revb_checks.mk) and of release 1.3, by
-# calling make again with the layout's sources; 1.3's layouts are the deinterleaver's change on 1.2's
-# (eco/eco_1_3.mk), and their timing views read 1.1's estimated SRAM view, as the grade's do. It makes
-# 2.4's two revisions as well (grade/grade_2_4_checks.mk).
+# layout. The recipes that run the place-and-route tool are in tools/tools.mk. 'handoff' writes the
+# views of the four layouts that are handed off, both revisions of 1.3 and of 2.4, by calling make
+# again with each layout's sources: 1.3's into reva and revb (the deinterleaver's change on 1.2's
+# layouts, eco/eco_1_3.mk, with 1.1's estimated SRAM view) and 2.4's into grade_2_4 and
+# grade_revb_2_4 (grade/grade_2_4_checks.mk). It removes every other folder under build/handoff, so
+# that the folder holds those four alone. The views of the layouts that these take the place of
+# (handoff-grade and the like) are not handed off.
 ECO_DIR ?= build/eco
 REVB11_DIR ?= build/revb_1_1
 ECO12_DIR ?= build/eco_1_2
@@ -388,9 +390,14 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds $(HANDOFF_DIR)/def/$(DESI
 
 .PHONY: handoff handoff-views handoff-check handoff-check-views handoff-check-test
 
-handoff: eco-1-3 revb-1-3 handoff-grade handoff-grade-revb handoff-grade-2-4 handoff-grade-revb-2-4
+HANDOFF_FOLDERS := reva revb grade_2_4 grade_revb_2_4
+handoff: eco-1-3 revb-1-3 handoff-grade-2-4 handoff-grade-revb-2-4
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-views $(REVB_HANDOFF)
+	@for folder in $(HANDOFF_ROOT)/*/; do name=$$(basename $$folder); \
+	    case " $(HANDOFF_FOLDERS) " in *" $$name "*) ;; *) echo "handoff: removing $$folder, not handed off"; rm -rf $$folder;; esac; \
+	done
+	@echo "handoff: $(HANDOFF_FOLDERS) in $(HANDOFF_ROOT)"; test "$$(ls $(HANDOFF_ROOT))" = "$$(printf '%s\n' $(HANDOFF_FOLDERS) | sort)"
 
 handoff-views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_COPIES) $(HANDOFF_PINS)
 	@cd $(HANDOFF_DIR) && ls -l $(patsubst $(HANDOFF_DIR)/%,%,$^)
@@ -442,7 +449,7 @@ HANDOFF_CHECK_ARGS = --top $(DESIGN_TOP) --netlist $(HANDOFF_DIR)/netlist/$(DESI
     --def $(HANDOFF_DIR)/def/$(DESIGN_TOP).def --clock core_clk --clock axi_clk \
     $(foreach corner,$(VIEW_CORNERS),--lib $(corner) $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib \
         --spef $(corner) $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(corner).spef)
-handoff-check: handoff handoff-check-grade handoff-check-grade-revb handoff-check-grade-2-4 handoff-check-grade-revb-2-4
+handoff-check: handoff handoff-check-grade-2-4 handoff-check-grade-revb-2-4
 	$(MAKE) --no-print-directory handoff-check-views
 	$(MAKE) --no-print-directory handoff-check-views $(REVB_HANDOFF)
 
