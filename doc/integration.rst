@@ -28,10 +28,12 @@ Releases 1.3 and 2.4 change no port, pin, outline or timing budget. They hold
 the codeword length in the deinterleaver for the whole lock, so the last two
 symbols that a restart still delivers after a FRAME write carry the codeword
 starts of their own lock (specification, Deinterleaver). 1.3 takes the place
-of 1.2 and 2.4 that of 2.3, in either revision. ID still reads 0x53444903, so
-software cannot tell them from 1.2 and 2.3 by reading ID. Behind any earlier
-release, a decoder that frames by ``dec_cw_start`` should drop the codeword
-that is open when software writes FRAME in lock.
+of 1.2, and 2.4 that of 2.3 and of 2.0 and 2.1, in either revision, and these
+four layouts are the only ones handed off (Views). ID still reads 0x53444903,
+so software cannot tell them from the earlier releases by reading ID. Behind an
+earlier release already built into a chip, a decoder that frames by
+``dec_cw_start`` should drop the codeword that is open when software writes
+FRAME in lock.
 
 Clocks
 ------
@@ -261,11 +263,44 @@ met4.drawing      71/20      352.381           572.351
 Views
 -----
 
-``make handoff`` writes the views of both revisions of the current release,
-1.2, into ``build/handoff/reva/`` and ``build/handoff/revb/``, one folder per
-kind. Each comes from the database of the 1.2 metal change on that revision's
-1.1 layout. The views of releases 1.0 and 1.1 can still be made from their own
-databases by naming them to ``make handoff-views``.
+``make handoff`` writes the views of the four layouts below, each into its own
+folder under ``build/handoff/``, and nothing else is left there. These are the
+layouts that are handed off: both revisions of 1.3 and of 2.4, which carry the
+deinterleaver's repair (Releases 1.3 and 2.4, below). ``make handoff-check``
+holds each layout's views to each other, and ``make release`` runs the hand-off
+check and the sign-off command's release bars on the same four layouts.
+
+=========  ========  ===================  ============================  ===================================
+Release    Revision  Folder               Takes the place of            Sign-off configuration
+=========  ========  ===================  ============================  ===================================
+1.3        rev A     ``reva``             1.2, 1.1 and 1.0 rev A        ``anhinga_sdi_1_3``
+1.3        rev B     ``revb``             1.2, 1.1 and 1.0 rev B        ``anhinga_sdi_revb_1_3``
+2.4        rev A     ``grade_2_4``        2.3 rev A, 2.2 rev A and 2.0  ``anhinga_sdi_100mhz_2_4``
+2.4        rev B     ``grade_revb_2_4``   2.3 rev B, 2.2 rev B and 2.1  ``anhinga_sdi_revb_100mhz_2_4``
+=========  ========  ===================  ============================  ===================================
+
+Each layout takes the place of those in the fourth column at the top level
+without a change of pins, pin order or outline, and the 100 MHz layouts with
+clock arrivals within 0.05 ns of 2.0's (Releases 1.3 and 2.4, below). The
+sign-off of each rev A holds its pins, pin order and outline to its start (1.2
+rev A, 2.3 rev A), and 2.3 rev A's sign-off holds 2.3's to 2.0's. The project's
+pin comparison finds every pin and the outline of 2.4 rev A identical to 2.0's,
+those of 2.4 rev B identical to 2.1's, and those of each rev B equal to its rev
+A's but for the strip. The 100 MHz layouts need the top's clock periods and port
+budgets of the grade (What the top changes, under 100 MHz grade). Every
+layout's sign-off gives SIGNOFF OPEN, so none of them is signed off, and its
+open items stand in ``signoff/pending``.
+
+The layouts that these take the place of, 1.0 to 1.2 and 2.0 to 2.3, are no
+longer handed off, because they frame the last symbols that a restart
+delivers after a FRAME write by the new length (specification, Deinterleaver,
+Restarts). ``make signoff`` still builds them, since every release rebuilds
+as released and 1.3 and 2.4 are made from 1.2 and 2.3. The views of the 75 MHz layouts come from 1.1's estimated SRAM view
+and those of the 100 MHz layouts from the same view with the grade's
+functional constraints at 10.0 and 20.0 ns. The LEF of each rev A has rev A's
+size and signal pins (2,852.46 x 1,411.68 um), and that of each rev B rev B's
+(2,852.46 x 1,384.48 um). Each 2.4 folder also holds ``clocks/README.rst``,
+2.4's mean clock arrivals beside 2.0's and 2.3's.
 
 ================  ==============================================  ==========================================
 Folder            File                                            Contents
@@ -337,32 +372,6 @@ describes what a top without that file must replace.
 * every SPEF has parasitics for each net of the netlist that has routed wire.
 
 Before that, it must refuse a copy of the LEF without ``rng_strobe``.
-
-Hand-off folders by release
----------------------------
-
-``make handoff`` writes the views of the six layouts below, each into its own
-folder under ``build/handoff/``, and ``make handoff-check`` holds each layout's
-views to each other. Each layout takes the place of the one in the fourth
-column at the top level without a change of pins or outline. Every layout's
-sign-off gives SIGNOFF OPEN, so none of them is signed off, and its open items
-stand in ``signoff/pending``.
-
-=========  ========  ===================  ========================  ===================================
-Release    Revision  Folder               Takes the place of        Sign-off configuration
-=========  ========  ===================  ========================  ===================================
-1.2        rev A     ``reva``             1.1 rev A                 ``anhinga_sdi_1_2``
-1.2        rev B     ``revb``             1.1 rev B                 ``anhinga_sdi_revb_1_2``
-2.0        rev A     ``grade``            1.2 rev A, at 100 MHz     ``anhinga_sdi_100mhz``
-2.1        rev B     ``grade_revb``       1.2 rev B, at 100 MHz     ``anhinga_sdi_revb_100mhz``
-2.2        rev A     ``grade_2_2``        2.0                       ``anhinga_sdi_100mhz_2_2``
-2.2        rev B     ``grade_revb_2_2``   2.1                       ``anhinga_sdi_revb_100mhz_2_2``
-=========  ========  ===================  ========================  ===================================
-
-Note that 2.2 moves the mean clock arrivals that the top balances its trees
-against (*Release 2.2: the grade with a planned clock tree*, below), and that
-the 100 MHz layouts need the top's new clock periods and port budgets (*What
-the top changes*).
 
 100 MHz grade
 -------------
@@ -456,17 +465,6 @@ output                   (1440.7, 456.9)         the ``dec_*`` registers
 Three clusters stand at each centre and 30 um west and 20 um south, and 30 um
 east and 20 um north of it, before legalization.
 
-Views of the grade
-~~~~~~~~~~~~~~~~~~
-
-``make handoff-grade`` writes the grade's views into ``build/handoff/grade/``,
-in the same folders as rev A's: the merged GDS, the routed database and DEF,
-the LEF abstract, the Liberty model and SPEF of each corner, the routed
-netlist, the SDC of each mode and the pin table. They are written in the same
-way as rev A's (Views, above), from the grade's routed database and its
-constraints at 10.0 and 20.0 ns. The LEF has rev A's size and signal pins, so
-the top's floorplan takes it unchanged.
-
 
 Rev B of the 100 MHz grade
 --------------------------
@@ -538,16 +536,6 @@ at about 36.7% against the specification's 48%. It routes at 36.4%. The
 outline goal of 3,870,000 um2 stays open, as for 1.x rev B. Both are listed
 among the open items.
 
-Views of rev B
-~~~~~~~~~~~~~~
-
-Rev B's views go into ``build/handoff/grade_revb/``, in the same folders and
-made in the same way as the other revisions' (Views, above): the merged GDS,
-the routed database and DEF, the LEF abstract, the Liberty model and SPEF of
-each corner, the routed netlist, the SDC of both modes and the pin table. The
-LEF has 1.2 rev B's size and signal pins. ``make handoff-check`` holds the
-views to each other as for the other revisions.
-
 Release 2.2: the grade with a planned clock tree
 ------------------------------------------------
 
@@ -590,12 +578,11 @@ against 2.0 and 0.01 ns between the revisions, and stand in the open items.
 The earlier figures of 2.2 (3.89, 2.21 and 1.50 ns for ``core_clk``) were
 placement estimates of the tree stage and are withdrawn.
 
-We therefore publish 2.2's arrivals as an interface change at the slow corner,
-and for ``axi_clk`` at tt as well. A top that was balanced to 2.0's or 2.1's
-hand-off views must balance again to 2.2's. 2.2's timing models and parasitics
-are written from the same extraction and carry these arrivals, and each
-revision's ``clocks/README.rst`` gives them. A top balanced to rev A serves rev
-B within 0.013 ns.
+2.2's arrivals are therefore an interface change at the slow corner, and for
+``axi_clk`` at tt as well: a top balanced to 2.0's or 2.1's arrivals does not
+take 2.2 as it is, and a top balanced to 2.2 rev A serves its rev B within
+0.013 ns. 2.3 and 2.4 bring 2.0's arrivals back (below), and 2.2 is no longer
+handed off (Views, above).
 
 Power
 ~~~~~
@@ -620,15 +607,6 @@ added 16 such gates to 2.2 rev A and two more to its rev B (2.0 has 21, and
 choice in place: keeping the repair to diodes alone gave 2.2 rev A 1,499
 diodes, where the router's own repair uses 61, and we did not want that many
 cells in the arm.
-
-Views of 2.2
-~~~~~~~~~~~~
-
-``make handoff`` writes 2.2's views into ``build/handoff/grade_2_2/`` and
-``build/handoff/grade_revb_2_2/``, in the same folders and made in the same way
-as the other revisions' (Views, above). The LEF of rev A has 2.0's size and
-signal pins, and rev B's has 2.1's. ``make handoff-check`` holds the views to
-each other as for the other revisions.
 
 ECOs on a released layout
 -------------------------
@@ -689,13 +667,14 @@ axi_clk, tt_025C_1v80  2.209  2.278      2.188      2.192
 axi_clk, ff_n40C_1v95  1.448  1.467      1.411      1.413
 =====================  =====  =========  =========  =========
 
-A top that is balanced to 2.0's or 2.1's views takes 2.3 as it is. A top that
-balanced again to 2.2's arrivals, as 2.2's notes asked, must go back, because
-2.3 is 0.136 ns earlier than 2.2 at ss for ``core_clk`` and 0.168 ns for
-``axi_clk``. The inputs whose hold at the boundary depends on the arrival at ff
-are the slot metrics (0.063 ns in rev A, 0.065 ns in rev B, against 0.051 ns in
-2.2) and the AXI inputs (0.076 and 0.079 ns). Each revision's
-``clocks/README.rst`` gives these figures with their sources.
+A top that is balanced to 2.0's or 2.1's arrivals takes 2.3 and 2.4 as they
+are. A top that was balanced to 2.2's arrivals must go back, because 2.3 is
+0.136 ns earlier than 2.2 at ss for ``core_clk`` and 0.168 ns for ``axi_clk``.
+The inputs whose hold at the boundary depends on the arrival at ff are the slot
+metrics (0.063 ns in rev A, 0.065 ns in rev B, against 0.051 ns in 2.2) and the
+AXI inputs (0.076 and 0.079 ns). The clock note in each 2.4 folder
+(``clocks/README.rst``) gives these figures with their sources, since they were
+not measured again for 2.4.
 
 The ECO stage of 2.3 times on OpenROAD's extraction of the routed DEF with the
 constraints read after it, which is within 7 ps of sign-off at every endpoint
@@ -707,7 +686,8 @@ Releases 1.3 and 2.4: the change on the released layouts
 
 1.3 and 2.4 are ECOs on the routed layouts of 1.2 and 2.3, each revision on its
 own, so every instance of those layouts keeps its place, and pins, pin order
-and outline are unchanged. 47 cells are added near the deinterleaver's
+and outline are unchanged. They are the layouts that are handed off (Views,
+above), and 2.4 takes the place of 2.0 and 2.1 as well as of 2.3. 47 cells are added near the deinterleaver's
 control in each rev A, and sign-off counts 138 nets rerouted in 1.3 and 86 in
 2.4. The new flops hang on the nearest deinterleaver leaves, and the new nets
 stay within 0.6 mm of the block count, away from the trunks. The mean arrivals

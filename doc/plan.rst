@@ -644,8 +644,11 @@ Releases 1.3 and 2.4
 --------------------
 
 Releases 1.3 and 2.4 hold the codeword length in the deinterleaver from each
-lock's first visit (Deinterleaver, Restarts), as an ECO on every handed-off
-layout: 1.3 on each revision of 1.2, and 2.4 on each revision of 2.3. The RTL
+lock's first visit (Deinterleaver, Restarts), as an ECO on the last layouts of
+each grade: 1.3 on each revision of 1.2, and 2.4 on each revision of 2.3. These
+four layouts are the only ones handed off, and 2.4 takes the place of 2.0 and
+2.1 as well as of 2.3, with their pins and outline and with clock arrivals
+within 0.05 ns of 2.0's. The RTL
 and bench changes are patches applied on top of 1.2's patched copy, which the
 grade's 2.4 copy takes with its own clocks and bench period. Nothing else
 changes, and ID still reads 0x53444903.
