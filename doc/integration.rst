@@ -423,8 +423,9 @@ are its own. On the routed layout's extracted wires (``make grade-clock-check``
 at commit ba90f97, equal to sign-off's figures within 1.1 ps) core_clk arrives
 at 3.94 ns at ss_100C_1v60, 2.22 ns at tt_025C_1v80 and 1.49 ns at
 ff_n40C_1v95, and axi_clk at 4.11, 2.21 and 1.45 ns. The top balances its trees
-against these, as it does against rev A's, and the grade's timing models carry
-them.
+against these, as it does against rev A's. 2.4, the grade's layout that is
+handed off, arrives within 0.05 ns of them, and its timing models carry its own
+arrivals (Releases 1.3 and 2.4, below).
 
 In the testbench's workload at 100 MHz the grade draws 89.0 mW at
 tt_025C_1v80 in its sign-off of the release 2.0 run. Of that, 51.6 mW is
