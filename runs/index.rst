@@ -537,3 +537,7 @@ Records
   verdicts and the digest of every released routed DEF.
 * ``clock_arrivals.txt`` is written again from that run, with the four new
   layouts.
+* *Hand-off of 1.3 and 2.4 alone*: the hand-off reduced to the four layouts
+  with the repair, the pin comparison's outline check, and the release run of
+  ccdb2cf, whose digests, figures and clock arrival table equal those of
+  release 1.3 and 2.4's run.
